@@ -1,0 +1,337 @@
+Tarija-DDC plan
+===============
+
+Tarija-DDC is a delay/Doppler compensator for GNSS reflectometry in IHP
+SG13G2. It takes 2-bit I and Q samples from four RF front ends at 16.368 Msps,
+tracks 24 direct and reflected GPS L1 channels from models that the host loads
+over SPI, and streams early, prompt and late correlations to the payload FPGA
+over an 8-bit results port. The core clock is 137.5 MHz. The chip is one flat
+level, ``ddc_chip``, with about 31,000 standard cells and nine SRAMs inside a
+64-pad frame. This plan is the specification: it gives the arithmetic, the
+structure, the clocking and the floorplan. What is seen at the pins and
+registers is in the interface document.
+
+Data flow
+---------
+
+The capture port registers the 16 sample bits on each rising edge of
+``smp_clk`` and packs four sample times into a 64-bit word. A toggle carried by
+a two-stage synchronizer hands each word to the core domain, where the word is
+held for four sample periods (244 ns). The core side counts words, broadcasts
+each one with its address on the window write bus to every lane, and raises
+the block tick after the last word of every block.
+
+Each lane (``ddc_lane``, LANES copies, four by default) serves six channels in
+turn. For every channel visit it reads the window at the channel's delay,
+interpolates with a cubic Farrow filter, removes the carrier, and correlates
+with early, prompt and late C/A replicas. At every fourth visit it dumps the
+six sums on the shared dump bus. The loop unit (``ddc_loop``) turns a dump into
+a correction of the channel's delay and code rate and writes it back over the
+update bus. The results path (``ddc_results``) formats each dump as a record,
+buffers it in the FIFO and sends it as bytes on ``res_clk``. The SPI port
+(``ddc_spi``) and the register file (``ddc_regs``) give the host its
+registers, the model banks and the commits. ``ddc_clkrst`` holds the clock
+muxes and the reset synchronizers, and ``ddc_pads`` the 64 pad cells.
+
+Lane arithmetic
+---------------
+
+All quantities are integers. ``>>`` is an arithmetic shift right (the floor of
+the quotient), and sums of phases and positions wrap modulo 2^32. A visit of a
+channel in block B processes samples j = 0 to 255.
+
+Start values
+   On a fresh start (the visit in the target block of a commit), the delay d
+   and code rate r_c come from model word 1, the carrier phase is model word 2
+   bits 15:0 shifted left by 16, the code phase is bits 31:16 shifted left by
+   16, the code state (G1, G2) comes from model word 2, and the sums are 0.
+   Otherwise d and r_c come from the track word, the phases from the phases
+   word, the code state and the sums from words 8 and 9, and the sums are
+   cleared when B mod 4 = 0. The carrier frequency f_c and the delay rate r_d
+   come from the active model word 0 at every visit, and the front end and
+   the G2 taps from the active model word 2.
+
+Window position
+   The position p_j is a Q10.22 sample index into the 1,024-sample window:
+
+   - p_0 = (B mod 4) x 2^30 - d
+   - p_(j+1) = p_j + 2^22 - r_d
+
+   The integer part n_j is bits 31:22 of p_j, and mu_j is bits 21:14 (8
+   bits, unsigned). Window index i holds the sample whose time is i modulo
+   1,024. The lane keeps a delay d between 2 and 500 samples in range; outside
+   it the result is not specified.
+
+Interpolation
+   For each of I and Q of the channel's front end, x_(-1), x_0, x_1 and x_2 are
+   the sample values at window indices n_j - 1 to n_j + 2 (modulo 1,024). The
+   Farrow coefficients of the cubic Lagrange interpolator, scaled by 6, are
+
+   - c_0 = 6 x_0
+   - c_1 = -2 x_(-1) - 3 x_0 + 6 x_1 - x_2
+   - c_2 = 3 x_(-1) - 6 x_0 + 3 x_1
+   - c_3 = -x_(-1) + 3 x_0 - 3 x_1 + x_2
+
+   and Horner's scheme gives
+
+   - h_3 = 256 c_3
+   - h_2 = ((h_3 x mu) >> 8) + 256 c_2
+   - h_1 = ((h_2 x mu) >> 8) + 256 c_1
+   - h_0 = ((h_1 x mu) >> 8) + 256 c_0
+   - y = h_0 >> 5
+
+   Over every input and mu, the magnitudes stay within 6,144, 9,216, 10,368,
+   5,760 and 180, so h_3 and h_0 fit 14 bits, h_2 and h_1 15 bits and y 9
+   bits, all signed.
+
+Carrier removal
+   The carrier phase a_j starts at the visit's phase and a_(j+1) = a_j + f_c.
+   The table index k is bits 31:27 of a_j, and the table gives
+   C = round(15 cos(2 pi k / 32)) and S = round(15 sin(2 pi k / 32)):
+
+   ====  ==  ==  ==  ==  ==  ==  ==  ==
+   k     0   1   2   3   4   5   6   7
+   C     15  15  14  12  11  8   6   3
+   S     0   3   6   8   11  12  14  15
+   ====  ==  ==  ==  ==  ==  ==  ==  ==
+
+   and, for k = 8 to 31, C(k) = -S(k - 8) and S(k) = C(k - 8). The rotated
+   sample is
+
+   - u_I = (y_I C + y_Q S) >> 6
+   - u_Q = (y_Q C - y_I S) >> 6
+
+   whose magnitude is at most 84.
+
+Code replica
+   The code state (G1, G2) is that of the chip before the prompt chip. G1 and
+   G2 are 10-bit registers, bit i being stage i + 1. One step shifts each left
+   by one and feeds bit 0 with g1[2] xor g1[9] for G1 and with g2[1] xor g2[2]
+   xor g2[5] xor g2[7] xor g2[8] xor g2[9] for G2. The chip of a state is
+   g1[9] xor g2[a] xor g2[b], a and b being the model's taps. With s_0 the
+   stored state, s_1 one step on and s_2 two steps on, the replicas for sample
+   j are
+
+   - prompt: the chip of s_1
+   - early: the chip of s_2 if bit 31 of the code phase is 1, else of s_1
+   - late: the chip of s_1 if bit 31 of the code phase is 1, else of s_0
+
+   Then the code phase adds r_c, and a carry out of bit 31 steps the stored
+   state once. A chip of 0 counts as +1 and a chip of 1 as -1.
+
+Correlation
+   Each of the six sums (early, prompt and late, I and Q) adds u_I or u_Q
+   times its replica's sign at every sample. The sums are 18 bits signed and
+   stay within 86,016 over four visits. At a dump each sum is shifted right by
+   2 to 16 bits for the dump bus and the record.
+
+Write-back
+   After the visit the lane writes the track word with the same code rate and
+   d + 256 r_d, the phases word with a_256 and the code phase after sample 255,
+   and words 8 and 9 with the code state after sample 255 and the sums. The
+   delay of the track word is the delay of the next block: p_256 equals the
+   start position that the next visit computes from it.
+
+Loop unit
+---------
+
+A dump carries the six 16-bit correlations, the channel, the delay d' and the
+code rate r_c that the lane wrote back, and the first flag. The loop unit
+computes
+
+- E = I_E^2 + Q_E^2, L = I_L^2 + Q_L^2 and P = I_P^2 + Q_P^2
+- the normalized early-minus-late power discriminator D = 0 if E + L = 0, else
+  the sign of E - L times floor(128 |E - L| / (E + L)), limited to 127, so
+  that D lies in -128 to 127
+- the delay correction (D x 2^18) >> kp and the code-rate correction
+  (D x 2^10) >> ki, as 32-bit two's complement numbers, with kp and ki from
+  ``LOOP``
+
+and writes the track word of that channel with d' plus the delay correction
+and r_c plus the code-rate correction. A positive D means that the early power
+exceeds the late power, so the delay grows.
+
+The lock indicator of a channel counts dumps with P > E + L, up to 3; any
+other dump sets the count to 0, and a dump with the first flag starts the
+count afresh from that dump. The indicator is set when the count is 3 and the
+channel's first dump since its model became active has been made.
+
+The update leaves the loop unit 8 cycles after the dump enters it:
+
+=====================================================  ======
+step of an update                                      cycles
+=====================================================  ======
+dump registered at the lane                            1
+dump bus to the loop unit                              2
+discriminator, division and loop filter                8
+update bus to the lane                                 2
+SRAM write in the reserved slot                        1
+total, against the bound of 16                         14
+=====================================================  ======
+
+Results path
+------------
+
+The formatter writes the five words of a record into the FIFO in five
+consecutive cycles, or drops the record when fewer than five words are free.
+The FIFO is the two-port SRAM, port A written on ``core_clk`` and port B read
+on ``res_clk``. Its pointers cross as Gray codes through two-stage
+synchronizers, and the SRAM data is read only behind them. The byte sender
+reads a record once five words are visible and sends it at one byte per
+``res_clk`` cycle while ``res_ready`` is high.
+
+Structure
+---------
+
+====================  ======================================================
+module                content
+====================  ======================================================
+``ddc_chip``          top: pads, clocks and resets, capture, lanes, loop unit,
+                      results path, SPI port and register file
+``ddc_pads``          the 64 pad cells and the test-mode mux of the scan
+                      outputs onto ``res_data[3:0]``
+``ddc_clkrst``        clock muxes for test mode, reset synchronizers of the
+                      core, sample and results domains, the SPI frame reset
+``ddc_capture``       sample registers and packing on ``smp_clk``, word
+                      transfer, word and block counters, ``pps`` time stamp
+``ddc_lane``          window reader, Farrow, carrier NCO and rotator, code NCO
+                      and C/A generator, correlators, sequencer and slot table,
+                      status monitors, its two SRAMs and its clock gate
+``ddc_loop``          discriminator, divider, loop filter, lock indicators
+``ddc_results``       formatter, FIFO control, byte sender
+``ddc_spi``           SPI frame logic and its crossing to the core
+``ddc_regs``          registers, commit checks, host requests to the lanes
+====================  ======================================================
+
+The wrappers ``ddc_sram_window``, ``ddc_sram_state``, ``ddc_sram_fifo``,
+``ddc_clock_gate``, ``ddc_clock_mux`` and ``ddc_sync`` hold the SRAM macros,
+the kit's clock gate and clock mux cells, and the two-stage synchronizers.
+
+The shared buses are typed in ``ddc_pkg``. Each lane drives its dump bus
+output with zeros except in the cycle of a dump, and the lanes' outputs are
+ORed. The window bus, the dump bus, the update bus and each lane's host port
+and sequencer run on the ungated ``core_clk`` and are reset only with the core
+domain, so a lane whose datapath clock is stopped or whose reset bit is set
+neither blocks nor corrupts another lane's traffic. Each lane's datapath clock
+is gated on while a round is running, and each SRAM's clock is gated on in
+every cycle with an access.
+
+Every bus crossing the spine has a register stage at the lane band's entry and
+one at the spine, so no stage is longer than about 900 um and every lane sees
+the same latency.
+
+Clocks, resets and crossings
+----------------------------
+
+================  ==========  ===============================================
+clock             period      reaches
+================  ==========  ===============================================
+``core_clk``      7.2727 ns   capture core side, lanes, loop unit, formatter,
+                              FIFO port A, SPI core side, register file
+``smp_clk``       61.094 ns   sample registers and packing
+``res_clk``       20 ns       FIFO port B and the byte sender
+``spi_sclk``      100 ns      SPI frame logic
+``scan_clk``      40 ns       every flip-flop, in test mode, on ``core_clk``
+================  ==========  ===============================================
+
+=====================================  ======================================
+crossing                               scheme
+=====================================  ======================================
+capture word, ``smp_clk`` to core      held word, qualified by a synchronized
+                                       toggle
+FIFO pointers, both ways               Gray code through two-stage
+                                       synchronizers; SRAM data qualified by
+                                       them
+SPI request, ``spi_sclk`` to core      held registers, qualified by a
+                                       synchronized toggle
+SPI read data, core to ``spi_sclk``    held register, qualified by a
+                                       synchronized toggle
+``pps``, ``rst_n``                     two-stage synchronizer, reset
+                                       synchronizer per domain
+register reset bits                    asynchronous assertion into the
+                                       domain's reset synchronizer
+``test_mode``, ``scan_en``             static in each mode
+=====================================  ======================================
+
+``rst_n`` asserts every domain asynchronously, and the core, sample and
+results domains release it through their own synchronizers. The SPI frame
+logic is held in reset while ``spi_cs_n`` is high or a reset latch is clear.
+The latch is cleared while ``rst_n`` is low and set while ``spi_cs_n`` is high,
+so a frame in which ``rst_n`` rises is never decoded. The release by the
+falling edge of ``spi_cs_n`` is timed as a recovery check against ``spi_sclk``.
+
+Test
+----
+
+Full scan runs in four chains from ``scan_in[k]`` to ``scan_out[k]``, balanced
+by flip-flop count to within 5%. In test mode the ``ddc_clock_mux`` cells give
+every domain the ``core_clk`` pin, the reset synchronizers are bypassed so
+``rst_n`` resets every flip-flop directly, and the lane clock gates take
+``scan_en`` on their test input. A chain that passes from one clock branch to
+another gets a lockup latch (``sg13g2_dllrq_1``). Scan flip-flops are swapped
+in after the floorplan and stitched by location after a first global
+placement. In the RTL, ``scan_out[k]`` is wired to ``scan_in[k]``, and the
+stitching puts the chain between them.
+
+Pad ring
+--------
+
+Each side has 16 pad cells of 80 um between two 180 um corner cells.
+
+=======  =========================================  ===  ===  =====  =====
+side     signals                                    VDD  VSS  IOVDD  IOVSS
+=======  =========================================  ===  ===  =====  =====
+west     ``smp_i[5:0]``, ``smp_q[5:0]``              1    1    1      1
+north    ``smp_clk``, ``smp_i[7:6]``, ``smp_q[7:6]``  2    2    3      4
+east     ``res_*`` (12)                             1    1    1      1
+south    system (7) and SPI (4)                     2    2    1      0
+=======  =========================================  ===  ===  =====  =====
+
+The north side carries its five signals in its west half, and its I/O
+supplies above the notch.
+
+Floorplan
+---------
+
+The core is an L: its bounding box less the northeast third in each
+direction, which stays free of cells, routing and straps for the next
+revision's converters. The SRAMs are 784.48 um wide, so two columns and a
+200 um spine fill the width. A west column, flush with the west core edge,
+holds lanes 0 to 2, each lane's window and state SRAMs bounding its logic band
+above and below, with neighbouring lanes' SRAMs back to back. An east column
+in the south band holds lane 3 at the bottom and the FIFO under the notch,
+with the results logic between the FIFO and the east pads. The spine between
+the columns carries the window, dump and update buses, the clock trunk, the
+scan chains and the host ports, about 350 wires. A band about 80 um high
+along the south edge holds the clock root, the resets, the SPI port and the
+register file next to their pads.
+
+The die is set by the pad ring on its east and west sides: 16 pads, two
+corners, the bond pads and the seal ring need about 1,920 um. The outline of
+the core is fixed at the first synthesis, so that standard cells fill 53% of
+the area left by macros, halos and the notch; its derivation is in the run
+record of that synthesis.
+
+The power grid is a TopMetal2 and TopMetal1 mesh over the L with a core ring
+fed by the six VDD and six VSS pads, Metal1 rails and Metal5 straps over each
+SRAM's Metal4 supply pins. Signals stay on Metal1 to Metal5.
+
+Budgets
+-------
+
+===============================  ============================================
+budget                           figure
+===============================  ============================================
+SRAM read path                   5.2 ns clock-to-output x 1.05 + 0.22 ns
+                                 uncertainty + setup leaves about 1.3 ns for
+                                 wire and skew, so read data goes straight
+                                 into a flip-flop at the macro
+code NCO loop                    one 32-bit adder and register in 7.27 ns
+window schedule                  6 x 280 = 1,680 of 2,150 cycles a block; the
+                                 last of five lanes ends by cycle 1,928
+dump spacing                     floor(280 / L) >= 56 cycles, against an
+                                 8-cycle loop unit
+results bandwidth                24 records of 20 bytes in 9.6 us at 50 MHz,
+                                 against 15.6 us a block
+static IR drop                   3% per rail
+===============================  ============================================
