@@ -145,9 +145,9 @@ block tick marks the arrival of the last word of a block, once every 2,150.5
 core cycles on average. The block number is counted modulo 65,536 and reads
 as ``BLOCK``.
 
-Lanes start their first round at the first tick after which the window holds
-1,280 sample times written since the capture left reset, so the first block
-processed is block 4.
+Lanes start their first round at the first tick after 1,280 sample times
+have been written since the capture left reset, so the first block processed
+is block 4 and the window then holds the last 1,024 of them.
 
 Results port
 ------------

@@ -141,8 +141,8 @@ computes
 
 - E = I_E^2 + Q_E^2, L = I_L^2 + Q_L^2 and P = I_P^2 + Q_P^2
 - the normalized early-minus-late power discriminator D = 0 if E + L = 0, else
-  the sign of E - L times floor(128 |E - L| / (E + L)), limited to 127, so
-  that D lies in -128 to 127
+  the sign of E - L times floor(128 |E - L| / (E + L)), with 128 limited to
+  127 and -128 kept, so that D lies in -128 to 127
 - the delay correction (D x 2^18) >> kp and the code-rate correction
   (D x 2^10) >> ki, as 32-bit two's complement numbers, with kp and ki from
   ``LOOP``
