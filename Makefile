@@ -1,0 +1,67 @@
+# Tarija-DDC build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+DESIGN := ddc_chip
+BUILD ?= build
+STAGE_DIR := $(BUILD)/$(DESIGN)
+THREADS ?= 8
+
+# design inputs
+RTL_PACKAGES ?= rtl/ddc_pkg.sv
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+RTL_INCLUDE_DIRS ?= rtl
+RTL_PARAMETERS ?= LANES=4
+SDC_FILES ?= constraints/ddc_chip_func.sdc
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/geometry.tcl
+
+include tools/flow.mk
+
+.PHONY: all synth outline floorplan pdn place check-floorplan picture early cts route gds signoff test clean FORCE
+
+all: place
+
+synth: $(STAGE_DIR)/synth.v
+outline: $(STAGE_DIR)/outline.tcl
+floorplan: $(STAGE_DIR)/floorplan.odb
+pdn: $(STAGE_DIR)/pdn.odb
+place: $(STAGE_DIR)/place.def
+check-floorplan: $(STAGE_DIR)/check_floorplan.txt
+
+# stamps: each holds the hash of what its stage reads
+$(STAGE_DIR)/synth.stamp: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/settings.tcl,$(RTL_PARAMETERS) $(SYNTH_EFFORT))
+
+$(STAGE_DIR)/outline.stamp: $(STAGE_DIR)/synth.v FORCE
+	$(call content_stamp,$(STAGE_DIR)/synth.v flow/outline.tcl $(FLOW_COMMON),)
+
+$(STAGE_DIR)/floorplan.stamp: $(STAGE_DIR)/outline.tcl FORCE
+	$(call content_stamp,$(STAGE_DIR)/synth.v $(STAGE_DIR)/outline.tcl flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl $(FLOW_COMMON),)
+
+$(STAGE_DIR)/pdn.stamp: $(STAGE_DIR)/floorplan.odb FORCE
+	$(call content_stamp,$(STAGE_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON),)
+
+$(STAGE_DIR)/place.stamp: $(STAGE_DIR)/pdn.odb FORCE
+	$(call content_stamp,$(STAGE_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),)
+
+# layout picture of the placed design, cut to a few colours to keep it small
+picture: $(STAGE_DIR)/place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(STAGE_DIR)/place.def) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
+	  PICTURE_RESOLUTION=3 openroad -no_splash -exit flow/picture.tcl
+	convert $(STAGE_DIR)/layout.png -colors 32 doc/layout.png
+
+# constraints and floorplan of the placed design before routing
+early: $(STAGE_DIR)/place.def
+	signoff run signoff/$(DESIGN).toml --early $(STAGE_DIR)/place.def
+
+cts route gds signoff:
+	@echo "$@: not in the flow yet"; exit 1
+
+test:
+	@echo "test: no tests yet"; exit 1
+
+clean:
+	rm -rf $(STAGE_DIR)
+
+FORCE:

@@ -1,0 +1,61 @@
+# Placement
+
+source [file join [file dirname [info script]] setup.tcl]
+read_views
+read_db $build_dir/pdn.odb
+read_constraints $::env(SDC_FILES)
+source $rc_script
+set_routing_layers -signal $signal_layers
+set_dont_use $place_dont_use
+check_macros
+check_supplies
+check_constrained */SCD
+set block [ord::get_db_block]
+
+# first global placement inside the lane regions
+step "global placement in lane regions"
+global_placement -timing_driven -density $place_density
+
+# Release the regions once the lanes are placed. A region keeps all other
+# cells out, also the tie cells and buffers that repair puts by the SRAM pins,
+# which legalization would then move hundreds of um away.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
+# chains by location
+source $flow_dir/scan_stitch.tcl
+
+# buffers and sizes for slew, load and fanout, scan_en included
+estimate_parasitics -placement
+repair_design
+
+# setup repair on placed wires, logic and pins kept as synthesized
+step "setup repair"
+repair_timing -setup -skip_pin_swap
+
+# legal rows
+step "detailed placement"
+detailed_placement
+check_placement -verbose -report_file_name $report_dir/place_check.rpt
+global_connect
+
+# hold the placed design to its constraints and supplies
+check_macros
+check_supplies
+check_constrained
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_limits.rpt
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+step "placement written"

@@ -1,0 +1,115 @@
+# Flow settings by stage
+
+# design
+set design_top ddc_chip
+set lanes 4
+
+# kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lefs [list \
+  $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit_dir/sg13g2_io/lef/sg13g2_io.lef \
+  $platform_dir/lef/bondpad_70x70.lef]
+set sram_masters {
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+foreach master $sram_masters {
+  lappend cell_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+}
+
+# corners, standard cells first so that they set the units
+dict set corner_libs slow [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+dict set corner_libs fast [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+foreach master $sram_masters {
+  dict lappend corner_libs slow $kit_dir/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  dict lappend corner_libs fast $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+set rc_script $platform_dir/setRC.tcl
+
+# synthesis
+set synth_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
+set synth_clock_gate_cells {sg13g2_lgcp_* sg13g2_slgcp_*}
+set synth_keep_modules {ddc_lane ddc_capture ddc_loop ddc_results ddc_spi ddc_regs ddc_clkrst}
+
+# pad ring
+set io_bondpad bondpad_70x70
+set io_bondpad_size 70.0
+set io_sealring_offset 70.0
+set io_pad_depth 180.0
+set io_pad_width 80.0
+set io_corner sg13g2_Corner
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set core_to_pads 45.0
+
+# pad order, west and east bottom to top, north and south left to right
+set pads_west {
+  vss_w0 vdd_w0
+  smp_i0 smp_q0 smp_i1 smp_q1 iovss_w0
+  smp_i2 smp_q2 smp_i3 smp_q3 iovdd_w0
+  smp_i4 smp_q4 smp_i5 smp_q5
+}
+set pads_north_core {
+  vdd_n0 vss_n0 smp_i6 smp_q6 smp_clk smp_i7 smp_q7 vss_n1 vdd_n1
+}
+set pads_north_notch {
+  iovdd_n0 iovss_n0 iovss_n1 iovdd_n1 iovss_n2 iovdd_n2 iovss_n3
+}
+set pads_east {
+  res_data0 res_data1 res_data2 res_data3 res_data4 res_data5 res_clk
+  res_data6 res_data7 res_valid res_start res_ready
+  iovss_e0 iovdd_e0 vss_e0 vdd_e0
+}
+set pads_south {
+  spi_sclk spi_cs_n spi_mosi spi_miso vdd_s0 vss_s0 test_mode scan_en
+  core_clk rst_n pps vss_s1 vdd_s1 irq lock iovdd_s0
+}
+
+# floorplan, in um from the core's lower left corner
+set site_width 0.48
+set row_height 3.78
+set sram_halo 20.0
+set sram_stack_gap 40.0
+set south_band 80.0
+set spine_width 300.0
+set spine_lane_share 0.4
+set utilization_target 0.53
+set utilization_tolerance 0.02
+set placement_growth 1.06
+set window_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set state_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set region_units {south {u_clkrst u_spi u_regs}}
+
+# power grid
+set grid_ring_width 10.0
+set grid_ring_spacing 5.0
+set grid_ring_offset 4.0
+set grid_rail_width 0.44
+set grid_tm1_width 4.0
+set grid_tm2_width 4.0
+set grid_pitch 75.6
+set grid_offset 13.6
+set grid_sram_strap_width 2.6
+set grid_sram_strap_pitch 20.0
+
+# placement
+set signal_layers Metal2-Metal5
+set place_density 0.62
+set scan_chains 4
+set scan_balance 0.05
+set lockup_master sg13g2_dllrq_1
+set scan_swaps {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set place_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dll* sg13g2_sdf* sg13g2_antennanp}

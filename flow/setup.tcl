@@ -1,0 +1,195 @@
+# Layout session setup
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/geometry.tcl
+
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set_thread_count $::env(THREADS)
+
+proc step {text} {
+  puts "flow: $text"
+}
+
+proc fail {text} {
+  puts "flow: ERROR: $text"
+  exit 1
+}
+
+# Read the technology, the cell views and the slow corner
+proc read_views {} {
+  global tech_lef cell_lefs corner_libs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lib [dict get $corner_libs slow] {
+    read_liberty $lib
+  }
+}
+
+# Read constraints so that a name that matches nothing stops the flow. The
+# queries are wrapped for the length of the read, because OpenSTA only warns.
+proc read_constraints {files} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    rename $query strict_$query
+    proc $query {args} [string map [list QUERY $query] {
+      set result [strict_QUERY {*}$args]
+      if {[llength $result] == 0 && [lsearch -exact $args -quiet] < 0} {
+        lappend ::unmatched_constraints "QUERY $args"
+      }
+      return $result
+    }]
+  }
+  set ::unmatched_constraints {}
+  foreach file $files {
+    step "reading constraints $file"
+    read_sdc $file
+  }
+  foreach query $queries {
+    rename $query {}
+    rename strict_$query $query
+  }
+  if {[llength $::unmatched_constraints] > 0} {
+    foreach query $::unmatched_constraints {
+      puts "flow: constraint matches nothing: $query"
+    }
+    fail "[llength $::unmatched_constraints] constraints match nothing"
+  }
+}
+
+# Report endpoints that no constraint reaches, and stop on any; pins named
+# in skip (scan data pins before the stitch) are passed over
+proc check_constrained {{skip {}}} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints
+  set text [sta::redirect_string_end]
+  set open {}
+  set listing 0
+  foreach line [split $text \n] {
+    if {[regexp {unconstrained endpoints} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {$skip eq {} || ![string match $skip $pin]} {
+        lappend open $pin
+      }
+    } else {
+      set listing 0
+      if {[string trim $line] ne {}} {
+        puts $line
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    foreach pin [lrange $open 0 19] {
+      puts "flow: unconstrained endpoint $pin"
+    }
+    fail "[llength $open] unconstrained endpoints"
+  }
+}
+
+# Stop on any supply pin that is not on a supply net
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        if {$open < 20} {
+          puts "flow: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    fail "$open supply pins are not connected"
+  }
+}
+
+# Lane of an instance by its path, or -1; a flat netlist escapes the brackets
+proc lane_of {name} {
+  if {[regexp {^gen_lane\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
+    return $lane
+  }
+  return -1
+}
+
+# Core-side net of a pad, found by the pad's name and its core pin
+proc pad_core_net {key} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && [regexp "u_pad_${key}\$" [$inst getName]]} {
+      foreach pin {p2c c2p} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          return [$iterm getNet]
+        }
+      }
+      fail "pad [$inst getName] has no core-side net"
+    }
+  }
+  fail "no pad u_pad_$key"
+}
+
+proc sram_instances {} {
+  global sram_masters
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] >= 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Stop on a macro that is unplaced, off the grid, turned, outside the core
+# or on another macro
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros [sram_instances]
+  set faults 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      puts "flow: macro $name is not fixed"
+      incr faults
+    }
+    if {[lsearch -exact {R0 MX} [$inst getOrient]] < 0} {
+      puts "flow: macro $name has orientation [$inst getOrient]"
+      incr faults
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      puts "flow: macro $name is off the manufacturing grid"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "flow: macro $name lies outside the core"
+      incr faults
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] \
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts "flow: macro $name overlaps [$other getName]"
+        incr faults
+      }
+    }
+  }
+  if {[llength $macros] == 0} {
+    fail "no SRAM found"
+  }
+  if {$faults > 0} {
+    fail "$faults macro faults"
+  }
+}
