@@ -1,0 +1,288 @@
+// Loop unit
+
+module ddc_loop
+  import ddc_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  dump_bus_t                            dump_in,
+  input  logic [3:0]                           delay_shift,
+  input  logic [3:0]                           rate_shift,
+  input  logic [CHANNELS_PER_LANE*LANES-1:0]   fresh,
+  output update_bus_t                          update_out,
+  output logic [CHANNELS_PER_LANE*LANES-1:0]   lock_indicator
+);
+
+  localparam int CHANNELS = LANES * CHANNELS_PER_LANE;
+  localparam int SPACING = VISIT_CYCLES / LANES;
+
+  logic [4:0]         dump_channel;
+  logic               dump_first;
+  logic [31:0]        dump_delay;
+  logic [31:0]        dump_rate;
+  logic [15:0]        late_i;
+  logic [15:0]        late_q;
+  logic [15:0]        prompt_i;
+  logic [15:0]        prompt_q;
+  logic [15:0]        square_i;
+  logic [15:0]        square_q;
+  logic [7:0]         step;
+
+  logic [30:0]        i_square;
+  logic [30:0]        q_square;
+  logic [31:0]        pair_sum;
+  logic [31:0]        early_power;
+  logic               early_zero;
+  logic [31:0]        prompt_power;
+  logic [32:0]        early_minus_late;
+  logic [31:0]        late_minus_early;
+  logic [32:0]        power_sum;
+  logic [34:0]        power_triple;
+  logic               saturated;
+  logic               late_wins;
+  logic [33:0]        partial;
+  logic               power_zero;
+  logic               prompt_wins;
+  logic [4:0]         quotient;
+
+  logic [33:0]        single_partial;
+  logic               single_bit;
+  logic [33:0]        double_partial;
+  logic               high_bit;
+  logic               low_bit;
+  logic [6:0]         magnitude;
+  logic signed [7:0]  signed_magnitude;
+  logic signed [7:0]  discriminator;
+  logic signed [31:0] delay_step;
+  logic signed [31:0] rate_step;
+  logic signed [31:0] delay_correction;
+  logic signed [31:0] rate_correction;
+
+  logic               update_valid;
+  logic [4:0]         update_channel;
+  logic [31:0]        update_delay;
+  logic [31:0]        update_rate;
+
+  logic [1:0]         lock_count [CHANNELS];
+  logic [6:0]         dump_gap;
+
+  function automatic logic [30:0] square(input logic signed [15:0] value);
+    return 31'(value * value);
+  endfunction
+
+  // One restoring step: the quotient bit, then the partial remainder shifted for the next bit
+  function automatic logic [34:0] divide_step(input logic [33:0] remainder, input logic [32:0] divisor);
+    logic [34:0] trial;
+    trial = {1'b0, remainder} - {2'b00, divisor};
+    if (trial[34]) begin
+      return {1'b0, remainder[32:0], 1'b0};
+    end
+    return {1'b1, trial[32:0], 1'b0};
+  endfunction
+
+  // Two restoring steps at once: both outcomes of the second step are formed beside the first, then chosen
+  function automatic logic [35:0] divide_two_steps(input logic [33:0] remainder, input logic [32:0] divisor, input logic [34:0] triple);
+    logic [35:0] trial_single;
+    logic [35:0] trial_double;
+    logic [35:0] trial_triple;
+    trial_single = {2'b00, remainder} - {3'b000, divisor};
+    trial_double = {1'b0, remainder, 1'b0} - {3'b000, divisor};
+    trial_triple = {1'b0, remainder, 1'b0} - {1'b0, triple};
+    if (!trial_single[35] && !trial_triple[35]) begin
+      return {2'b11, trial_triple[32:0], 1'b0};
+    end
+    if (!trial_single[35]) begin
+      return {2'b10, trial_single[31:0], 2'b00};
+    end
+    if (!trial_double[35]) begin
+      return {2'b01, trial_double[32:0], 1'b0};
+    end
+    return {2'b00, remainder[31:0], 2'b00};
+  endfunction
+
+  // Hold the dump and run its steps
+  always_ff @(posedge clk) begin
+    if (dump_in.valid) begin
+      dump_channel <= dump_in.channel;
+      dump_first <= dump_in.first;
+      dump_delay <= dump_in.delay;
+      dump_rate <= dump_in.code_rate;
+      late_i <= dump_in.late_i;
+      late_q <= dump_in.late_q;
+      prompt_i <= dump_in.prompt_i;
+      prompt_q <= dump_in.prompt_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= {step[6:0], dump_in.valid};
+    end
+  end
+
+  // Square early, late and prompt in turn on one pair of squarers, and add each pair a cycle later
+  always_ff @(posedge clk) begin
+    if (dump_in.valid) begin
+      square_i <= dump_in.early_i;
+      square_q <= dump_in.early_q;
+    end else if (step[0]) begin
+      square_i <= late_i;
+      square_q <= late_q;
+    end else if (step[1]) begin
+      square_i <= prompt_i;
+      square_q <= prompt_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[0] | step[1] | step[2]) begin
+      i_square <= square(square_i);
+      q_square <= square(square_q);
+    end
+  end
+
+  assign pair_sum = {1'b0, i_square} + {1'b0, q_square};
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      early_power <= pair_sum;
+      early_zero <= i_square == '0 && q_square == '0;
+    end
+    if (step[3]) begin
+      prompt_power <= pair_sum;
+    end
+  end
+
+  // Form the divisor and the doubled magnitude of the difference from early power and the late squares. The quotient is 128 or more only when early or late power is zero, and then it is limited to 127 anyway, so division starts at quotient bit 6.
+  assign early_minus_late = {1'b0, early_power} - {2'b00, i_square} - {2'b00, q_square};
+  assign late_minus_early = {1'b0, i_square} + {1'b0, q_square} - early_power;
+
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      power_sum <= {1'b0, early_power} + {2'b00, i_square} + {2'b00, q_square};
+      saturated <= early_zero || (i_square == '0 && q_square == '0);
+      late_wins <= early_minus_late[32];
+    end
+    if (step[3]) begin
+      power_triple <= {2'b00, power_sum} + {1'b0, power_sum, 1'b0};
+    end
+  end
+
+  // Divide: one quotient bit while three times the divisor is formed, then two a cycle
+  assign {single_bit, single_partial} = divide_step(partial, power_sum);
+  assign {high_bit, low_bit, double_partial} = divide_two_steps(partial, power_sum, power_triple);
+
+  always_ff @(posedge clk) begin
+    if (step[2]) begin
+      if (early_minus_late[32]) begin
+        partial <= {1'b0, late_minus_early, 1'b0};
+      end else begin
+        partial <= {1'b0, early_minus_late[31:0], 1'b0};
+      end
+    end else if (step[3]) begin
+      partial <= single_partial;
+    end else if (step[4] | step[5]) begin
+      partial <= double_partial;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[3]) begin
+      quotient <= {quotient[3:0], single_bit};
+    end else if (step[4] | step[5]) begin
+      quotient <= {quotient[2:0], high_bit, low_bit};
+    end
+  end
+
+  // Compare prompt power for the lock indicator
+  always_ff @(posedge clk) begin
+    if (step[3]) begin
+      power_zero <= power_sum == '0;
+    end
+    if (step[4]) begin
+      prompt_wins <= {1'b0, prompt_power} > power_sum;
+    end
+  end
+
+  // Limit and sign the discriminator
+  assign magnitude = saturated ? 7'd127 : {quotient, high_bit, low_bit};
+  assign signed_magnitude = {1'b0, magnitude};
+
+  always_ff @(posedge clk) begin
+    if (step[6]) begin
+      if (power_zero) begin
+        discriminator <= '0;
+      end else if (late_wins) begin
+        discriminator <= -signed_magnitude;
+      end else begin
+        discriminator <= signed_magnitude;
+      end
+    end
+  end
+
+  // Scale the corrections and apply them to the dumped track word
+  assign delay_step = {{6{discriminator[7]}}, discriminator, 18'd0};
+  assign rate_step = {{14{discriminator[7]}}, discriminator, 10'd0};
+  assign delay_correction = delay_step >>> delay_shift;
+  assign rate_correction = rate_step >>> rate_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= step[7];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[7]) begin
+      update_channel <= dump_channel;
+      update_delay <= dump_delay + delay_correction;
+      update_rate <= dump_rate + rate_correction;
+    end
+  end
+
+  assign update_out.valid = update_valid;
+  assign update_out.channel = update_channel;
+  assign update_out.delay = update_delay;
+  assign update_out.code_rate = update_rate;
+
+  // Count dumps with prompt power above early plus late, cleared while the model is fresh
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_lock
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lock_count[c] <= 2'd0;
+      end else if (fresh[c]) begin
+        lock_count[c] <= 2'd0;
+      end else if (step[5] && dump_channel == 5'(c)) begin
+        if (!prompt_wins) begin
+          lock_count[c] <= 2'd0;
+        end else if (dump_first) begin
+          lock_count[c] <= 2'd1;
+        end else if (lock_count[c] != 2'd3) begin
+          lock_count[c] <= lock_count[c] + 2'd1;
+        end
+      end
+    end
+
+    assign lock_indicator[c] = (lock_count[c] == 2'd3) & ~fresh[c];
+  end
+
+  // Check the dump spacing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dump_gap <= 7'(SPACING);
+    end else if (dump_in.valid) begin
+      dump_gap <= 7'd1;
+    end else if (dump_gap < 7'(SPACING)) begin
+      dump_gap <= dump_gap + 7'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) dump_in.valid |-> dump_gap >= 7'(SPACING));
+
+endmodule

@@ -1,0 +1,131 @@
+// Pad ring
+
+module ddc_pads (
+  input  logic       core_clk,
+  input  logic       rst_n,
+  input  logic       pps,
+  output logic       irq,
+  output logic       lock,
+  input  logic       test_mode,
+  input  logic       scan_en,
+  input  logic       spi_sclk,
+  input  logic       spi_cs_n,
+  input  logic       spi_mosi,
+  output logic       spi_miso,
+  input  logic       smp_clk,
+  input  logic [7:0] smp_i,
+  input  logic [7:0] smp_q,
+  input  logic       res_clk,
+  output logic [7:0] res_data,
+  output logic       res_valid,
+  output logic       res_start,
+  input  logic       res_ready,
+
+  output logic       core_clk_core,
+  output logic       rst_n_core,
+  output logic       pps_core,
+  input  logic       irq_core,
+  input  logic       lock_core,
+  output logic       test_mode_core,
+  output logic       scan_en_core,
+  output logic       spi_sclk_core,
+  output logic       spi_cs_n_core,
+  output logic       spi_mosi_core,
+  input  logic       spi_miso_core,
+  output logic       smp_clk_core,
+  output logic [7:0] smp_i_core,
+  output logic [7:0] smp_q_core,
+  output logic       res_clk_core,
+  input  logic [7:0] res_data_core,
+  input  logic       res_valid_core,
+  input  logic       res_start_core,
+  output logic       res_ready_core,
+
+  output logic [3:0] scan_in,
+  input  logic [3:0] scan_out
+);
+
+  logic [7:0] res_data_drive;
+
+  // Take the scan inputs from the even sample bits
+  assign scan_in = {smp_i_core[6], smp_i_core[4], smp_i_core[2], smp_i_core[0]};
+
+  // Share the low result bits with the scan outputs in test mode
+  assign res_data_drive[3:0] = test_mode_core ? scan_out : res_data_core[3:0];
+  assign res_data_drive[7:4] = res_data_core[7:4];
+
+  // System pads, south
+  sg13g2_IOPadIn      u_pad_core_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(core_clk), .p2c(core_clk_core));
+  sg13g2_IOPadIn      u_pad_rst_n (.iovdd(), .iovss(), .vdd(), .vss(), .pad(rst_n), .p2c(rst_n_core));
+  sg13g2_IOPadIn      u_pad_pps (.iovdd(), .iovss(), .vdd(), .vss(), .pad(pps), .p2c(pps_core));
+  sg13g2_IOPadOut16mA u_pad_irq (.iovdd(), .iovss(), .vdd(), .vss(), .pad(irq), .c2p(irq_core));
+  sg13g2_IOPadOut16mA u_pad_lock (.iovdd(), .iovss(), .vdd(), .vss(), .pad(lock), .c2p(lock_core));
+  sg13g2_IOPadIn      u_pad_test_mode (.iovdd(), .iovss(), .vdd(), .vss(), .pad(test_mode), .p2c(test_mode_core));
+  sg13g2_IOPadIn      u_pad_scan_en (.iovdd(), .iovss(), .vdd(), .vss(), .pad(scan_en), .p2c(scan_en_core));
+
+  // SPI pads, south
+  sg13g2_IOPadIn      u_pad_spi_sclk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_sclk), .p2c(spi_sclk_core));
+  sg13g2_IOPadIn      u_pad_spi_cs_n (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_cs_n), .p2c(spi_cs_n_core));
+  sg13g2_IOPadIn      u_pad_spi_mosi (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_mosi), .p2c(spi_mosi_core));
+  sg13g2_IOPadOut16mA u_pad_spi_miso (.iovdd(), .iovss(), .vdd(), .vss(), .pad(spi_miso), .c2p(spi_miso_core));
+
+  // Sample pads, west and north
+  sg13g2_IOPadIn      u_pad_smp_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_clk), .p2c(smp_clk_core));
+  sg13g2_IOPadIn      u_pad_smp_i0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_i[0]), .p2c(smp_i_core[0]));
+  sg13g2_IOPadIn      u_pad_smp_i1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_i[1]), .p2c(smp_i_core[1]));
+  sg13g2_IOPadIn      u_pad_smp_i2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_i[2]), .p2c(smp_i_core[2]));
+  sg13g2_IOPadIn      u_pad_smp_i3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_i[3]), .p2c(smp_i_core[3]));
+  sg13g2_IOPadIn      u_pad_smp_i4 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_i[4]), .p2c(smp_i_core[4]));
+  sg13g2_IOPadIn      u_pad_smp_i5 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_i[5]), .p2c(smp_i_core[5]));
+  sg13g2_IOPadIn      u_pad_smp_i6 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_i[6]), .p2c(smp_i_core[6]));
+  sg13g2_IOPadIn      u_pad_smp_i7 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_i[7]), .p2c(smp_i_core[7]));
+  sg13g2_IOPadIn      u_pad_smp_q0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_q[0]), .p2c(smp_q_core[0]));
+  sg13g2_IOPadIn      u_pad_smp_q1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_q[1]), .p2c(smp_q_core[1]));
+  sg13g2_IOPadIn      u_pad_smp_q2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_q[2]), .p2c(smp_q_core[2]));
+  sg13g2_IOPadIn      u_pad_smp_q3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_q[3]), .p2c(smp_q_core[3]));
+  sg13g2_IOPadIn      u_pad_smp_q4 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_q[4]), .p2c(smp_q_core[4]));
+  sg13g2_IOPadIn      u_pad_smp_q5 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_q[5]), .p2c(smp_q_core[5]));
+  sg13g2_IOPadIn      u_pad_smp_q6 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_q[6]), .p2c(smp_q_core[6]));
+  sg13g2_IOPadIn      u_pad_smp_q7 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(smp_q[7]), .p2c(smp_q_core[7]));
+
+  // Results pads, east
+  sg13g2_IOPadIn      u_pad_res_clk (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_clk), .p2c(res_clk_core));
+  sg13g2_IOPadOut16mA u_pad_res_data0 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_data[0]), .c2p(res_data_drive[0]));
+  sg13g2_IOPadOut16mA u_pad_res_data1 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_data[1]), .c2p(res_data_drive[1]));
+  sg13g2_IOPadOut16mA u_pad_res_data2 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_data[2]), .c2p(res_data_drive[2]));
+  sg13g2_IOPadOut16mA u_pad_res_data3 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_data[3]), .c2p(res_data_drive[3]));
+  sg13g2_IOPadOut16mA u_pad_res_data4 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_data[4]), .c2p(res_data_drive[4]));
+  sg13g2_IOPadOut16mA u_pad_res_data5 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_data[5]), .c2p(res_data_drive[5]));
+  sg13g2_IOPadOut16mA u_pad_res_data6 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_data[6]), .c2p(res_data_drive[6]));
+  sg13g2_IOPadOut16mA u_pad_res_data7 (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_data[7]), .c2p(res_data_drive[7]));
+  sg13g2_IOPadOut16mA u_pad_res_valid (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_valid), .c2p(res_valid_core));
+  sg13g2_IOPadOut16mA u_pad_res_start (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_start), .c2p(res_start_core));
+  sg13g2_IOPadIn      u_pad_res_ready (.iovdd(), .iovss(), .vdd(), .vss(), .pad(res_ready), .p2c(res_ready_core));
+
+  // Supply pads
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_w0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_n0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_n1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_n0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_n1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_n0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_n1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_n2 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_n0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_n1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_n2 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_n3 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_e0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_e0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_e0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_e0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_s0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_s1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_s0 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_s1 (.iovdd(), .iovss(), .vdd(), .vss());
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_s0 (.iovdd(), .iovss(), .vdd(), .vss());
+
+endmodule
