@@ -138,7 +138,9 @@ over 1 and the sign bit makes it negative.
 Four consecutive sample times form one 64-bit window word. Sample time
 4m + t lies in bits 16t + 15 to 16t of word m, as ``{smp_q[7:0],
 smp_i[7:0]}``. Word m is written to address m mod 256 of every lane's window
-SRAM. The first sample after the capture leaves reset has sample time 0.
+SRAM. The capture's reset synchronizer releases it at the second rising edge
+of ``smp_clk`` after ``rst_n`` and ``CTRL`` bit 0 are both released, and the
+sample registered at the next edge, the first out of reset, has sample time 0.
 
 A block is 256 sample times, so block B holds words 64B to 64B + 63. The
 block tick marks the arrival of the last word of a block, once every 2,150.5

@@ -20,7 +20,6 @@ module ddc_capture
   output logic         running
 );
 
-  logic [15:0] sample;
   logic [47:0] assembly;
   logic [63:0] held_word;
   logic [1:0]  slot;
@@ -42,16 +41,17 @@ module ddc_capture
   logic        pps_last;
   logic [29:0] pps_words;
 
-  // Register the sample pins and shift them into the word
+  // Register the sample pins into the word
+  // The pins go straight into the word registers, so the first edge out of
+  // reset carries sample time 0 and no sample taken in reset is kept.
   always_ff @(posedge sample_clk) begin
-    sample <= {smp_q, smp_i};
-    assembly <= {sample, assembly[47:16]};
+    assembly <= {smp_q, smp_i, assembly[47:16]};
   end
 
   // Hold every fourth sample time as a word
   always_ff @(posedge sample_clk) begin
     if (slot == 2'd3) begin
-      held_word <= {sample, assembly};
+      held_word <= {smp_q, smp_i, assembly};
     end
   end
 
