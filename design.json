@@ -59,13 +59,26 @@
   "bench": {
     "top": "ddc_tb",
     "files": [
+      "tb/ddc_tb_pkg.sv",
+      "tb/ddc_tb_spi.sv",
+      "tb/ddc_tb_samples.sv",
+      "tb/ddc_tb_results.sv",
       "tb/ddc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=reset_each",
+      "+test=reset_all +seed=3",
+      "+test=commit_phases",
+      "+test=backpressure",
+      "+test=disabled_load",
+      "+test=spi_abort"
     ]
   },
   "spec": "doc/plan.rst",
@@ -77,9 +90,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/ddc_chip_func.sdc"
+      "constraints/ddc_chip_func.sdc",
+      "constraints/ddc_chip_shift.sdc"
     ]
   },
   "goal": {
