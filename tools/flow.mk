@@ -20,7 +20,7 @@ define run_stage
 	@mkdir -p $(STAGE_DIR)/logs
 	@echo "stage: $(1)"
 	@set -o pipefail; start=$$(date +%s); \
-	  if $(2) 2>&1 | tee $(STAGE_DIR)/logs/$(1).log | { grep --line-buffered -E '^(flow|synth|check|picture): |ERROR' || true; }; \
+	  if $(2) 2>&1 | tee $(STAGE_DIR)/logs/$(1).log | { grep --line-buffered -E '^(flow|synth|check|picture|eqcheck): |ERROR' || true; }; \
 	  then status=0; else status=$$?; fi; \
 	  end=$$(date +%s); \
 	  echo "$(1) $$((end - start)) s exit $$status" >> $(STAGE_DIR)/logs/times.txt; \
@@ -31,6 +31,7 @@ endef
 # synthesis
 $(STAGE_DIR)/synth.v: $(STAGE_DIR)/synth.stamp
 	$(call run_stage,synth,env DESIGN_TOP=$(DESIGN) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(STAGE_DIR)/reports \
+	  SYNTH_STAGES=$(abspath $(STAGE_DIR)/synth_stages) \
 	  THREADS=$(THREADS) SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_INCLUDE_DIRS="$(abspath $(RTL_INCLUDE_DIRS))" \
 	  SYNTH_PARAMETERS="$(RTL_PARAMETERS)" SYNTH_SDC=$(abspath $(firstword $(SDC_FILES))) \
 	  SYNTH_EFFORT=$(SYNTH_EFFORT) FLOW_DIR=$(abspath flow) $(SYNTH_TOOL) $(SYNTH_SCRIPT))
@@ -50,6 +51,17 @@ $(STAGE_DIR)/pdn.odb: $(STAGE_DIR)/pdn.stamp
 
 $(STAGE_DIR)/place.odb $(STAGE_DIR)/place.def &: $(STAGE_DIR)/place.stamp
 	$(call run_stage,place,$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/place.tcl)
+
+$(STAGE_DIR)/cts.odb $(STAGE_DIR)/cts.def &: $(STAGE_DIR)/cts.stamp
+	$(call run_stage,cts,$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/cts.tcl)
+
+$(STAGE_DIR)/grt.odb: $(STAGE_DIR)/grt.stamp
+	$(call run_stage,grt,$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/grt.tcl)
+
+# netlist of a layout stage, for the equivalence check
+$(STAGE_DIR)/%.v: $(STAGE_DIR)/%.odb flow/netlist.tcl
+	$(call run_stage,$*_netlist,$(LAYOUT_ENV) NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) \
+	  $(LAYOUT_TOOL) -exit flow/netlist.tcl)
 
 $(STAGE_DIR)/check_floorplan.txt: $(STAGE_DIR)/place.odb flow/check_floorplan.tcl flow/settings.tcl flow/geometry.tcl
 	$(call run_stage,check_floorplan,$(LAYOUT_ENV) CHECK_DB=$(abspath $(STAGE_DIR)/place.odb) \

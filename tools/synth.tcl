@@ -48,7 +48,9 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# inner stages, which guide the equivalence check
+file delete -force $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 # reports
 report_results
