@@ -16,9 +16,14 @@ RTL_PARAMETERS ?= LANES=4
 SDC_FILES ?= constraints/ddc_chip_func.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/geometry.tcl
 
-include tools/flow.mk
+# clock ports, and the test pins held in functional mode
+CLOCK_PORTS := core_clk smp_clk res_clk spi_sclk
+FUNC_CONSTANTS := scan_en=0 test_mode=0
 
-.PHONY: all synth outline floorplan pdn place check-floorplan picture early cts route gds signoff test clean FORCE
+include tools/flow.mk
+include tools/eqcheck.mk
+
+.PHONY: all synth outline floorplan pdn place check-floorplan picture eqcheck early cts grt route gds signoff test clean FORCE
 
 all: place
 
@@ -27,6 +32,8 @@ outline: $(STAGE_DIR)/outline.tcl
 floorplan: $(STAGE_DIR)/floorplan.odb
 pdn: $(STAGE_DIR)/pdn.odb
 place: $(STAGE_DIR)/place.def
+cts: $(STAGE_DIR)/cts.def
+grt: $(STAGE_DIR)/grt.odb
 check-floorplan: $(STAGE_DIR)/check_floorplan.txt
 
 # stamps: each holds the hash of what its stage reads
@@ -45,6 +52,12 @@ $(STAGE_DIR)/pdn.stamp: $(STAGE_DIR)/floorplan.odb FORCE
 $(STAGE_DIR)/place.stamp: $(STAGE_DIR)/pdn.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),)
 
+$(STAGE_DIR)/cts.stamp: $(STAGE_DIR)/place.odb FORCE
+	$(call content_stamp,$(STAGE_DIR)/place.odb $(SDC_FILES) flow/cts.tcl $(FLOW_COMMON),)
+
+$(STAGE_DIR)/grt.stamp: $(STAGE_DIR)/cts.odb FORCE
+	$(call content_stamp,$(STAGE_DIR)/cts.odb $(SDC_FILES) flow/grt.tcl $(FLOW_COMMON),)
+
 # layout picture of the placed design, cut to a few colours to keep it small
 picture: $(STAGE_DIR)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(STAGE_DIR)/place.def) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
@@ -52,10 +65,11 @@ picture: $(STAGE_DIR)/place.def flow/picture.tcl
 	convert $(STAGE_DIR)/layout.png -colors 32 doc/layout.png
 
 # constraints and floorplan of the placed design before routing
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(STAGE_DIR)/place.def
-	signoff run signoff/$(DESIGN).toml --early $(STAGE_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/place.def --out $(BUILD)/ci/early
 
-cts route gds signoff:
+route gds signoff:
 	@echo "$@: not in the flow yet"; exit 1
 
 test:

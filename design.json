@@ -92,8 +92,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/ddc_chip_func.sdc",
-      "constraints/ddc_chip_shift.sdc"
+      "constraints/ddc_chip_func.sdc"
     ]
   },
   "goal": {

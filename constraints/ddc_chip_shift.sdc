@@ -86,9 +86,3 @@ set_false_path -hold -from [get_ports rst_n]
 # it to one scan period.
 set_max_delay -ignore_clock_latency $scan_period -from [get_ports pps]
 set_false_path -hold -from [get_ports pps]
-
-# The frame latch still reaches the SPI request registers' resets through the
-# synthesized test-mode bypass, although rst_n alone drives them in this mode.
-# Bound that crossing to one scan period.
-set_max_delay -ignore_clock_latency $scan_period -from [named get_cells u_clkrst.u_frame_latch] -to [get_clocks scan_clk]
-set_false_path -hold -from [named get_cells u_clkrst.u_frame_latch] -to [get_clocks scan_clk]

@@ -113,3 +113,13 @@ set scan_swaps {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set place_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dll* sg13g2_sdf* sg13g2_antennanp}
+
+# clock tree
+set cts_cluster_size 8
+set cts_cluster_diameter 60.0
+set cts_buffer_distance 400.0
+set cts_max_skew 0.15
+set cts_hold_margin 0.1
+
+# global route
+set grt_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}

@@ -61,6 +61,20 @@ proc read_constraints {files} {
   }
 }
 
+# Tell whether a maximum delay bounds the paths into a pin. The timer lists
+# an asynchronous input's first synchronizer stage as unconstrained although
+# set_max_delay bounds it.
+proc bounded {pin} {
+  set pins [get_pins -quiet $pin]
+  if {[llength $pins] == 0} {
+    return 0
+  }
+  sta::redirect_string_begin
+  report_checks -to $pins -path_delay max -format end
+  set text [sta::redirect_string_end]
+  return [expr {[string first "max_delay" $text] >= 0}]
+}
+
 # Report endpoints that no constraint reaches, and stop on any; pins named
 # in skip (scan data pins before the stitch) are passed over
 proc check_constrained {{skip {}}} {
@@ -73,7 +87,7 @@ proc check_constrained {{skip {}}} {
     if {[regexp {unconstrained endpoints} $line]} {
       set listing 1
     } elseif {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
-      if {$skip eq {} || ![string match $skip $pin]} {
+      if {($skip eq {} || ![string match $skip $pin]) && ![bounded $pin]} {
         lappend open $pin
       }
     } else {
@@ -192,4 +206,56 @@ proc check_macros {} {
   if {$faults > 0} {
     fail "$faults macro faults"
   }
+}
+
+# Earliest rising clock arrival at a pin, or {} where no clock reaches it.
+# The late figure also holds data that passes the clock gates' enables.
+proc clock_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {[regexp {\^\) r ([-0-9.]+):} $text -> early]} {
+    return $early
+  }
+  return {}
+}
+
+# Clock arrival at each SRAM clock pin against that at the registers that
+# capture its read data, so that the tree can be seen to balance them
+proc sram_clock_report {file} {
+  set out [open $file w]
+  puts $out [format "%-48s %-5s %8s %8s %8s %8s %5s" sram pin sram_ns first_ns last_ns slack_ns ends]
+  set worst 0.0
+  foreach inst [sram_instances] {
+    foreach pin_name {A_CLK B_CLK} {
+      set pin [get_pins -quiet "[$inst getName]/$pin_name"]
+      if {[llength $pin] == 0 || [clock_arrival $pin] eq {}} {
+        continue
+      }
+      set sram_arrival [clock_arrival $pin]
+      set arrivals {}
+      set slack {}
+      foreach path [find_timing_paths -from $pin -path_delay max -group_path_count 200 -endpoint_path_count 1] {
+        set clock_pin [get_property $path endpoint_clock_pin]
+        if {$clock_pin eq "" || [clock_arrival $clock_pin] eq {}} {
+          continue
+        }
+        lappend arrivals [clock_arrival $clock_pin]
+        if {$slack eq {}} {
+          set slack [get_property $path slack]
+        }
+      }
+      if {[llength $arrivals] == 0} {
+        continue
+      }
+      set arrivals [lsort -real $arrivals]
+      set first [lindex $arrivals 0]
+      set last [lindex $arrivals end]
+      set worst [expr {max($worst, abs($sram_arrival - $first), abs($last - $sram_arrival))}]
+      puts $out [format "%-48s %-5s %8.3f %8.3f %8.3f %8.3f %5d" [get_full_name [get_cells -of_objects $pin]] \
+        $pin_name $sram_arrival $first $last $slack [llength $arrivals]]
+    }
+  }
+  close $out
+  step [format "SRAM clock pins within %.3f ns of their capture registers" $worst]
 }

@@ -182,12 +182,6 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so rst_n resets every register directly; the tester holds it high through shift and capture"
 
-[[crossing]]
-scheme = "other"
-from = ["u_clkrst.u_frame_latch"]
-modes = ["shift"]
-reason = "in test mode rst_n alone drives the SPI registers' resets; the latch reaches them only through the redundant term of the synthesized bypass, and sets only while spi_cs_n is high"
-
 # Scan is added after synthesis.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
