@@ -1,0 +1,7 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_wns_ns,overflow_tracks,drc,std_cell_area_um2,cells,note
+first_synthesis,2026-12-23,b046dcd,synthesis,,,,,,790168,50871,"LANES 4; outline 1789.92 x 1746.36 um core from the first area"
+placement_scan_paths,2026-12-23,b046dcd,placement,-28.1,-114,,,,,,"scan-data arcs timed in functional mode"
+placement_scan_bounded,2026-12-24,38495d3,placement,+0.667,0,,,,717014,48585,"scan-data paths bounded; ideal clocks"
+spine_width,2026-12-23,b046dcd,global route,,,,5760,,,,"spine 220 to 300 um: 17747 to 5760 tracks before the tree"
+cts_trial,2026-12-24,38495d3,clock tree,+0.462,0,+0.102,,,,,"cluster 8, distance 400 um, max skew 0.15 ns, hold margin 0.1 ns"
+grt_trial,2026-12-24,38495d3,global route,+0.223,0,-0.059,1822,,,,"adjustments 0.4/0.3/0.15/0.15; 96% of overflow in the spine"
