@@ -72,8 +72,20 @@ early: $(STAGE_DIR)/place.def
 route gds signoff:
 	@echo "$@: not in the flow yet"; exit 1
 
+# model self-tests, generated cases, and the bench at each lane count side by side
+BENCH_JOBS ?= 4
 test:
-	@echo "test: no tests yet"; exit 1
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	@mkdir -p $(BUILD)/test
+	@status=0; \
+	  for lanes in 4 3 5; do \
+	    LANES=$$lanes JOBS=$(BENCH_JOBS) tb/run_bench.sh > $(BUILD)/test/bench_lanes$$lanes.txt 2>&1 & \
+	  done; \
+	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  cat $(BUILD)/test/bench_lanes4.txt $(BUILD)/test/bench_lanes3.txt $(BUILD)/test/bench_lanes5.txt; \
+	  grep -h -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/test/bench_lanes*.txt | \
+	    awk '{p += $$1; f += $$3} END {print p " passed, " f " failed"; exit (f > 0)}' && exit $$status
 
 clean:
 	rm -rf $(STAGE_DIR)

@@ -75,6 +75,7 @@
       "+test=registers",
       "+test=reset_each",
       "+test=reset_all +seed=3",
+      "+test=reset_all +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=commit_phases",
       "+test=backpressure",
       "+test=disabled_load",

@@ -1,12 +1,10 @@
 #!/usr/bin/env bash
-# Build the top-level testbench in Verilator and run each of its runs
-#
-# Usage: tb/run_bench.sh [RUN ...]   (a run is its plusargs, such as "+test=registers")
-# LANES=3 builds the bench for another lane count; JOBS sets the build's cores.
+# Top-level testbench in Verilator
 
 set -u
 cd "$(dirname "$0")/.."
 
+# Lane count, build cores, and runs as plusargs on the command line
 lanes=${LANES:-4}
 jobs=${JOBS:-2}
 build=build/bench/verilator_lanes${lanes}
