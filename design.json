@@ -79,7 +79,8 @@
       "+test=commit_phases",
       "+test=backpressure",
       "+test=disabled_load",
-      "+test=spi_abort"
+      "+test=spi_abort",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

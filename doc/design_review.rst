@@ -6,7 +6,10 @@ working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second review of the plan added cases S1 to S5.
 Each finding below names its fix and the test or run that covers it. The
-status column gives the result on the design as it now stands.
+status column gives the result on the design as it now stands: the bench
+runs at commit level on the RTL, the flow figures on the placed design, and a
+clock tree and global route trial. The bench runs named here are described
+in the testbench's README.
 
 First review
 ------------
@@ -31,7 +34,7 @@ First review
      - Assertion in the loop unit that no two dumps arrive within
        floor(280 / L) cycles; ``update_cycles`` of the workload run;
        elaboration and short runs at L = 3 and 5.
-     - open
+     - passed
    * - R2
      - The update slot counted from the dump ignored the pipeline drain and
        could fall on a host write, so the update waited.
@@ -40,15 +43,16 @@ First review
        reserved slot, host accesses on odd cycles.
      - Lane assertion that every update is written in its reserved slot;
        workload run with shadow writes during dumps.
-     - open
+     - passed
    * - R3
      - The lane's write-back of the delay after the update lost the
        residual, so the loop never closed.
      - serious
      - Write-back at visit cycle 264, update at cycle 1 of the next visit.
      - Records of the workload match the model, whose next delay includes
-       the correction.
-     - open
+       the correction; the directed runs check that each record's delay
+       carries the last correction.
+     - passed
    * - R4
      - SRAMs on the lane's gated clock lost window words between rounds, and
        a disabled lane never took host writes.
@@ -56,7 +60,7 @@ First review
      - Each SRAM has its own gate, enabled on every access; lanes start
        only once the window holds 1,280 sample times.
      - ``disabled_load`` run; the workload with gating between rounds.
-     - open
+     - passed
    * - R5
      - A commit at the next visit mixed two models in one dump, and a shadow
        write after a commit changed the pending model.
@@ -64,7 +68,7 @@ First review
      - Commits name a target block on a dump boundary; records carry the
        bank; shadow writes are refused while a commit is pending.
      - ``commit_phases`` run.
-     - open
+     - passed
    * - R6
      - The SPI reset released by a synchronizer on the idle ``spi_sclk``
        lost the first bits of the first frame, and a cut frame misaligned the
@@ -73,7 +77,7 @@ First review
      - Frame logic held in reset while ``spi_cs_n`` is high, released by its
        falling edge, timed as recovery against ``spi_sclk``.
      - ``spi_abort`` run; recovery check in sign-off timing.
-     - open
+     - bench passed; recovery check not yet run
    * - R7
      - The locked ceiling of 62,000 cells would let synthesis reach 93,000.
      - serious as reported
@@ -81,53 +85,53 @@ First review
        runaway synthesis. The design is sized by ``LANES``, and the measured
        count is reported against 31,000.
      - First synthesis cell count in the run table.
-     - open
+     - open: 48,585 cells
    * - R8
      - A 130 um spine carried 533 to 593 wires against 541 tracks.
      - serious
-     - Shared dump bus and broadcast update bus; a 200 um spine with about
-       350 wires on 830 tracks.
+     - Shared dump bus and broadcast update bus; the spine was widened from
+       about 200 um to 300 um after the first global route.
      - Global route of the first placement: congestion at the spine.
-     - open
+     - open: 1,822 tracks of overflow, 96% in the spine
    * - R9
      - A band sized by the global 53% holds less than one lane's logic.
      - serious
      - Bands sized from each lane's synthesized area; lanes may spill into
        the spine.
      - Placement density per band and the utilization figure.
-     - open
+     - 52.6% measured
    * - R10
      - Lane 2, not lane 0, is farthest from the loop unit (about 1,700 um).
      - minor
      - A register stage at each band entry and one at the spine.
      - Placed timing of the dump and update paths to lane 2.
-     - open
+     - placed setup met
    * - R11
      - The results outputs miss the 2 ns hold at the fast corner (about
        1.82 ns with the 16 mA pad).
      - minor
      - 16 mA pads and about 0.3 ns of added delay on each ``res_*`` path.
      - Sign-off output hold at the fast corner.
-     - open
+     - not yet run
    * - R12
      - One chain per lane leaves a chain empty at three lanes.
      - minor
      - Chains balanced by flip-flop count for any lane count.
      - Chain lengths from the floorplan and scan check.
-     - open
+     - passed: 1,700, 1,700, 1,700, 1,699
    * - R13
      - ``lock`` was high with no channel enabled.
      - minor
      - ``lock`` also needs at least one enabled channel.
      - ``registers`` run reads ``lock`` low after reset.
-     - open
+     - passed
    * - R14
      - The SPI input delay named no edge, so timing against the rising edge
        gained 50 ns of false margin.
      - minor
      - Input delay against the falling edge of ``spi_sclk``.
      - The functional SDC and early sign-off.
-     - open
+     - passed (early sign-off)
 
 Second review
 -------------
@@ -150,7 +154,7 @@ Second review
        ahead; past targets are refused; ``BLOCK`` is readable; the model's
        delay and phases hold at the target block's first sample.
      - ``commit_phases`` run, with records checked against the model.
-     - open
+     - passed
    * - S2
      - A gated or reset lane on a lane-to-lane dump bus blocked or corrupted
        other lanes' dumps.
@@ -158,9 +162,10 @@ Second review
      - The dump bus is an OR of the lanes' outputs; every bus stage runs on
        the ungated clock and resets only with the core domain; a stopped or
        reset lane drives zeros.
-     - ``reset_each`` run: a lane held in reset while the other lanes'
-       records keep matching.
-     - open
+     - ``reset_each`` run: each lane held in reset while the other lanes'
+       records keep matching, and the monitors of lanes 0 and 1 read with
+       the other lanes in reset.
+     - passed
    * - S3
      - A commit to a disabled channel waited for a dump that never came, and
        enabling first ran four visits on an undefined model.
@@ -169,7 +174,7 @@ Second review
        enabled, and carry the enable; the first visit starts from the model
        with zero sums and lock count.
      - ``disabled_load`` run.
-     - open
+     - passed
    * - S4
      - Capture cycles (test mode with ``scan_en`` low) were timed in neither
        mode, so hold between domains sharing the test clock went unchecked.
@@ -177,7 +182,7 @@ Second review
      - The shift-mode constraints leave ``scan_en`` free, so shift and
        capture paths are both timed on ``scan_clk``.
      - Shift-mode timing after the clock tree.
-     - open
+     - not yet timed after the tree
    * - S5
      - ``rst_n`` rising in the middle of an SPI frame released the frame
        logic mid-frame, so a read could decode as a write.
@@ -185,4 +190,4 @@ Second review
      - A reset latch, cleared by ``rst_n`` low and set by ``spi_cs_n`` high,
        holds the frame logic in reset until a new frame starts.
      - ``spi_abort`` run with ``rst_n`` released mid-frame.
-     - open
+     - passed

@@ -296,7 +296,7 @@ Floorplan
 The core is an L: its bounding box less the northeast third in each
 direction, which stays free of cells, routing and straps for the next
 revision's converters. The SRAMs are 784.48 um wide, so two columns and a
-200 um spine fill the width. A west column, flush with the west core edge,
+spine fill the width. A west column, flush with the west core edge,
 holds lanes 0 to 2, each lane's window and state SRAMs bounding its logic band
 above and below, with neighbouring lanes' SRAMs back to back. An east column
 in the south band holds lane 3 at the bottom and the FIFO under the notch,
@@ -306,11 +306,30 @@ scan chains and the host ports, about 350 wires. A band about 80 um high
 along the south edge holds the clock root, the resets, the SPI port and the
 register file next to their pads.
 
-The die is set by the pad ring on its east and west sides: 16 pads, two
-corners, the bond pads and the seal ring need about 1,920 um. The outline of
-the core is fixed at the first synthesis, so that standard cells fill 53% of
-the area left by macros, halos and the notch; its derivation is in the run
-record of that synthesis.
+The outline of the core follows from the synthesized area. The flow takes
+the cell area after the scan swap, adds 6% for placement repair, and sizes
+the core so that standard cells fill 53% of the area left by SRAMs, halos and
+the notch. The width is two SRAM columns of 784.48 um and the spine, so the
+height follows. The spine is 300 um wide, because the first global route
+overflowed by 17,747 tracks at about 220 um; lanes 0 to 2 may spill into its
+west 40%.
+
+===================================  ====================================
+item                                 figure (48,585 cells)
+===================================  ====================================
+cell area to place, with repair      865,132 um2
+core                                 1,869.12 x 1,564.92 um
+notch                                623.04 x 521.64 um
+L-shaped core                        2,600,021 um2
+SRAMs                                670,945 um2
+halos outside the SRAMs              292,941 um2
+area left for cells                  1,636,134 um2
+die                                  2,600 x 2,300 um
+===================================  ====================================
+
+The die is wider than the core needs on its east and west sides only by the
+pad ring: 16 pads of 80 um, two corners of 180 um, the bond pads and the seal
+ring.
 
 The power grid is a TopMetal2 and TopMetal1 mesh over the L with a core ring
 fed by the six VDD and six VSS pads, Metal1 rails and Metal5 straps over each

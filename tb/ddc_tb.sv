@@ -1317,6 +1317,11 @@ module ddc_tb #(
       commit_channel(lane * CHANNELS_PER_LANE + 5, target, 4);
     end
     expect_read(REG_CH_PENDING, pending_mask());
+
+    note("shadow write to a lane 0 channel with its commit pending");
+    read(REG_REFUSED, refused_before);
+    write(model_address(0, 1, 1), 32'h2222_2222);
+    expect_read(REG_REFUSED, refused_before + 32'd1);
     wait_started();
     wait_block(bench_block() + 4);
     check_channel_registers("after the lane resets");
@@ -1341,6 +1346,30 @@ module ddc_tb #(
     wait_block(20);
     if (replay_checks == 0) fail("no replay record after the capture reset was compared");
     check_channel_registers("after the capture reset");
+
+    note("monitors of lane 0 alone, then of lane 1 alone");
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [31:0] others;
+      others = ((32'h1 << LANES) - 32'h1) & ~(32'h1 << lane);
+      write(REG_CTRL, others << 8);
+      for (int other = 0; other < LANES; other++) begin
+        if (other == lane) continue;
+        if (other == 0) replay_recording = 0;
+        lane_reset_bookkeeping(other);
+      end
+      read(REG_BUSY_MAX, data);
+      read(REG_SWITCH_IDLE_MAX, data);
+      read(REG_UPDATE_MAX, data);
+      wait_block(next_dump_block(1) + 1);
+      check_monitors($sformatf("lane %0d alone", lane));
+      write(REG_CTRL, 32'h0);
+      if (lane == 0) begin
+        target = next_target(2);
+        commit_channel(CHANNELS_PER_LANE, target, 3);
+        commit_channel(CHANNELS_PER_LANE + 5, target, 4);
+        wait_started();
+      end
+    end
 
     note("chip reset in mid-traffic");
     write(REG_IRQ_ENABLE, 32'hF);
@@ -1672,6 +1701,62 @@ module ddc_tb #(
   endtask
 
 
+  // Test mode: every domain on core_clk and resets straight from rst_n
+  logic [7:0] forced_sample = '0;
+  logic forced_mosi = 1'b0;
+
+  task automatic test_test_mode();
+    logic [55:0] frame;
+    logic [7:0] pattern;
+    watchdog_limit = 2.0e5;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    wait_cycles(8);
+
+    note("scan inputs reach the scan outputs in test mode");
+    for (int i = 0; i < 16; i++) begin
+      pattern = 8'($urandom);
+      forced_sample = pattern;
+      force smp_i = forced_sample;
+      #(1.0);
+      if (res_data[3:0] !== {pattern[6], pattern[4], pattern[2], pattern[0]})
+        fail($sformatf("test mode: res_data[3:0] %b for smp_i %b", res_data[3:0], pattern));
+    end
+    release smp_i;
+
+    // Change each bit just after a rising edge of core_clk, and release rst_n
+    // just after a falling edge with the first bit already on spi_mosi. Only
+    // frame logic clocked on the rising edge then takes the frame as sent.
+    note("a write frame shifted on core_clk enables the pps interrupt");
+    frame = {8'h02, REG_IRQ_ENABLE, 32'h0000_0008};
+    @(negedge core_clk);
+    #(0.5);
+    forced_mosi = frame[55];
+    force spi_mosi = forced_mosi;
+    rst_n = 1'b1;
+    for (int i = 54; i >= 0; i--) begin
+      @(posedge core_clk);
+      #(0.5);
+      forced_mosi = frame[i];
+    end
+    @(posedge core_clk);
+    #(0.5);
+    forced_mosi = 1'b0;
+    wait_cycles(16);
+    if (irq !== 1'b0) fail("test mode: irq high before the pps edge");
+    pps = 1'b1;
+    wait_cycles(8);
+    pps = 1'b0;
+    wait_cycles(8);
+    if (irq !== 1'b1) fail("test mode: irq low after a pps edge with IRQ_ENABLE bit 3 written");
+    if (lock !== 1'b0) fail("test mode: lock high with no channel enabled");
+    release spi_mosi;
+    rst_n = 1'b0;
+    wait_cycles(4);
+    test_mode = 1'b0;
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
@@ -1688,6 +1773,7 @@ module ddc_tb #(
       "reset_all": test_reset_all();
       "backpressure": test_backpressure();
       "spi_abort": test_spi_abort();
+      "test_mode": test_test_mode();
       default: test_case(test_name);
     endcase
     samples.stop();
