@@ -18,8 +18,9 @@ global route as trials.
 
 ## Targets and results
 
-Figures come from commit `1fc42df` (flow and equivalence) and `b589f79`
-(bench), with the run that produced each.
+Figures come from commit `1fc42df` (flow and equivalence) and `65db2e6`
+(bench, coverage and mutants), with the run that produced each. The RTL is
+the same at both.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -35,8 +36,8 @@ Figures come from commit `1fc42df` (flow and equivalence) and `b589f79`
 | scan chains balanced | within 5% | 1,700/1,700/1,700/1,699 | floorplan check | met |
 | equivalence of the placed netlist to the RTL | proved | proved in 8 s | `make eqcheck` | met |
 | early sign-off of constraints | pass | PARTIAL (lock, sdc, constrained, exceptions pass) | `make early` | met |
-| mutants, all modules | 26 of 30 | 23 of 30 | sign-off mutants | open |
-| mutants, control logic | 14 of 20 | passed | sign-off mutants | met |
+| mutants, all modules | 26 of 30 | 26 of 30 | sign-off mutants | met |
+| mutants, control logic | 14 of 20 | 19 of 20 | sign-off mutants | met |
 | coverage | 90% lines and branches | passed | sign-off coverage | met |
 | routing, DRC, LVS, IR drop, EM, sign-off timing | clean | not run | | open |
 
@@ -47,7 +48,7 @@ Run records are in `runs/`, with the run table in `runs/runs.csv`.
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
 table (`doc/design_review.rst`), the bit-exact reference model and its
 generated cases, the full RTL at four lanes, the self-checking testbench with
-its eight runs, constraints by mode, and the flow through placement on the
+its ten runs, constraints by mode, and the flow through placement on the
 designed floorplan with scan inserted and stitched, proved equal to the RTL.
 
 Open:
@@ -56,7 +57,7 @@ Open:
   because three would serve only 18 of the 24 channels.
 - Global route overflows in the spine; the spine needs more width or the
   lanes must shrink.
-- Four more mutants must be caught by better tests.
+- Four mutants survive; `tb/README.rst` lists them.
 - Detailed routing, the GDS with seal ring and fill, and a full sign-off run
   are not done. Each miss stands in `signoff/pending` once that run exists.
 
@@ -69,7 +70,7 @@ from `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make test` | model self-tests, the eight bench runs and the runs at LANES = 3 and 5 |
+| `make test` | model self-tests, the bench runs and the runs at LANES = 3 and 5 |
 | `make place` | synthesis, outline, floorplan, power grid and placement with scan |
 | `make eqcheck` | proves the placed netlist equal to the RTL |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
