@@ -90,9 +90,10 @@ First review
      - A 130 um spine carried 533 to 593 wires against 541 tracks.
      - serious
      - Shared dump bus and broadcast update bus; the spine was widened from
-       about 200 um to 300 um after the first global route.
+       about 200 um to 300 um after the first global route, and to 400 um
+       after the trial with the clock tree.
      - Global route of the first placement: congestion at the spine.
-     - open: 1,822 tracks of overflow, 96% in the spine
+     - open: 267 tracks over the adjusted capacity, all with free tracks
    * - R9
      - A band sized by the global 53% holds less than one lane's logic.
      - serious

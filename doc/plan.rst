@@ -310,21 +310,23 @@ The outline of the core follows from the synthesized area. The flow takes
 the cell area after the scan swap, adds 6% for placement repair, and sizes
 the core so that standard cells fill 53% of the area left by SRAMs, halos and
 the notch. The width is two SRAM columns of 784.48 um and the spine, so the
-height follows. The spine is 300 um wide, because the first global route
-overflowed by 17,747 tracks at about 220 um; lanes 0 to 2 may spill into its
-west 40%.
+height follows. The spine is 400 um wide. The first global route overflowed
+by 17,747 tracks at about 220 um, and a trial with the clock tree still
+overflowed by 1,822 tracks at 300 um, nearly all of them vertical in the
+spine; at 400 um 267 tracks remain, all with free tracks below the router's
+adjustment. Lanes 0 to 2 may spill into the spine's west 40%.
 
 ===================================  ====================================
 item                                 figure (48,585 cells)
 ===================================  ====================================
 cell area to place, with repair      865,132 um2
-core                                 1,869.12 x 1,564.92 um
-notch                                623.04 x 521.64 um
-L-shaped core                        2,600,021 um2
+core                                 1,968.96 x 1,489.32 um
+notch                                656.64 x 498.96 um
+L-shaped core                        2,604,774 um2
 SRAMs                                670,945 um2
 halos outside the SRAMs              292,941 um2
-area left for cells                  1,636,134 um2
-die                                  2,600 x 2,300 um
+area left for cells                  1,640,888 um2
+die                                  2,700 x 2,220 um
 ===================================  ====================================
 
 The die is wider than the core needs on its east and west sides only by the

@@ -78,7 +78,7 @@ set row_height 3.78
 set sram_halo 20.0
 set sram_stack_gap 40.0
 set south_band 80.0
-set spine_width 300.0
+set spine_width 400.0
 set spine_lane_share 0.4
 set utilization_target 0.53
 set utilization_tolerance 0.02

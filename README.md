@@ -12,15 +12,16 @@ chip is one flat level, `ddc_chip`, with nine SRAMs in a 64-pad frame.
 
 ![Placed design: pad ring, L-shaped core with the northeast notch, SRAM columns and spine](doc/layout.png)
 
-The picture shows the placed design of commit `1fc42df`. The chip is not
+The picture shows the placed design of the commit that widened the spine to
+400 um. The chip is not
 signed off: it has been taken through placement, with a first clock tree and
 global route as trials.
 
 ## Targets and results
 
-Figures come from commit `1fc42df` (flow and equivalence) and `65db2e6`
-(bench, coverage and mutants), with the run that produced each. The RTL is
-the same at both.
+Flow figures come from the commit that widened the spine to 400 um, and the
+bench, coverage and mutant figures from `65db2e6`, with the run that produced
+each. The RTL is the same at both.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -28,11 +29,11 @@ the same at both.
 | busy span of a round | 1,680 cycles or less | 1,680 | bench `test=workload` | met |
 | idle at a channel switch | 24 cycles or less | 24 | bench `test=workload` | met |
 | dump-to-update latency | 16 cycles or less | 14 | bench `test=workload` | met |
-| standard cells | about 31,000 | 48,585 (54,386 placed) | synthesis, placement | open |
-| utilization over the area left by SRAMs, halos and notch | 53% | 52.6% | floorplan check | met |
-| core clock, setup at slow corner, placed | 7.2727 ns | WNS +0.667 ns, ideal clocks | `placement_scan_bounded` | met at placement |
-| setup and hold after the clock tree | 0 or better | setup +0.462 ns, hold +0.102 ns (placed wires) | `cts_trial` | trial only |
-| global-route overflow | 0 | 1,822 tracks, 96% in the spine | `grt_trial` | open |
+| standard cells | about 31,000 | 48,585 (54,497 placed) | synthesis, placement | open |
+| utilization over the area left by SRAMs, halos and notch | 53% | 52.5% | floorplan check | met |
+| core clock, setup at slow corner, placed | 7.2727 ns | WNS +0.771 ns, ideal clocks | `spine_400` | met at placement |
+| setup and hold after the clock tree | 0 or better | setup +0.571 ns, hold +0.100 ns (placed wires) | `spine_400` | trial only |
+| global-route overflow | 0 | 267 tracks over the adjusted capacity, all with free tracks; hold -0.083 ns | `spine_400` | open |
 | scan chains balanced | within 5% | 1,700/1,700/1,700/1,699 | floorplan check | met |
 | equivalence of the placed netlist to the RTL | proved | proved in 8 s | `make eqcheck` | met |
 | early sign-off of constraints | pass | PARTIAL (lock, sdc, constrained, exceptions pass) | `make early` | met |
@@ -55,8 +56,8 @@ Open:
 
 - The cell count is about 57% over the plan's estimate. Four lanes are kept
   because three would serve only 18 of the 24 channels.
-- Global route overflows in the spine; the spine needs more width or the
-  lanes must shrink.
+- Global route still exceeds the adjusted capacity by 267 tracks in the
+  spine, and hold on global-route wires is 83 ps short.
 - Four mutants survive; `tb/README.rst` lists them.
 - Detailed routing, the GDS with seal ring and fill, and a full sign-off run
   are not done. Each miss stands in `signoff/pending` once that run exists.
