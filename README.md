@@ -12,14 +12,13 @@ chip is one flat level, `ddc_chip`, with nine SRAMs in a 64-pad frame.
 
 ![Placed design: pad ring, L-shaped core with the northeast notch, SRAM columns and spine](doc/layout.png)
 
-The picture shows the placed design of the commit that widened the spine to
-400 um. The chip is not
+The picture shows the placed design of commit `cd4c4d8`. The chip is not
 signed off: it has been taken through placement, with a first clock tree and
 global route as trials.
 
 ## Targets and results
 
-Flow figures come from the commit that widened the spine to 400 um, and the
+Flow figures come from commit `cd4c4d8`, and the
 bench, coverage and mutant figures from `65db2e6`, with the run that produced
 each. The RTL is the same at both.
 
