@@ -9,7 +9,7 @@ EQCHECK_NETLIST ?= $(STAGE_DIR)/place.v
 EQCHECK_WALL ?= 180
 
 # The synthesis stages guide the proof, so synthesis comes first.
-eqcheck: $(EQCHECK_NETLIST) $(STAGE_DIR)/synth.v tools/eqcheck.sh tools/eqcheck.yaml
+equiv: $(EQCHECK_NETLIST) $(STAGE_DIR)/synth.v tools/eqcheck.sh tools/eqcheck.yaml
 	$(call run_stage,eqcheck,env EQ_TOP=$(DESIGN) EQ_NETLIST=$(abspath $(EQCHECK_NETLIST)) \
 	  EQ_WORK=$(abspath $(STAGE_DIR))/eqcheck EQ_STAGES=$(abspath $(STAGE_DIR)/synth_stages) \
 	  EQ_JOB=$(abspath tools/eqcheck.yaml) EQ_LIBS="$(EQCHECK_LIBS)" EQ_PAD_LIB=$(EQCHECK_PAD_LIB) \
