@@ -21,9 +21,9 @@ CLOCK_PORTS := core_clk smp_clk res_clk spi_sclk
 FUNC_CONSTANTS := scan_en=0 test_mode=0
 
 include tools/flow.mk
-include tools/eqcheck.mk
 
-.PHONY: all synth outline floorplan pdn place check-floorplan picture eqcheck early cts grt route gds signoff test clean FORCE
+
+.PHONY: all synth outline floorplan pdn place check-floorplan picture equiv early cts grt route gds signoff test clean FORCE
 
 all: place
 

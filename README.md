@@ -34,7 +34,7 @@ each. The RTL is the same at both.
 | setup and hold after the clock tree | 0 or better | setup +0.571 ns, hold +0.100 ns (placed wires) | `spine_400` | trial only |
 | global-route overflow | 0 | 267 tracks over the adjusted capacity, all with free tracks; hold -0.083 ns | `spine_400` | open |
 | scan chains balanced | within 5% | 1,700/1,700/1,700/1,699 | floorplan check | met |
-| equivalence of the placed netlist to the RTL | proved | proved in 8 s | `make eqcheck` | met |
+| equivalence of the placed netlist to the RTL | proved | proved in 8 s | `make equiv` | met |
 | early sign-off of constraints | pass | PARTIAL (lock, sdc, constrained, exceptions pass) | `make early` | met |
 | mutants, all modules | 26 of 30 | 26 of 30 | sign-off mutants | met |
 | mutants, control logic | 14 of 20 | 19 of 20 | sign-off mutants | met |
@@ -72,7 +72,7 @@ from `$PDK_ROOT`.
 |---|---|
 | `make test` | model self-tests, the bench runs and the runs at LANES = 3 and 5 |
 | `make place` | synthesis, outline, floorplan, power grid and placement with scan |
-| `make eqcheck` | proves the placed netlist equal to the RTL |
+| `make equiv` | proves the placed netlist equal to the RTL |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make early` | early sign-off of the constraints on the placed design |
 | `make cts`, `make grt` | clock tree and global route trials |
