@@ -23,7 +23,7 @@ FUNC_CONSTANTS := scan_en=0 test_mode=0
 include tools/flow.mk
 
 
-.PHONY: all synth outline floorplan pdn place check-floorplan picture equiv early cts grt route gds signoff test clean FORCE
+.PHONY: all synth outline floorplan pdn place check-floorplan picture equiv early cts grt route eco gds signoff test clean FORCE
 
 all: place
 
@@ -34,6 +34,8 @@ pdn: $(STAGE_DIR)/pdn.odb
 place: $(STAGE_DIR)/place.def
 cts: $(STAGE_DIR)/cts.def
 grt: $(STAGE_DIR)/grt.odb
+route: $(STAGE_DIR)/route.def
+eco: $(STAGE_DIR)/final.def
 check-floorplan: $(STAGE_DIR)/check_floorplan.txt
 
 # stamps: each holds the hash of what its stage reads
@@ -58,6 +60,12 @@ $(STAGE_DIR)/cts.stamp: $(STAGE_DIR)/place.odb FORCE
 $(STAGE_DIR)/grt.stamp: $(STAGE_DIR)/cts.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/cts.odb $(SDC_FILES) flow/grt.tcl $(FLOW_COMMON),)
 
+$(STAGE_DIR)/route.stamp: $(STAGE_DIR)/grt.odb FORCE
+	$(call content_stamp,$(STAGE_DIR)/grt.odb $(SDC_FILES) flow/route.tcl $(FLOW_COMMON),)
+
+$(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/route.odb FORCE
+	$(call content_stamp,$(STAGE_DIR)/route.odb $(SDC_FILES) flow/eco.tcl $(FLOW_COMMON),)
+
 # layout picture of the placed design, cut to a few colours to keep it small
 picture: $(STAGE_DIR)/place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(STAGE_DIR)/place.def) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
@@ -69,7 +77,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(STAGE_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/place.def --out $(BUILD)/ci/early
 
-route gds signoff:
+gds signoff:
 	@echo "$@: not in the flow yet"; exit 1
 
 # model self-tests, generated cases, and the bench at each lane count side by side

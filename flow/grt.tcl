@@ -1,7 +1,8 @@
 # Global route
 
 source [file join [file dirname [info script]] setup.tcl]
-read_views
+set corners {slow fast}
+read_views $corners
 read_db $build_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILES)
@@ -48,10 +49,40 @@ foreach line $lines {
 step [format "%d congested gcells, %d in the spine (x %.0f to %.0f um) with %d tracks of overflow, worst %.0f %% of capacity" \
   $edges $spine_edges $spine_x0 $spine_x1 $spine_overflow [expr {100.0 * $worst}]]
 
-# timing on the global routes at the slow corner
+# timing on the global routes before repair
 estimate_parasitics -global_routing
+report_corners $corners
+
+# repair slew and load, then setup and hold on the global-route wires, at
+# both corners; each round is legalized and its nets routed again
+set_dont_use $place_dont_use
+step "design repair"
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+step "setup repair"
+repair_timing -setup -skip_pin_swap
+step "hold repair"
+repair_timing -hold -skip_pin_swap -hold_margin $grt_hold_margin
+trim_hold_cells $corners $grt_hold_trim
+step "setup repair after hold"
+repair_timing -setup -skip_pin_swap
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# antenna diodes on the global routes, before the fillers take the gaps
+step "antenna repair"
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+check_placement -verbose -report_file_name $report_dir/grt_check.rpt
+
+# reports on the repaired routes
+check_supplies
+estimate_parasitics -global_routing
+report_corners $corners
 foreach check {max min} {
-  report_worst_slack -$check -digits 3
   report_tns -$check -digits 3
 }
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/grt_setup.rpt

@@ -33,6 +33,7 @@ foreach master $sram_masters {
   dict lappend corner_libs fast $kit_dir/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # synthesis
 set synth_dont_use {sg13g2_IOPad* sg13g2_sdf* sg13g2_dll* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
@@ -120,6 +121,21 @@ set cts_cluster_diameter 60.0
 set cts_buffer_distance 400.0
 set cts_max_skew 0.15
 set cts_hold_margin 0.1
+set cts_hold_trim 0.05
 
 # global route
 set grt_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set grt_hold_margin 0.05
+set grt_hold_trim 0.03
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set route_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_seed 1
+
+# timing ECO on the routed design
+set eco_rounds 3
+set eco_setup_target 0.05
+set eco_hold_target 0.03
+set eco_hold_margin 0.05

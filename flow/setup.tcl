@@ -18,15 +18,49 @@ proc fail {text} {
   exit 1
 }
 
-# Read the technology, the cell views and the slow corner
-proc read_views {} {
+# Read the technology, the cell views and the corners asked for. With more
+# than one, the first is the default corner of reports.
+proc read_views {{corners slow}} {
   global tech_lef cell_lefs corner_libs
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
-  foreach lib [dict get $corner_libs slow] {
-    read_liberty $lib
+  set ::report_scene {}
+  if {[llength $corners] == 1} {
+    foreach lib [dict get $corner_libs [lindex $corners 0]] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  set ::report_scene [list -scene [lindex $corners 0]]
+  foreach corner $corners {
+    foreach lib [dict get $corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Worst slack at a corner, over every path group
+proc worst_slack {corner check} {
+  set worst {}
+  foreach path [find_timing_paths -corner $corner -path_delay $check -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc report_corners {corners} {
+  foreach corner $corners {
+    foreach check {max min} {
+      set worst [worst_slack $corner $check]
+      step [format "%s corner %s: worst slack %s ns" $corner [expr {$check eq "max" ? "setup" : "hold"}] \
+        [expr {$worst eq {} ? "none" : [format %.3f $worst]}]]
+    }
   }
 }
 
@@ -212,7 +246,7 @@ proc check_macros {} {
 # The late figure also holds data that passes the clock gates' enables.
 proc clock_arrival {pin} {
   sta::redirect_string_begin
-  report_arrival -digits 3 $pin
+  report_arrival -digits 3 {*}$::report_scene $pin
   set text [sta::redirect_string_end]
   if {[regexp {\^\) r ([-0-9.]+):} $text -> early]} {
     return $early
@@ -258,4 +292,51 @@ proc sram_clock_report {file} {
   }
   close $out
   step [format "SRAM clock pins within %.3f ns of their capture registers" $worst]
+}
+
+# Step delay cells on failing setup paths down to smaller delays while hold
+# through them still meets its target at every corner. Hold repair pads each
+# SRAM input at the pin, on the long paths too, and the setup repair that
+# follows does not take the padding back.
+proc trim_hold_cells {corners hold_target} {
+  set smaller {
+    sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_1
+  }
+  set trimmed 0
+  set visited {}
+  foreach path [find_timing_paths -path_delay max -scenes [lindex $corners 0] -slack_max 0 \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[lsearch -exact $visited $name] >= 0} {
+        continue
+      }
+      lappend visited $name
+      while {[dict exists $smaller [get_property $cell ref_name]]} {
+        set master [get_property $cell ref_name]
+        replace_cell $name [dict get $smaller $master]
+        set held 1
+        foreach corner $corners {
+          set hold [find_timing_paths -through $pin -path_delay min -scenes $corner]
+          if {[llength $hold] > 0 && [get_property [lindex $hold 0] slack] < $hold_target} {
+            set held 0
+          }
+        }
+        if {!$held} {
+          replace_cell $name $master
+          break
+        }
+        incr trimmed
+      }
+    }
+  }
+  step "$trimmed delay cells made smaller on failing setup paths"
+  return $trimmed
 }
