@@ -58,6 +58,12 @@ $(STAGE_DIR)/cts.odb $(STAGE_DIR)/cts.def &: $(STAGE_DIR)/cts.stamp
 $(STAGE_DIR)/grt.odb: $(STAGE_DIR)/grt.stamp
 	$(call run_stage,grt,$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/grt.tcl)
 
+$(STAGE_DIR)/route.odb $(STAGE_DIR)/route.def &: $(STAGE_DIR)/route.stamp
+	$(call run_stage,route,$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route.tcl)
+
+$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def &: $(STAGE_DIR)/eco.stamp
+	$(call run_stage,eco,$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/eco.tcl)
+
 # netlist of a layout stage, for the equivalence check
 $(STAGE_DIR)/%.v: $(STAGE_DIR)/%.odb flow/netlist.tcl
 	$(call run_stage,$*_netlist,$(LAYOUT_ENV) NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) \
