@@ -62,8 +62,10 @@ module ddc_clkrst #(
   );
 
   // Combine the chip reset with the register reset bits
-  assign capture_source_n = rst_n & ~capture_reset;
-  assign results_source_n = rst_n & ~results_reset;
+  // The reset bits are scan flip-flops too, so test mode holds them off.
+  // Otherwise a shifted one clears the synchronizers on the chains.
+  assign capture_source_n = rst_n & ~(capture_reset & ~test_mode);
+  assign results_source_n = rst_n & ~(results_reset & ~test_mode);
 
   // Synchronize the release in each domain
   ddc_sync u_sync_core (
