@@ -55,11 +55,12 @@ extract route
 report_corners $corners
 
 # Repair on extracted wires, then route again only the nets whose cells
-# moved or changed
+# moved or changed. The first round always runs, for slew and load with a
+# margin, because sign-off extracts the slow corner with more capacitance.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set hold [tcl::mathfunc::min {*}[lmap corner $corners {worst_slack $corner min}]]
   set setup [worst_slack [lindex $corners 0] max]
-  if {$hold >= $eco_hold_target && $setup >= $eco_setup_target} {
+  if {$round > 1 && $hold >= $eco_hold_target && $setup >= $eco_setup_target} {
     step [format "round %d not needed: setup %.3f ns, hold %.3f ns" $round $setup $hold]
     break
   }
@@ -67,6 +68,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before [placement_of_instances]
   remove_fillers
   global_route -start_incremental
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -hold -skip_pin_swap -hold_margin $eco_hold_margin
   trim_hold_cells $corners $eco_hold_target
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_target

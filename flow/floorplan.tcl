@@ -87,6 +87,29 @@ foreach entry [sram_boxes $plan] {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Shorten the rows whose top edge meets the notch to the notch's west edge.
+# Their top rail would reach into the notch's keep-out, and the power grid
+# leaves it out, so cells there would have no ground.
+set notch_bottom [to_dbu [expr {$core_y + $notch_y}]]
+set notch_left [to_dbu [expr {$core_x + $notch_x}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] != $notch_bottom || [$box xMax] <= $notch_left} {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set kept [expr {($notch_left - [$box xMin]) / $site_width}]
+  lassign [$row getOrigin] row_x row_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$kept > 0} {
+    odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $kept $site_width
+  }
+  step "row $name shortened to the notch"
+}
+
 # keep the notch free of cells, wires and straps
 set notch_box [on_die [dict get $plan notch]]
 create_blockage -region $notch_box

@@ -57,7 +57,7 @@ report_corners $corners
 # both corners; each round is legalized and its nets routed again
 set_dont_use $place_dont_use
 step "design repair"
-repair_design
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -73,4 +73,28 @@ connect_by_abutment
 
 # bond pads outside each pad, with the ports on them
 place_bondpad -bond $io_bondpad -offset [list 5.0 [expr {-$io_bondpad_size}]] [dict values $pad_cells]
+
+# Move each port's pin from the bond pad's TopMetal2 to its Metal5, which
+# the bond pad also holds, so that no signal is drawn above Metal5
+set port_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[llength $boxes] == 0} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set moved [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $moved $port_layer {*}$box
+    }
+    $moved setPlacementStatus $status
+  }
+}
 remove_io_rows

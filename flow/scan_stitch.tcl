@@ -58,6 +58,11 @@ proc feeds_register_only {inst} {
   return [expr {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm CLK] ne "NULL"}]
 }
 
+# A register clocked through an odd count of inverters takes the falling edge
+proc falling_edge {inst} {
+  return [expr {[lindex [clock_branch $inst] end] % 2 == 1}]
+}
+
 # Net behind buffers and inverters, with their count
 proc through_buffers {net} {
   set inversions 0
@@ -147,10 +152,27 @@ foreach entry $ordered {
 
 # cut the sequence into equal chains, the northmost on the last scan input
 set chains {}
+set falling_count {}
 for {set piece 0} {$piece < $scan_chains} {incr piece} {
   set first [expr {$piece * $register_count / $scan_chains}]
   set last [expr {($piece + 1) * $register_count / $scan_chains - 1}]
   set chain [lrange $sequence $first $last]
+
+  # Put falling-edge registers at the chain's head. There they take the
+  # scan input half a cycle after it changes, and none of them launches the
+  # scan output on the falling edge, which the tester's output budget forbids.
+  set falling {}
+  set rising {}
+  foreach inst $chain {
+    if {[falling_edge $inst]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  set chain [concat $falling $rising]
+  dict set falling_count [expr {$scan_chains - 1 - $piece}] [llength $falling]
+
   # move a possible synchronizer stage away from the chain's end
   set end [expr {[llength $chain] - 1}]
   set swap $end
@@ -216,7 +238,8 @@ dict for {index chain} [lsort -stride 2 -integer -index 0 $chains] {
   set previous {}
   set data $scan_in
   foreach inst $chain {
-    if {$previous ne {} && [dict get $branch_of $previous] ne [dict get $branch_of $inst]} {
+    # A falling-edge register hands on half a cycle early, so it needs no lockup
+    if {$previous ne {} && [dict get $branch_of $previous] ne [dict get $branch_of $inst] && ![falling_edge $previous]} {
       set data [insert_lockup $previous $inst $lockups]
       incr lockups
     }
@@ -226,6 +249,6 @@ dict for {index chain} [lsort -stride 2 -integer -index 0 $chains] {
   }
   $bypass disconnect
   $bypass connect $data
-  step "chain $index: [llength $chain] registers from [$scan_in getName] to res_data$index"
+  step "chain $index: [llength $chain] registers from [$scan_in getName] to res_data$index, [dict get $falling_count $index] on the falling edge"
 }
 step "$lockups lockup latches"

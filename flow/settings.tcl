@@ -127,6 +127,8 @@ set cts_hold_trim 0.05
 set grt_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set grt_hold_margin 0.05
 set grt_hold_trim 0.03
+set grt_slew_margin 15
+set grt_cap_margin 10
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
 
@@ -139,3 +141,5 @@ set eco_rounds 3
 set eco_setup_target 0.05
 set eco_hold_target 0.03
 set eco_hold_margin 0.05
+set eco_slew_margin 15
+set eco_cap_margin 10
