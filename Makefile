@@ -23,7 +23,7 @@ FUNC_CONSTANTS := scan_en=0 test_mode=0
 include tools/flow.mk
 
 
-.PHONY: all synth outline floorplan pdn place check-floorplan picture equiv early cts grt route eco gds signoff test clean FORCE
+.PHONY: all synth outline floorplan pdn place check-floorplan picture equiv early cts grt route eco gds signoff test scan-flush reset-x clean FORCE
 
 all: place
 
@@ -79,6 +79,18 @@ early: $(STAGE_DIR)/place.def
 
 gds signoff:
 	@echo "$@: not in the flow yet"; exit 1
+
+# simulation checks of a netlist, which they never rebuild
+NETLIST ?= $(if $(wildcard $(STAGE_DIR)/final.v),$(STAGE_DIR)/final.v,$(STAGE_DIR)/place.v)
+CHECKS_SIM_DIR ?= $(BUILD)/checks_sim
+SCAN_FLUSH_ARGS ?=
+RESET_X_ARGS ?=
+
+scan-flush:
+	NETLIST=$(NETLIST) CHECKS_BUILD=$(CHECKS_SIM_DIR) tools/scan_flush.sh $(SCAN_FLUSH_ARGS)
+
+reset-x:
+	NETLIST=$(NETLIST) CHECKS_BUILD=$(CHECKS_SIM_DIR) tools/reset_x.sh $(RESET_X_ARGS)
 
 # model self-tests, generated cases, and the bench at each lane count side by side
 BENCH_JOBS ?= 4
