@@ -36,14 +36,14 @@ set_case_analysis 0 [named get_pins u_pads.u_pad_scan_en/p2c]
 # Scan flip-flops check their scan data against the clock whatever the scan
 # enable, because the Liberty gives the check no condition, and the chains
 # pass between clock branches through lockup latches. The scan data is not
-# used in this mode, so bound those paths to one core period like a crossing
-# and leave their hold to the shift mode. They exist only after scan is
-# inserted, so the synthesized netlist has none.
+# used in this mode, so bound those paths like a crossing, below, and
+# leave their hold to the shift mode. The testbench fails any run in
+# which scan_en is high outside test mode. These pins exist only after scan
+# is inserted, so the synthesized netlist has none.
 set scan_cells [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_sdfrbpq*"]
 set lockup_cells [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_dllrq_1"]
 set scan_data [concat [get_pins -quiet -of_objects $scan_cells -filter "lib_pin_name == SCD"] [get_pins -quiet -of_objects $lockup_cells -filter "lib_pin_name == D"]]
 if {[llength $scan_data] > 0} {
-  set_max_delay -ignore_clock_latency $core_period -to $scan_data
   set_false_path -hold -to $scan_data
 }
 
@@ -76,10 +76,12 @@ set sample_inputs [get_ports {smp_i[*] smp_q[*]}]
 set_input_delay -clock smp_clk -max 27.0 $sample_inputs
 set_input_delay -clock smp_clk -min 3.0 $sample_inputs
 
-# The chain heads scan_in[k] share the smp_i[2k] pins. Their scan-data paths
-# count from the sample input delay, so bound them one core period past it.
+# The chain heads scan_in[k] share the smp_i[2k] pins, so their scan-data
+# paths count from the sample input delay. Bound every scan-data path one
+# core period past that delay. The bound names only the ends, because an
+# exception from the sample pins would make them asynchronous inputs.
 if {[llength $scan_data] > 0} {
-  set_max_delay -ignore_clock_latency [expr {27.0 + $core_period}] -from $sample_inputs -to $scan_data
+  set_max_delay -ignore_clock_latency [expr {27.0 + $core_period}] -to $scan_data
 }
 
 # results port, res_clk

@@ -63,6 +63,16 @@ proc falling_edge {inst} {
   return [expr {[lindex [clock_branch $inst] end] % 2 == 1}]
 }
 
+# The register whose data pin reads a register's output
+proc data_load {inst} {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 # Net behind buffers and inverters, with their count
 proc through_buffers {net} {
   set inversions 0
@@ -150,12 +160,57 @@ foreach entry $ordered {
   }
 }
 
-# cut the sequence into equal chains, the northmost on the last scan input
+# Keep a register whose only reader is another register's data pin right
+# ahead of that register, on the same branch. A synchronizer's first stage
+# then feeds its second stage alone, with the scan path on the same net.
+set follower {}
+set led {}
+foreach inst $sequence {
+  if {![feeds_register_only $inst]} {
+    continue
+  }
+  set next [data_load $inst]
+  if {[dict exists $branch_of $next] && [dict get $branch_of $next] eq [dict get $branch_of $inst]} {
+    dict set follower $inst $next
+    dict set led $next 1
+  }
+}
+set paired {}
+set emitted {}
+foreach inst $sequence {
+  if {[dict exists $led $inst] || [dict exists $emitted $inst]} {
+    continue
+  }
+  while {$inst ne {} && ![dict exists $emitted $inst]} {
+    lappend paired $inst
+    dict set emitted $inst 1
+    set inst [expr {[dict exists $follower $inst] ? [dict get $follower $inst] : {}}]
+  }
+}
+foreach inst $sequence {
+  if {![dict exists $emitted $inst]} {
+    lappend paired $inst
+  }
+}
+set sequence $paired
+step "[dict size $follower] registers kept ahead of the register they feed"
+
+# Cut the sequence into equal chains, the northmost on the last scan input,
+# and never between a register and the one it feeds
 set chains {}
 set falling_count {}
+set cuts [list 0]
+for {set piece 1} {$piece < $scan_chains} {incr piece} {
+  set cut [expr {$piece * $register_count / $scan_chains}]
+  while {$cut < $register_count && [dict exists $follower [lindex $sequence [expr {$cut - 1}]]]} {
+    incr cut
+  }
+  lappend cuts $cut
+}
+lappend cuts $register_count
 for {set piece 0} {$piece < $scan_chains} {incr piece} {
-  set first [expr {$piece * $register_count / $scan_chains}]
-  set last [expr {($piece + 1) * $register_count / $scan_chains - 1}]
+  set first [lindex $cuts $piece]
+  set last [expr {[lindex $cuts [expr {$piece + 1}]] - 1}]
   set chain [lrange $sequence $first $last]
 
   # Put falling-edge registers at the chain's head. There they take the

@@ -142,6 +142,13 @@ module ddc_tb #(
     end
   end
 
+  // Hold scan_en low outside test mode. The functional constraints leave
+  // the scan data pins' hold unchecked, which is sound only while it is.
+  always @(posedge core_clk) begin
+    if (!test_mode && scan_en !== 1'b0)
+      fail($sformatf("scan_en %b in functional mode", scan_en));
+  end
+
   // Common steps
 
   function automatic int bench_block();
