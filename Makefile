@@ -23,7 +23,7 @@ FUNC_CONSTANTS := scan_en=0 test_mode=0
 include tools/flow.mk
 
 
-.PHONY: all synth outline floorplan pdn place check-floorplan picture equiv early cts grt route eco gds signoff test scan-flush reset-x clean FORCE
+.PHONY: all synth outline floorplan pdn place check-floorplan picture equiv early cts grt route eco gds signoff test scan-flush reset-x em em-test clean FORCE
 
 all: place
 
@@ -91,6 +91,21 @@ scan-flush:
 
 reset-x:
 	NETLIST=$(NETLIST) CHECKS_BUILD=$(CHECKS_SIM_DIR) tools/reset_x.sh $(RESET_X_ARGS)
+
+# DC electromigration of the supply grid and pad connections, from the
+# sign-off run's static IR results
+EM_IR_DIR ?= $(BUILD)/signoff/$(DESIGN)/ir
+EM_LAYOUT ?= $(EM_IR_DIR)/../layout/final.odb
+EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+EM_TEST_DIR ?= $(BUILD)/em_work/test
+EM_CHECK = openroad -python -no_splash -no_init -exit flow/em_check.py \
+  --ir $(EM_IR_DIR) --layout $(EM_LAYOUT) --lef $(EM_TECH_LEF)
+
+em:
+	$(EM_CHECK)
+
+em-test:
+	$(EM_CHECK) --test $(EM_TEST_DIR)
 
 # model self-tests, generated cases, and the bench at each lane count side by side
 BENCH_JOBS ?= 4
