@@ -23,7 +23,7 @@ FUNC_CONSTANTS := scan_en=0 test_mode=0
 include tools/flow.mk
 
 
-.PHONY: all synth outline floorplan pdn place check-floorplan picture equiv early cts grt route eco gds signoff test scan-flush reset-x em em-test clean FORCE
+.PHONY: all synth outline floorplan pdn place check-floorplan check-final picture equiv early cts grt route eco gds signoff test scan-flush reset-x em em-test clean FORCE
 
 all: place
 
@@ -37,6 +37,7 @@ grt: $(STAGE_DIR)/grt.odb
 route: $(STAGE_DIR)/route.def
 eco: $(STAGE_DIR)/final.def
 check-floorplan: $(STAGE_DIR)/check_floorplan.txt
+check-final: $(STAGE_DIR)/check_final.txt
 
 # stamps: each holds the hash of what its stage reads
 $(STAGE_DIR)/synth.stamp: FORCE

@@ -75,11 +75,21 @@ foreach inst [$block getInsts] {
     incr cells
   }
 }
+# A design without signal wires is judged by the area that routing will add
+set routed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set growth [expr {$routed ? 1.0 : $routing_growth}]
 lassign [free_area $plan] core_area blocked free
-set utilization [expr {$cell_area / $free}]
+set utilization [expr {$cell_area * $growth / $free}]
 result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f %% of %.0f um2 free (%d cells, %.0f um2), target %.0f +- %.0f %%" \
-    [expr {100 * $utilization}] $free $cells $cell_area [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+  [format "%.1f %% of %.0f um2 free (%d cells, %.0f um2%s), target %.0f +- %.0f %%" \
+    [expr {100 * $utilization}] $free $cells $cell_area [expr {$routed ? "" : [format ", routed %.0f um2" [expr {$cell_area * $growth}]]}] \
+    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 
 # notch free of cells, rows, wires and straps, and blocked on every layer
 set notch [plan_box [dict get $plan notch]]
@@ -279,11 +289,15 @@ foreach net [$block getNets] {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        incr high_wires
-      }
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      incr high_wires
     }
   }
 }

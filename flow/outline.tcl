@@ -56,7 +56,7 @@ dict for {key value} $units {
     set cell_area [expr {$cell_area + $value}]
   }
 }
-set placed_area [expr {$cell_area * $placement_growth}]
+set placed_area [expr {$cell_area * $placement_growth * $routing_growth}]
 
 # lowest core height whose free area takes the cells at the target
 set low [expr {20 * $row_height}]
@@ -104,8 +104,8 @@ foreach key [lsort [dict keys $units "* cells"]] {
 }
 puts $note [format "%-44s %12d" "flip-flops taken to scan twins" $flops]
 puts $note [format "%-44s %12.0f um2" "cell area with scan flip-flops" $cell_area]
-puts $note [format "%-44s %12.2f" "growth allowed for placement repair" $placement_growth]
-puts $note [format "%-44s %12.0f um2" "cell area to place" $placed_area]
+puts $note [format "%-44s %12.3f x %.3f" "growth by placement and by routing" $placement_growth $routing_growth]
+puts $note [format "%-44s %12.0f um2" "routed cell area expected" $placed_area]
 puts $note [format "%-44s %12.2f" "utilization target" $utilization_target]
 puts $note [format "%-44s %12.0f um2" "free area needed" [expr {$placed_area / $utilization_target}]]
 puts $note [format "%-44s %12.2f um" "core width (two SRAM columns and spine)" $core_width]

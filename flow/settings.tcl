@@ -83,7 +83,13 @@ set spine_width 400.0
 set spine_lane_share 0.4
 set utilization_target 0.53
 set utilization_tolerance 0.02
-set placement_growth 1.06
+# Cell area grows from the scan netlist by placement repair, and then by the
+# clock trees, hold padding and antenna diodes up to the routed design. Both
+# factors were measured on the first routed chip (820,775 um2 with scan,
+# 867,127 placed, 913,182 routed). The outline sizes the core for the routed
+# area, so that the utilization target holds at sign-off.
+set placement_growth 1.057
+set routing_growth 1.053
 set window_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set state_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
