@@ -72,4 +72,8 @@ $(STAGE_DIR)/%.v: $(STAGE_DIR)/%.odb flow/netlist.tcl
 $(STAGE_DIR)/check_floorplan.txt: $(STAGE_DIR)/place.odb flow/check_floorplan.tcl flow/settings.tcl flow/geometry.tcl
 	$(call run_stage,check_floorplan,$(LAYOUT_ENV) CHECK_DB=$(abspath $(STAGE_DIR)/place.odb) \
 	  CHECK_REPORT=$(abspath $@) $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl)
+
+$(STAGE_DIR)/check_final.txt: $(STAGE_DIR)/final.odb flow/check_floorplan.tcl flow/settings.tcl flow/geometry.tcl
+	$(call run_stage,check_final,$(LAYOUT_ENV) CHECK_DB=$(abspath $(STAGE_DIR)/final.odb) \
+	  CHECK_REPORT=$(abspath $@) $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl)
 include tools/eqcheck.mk
