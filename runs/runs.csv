@@ -6,3 +6,6 @@ spine_width,2026-12-23,b046dcd,global route,,,,5760,,,,"spine 220 to 300 um: 177
 cts_trial,2026-12-24,38495d3,clock tree,+0.462,0,+0.102,,,,,"cluster 8, distance 400 um, max skew 0.15 ns, hold margin 0.1 ns"
 grt_trial,2026-12-24,38495d3,global route,+0.223,0,-0.059,1822,,,,"adjustments 0.4/0.3/0.15/0.15; 96% of overflow in the spine"
 spine_400,2026-12-24,HEAD,global route,+0.472,0,-0.083,267,,861069,54497,"spine 300 to 400 um: 1822 to 267 tracks, all with free tracks; placed +0.771 ns, tree +0.571/+0.100 ns"
+route_t1,2026-12-24,f727528,routed,+0.086,0,+0.076,267,0,,,"flow's own extraction; sign-off t1: grid, top layer, shift output and slew misses"
+route_t3,2026-12-24,c083cd3,routed,+0.165,0,+0.044,145,0,913258,58282,"sign-off logic, timing and layout groups all pass; utilization 55.4% routed"
+outline_routed,2026-12-24,1455fc9,routed,+0.073,0,+0.080,24,0,917733,58800,"flow's own extraction; outline sized for the routed area: 53.1%, die 2700 x 2270 um"
