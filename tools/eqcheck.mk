@@ -5,7 +5,8 @@ SRAM_MASTERS := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist R
 EQCHECK_LIBS := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 EQCHECK_PAD_LIB := $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-EQCHECK_NETLIST ?= $(STAGE_DIR)/place.v
+EQUIV_NETLIST ?= $(STAGE_DIR)/place.v
+EQCHECK_NETLIST ?= $(EQUIV_NETLIST)
 EQCHECK_WALL ?= 180
 
 # The synthesis stages guide the proof, so synthesis comes first.
