@@ -1710,6 +1710,12 @@ module ddc_tb #(
 
   // Test mode: every domain on core_clk and resets straight from rst_n
   logic [7:0] forced_sample = '0;
+  localparam int SCAN_WINDOW = 64;
+  localparam int SCAN_CYCLES = 3000 + SCAN_WINDOW;
+  logic scan_sent [4][SCAN_CYCLES];
+  logic scan_seen [4][SCAN_CYCLES];
+  int scan_delay [4];
+  int scan_found;
   logic forced_mosi = 1'b0;
 
   task automatic test_test_mode();
@@ -1721,16 +1727,48 @@ module ddc_tb #(
     rst_n = 1'b0;
     wait_cycles(8);
 
-    note("scan inputs reach the scan outputs in test mode");
-    for (int i = 0; i < 16; i++) begin
+    // The RTL wires each scan input to its scan output, and the netlist puts
+    // a chain between them, so accept any fixed delay up to 3,000 cycles.
+    // Shift only until every delay is found, because the RTL's lanes would
+    // start after about 1,100 cycles on the test clock.
+    note("each scan output repeats its scan input after a fixed delay in shift");
+    rst_n = 1'b1;
+    scan_en = 1'b1;
+    force smp_i = forced_sample;
+    for (int chain = 0; chain < 4; chain++)
+      scan_delay[chain] = -1;
+    scan_found = 0;
+    for (int cycle = 0; cycle < SCAN_CYCLES && scan_found < 4; cycle++) begin
+      @(posedge core_clk);
+      #(1.0);
       pattern = 8'($urandom);
       forced_sample = pattern;
-      force smp_i = forced_sample;
-      #(1.0);
-      if (res_data[3:0] !== {pattern[6], pattern[4], pattern[2], pattern[0]})
-        fail($sformatf("test mode: res_data[3:0] %b for smp_i %b", res_data[3:0], pattern));
+      for (int chain = 0; chain < 4; chain++)
+        scan_sent[chain][cycle] = pattern[2 * chain];
+      @(negedge core_clk);
+      for (int chain = 0; chain < 4; chain++) begin
+        automatic int delay = cycle - SCAN_WINDOW + 1;
+        automatic bit match = delay >= 0;
+        scan_seen[chain][cycle] = res_data[chain];
+        for (int i = 0; i < SCAN_WINDOW && match && scan_delay[chain] < 0; i++)
+          if (scan_seen[chain][delay + i] !== scan_sent[chain][i])
+            match = 1'b0;
+        if (match && scan_delay[chain] < 0) begin
+          scan_delay[chain] = delay;
+          scan_found++;
+        end
+      end
     end
     release smp_i;
+    scan_en = 1'b0;
+    for (int chain = 0; chain < 4; chain++) begin
+      if (scan_delay[chain] < 0)
+        fail($sformatf("test mode: scan output %0d never repeats scan input %0d", chain, chain));
+      else
+        note($sformatf("scan output %0d repeats its input after %0d cycles", chain, scan_delay[chain]));
+    end
+    rst_n = 1'b0;
+    wait_cycles(8);
 
     // Change each bit just after a rising edge of core_clk, and release rst_n
     // just after a falling edge with the first bit already on spi_mosi. Only
