@@ -78,8 +78,23 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(STAGE_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/place.def --out $(BUILD)/ci/early
 
-gds signoff:
-	@echo "$@: not in the flow yet"; exit 1
+# Rebuild every stage to the GDS, run the sign-off command, then the
+# project's own checks of the routed design; each is run and reported even
+# when one before it failed
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_JOBS ?= 4
+signoff:
+	$(MAKE) eco $(STAGE_DIR)/final.v gds THREADS=$(THREADS)
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
+	  tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	  for check in check-final scan-flush reset-x em; do \
+	    if $(MAKE) --no-print-directory $$check NETLIST=$(STAGE_DIR)/final.v EM_IR_DIR=$(SIGNOFF_OUT)/ir; \
+	    then echo "signoff: $$check passed"; else echo "signoff: $$check FAILED"; status=1; fi; \
+	  done; \
+	  echo "signoff: $$(tail -n 1 $(BUILD)/signoff.log)"; \
+	  exit $$status
 
 # simulation checks of a netlist, which they never rebuild
 NETLIST ?= $(if $(wildcard $(STAGE_DIR)/final.v),$(STAGE_DIR)/final.v,$(STAGE_DIR)/place.v)

@@ -7,9 +7,12 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second review of the plan added cases S1 to S5.
 Each finding below names its fix and the test or run that covers it. The
 status column gives the result on the design as it now stands: the bench
-runs at commit level on the RTL, the flow figures on the placed design, and a
-clock tree and global route trial. The bench runs named here are described
-in the testbench's README.
+runs on the RTL and, in the sign-off gate simulation, on the synthesized and
+routed netlists, and the timing and layout figures on the routed chip. Run
+``route_t3`` is the sign-off command's logic, timing and layout groups on
+the routed design of commit ``c083cd3``, described in the run record of the
+first detailed route. The bench runs named here are described in the
+testbench's README.
 
 First review
 ------------
@@ -77,7 +80,9 @@ First review
      - Frame logic held in reset while ``spi_cs_n`` is high, released by its
        falling edge, timed as recovery against ``spi_sclk``.
      - ``spi_abort`` run; recovery check in sign-off timing.
-     - bench passed; recovery check not yet run
+     - passed: bench; recovery of the frame reset against ``spi_sclk`` met
+       at every corner, +3.24 ns typical and +3.74 ns fast from
+       ``spi_cs_n`` (``route_t3``)
    * - R7
      - The locked ceiling of 62,000 cells would let synthesis reach 93,000.
      - serious as reported
@@ -93,33 +98,39 @@ First review
        about 200 um to 300 um after the first global route, and to 400 um
        after the trial with the clock tree.
      - Global route of the first placement: congestion at the spine.
-     - open: 267 tracks over the adjusted capacity, all with free tracks
+     - passed: 24 tracks over the adjusted capacity at global route, all
+       with free tracks, and no router violation after detailed routing
+       (``outline_routed``)
    * - R9
      - A band sized by the global 53% holds less than one lane's logic.
      - serious
      - Bands sized from each lane's synthesized area; lanes may spill into
        the spine.
      - Placement density per band and the utilization figure.
-     - 52.6% measured
+     - passed: 53.1% of the free area on the routed design
+       (``outline_routed``)
    * - R10
      - Lane 2, not lane 0, is farthest from the loop unit (about 1,700 um).
      - minor
      - A register stage at each band entry and one at the spine.
      - Placed timing of the dump and update paths to lane 2.
-     - placed setup met
+     - passed on extracted wires at the slow corner: lane 2 to the loop unit
+       +4.72 ns, loop unit to the spine register +5.70 ns, spine register to
+       lane 2 +4.22 ns (``outline_routed``)
    * - R11
      - The results outputs miss the 2 ns hold at the fast corner (about
        1.82 ns with the 16 mA pad).
      - minor
      - 16 mA pads and about 0.3 ns of added delay on each ``res_*`` path.
      - Sign-off output hold at the fast corner.
-     - not yet run
+     - passed: +0.84 ns at ``res_valid`` (``route_t3``)
    * - R12
      - One chain per lane leaves a chain empty at three lanes.
      - minor
      - Chains balanced by flip-flop count for any lane count.
      - Chain lengths from the floorplan and scan check.
-     - passed: 1,700, 1,700, 1,700, 1,699
+     - passed: 1,700, 1,700, 1,700, 1,699 on the routed design, and the scan
+       flush passes on all four
    * - R13
      - ``lock`` was high with no channel enabled.
      - minor
@@ -132,7 +143,8 @@ First review
      - minor
      - Input delay against the falling edge of ``spi_sclk``.
      - The functional SDC and early sign-off.
-     - passed (early sign-off)
+     - passed: the sign-off ``sdc`` check holds the SPI budgets
+       (``route_t3``)
 
 Second review
 -------------
@@ -183,7 +195,8 @@ Second review
      - The shift-mode constraints leave ``scan_en`` free, so shift and
        capture paths are both timed on ``scan_clk``.
      - Shift-mode timing after the clock tree.
-     - not yet timed after the tree
+     - passed on the routed design: shift setup +0.58 ns and hold +0.04 ns
+       at the fast corner (``route_t3``)
    * - S5
      - ``rst_n`` rising in the middle of an SPI frame released the frame
        logic mid-frame, so a read could decode as a write.

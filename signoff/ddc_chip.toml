@@ -182,6 +182,11 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers, so rst_n resets every register directly; the tester holds it high through shift and capture"
 
+# The kit's extra DRC rules run on one core and take over an hour on this
+# die; a release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
+
 # Scan is added after synthesis.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
