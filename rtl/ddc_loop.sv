@@ -18,14 +18,6 @@ module ddc_loop
   localparam int CHANNELS = LANES * CHANNELS_PER_LANE;
   localparam int SPACING = VISIT_CYCLES / LANES;
 
-  logic [4:0]         dump_channel;
-  logic               dump_first;
-  logic [31:0]        dump_delay;
-  logic [31:0]        dump_rate;
-  logic [15:0]        late_i;
-  logic [15:0]        late_q;
-  logic [15:0]        prompt_i;
-  logic [15:0]        prompt_q;
   logic [15:0]        square_i;
   logic [15:0]        square_q;
   logic [7:0]         step;
@@ -33,9 +25,8 @@ module ddc_loop
   logic [30:0]        i_square;
   logic [30:0]        q_square;
   logic [31:0]        pair_sum;
-  logic [31:0]        early_power;
-  logic               early_zero;
-  logic [31:0]        prompt_power;
+  logic [31:0]        pair_power;
+  logic               pair_zero;
   logic [32:0]        early_minus_late;
   logic [31:0]        late_minus_early;
   logic [32:0]        power_sum;
@@ -102,20 +93,8 @@ module ddc_loop
     return {2'b00, remainder[31:0], 2'b00};
   endfunction
 
-  // Hold the dump and run its steps
-  always_ff @(posedge clk) begin
-    if (dump_in.valid) begin
-      dump_channel <= dump_in.channel;
-      dump_first <= dump_in.first;
-      dump_delay <= dump_in.delay;
-      dump_rate <= dump_in.code_rate;
-      late_i <= dump_in.late_i;
-      late_q <= dump_in.late_q;
-      prompt_i <= dump_in.prompt_i;
-      prompt_q <= dump_in.prompt_q;
-    end
-  end
-
+  // Run the steps of a dump. The spine register holds the dump's fields until the next
+  // dump, at least 56 cycles on, so each step reads them from the bus.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
@@ -124,47 +103,42 @@ module ddc_loop
     end
   end
 
-  // Square early, late and prompt in turn on one pair of squarers, and add each pair a cycle later
+  // Square early, late and prompt in turn on one pair of squarers, and add each pair a cycle
+  // later. Each stage is read only in the step after it is loaded, so the stages run free.
   always_ff @(posedge clk) begin
     if (dump_in.valid) begin
       square_i <= dump_in.early_i;
       square_q <= dump_in.early_q;
     end else if (step[0]) begin
-      square_i <= late_i;
-      square_q <= late_q;
-    end else if (step[1]) begin
-      square_i <= prompt_i;
-      square_q <= prompt_q;
+      square_i <= dump_in.late_i;
+      square_q <= dump_in.late_q;
+    end else begin
+      square_i <= dump_in.prompt_i;
+      square_q <= dump_in.prompt_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step[0] | step[1] | step[2]) begin
-      i_square <= square(square_i);
-      q_square <= square(square_q);
-    end
+    i_square <= square(square_i);
+    q_square <= square(square_q);
   end
 
   assign pair_sum = {1'b0, i_square} + {1'b0, q_square};
 
+  // Hold each pair sum for one cycle: early power in step 2, prompt power in step 4
   always_ff @(posedge clk) begin
-    if (step[1]) begin
-      early_power <= pair_sum;
-      early_zero <= i_square == '0 && q_square == '0;
-    end
-    if (step[3]) begin
-      prompt_power <= pair_sum;
-    end
+    pair_power <= pair_sum;
+    pair_zero <= i_square == '0 && q_square == '0;
   end
 
   // Form the divisor and the doubled magnitude of the difference from early power and the late squares. The quotient is 128 or more only when early or late power is zero, and then it is limited to 127 anyway, so division starts at quotient bit 6.
-  assign early_minus_late = {1'b0, early_power} - {2'b00, i_square} - {2'b00, q_square};
-  assign late_minus_early = {1'b0, i_square} + {1'b0, q_square} - early_power;
+  assign early_minus_late = {1'b0, pair_power} - {2'b00, i_square} - {2'b00, q_square};
+  assign late_minus_early = {1'b0, i_square} + {1'b0, q_square} - pair_power;
 
   always_ff @(posedge clk) begin
     if (step[2]) begin
-      power_sum <= {1'b0, early_power} + {2'b00, i_square} + {2'b00, q_square};
-      saturated <= early_zero || (i_square == '0 && q_square == '0);
+      power_sum <= {1'b0, pair_power} + {2'b00, i_square} + {2'b00, q_square};
+      saturated <= pair_zero || (i_square == '0 && q_square == '0);
       late_wins <= early_minus_late[32];
     end
     if (step[3]) begin
@@ -185,7 +159,7 @@ module ddc_loop
       end
     end else if (step[3]) begin
       partial <= single_partial;
-    end else if (step[4] | step[5]) begin
+    end else begin
       partial <= double_partial;
     end
   end
@@ -193,7 +167,7 @@ module ddc_loop
   always_ff @(posedge clk) begin
     if (step[3]) begin
       quotient <= {quotient[3:0], single_bit};
-    end else if (step[4] | step[5]) begin
+    end else begin
       quotient <= {quotient[2:0], high_bit, low_bit};
     end
   end
@@ -203,9 +177,7 @@ module ddc_loop
     if (step[3]) begin
       power_zero <= power_sum == '0;
     end
-    if (step[4]) begin
-      prompt_wins <= {1'b0, prompt_power} > power_sum;
-    end
+    prompt_wins <= {1'b0, pair_power} > power_sum;
   end
 
   // Limit and sign the discriminator
@@ -213,14 +185,12 @@ module ddc_loop
   assign signed_magnitude = {1'b0, magnitude};
 
   always_ff @(posedge clk) begin
-    if (step[6]) begin
-      if (power_zero) begin
-        discriminator <= '0;
-      end else if (late_wins) begin
-        discriminator <= -signed_magnitude;
-      end else begin
-        discriminator <= signed_magnitude;
-      end
+    if (power_zero) begin
+      discriminator <= '0;
+    end else if (late_wins) begin
+      discriminator <= -signed_magnitude;
+    end else begin
+      discriminator <= signed_magnitude;
     end
   end
 
@@ -238,12 +208,11 @@ module ddc_loop
     end
   end
 
+  // The lanes read the update fields only with valid
   always_ff @(posedge clk) begin
-    if (step[7]) begin
-      update_channel <= dump_channel;
-      update_delay <= dump_delay + delay_correction;
-      update_rate <= dump_rate + rate_correction;
-    end
+    update_channel <= dump_in.channel;
+    update_delay <= dump_in.delay + delay_correction;
+    update_rate <= dump_in.code_rate + rate_correction;
   end
 
   assign update_out.valid = update_valid;
@@ -258,10 +227,10 @@ module ddc_loop
         lock_count[c] <= 2'd0;
       end else if (fresh[c]) begin
         lock_count[c] <= 2'd0;
-      end else if (step[5] && dump_channel == 5'(c)) begin
+      end else if (step[5] && dump_in.channel == 5'(c)) begin
         if (!prompt_wins) begin
           lock_count[c] <= 2'd0;
-        end else if (dump_first) begin
+        end else if (dump_in.first) begin
           lock_count[c] <= 2'd1;
         end else if (lock_count[c] != 2'd3) begin
           lock_count[c] <= lock_count[c] + 2'd1;
