@@ -30,19 +30,17 @@ module ddc_loop
   logic [32:0]        early_minus_late;
   logic [31:0]        late_minus_early;
   logic [32:0]        power_sum;
-  logic [34:0]        power_triple;
   logic               saturated;
   logic               late_wins;
   logic [33:0]        partial;
   logic               power_zero;
   logic               prompt_wins;
-  logic [4:0]         quotient;
+  logic [5:0]         quotient;
 
   logic [33:0]        single_partial;
   logic               single_bit;
   logic [33:0]        double_partial;
-  logic               high_bit;
-  logic               low_bit;
+  logic               double_bit;
   logic [6:0]         magnitude;
   logic signed [7:0]  signed_magnitude;
   logic signed [7:0]  discriminator;
@@ -73,25 +71,6 @@ module ddc_loop
     return {1'b1, trial[32:0], 1'b0};
   endfunction
 
-  // Two restoring steps at once: both outcomes of the second step are formed beside the first, then chosen
-  function automatic logic [35:0] divide_two_steps(input logic [33:0] remainder, input logic [32:0] divisor, input logic [34:0] triple);
-    logic [35:0] trial_single;
-    logic [35:0] trial_double;
-    logic [35:0] trial_triple;
-    trial_single = {2'b00, remainder} - {3'b000, divisor};
-    trial_double = {1'b0, remainder, 1'b0} - {3'b000, divisor};
-    trial_triple = {1'b0, remainder, 1'b0} - {1'b0, triple};
-    if (!trial_single[35] && !trial_triple[35]) begin
-      return {2'b11, trial_triple[32:0], 1'b0};
-    end
-    if (!trial_single[35]) begin
-      return {2'b10, trial_single[31:0], 2'b00};
-    end
-    if (!trial_double[35]) begin
-      return {2'b01, trial_double[32:0], 1'b0};
-    end
-    return {2'b00, remainder[31:0], 2'b00};
-  endfunction
 
   // Run the steps of a dump. The spine register holds the dump's fields until the next
   // dump, at least 56 cycles on, so each step reads them from the bus.
@@ -131,24 +110,23 @@ module ddc_loop
     pair_zero <= i_square == '0 && q_square == '0;
   end
 
-  // Form the divisor and the doubled magnitude of the difference from early power and the late squares. The quotient is 128 or more only when early or late power is zero, and then it is limited to 127 anyway, so division starts at quotient bit 6.
-  assign early_minus_late = {1'b0, pair_power} - {2'b00, i_square} - {2'b00, q_square};
-  assign late_minus_early = {1'b0, i_square} + {1'b0, q_square} - pair_power;
+  // Form the divisor and the doubled magnitude of the difference from early power and the
+  // late pair sum. The quotient is 128 or more only when early or late power is zero, and
+  // then it is limited to 127 anyway, so division starts at quotient bit 6.
+  assign early_minus_late = {1'b0, pair_power} - {1'b0, pair_sum};
+  assign late_minus_early = pair_sum - pair_power;
 
   always_ff @(posedge clk) begin
     if (step[2]) begin
-      power_sum <= {1'b0, pair_power} + {2'b00, i_square} + {2'b00, q_square};
+      power_sum <= {1'b0, pair_power} + {1'b0, pair_sum};
       saturated <= pair_zero || (i_square == '0 && q_square == '0);
       late_wins <= early_minus_late[32];
     end
-    if (step[3]) begin
-      power_triple <= {2'b00, power_sum} + {1'b0, power_sum, 1'b0};
-    end
   end
 
-  // Divide: one quotient bit while three times the divisor is formed, then two a cycle
+  // Divide by two restoring steps a cycle in steps 3 to 5, and the last bit in step 6
   assign {single_bit, single_partial} = divide_step(partial, power_sum);
-  assign {high_bit, low_bit, double_partial} = divide_two_steps(partial, power_sum, power_triple);
+  assign {double_bit, double_partial} = divide_step(single_partial, power_sum);
 
   always_ff @(posedge clk) begin
     if (step[2]) begin
@@ -157,19 +135,13 @@ module ddc_loop
       end else begin
         partial <= {1'b0, early_minus_late[31:0], 1'b0};
       end
-    end else if (step[3]) begin
-      partial <= single_partial;
     end else begin
       partial <= double_partial;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step[3]) begin
-      quotient <= {quotient[3:0], single_bit};
-    end else begin
-      quotient <= {quotient[2:0], high_bit, low_bit};
-    end
+    quotient <= {quotient[3:0], single_bit, double_bit};
   end
 
   // Compare prompt power for the lock indicator
@@ -181,7 +153,7 @@ module ddc_loop
   end
 
   // Limit and sign the discriminator
-  assign magnitude = saturated ? 7'd127 : {quotient, high_bit, low_bit};
+  assign magnitude = saturated ? 7'd127 : {quotient, single_bit};
   assign signed_magnitude = {1'b0, magnitude};
 
   always_ff @(posedge clk) begin
