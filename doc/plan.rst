@@ -196,7 +196,7 @@ module                content
                       transfer, word and block counters, ``pps`` time stamp
 ``ddc_lane``          window reader, Farrow, carrier NCO and rotator, code NCO
                       and C/A generator, correlators, sequencer and slot table,
-                      status monitors, its two SRAMs and its clock gate
+                      status monitors, its two SRAMs and its clock gates
 ``ddc_loop``          discriminator, divider, loop filter, lock indicators
 ``ddc_results``       formatter, FIFO control, byte sender
 ``ddc_spi``           SPI frame logic and its crossing to the core
@@ -214,7 +214,10 @@ and sequencer run on the ungated ``core_clk`` and are reset only with the core
 domain, so a lane whose datapath clock is stopped or whose reset bit is set
 neither blocks nor corrupts another lane's traffic. Each lane's datapath clock
 is gated on while a round is running, and each SRAM's clock is gated on in
-every cycle with an access.
+every cycle with an access. The wide registers that load once a visit (the
+next visit's start values, the code rate of the visit and the delay of the
+next block) and the spine's dump register are clocked through gates of their
+own, which their load strobes open.
 
 Every bus crossing the spine has a register stage at the lane band's entry and
 one at the spine, so no stage is longer than about 900 um and every lane sees

@@ -71,6 +71,9 @@ module ddc_chip
   dump_bus_t [LANES-1:0]      dump_lane;
   dump_bus_t                  dump_any;
   dump_bus_t                  dump_spine;
+  logic                       dump_clk;
+  logic                       dump_valid_spine;
+  logic [$bits(dump_bus_t)-2:0] dump_fields_spine;
   update_bus_t                update_loop;
   update_bus_t                update_spine;
   host_request_t [LANES-1:0]  host_request;
@@ -225,16 +228,32 @@ module ddc_chip
     end
   end
 
-  // Register the dump bus at the spine and hold its payload until the next dump
+  // Register the dump bus at the spine and hold its payload until the next dump, on a
+  // clock gated by the dump's valid
+  ddc_clock_gate u_dump_gate (
+    .clk         (core_clk_core),
+    .enable      (dump_any.valid),
+    .test_enable (scan_en_core),
+    .gated_clk   (dump_clk)
+  );
+
   always_ff @(posedge core_clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      dump_spine <= '0;
-    end else if (dump_any.valid) begin
-      dump_spine <= dump_any;
+      dump_valid_spine <= 1'b0;
     end else begin
-      dump_spine.valid <= 1'b0;
+      dump_valid_spine <= dump_any.valid;
     end
   end
+
+  always_ff @(posedge dump_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      dump_fields_spine <= '0;
+    end else begin
+      dump_fields_spine <= dump_any[$bits(dump_bus_t)-2:0];
+    end
+  end
+
+  assign dump_spine = {dump_valid_spine, dump_fields_spine};
 
   // Loop unit
   ddc_loop #(

@@ -21,6 +21,11 @@ module ddc_lane
 
   window_bus_t                  window_entry;
   logic                         datapath_clk;
+  logic                         model_clk;
+  logic                         staging_clk;
+  logic                         rate_clk;
+  logic                         visit_clk;
+  logic                         done_clk;
 
   logic                         running;
   logic                         busy;
@@ -132,6 +137,43 @@ module ddc_lane
     .enable      (running),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
+  );
+
+  // Load clocks of the wide start and write-back registers. Each load comes only while
+  // the round runs, so these gates take the ungated clock and sit beside the datapath gate.
+  ddc_clock_gate u_model_gate (
+    .clk         (clk),
+    .enable      (load_model0),
+    .test_enable (scan_en),
+    .gated_clk   (model_clk)
+  );
+
+  ddc_clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (load_model2 || load_phases),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  ddc_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (load_model1 || load_track),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  ddc_clock_gate u_visit_gate (
+    .clk         (clk),
+    .enable      (visit_start),
+    .test_enable (scan_en),
+    .gated_clk   (visit_clk)
+  );
+
+  ddc_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (samples_done),
+    .test_enable (scan_en),
+    .gated_clk   (done_clk)
   );
 
   // Round timer and slot table
@@ -283,6 +325,8 @@ module ddc_lane
   // Sample pipeline on the datapath clock
   ddc_lane_window_reader u_window_reader (
     .clk             (datapath_clk),
+    .model_clk       (model_clk),
+    .done_clk        (done_clk),
     .rst_n           (rst_n),
     .block_phase     (block[1:0]),
     .stored_word     (state_data[31:0]),
@@ -320,13 +364,13 @@ module ddc_lane
 
   ddc_lane_carrier u_carrier (
     .clk             (datapath_clk),
+    .model_clk       (model_clk),
+    .staging_clk     (staging_clk),
     .rst_n           (rst_n),
     .model_frequency (state_data[63:32]),
     .model_phase     (state_data[15:0]),
     .stored_phase    (state_data[63:32]),
-    .load_model0     (load_model0),
     .load_model2     (load_model2),
-    .load_phases     (load_phases),
     .visit_start     (visit_start),
     .mix_valid       (mix_valid),
     .y_valid         (y_valid),
@@ -340,6 +384,9 @@ module ddc_lane
 
   ddc_lane_code u_code (
     .clk          (datapath_clk),
+    .rate_clk     (rate_clk),
+    .staging_clk  (staging_clk),
+    .visit_clk    (visit_clk),
     .rst_n        (rst_n),
     .stored_rate  (state_data[63:32]),
     .stored_phase (state_data[31:0]),
@@ -347,9 +394,7 @@ module ddc_lane
     .model_taps   (state_data[59:52]),
     .model_state  (state_data[51:32]),
     .model_phase  (state_data[31:16]),
-    .load_rate    (load_model1 || load_track),
     .load_model2  (load_model2),
-    .load_phases  (load_phases),
     .load_word8   (load_word8),
     .load_word9   (load_word9),
     .visit_start  (visit_start),

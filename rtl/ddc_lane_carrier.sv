@@ -2,13 +2,13 @@
 
 module ddc_lane_carrier (
   input  logic              clk,
+  input  logic              model_clk,
+  input  logic              staging_clk,
   input  logic              rst_n,
   input  logic [31:0]       model_frequency,
   input  logic [15:0]       model_phase,
   input  logic [31:0]       stored_phase,
-  input  logic              load_model0,
   input  logic              load_model2,
-  input  logic              load_phases,
   input  logic              visit_start,
   input  logic              mix_valid,
   input  logic              y_valid,
@@ -35,28 +35,33 @@ module ddc_lane_carrier (
   logic [13:0]        rotated_i;
   logic [13:0]        rotated_q;
 
+  // Load the frequency and the next start phase on their gated clocks
+  always_ff @(posedge model_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frequency <= '0;
+    end else begin
+      frequency <= model_frequency;
+    end
+  end
+
+  always_ff @(posedge staging_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_staged <= '0;
+    end else if (load_model2) begin
+      phase_staged <= {model_phase, 16'd0};
+    end else begin
+      phase_staged <= stored_phase;
+    end
+  end
+
   // Carrier phase, one step per sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frequency <= '0;
-      phase_staged <= '0;
       phase <= '0;
-    end else begin
-      if (load_model0) begin
-        frequency <= model_frequency;
-      end
-
-      if (load_model2) begin
-        phase_staged <= {model_phase, 16'd0};
-      end else if (load_phases) begin
-        phase_staged <= stored_phase;
-      end
-
-      if (visit_start) begin
-        phase <= phase_staged;
-      end else if (mix_valid) begin
-        phase <= phase + frequency;
-      end
+    end else if (visit_start) begin
+      phase <= phase_staged;
+    end else if (mix_valid) begin
+      phase <= phase + frequency;
     end
   end
 

@@ -2,6 +2,9 @@
 
 module ddc_lane_code (
   input  logic        clk,
+  input  logic        rate_clk,
+  input  logic        staging_clk,
+  input  logic        visit_clk,
   input  logic        rst_n,
   input  logic [31:0] stored_rate,
   input  logic [31:0] stored_phase,
@@ -9,9 +12,7 @@ module ddc_lane_code (
   input  logic [7:0]  model_taps,
   input  logic [19:0] model_state,
   input  logic [15:0] model_phase,
-  input  logic        load_rate,
   input  logic        load_model2,
-  input  logic        load_phases,
   input  logic        load_word8,
   input  logic        load_word9,
   input  logic        visit_start,
@@ -55,27 +56,34 @@ module ddc_lane_code (
     code_chip = g1_last ^ g2_padded[a] ^ g2_padded[b];
   endfunction
 
-  // Next visit's start values
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Next visit's start values, the rate and phase on their gated clocks
+  always_ff @(posedge rate_clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_staged <= '0;
+    end else begin
+      rate_staged <= stored_rate;
+    end
+  end
+
+  always_ff @(posedge staging_clk or negedge rst_n) begin
+    if (!rst_n) begin
       phase_staged <= '0;
+    end else if (load_model2) begin
+      phase_staged <= {model_phase, 16'd0};
+    end else begin
+      phase_staged <= stored_phase;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       state_staged <= '0;
       tap_a <= '0;
       tap_b <= '0;
-    end else begin
-      if (load_rate) begin
-        rate_staged <= stored_rate;
-      end
-
-      if (load_model2) begin
-        tap_a <= model_taps[7:4];
-        tap_b <= model_taps[3:0];
-        state_staged <= model_state;
-        phase_staged <= {model_phase, 16'd0};
-      end else if (load_phases) begin
-        phase_staged <= stored_phase;
-      end
+    end else if (load_model2) begin
+      tap_a <= model_taps[7:4];
+      tap_b <= model_taps[3:0];
+      state_staged <= model_state;
     end
   end
 
@@ -85,15 +93,22 @@ module ddc_lane_code (
   assign state_1 = code_step(state_0);
   assign state_2 = code_step(state_1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Take the code rate for the whole visit on its gated clock
+  always_ff @(posedge visit_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_rate <= '0;
+    end else begin
+      code_rate <= rate_staged;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       code_phase <= '0;
       g1 <= '0;
       g2 <= '0;
     end else begin
       if (visit_start) begin
-        code_rate <= rate_staged;
         code_phase <= phase_staged;
       end else if (code_valid) begin
         code_phase <= phase_sum[31:0];

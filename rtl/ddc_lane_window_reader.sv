@@ -2,6 +2,8 @@
 
 module ddc_lane_window_reader (
   input  logic        clk,
+  input  logic        model_clk,
+  input  logic        done_clk,
   input  logic        rst_n,
   input  logic [1:0]  block_phase,
   input  logic [31:0] stored_word,
@@ -78,28 +80,34 @@ module ddc_lane_window_reader (
 
   assign adder_sum = adder_a + adder_b + 32'(adder_carry);
 
+  // Take the step and the delay of the next block, from p(256), on their gated clocks
+  always_ff @(posedge model_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= adder_sum;
+    end
+  end
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_next <= '0;
+    end else begin
+      delay_next <= adder_sum;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
-      step <= '0;
       front_end <= '0;
-      delay_next <= '0;
     end else begin
-      if (load_model0) begin
-        step <= adder_sum;
-      end
-
       if (load_delay || sample_valid) begin
         position <= adder_sum;
       end
 
       if (load_model2) begin
         front_end <= model_front_end;
-      end
-
-      // Delay of the next block from p(256)
-      if (samples_done) begin
-        delay_next <= adder_sum;
       end
     end
   end
