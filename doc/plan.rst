@@ -216,8 +216,9 @@ neither blocks nor corrupts another lane's traffic. Each lane's datapath clock
 is gated on while a round is running, and each SRAM's clock is gated on in
 every cycle with an access. The wide registers that load once a visit (the
 next visit's start values, the code rate of the visit and the delay of the
-next block) and the spine's dump register are clocked through gates of their
-own, which their load strobes open.
+next block), the spine's dump register, the capture's two word registers and
+the SPI port's request and read data registers are clocked through gates of
+their own, which their load strobes open.
 
 Every bus crossing the spine has a register stage at the lane band's entry and
 one at the spine, so no stage is longer than about 900 um and every lane sees

@@ -12,6 +12,7 @@ module ddc_capture
   input  logic         core_rst_n,
   input  logic         capture_rst_n,
   input  logic         pps,
+  input  logic         scan_en,
 
   output window_bus_t  window_out,
   output round_start_t round_out,
@@ -21,6 +22,8 @@ module ddc_capture
 );
 
   logic [47:0] assembly;
+  logic        word_clk;
+  logic        arrival_clk;
   logic [63:0] held_word;
   logic [1:0]  slot;
   logic        word_toggle;
@@ -48,11 +51,16 @@ module ddc_capture
     assembly <= {smp_q, smp_i, assembly[47:16]};
   end
 
-  // Hold every fourth sample time as a word
-  always_ff @(posedge sample_clk) begin
-    if (slot == 2'd3) begin
-      held_word <= {smp_q, smp_i, assembly};
-    end
+  // Hold every fourth sample time as a word, on a clock gated to that sample time
+  ddc_clock_gate u_word_gate (
+    .clk         (sample_clk),
+    .enable      (slot == 2'd3),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    held_word <= {smp_q, smp_i, assembly};
   end
 
   // Count sample times and flip the toggle with each word
@@ -80,11 +88,16 @@ module ddc_capture
   assign block_end = word_count[5:0] == 6'd63;
   assign window_filled = word_count[8:0] == 9'd319;
 
-  // Take the held word while the toggle says it is stable
-  always_ff @(posedge core_clk) begin
-    if (word_arrived) begin
-      window_data <= held_word;
-    end
+  // Take the held word while the toggle says it is stable, on a clock gated by its arrival
+  ddc_clock_gate u_arrival_gate (
+    .clk         (core_clk),
+    .enable      (word_arrived),
+    .test_enable (scan_en),
+    .gated_clk   (arrival_clk)
+  );
+
+  always_ff @(posedge arrival_clk) begin
+    window_data <= held_word;
   end
 
   // Count words and blocks

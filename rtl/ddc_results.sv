@@ -78,11 +78,12 @@ module ddc_results
     endcase
   end
 
-  // Write the five words in consecutive cycles
+  // Write the five words in consecutive cycles. The FIFO takes the data only in a write,
+  // so the data register loads in every cycle.
   always_ff @(posedge core_clk) begin
     if (record_start) begin
       fifo_data <= {dump_in.channel, dump_in.bank, dump_in.first, 1'b0, sequence_number, dump_in.block};
-    end else if (writing) begin
+    end else begin
       fifo_data <= record_word;
     end
   end

@@ -9,6 +9,7 @@ module ddc_spi (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        bus_request,
   output logic        bus_write,
   output logic        bus_read_end,
@@ -36,6 +37,9 @@ module ddc_spi (
   logic        new_request;
   logic        response_toggle;
   logic [31:0] read_hold;
+  logic        take_read;
+  logic        request_clk;
+  logic        read_clk;
 
   // Count the bits of the frame and stop after the longest one
   assign command = {shift[6:0], spi_mosi};
@@ -114,11 +118,16 @@ module ddc_spi (
 
   assign new_request = request_sync ^ request_seen;
 
-  always_ff @(posedge core_clk) begin
-    if (new_request) begin
-      bus_address <= address_hold;
-      bus_write_data <= shift;
-    end
+  ddc_clock_gate u_request_gate (
+    .clk         (core_clk),
+    .enable      (new_request),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    bus_address <= address_hold;
+    bus_write_data <= shift;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -142,10 +151,17 @@ module ddc_spi (
   end
 
   // Hold the read data for the frame
-  always_ff @(posedge core_clk) begin
-    if (bus_done & ~bus_write & ~bus_read_end) begin
-      read_hold <= bus_read_data;
-    end
+  assign take_read = bus_done & ~bus_write & ~bus_read_end;
+
+  ddc_clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (take_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_hold <= bus_read_data;
   end
 
 endmodule
