@@ -13,9 +13,10 @@ module ddc_lane_farrow (
   output logic signed [8:0] y_q
 );
 
-  logic       valid_h2;
-  logic [7:0] mu_h2;
-  logic [7:0] mu_h1;
+  logic        valid_h2;
+  logic [7:0]  mu_h2;
+  logic [7:0]  mu_h1;
+  logic [15:0] mu_square;
 
   // Sample x = 2a + 1, with a from -2 to 1: bit 1 sign, bit 0 magnitude
   function automatic logic signed [1:0] sample_half(input logic [1:0] code);
@@ -30,12 +31,14 @@ module ddc_lane_farrow (
       y_valid <= 1'b0;
       mu_h2 <= '0;
       mu_h1 <= '0;
+      mu_square <= '0;
     end else begin
       valid_h2 <= tap_valid;
       mix_valid <= valid_h2;
       y_valid <= mix_valid;
       mu_h2 <= mu;
       mu_h1 <= mu_h2;
+      mu_square <= mu * mu;
     end
   end
 
@@ -50,13 +53,13 @@ module ddc_lane_farrow (
     logic signed [4:0]  e3;
     logic signed [6:0]  e2;
     logic signed [6:0]  e1;
-    logic signed [12:0] e3_mu;
-    logic signed [13:0] e2_scaled;
-    logic [13:0]        g2_sum;
-    logic signed [13:0] g2;
-    logic [5:0]         e1_h2;
+    logic signed [4:0]  e3_h2;
+    logic signed [3:0]  e2_h2;
+    logic signed [5:0]  e1_h2;
     logic [1:0]         a0_h2;
-    logic signed [21:0] g2_mu;
+    logic signed [21:0] e3_square;
+    logic signed [12:0] e2_mu;
+    logic signed [14:0] e2_scaled;
     logic [14:0]        h1_sum;
     logic signed [14:0] h1;
     logic [1:0]         a0_h1;
@@ -75,26 +78,25 @@ module ddc_lane_farrow (
     assign e2 = a_m1 - 7'sd2 * a_0 + a_1;
     assign e1 = 7'sd6 * a_1 - 7'sd2 * a_m1 - 7'sd3 * a_0 - a_2;
 
-    // h2 / 2 = e3 mu + 768 e2
-    assign e3_mu = e3 * $signed({1'b0, mu});
-    assign e2_scaled = e2 * 14'sd768;
-    assign g2_sum = {e3_mu[12], e3_mu} + e2_scaled;
-
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        g2 <= '0;
+        e3_h2 <= '0;
+        e2_h2 <= '0;
         e1_h2 <= '0;
         a0_h2 <= '0;
       end else begin
-        g2 <= g2_sum;
+        e3_h2 <= e3;
+        e2_h2 <= e2[3:0];
         e1_h2 <= e1[5:0];
         a0_h2 <= a_0[1:0];
       end
     end
 
-    // h1 = ((h2 mu) >> 8) + 256 c1 = ((g2 mu) >> 7) + 512 e1
-    assign g2_mu = g2 * $signed({1'b0, mu_h2});
-    assign h1_sum = g2_mu[21:7] + {e1_h2, 9'd0};
+    // h1 = ((h2 mu) >> 8) + 256 c1 = ((e3 mu^2) >> 7) + 6 e2 mu + 512 e1
+    assign e3_square = e3_h2 * $signed({1'b0, mu_square});
+    assign e2_mu = e2_h2 * $signed({1'b0, mu_h2});
+    assign e2_scaled = e2_mu * 15'sd6;
+    assign h1_sum = e3_square[21:7] + e2_scaled + {e1_h2, 9'd0};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -22,8 +22,6 @@ module ddc_loop
   logic [15:0]        square_q;
   logic [7:0]         step;
 
-  logic [30:0]        i_square;
-  logic [30:0]        q_square;
   logic [31:0]        pair_sum;
   logic [31:0]        pair_power;
   logic               pair_zero;
@@ -82,8 +80,8 @@ module ddc_loop
     end
   end
 
-  // Square early, late and prompt in turn on one pair of squarers, and add each pair a cycle
-  // later. Each stage is read only in the step after it is loaded, so the stages run free.
+  // Square early, late and prompt in turn on one pair of squarers and register the sum of each
+  // pair. Each stage is read only in the step after it is loaded, so the stages run free.
   always_ff @(posedge clk) begin
     if (dump_in.valid) begin
       square_i <= dump_in.early_i;
@@ -98,16 +96,13 @@ module ddc_loop
   end
 
   always_ff @(posedge clk) begin
-    i_square <= square(square_i);
-    q_square <= square(square_q);
+    pair_sum <= {1'b0, square(square_i)} + {1'b0, square(square_q)};
   end
-
-  assign pair_sum = {1'b0, i_square} + {1'b0, q_square};
 
   // Hold each pair sum for one cycle: early power in step 2, prompt power in step 4
   always_ff @(posedge clk) begin
     pair_power <= pair_sum;
-    pair_zero <= i_square == '0 && q_square == '0;
+    pair_zero <= pair_sum == '0;
   end
 
   // Form the divisor and the doubled magnitude of the difference from early power and the
@@ -119,7 +114,7 @@ module ddc_loop
   always_ff @(posedge clk) begin
     if (step[2]) begin
       power_sum <= {1'b0, pair_power} + {1'b0, pair_sum};
-      saturated <= pair_zero || (i_square == '0 && q_square == '0);
+      saturated <= pair_zero || pair_sum == '0;
       late_wins <= early_minus_late[32];
     end
   end
