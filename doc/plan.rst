@@ -216,7 +216,7 @@ neither blocks nor corrupts another lane's traffic. Each lane's datapath clock
 is gated on while a round is running, and each SRAM's clock is gated on in
 every cycle with an access. The wide registers that load once a visit (the
 next visit's start values, the code rate of the visit and the delay of the
-next block), the spine's dump register, the capture's two word registers and
+next block) and the window position, the spine's dump register, the capture's two word registers and
 the SPI port's request and read data registers are clocked through gates of
 their own, which their load strobes open.
 

@@ -26,6 +26,8 @@ module ddc_lane
   logic                         rate_clk;
   logic                         visit_clk;
   logic                         done_clk;
+  logic                         model2_clk;
+  logic                         position_clk;
 
   logic                         running;
   logic                         busy;
@@ -139,8 +141,8 @@ module ddc_lane
     .gated_clk   (datapath_clk)
   );
 
-  // Load clocks of the wide start and write-back registers. Each load comes only while
-  // the round runs, so these gates take the ungated clock and sit beside the datapath gate.
+  // Load clocks of the wide start, position and write-back registers. Each load comes only
+  // while the round runs, so these gates take the ungated clock beside the datapath gate.
   ddc_clock_gate u_model_gate (
     .clk         (clk),
     .enable      (load_model0),
@@ -174,6 +176,20 @@ module ddc_lane
     .enable      (samples_done),
     .test_enable (scan_en),
     .gated_clk   (done_clk)
+  );
+
+  ddc_clock_gate u_model2_gate (
+    .clk         (clk),
+    .enable      (load_model2),
+    .test_enable (scan_en),
+    .gated_clk   (model2_clk)
+  );
+
+  ddc_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (load_model1 || load_track || (sample_slot && visit_enabled)),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
   );
 
   // Round timer and slot table
@@ -326,6 +342,8 @@ module ddc_lane
   ddc_lane_window_reader u_window_reader (
     .clk             (datapath_clk),
     .model_clk       (model_clk),
+    .model2_clk      (model2_clk),
+    .position_clk    (position_clk),
     .done_clk        (done_clk),
     .rst_n           (rst_n),
     .block_phase     (block[1:0]),
@@ -333,7 +351,6 @@ module ddc_lane
     .model_front_end (state_data[61:60]),
     .load_model0     (load_model0),
     .load_delay      (load_model1 || load_track),
-    .load_model2     (load_model2),
     .samples_done    (samples_done),
     .prefetch_start  (prefetch_start),
     .sample_valid    (sample_slot && visit_enabled),
@@ -385,6 +402,7 @@ module ddc_lane
   ddc_lane_code u_code (
     .clk          (datapath_clk),
     .rate_clk     (rate_clk),
+    .model2_clk   (model2_clk),
     .staging_clk  (staging_clk),
     .visit_clk    (visit_clk),
     .rst_n        (rst_n),

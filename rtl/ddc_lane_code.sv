@@ -3,6 +3,7 @@
 module ddc_lane_code (
   input  logic        clk,
   input  logic        rate_clk,
+  input  logic        model2_clk,
   input  logic        staging_clk,
   input  logic        visit_clk,
   input  logic        rst_n,
@@ -75,12 +76,12 @@ module ddc_lane_code (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge model2_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_staged <= '0;
       tap_a <= '0;
       tap_b <= '0;
-    end else if (load_model2) begin
+    end else begin
       tap_a <= model_taps[7:4];
       tap_b <= model_taps[3:0];
       state_staged <= model_state;

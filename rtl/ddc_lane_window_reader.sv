@@ -3,6 +3,8 @@
 module ddc_lane_window_reader (
   input  logic        clk,
   input  logic        model_clk,
+  input  logic        model2_clk,
+  input  logic        position_clk,
   input  logic        done_clk,
   input  logic        rst_n,
   input  logic [1:0]  block_phase,
@@ -10,7 +12,6 @@ module ddc_lane_window_reader (
   input  logic [1:0]  model_front_end,
   input  logic        load_model0,
   input  logic        load_delay,
-  input  logic        load_model2,
   input  logic        samples_done,
   input  logic        prefetch_start,
   input  logic        sample_valid,
@@ -97,18 +98,20 @@ module ddc_lane_window_reader (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Take the position and the front end on their gated clocks
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
+    end else begin
+      position <= adder_sum;
+    end
+  end
+
+  always_ff @(posedge model2_clk or negedge rst_n) begin
+    if (!rst_n) begin
       front_end <= '0;
     end else begin
-      if (load_delay || sample_valid) begin
-        position <= adder_sum;
-      end
-
-      if (load_model2) begin
-        front_end <= model_front_end;
-      end
+      front_end <= model_front_end;
     end
   end
 
