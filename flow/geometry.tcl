@@ -61,17 +61,21 @@ proc plan_floorplan {core_height lane_areas} {
     set top [expr {$state_y - $sram_stack_gap}]
   }
 
-  # east column, the fourth lane at the bottom and the FIFO under the notch
+  # east column, the fourth lane at the bottom and the FIFO under the notch.
+  # An east lane has no share of the spine, so its band is made taller to give
+  # it the area of a west lane's region, spine share included.
   set band_sum 0.0
   for {set lane 0} {$lane < $west_lanes} {incr lane} {
     set box [dict get $plan band $lane]
     set band_sum [expr {$band_sum + [lindex $box 3] - [lindex $box 1]}]
   }
   set band_mean [expr {$band_sum / $west_lanes}]
+  set spine_share [expr {$spine_lane_share * ($width - 2 * $sram_width)}]
+  set region_mean [expr {$band_mean + $spine_share * ($band_mean + $lane_height) / $sram_width}]
   set state_y [snap_up $base $row_height]
   set stack_top $state_y
   for {set lane $west_lanes} {$lane < $lanes} {incr lane} {
-    set band [expr {$band_mean * [lindex $lane_areas $lane] * $west_lanes / $west_area}]
+    set band [expr {$region_mean * [lindex $lane_areas $lane] * $west_lanes / $west_area}]
     set window_y [snap_up [expr {$state_y + $state_height + $band}] $row_height]
     dict set plan sram "state $lane" [list $east_x $state_y FS]
     dict set plan sram "window $lane" [list $east_x $window_y N]
