@@ -85,7 +85,7 @@ First review
        runaway synthesis. The design is sized by ``LANES``, and the measured
        count is reported against 31,000.
      - First synthesis cell count in the run table.
-     - open: 48,585 cells
+     - open: 42,281 cells
    * - R8
      - A 130 um spine carried 533 to 593 wires against 541 tracks.
      - serious

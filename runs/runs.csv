@@ -6,3 +6,4 @@ spine_width,2026-12-23,b046dcd,global route,,,,5760,,,,"spine 220 to 300 um: 177
 cts_trial,2026-12-24,38495d3,clock tree,+0.462,0,+0.102,,,,,"cluster 8, distance 400 um, max skew 0.15 ns, hold margin 0.1 ns"
 grt_trial,2026-12-24,38495d3,global route,+0.223,0,-0.059,1822,,,,"adjustments 0.4/0.3/0.15/0.15; 96% of overflow in the spine"
 spine_400,2026-12-24,HEAD,global route,+0.472,0,-0.083,267,,861069,54497,"spine 300 to 400 um: 1822 to 267 tracks, all with free tracks; placed +0.771 ns, tree +0.571/+0.100 ns"
+area_reduction,2026-12-24,947b64e,placement,+0.946,0,,,,800448,48215,"synthesis 48498 to 42281 cells; east lane band with its spine share; equivalence proved in 13 s"

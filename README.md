@@ -18,9 +18,11 @@ global route as trials.
 
 ## Targets and results
 
-Flow figures come from commit `cd4c4d8`, and the
-bench, coverage and mutant figures from `65db2e6`, with the run that produced
-each. The RTL is the same at both.
+The synthesis, placement, floorplan, equivalence, early sign-off, bench,
+coverage and mutant figures come from commit `947b64e`. The clock tree and
+global route figures are trials on the larger outline of commit `cd4c4d8` and
+have not been repeated since the area came down. Each row names the run that
+produced it.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
@@ -28,15 +30,15 @@ each. The RTL is the same at both.
 | busy span of a round | 1,680 cycles or less | 1,680 | bench `test=workload` | met |
 | idle at a channel switch | 24 cycles or less | 24 | bench `test=workload` | met |
 | dump-to-update latency | 16 cycles or less | 14 | bench `test=workload` | met |
-| standard cells | about 31,000 | 48,585 (54,497 placed) | synthesis, placement | open |
-| utilization over the area left by SRAMs, halos and notch | 53% | 52.5% | floorplan check | met |
-| core clock, setup at slow corner, placed | 7.2727 ns | WNS +0.771 ns, ideal clocks | `spine_400` | met at placement |
+| standard cells | about 31,000 | 42,281 (48,215 placed) | synthesis, placement (`area_reduction`) | open |
+| utilization over the area left by SRAMs, halos and notch | 53% | 52.8% | floorplan check (`area_reduction`) | met |
+| core clock, setup at slow corner, placed | 7.2727 ns | WNS +0.946 ns, ideal clocks | `area_reduction` | met at placement |
 | setup and hold after the clock tree | 0 or better | setup +0.571 ns, hold +0.100 ns (placed wires) | `spine_400` | trial only |
 | global-route overflow | 0 | 267 tracks over the adjusted capacity, all with free tracks; hold -0.083 ns | `spine_400` | open |
-| scan chains balanced | within 5% | 1,700/1,700/1,700/1,699 | floorplan check | met |
-| equivalence of the placed netlist to the RTL | proved | proved in 8 s | `make equiv` | met |
+| scan chains balanced | within 5% | 1,649/1,648/1,648/1,648 | floorplan check (`area_reduction`) | met |
+| equivalence of the placed netlist to the RTL | proved | proved in 13 s | `make equiv` (`area_reduction`) | met |
 | early sign-off of constraints | pass | PARTIAL (lock, sdc, constrained, exceptions pass) | `make early` | met |
-| mutants, all modules | 26 of 30 | 26 of 30 | sign-off mutants | met |
+| mutants, all modules | 26 of 30 | 27 of 30 | sign-off mutants | met |
 | mutants, control logic | 14 of 20 | 19 of 20 | sign-off mutants | met |
 | coverage | 90% lines and branches | passed | sign-off coverage | met |
 | routing, DRC, LVS, IR drop, EM, sign-off timing | clean | not run | | open |
@@ -53,10 +55,11 @@ designed floorplan with scan inserted and stitched, proved equal to the RTL.
 
 Open:
 
-- The cell count is about 57% over the plan's estimate. Four lanes are kept
+- The cell count is about 36% over the plan's estimate. Four lanes are kept
   because three would serve only 18 of the 24 channels.
-- Global route still exceeds the adjusted capacity by 267 tracks in the
-  spine, and hold on global-route wires is 83 ps short.
+- Global route exceeded the adjusted capacity by 267 tracks in the spine,
+  and hold on global-route wires was 83 ps short, on the earlier outline. The
+  smaller outline has not been routed yet.
 - Four mutants survive; `tb/README.rst` lists them.
 - Detailed routing, the GDS with seal ring and fill, and a full sign-off run
   are not done. Each miss stands in `signoff/pending` once that run exists.
