@@ -196,7 +196,7 @@ module                content
                       transfer, word and block counters, ``pps`` time stamp
 ``ddc_lane``          window reader, Farrow, carrier NCO and rotator, code NCO
                       and C/A generator, correlators, sequencer and slot table,
-                      status monitors, its two SRAMs and its clock gate
+                      status monitors, its two SRAMs and its clock gates
 ``ddc_loop``          discriminator, divider, loop filter, lock indicators
 ``ddc_results``       formatter, FIFO control, byte sender
 ``ddc_spi``           SPI frame logic and its crossing to the core
@@ -214,7 +214,11 @@ and sequencer run on the ungated ``core_clk`` and are reset only with the core
 domain, so a lane whose datapath clock is stopped or whose reset bit is set
 neither blocks nor corrupts another lane's traffic. Each lane's datapath clock
 is gated on while a round is running, and each SRAM's clock is gated on in
-every cycle with an access.
+every cycle with an access. The wide registers that load once a visit (the
+next visit's start values, the code rate of the visit and the delay of the
+next block) and the window position, the spine's dump register, the capture's two word registers and
+the SPI port's request and read data registers are clocked through gates of
+their own, which their load strobes open.
 
 Every bus crossing the spine has a register stage at the lane band's entry and
 one at the spine, so no stage is longer than about 900 um and every lane sees
@@ -314,19 +318,21 @@ height follows. The spine is 400 um wide. The first global route overflowed
 by 17,747 tracks at about 220 um, and a trial with the clock tree still
 overflowed by 1,822 tracks at 300 um, nearly all of them vertical in the
 spine; at 400 um 267 tracks remain, all with free tracks below the router's
-adjustment. Lanes 0 to 2 may spill into the spine's west 40%.
+adjustment. Lanes 0 to 2 may spill into the spine's west 40%. Lane 3 has no
+share of the spine, so its band is made taller until its region has the area
+that a west lane's region would have for the same cells.
 
 ===================================  ====================================
-item                                 figure (48,585 cells)
+item                                 figure (42,281 cells)
 ===================================  ====================================
-cell area to place, with repair      865,132 um2
-core                                 1,968.96 x 1,489.32 um
-notch                                656.64 x 498.96 um
-L-shaped core                        2,604,774 um2
+cell area to place, with repair      800,955 um2
+core                                 1,968.96 x 1,417.50 um
+notch                                656.64 x 472.50 um
+L-shaped core                        2,480,738 um2
 SRAMs                                670,945 um2
 halos outside the SRAMs              292,941 um2
-area left for cells                  1,640,888 um2
-die                                  2,700 x 2,220 um
+area left for cells                  1,516,852 um2
+die                                  2,700 x 2,150 um
 ===================================  ====================================
 
 The die is wider than the core needs on its east and west sides only by the

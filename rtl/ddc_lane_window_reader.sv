@@ -2,13 +2,16 @@
 
 module ddc_lane_window_reader (
   input  logic        clk,
+  input  logic        model_clk,
+  input  logic        model2_clk,
+  input  logic        position_clk,
+  input  logic        done_clk,
   input  logic        rst_n,
   input  logic [1:0]  block_phase,
   input  logic [31:0] stored_word,
   input  logic [1:0]  model_front_end,
   input  logic        load_model0,
   input  logic        load_delay,
-  input  logic        load_model2,
   input  logic        samples_done,
   input  logic        prefetch_start,
   input  logic        sample_valid,
@@ -78,29 +81,37 @@ module ddc_lane_window_reader (
 
   assign adder_sum = adder_a + adder_b + 32'(adder_carry);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Take the step and the delay of the next block, from p(256), on their gated clocks
+  always_ff @(posedge model_clk or negedge rst_n) begin
     if (!rst_n) begin
-      position <= '0;
       step <= '0;
-      front_end <= '0;
+    end else begin
+      step <= adder_sum;
+    end
+  end
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
       delay_next <= '0;
     end else begin
-      if (load_model0) begin
-        step <= adder_sum;
-      end
+      delay_next <= adder_sum;
+    end
+  end
 
-      if (load_delay || sample_valid) begin
-        position <= adder_sum;
-      end
+  // Take the position and the front end on their gated clocks
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+    end else begin
+      position <= adder_sum;
+    end
+  end
 
-      if (load_model2) begin
-        front_end <= model_front_end;
-      end
-
-      // Delay of the next block from p(256)
-      if (samples_done) begin
-        delay_next <= adder_sum;
-      end
+  always_ff @(posedge model2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_end <= '0;
+    end else begin
+      front_end <= model_front_end;
     end
   end
 

@@ -18,40 +18,27 @@ module ddc_loop
   localparam int CHANNELS = LANES * CHANNELS_PER_LANE;
   localparam int SPACING = VISIT_CYCLES / LANES;
 
-  logic [4:0]         dump_channel;
-  logic               dump_first;
-  logic [31:0]        dump_delay;
-  logic [31:0]        dump_rate;
-  logic [15:0]        late_i;
-  logic [15:0]        late_q;
-  logic [15:0]        prompt_i;
-  logic [15:0]        prompt_q;
   logic [15:0]        square_i;
   logic [15:0]        square_q;
   logic [7:0]         step;
 
-  logic [30:0]        i_square;
-  logic [30:0]        q_square;
   logic [31:0]        pair_sum;
-  logic [31:0]        early_power;
-  logic               early_zero;
-  logic [31:0]        prompt_power;
+  logic [31:0]        pair_power;
+  logic               pair_zero;
   logic [32:0]        early_minus_late;
   logic [31:0]        late_minus_early;
   logic [32:0]        power_sum;
-  logic [34:0]        power_triple;
   logic               saturated;
   logic               late_wins;
   logic [33:0]        partial;
   logic               power_zero;
   logic               prompt_wins;
-  logic [4:0]         quotient;
+  logic [5:0]         quotient;
 
   logic [33:0]        single_partial;
   logic               single_bit;
   logic [33:0]        double_partial;
-  logic               high_bit;
-  logic               low_bit;
+  logic               double_bit;
   logic [6:0]         magnitude;
   logic signed [7:0]  signed_magnitude;
   logic signed [7:0]  discriminator;
@@ -82,40 +69,9 @@ module ddc_loop
     return {1'b1, trial[32:0], 1'b0};
   endfunction
 
-  // Two restoring steps at once: both outcomes of the second step are formed beside the first, then chosen
-  function automatic logic [35:0] divide_two_steps(input logic [33:0] remainder, input logic [32:0] divisor, input logic [34:0] triple);
-    logic [35:0] trial_single;
-    logic [35:0] trial_double;
-    logic [35:0] trial_triple;
-    trial_single = {2'b00, remainder} - {3'b000, divisor};
-    trial_double = {1'b0, remainder, 1'b0} - {3'b000, divisor};
-    trial_triple = {1'b0, remainder, 1'b0} - {1'b0, triple};
-    if (!trial_single[35] && !trial_triple[35]) begin
-      return {2'b11, trial_triple[32:0], 1'b0};
-    end
-    if (!trial_single[35]) begin
-      return {2'b10, trial_single[31:0], 2'b00};
-    end
-    if (!trial_double[35]) begin
-      return {2'b01, trial_double[32:0], 1'b0};
-    end
-    return {2'b00, remainder[31:0], 2'b00};
-  endfunction
 
-  // Hold the dump and run its steps
-  always_ff @(posedge clk) begin
-    if (dump_in.valid) begin
-      dump_channel <= dump_in.channel;
-      dump_first <= dump_in.first;
-      dump_delay <= dump_in.delay;
-      dump_rate <= dump_in.code_rate;
-      late_i <= dump_in.late_i;
-      late_q <= dump_in.late_q;
-      prompt_i <= dump_in.prompt_i;
-      prompt_q <= dump_in.prompt_q;
-    end
-  end
-
+  // Run the steps of a dump. The spine register holds the dump's fields until the next
+  // dump, at least 56 cycles on, so each step reads them from the bus.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
@@ -124,57 +80,48 @@ module ddc_loop
     end
   end
 
-  // Square early, late and prompt in turn on one pair of squarers, and add each pair a cycle later
+  // Square early, late and prompt in turn on one pair of squarers and register the sum of each
+  // pair. Each stage is read only in the step after it is loaded, so the stages run free.
   always_ff @(posedge clk) begin
     if (dump_in.valid) begin
       square_i <= dump_in.early_i;
       square_q <= dump_in.early_q;
     end else if (step[0]) begin
-      square_i <= late_i;
-      square_q <= late_q;
-    end else if (step[1]) begin
-      square_i <= prompt_i;
-      square_q <= prompt_q;
+      square_i <= dump_in.late_i;
+      square_q <= dump_in.late_q;
+    end else begin
+      square_i <= dump_in.prompt_i;
+      square_q <= dump_in.prompt_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step[0] | step[1] | step[2]) begin
-      i_square <= square(square_i);
-      q_square <= square(square_q);
-    end
+    pair_sum <= {1'b0, square(square_i)} + {1'b0, square(square_q)};
   end
 
-  assign pair_sum = {1'b0, i_square} + {1'b0, q_square};
-
+  // Hold each pair sum for one cycle: early power in step 2, prompt power in step 4
   always_ff @(posedge clk) begin
-    if (step[1]) begin
-      early_power <= pair_sum;
-      early_zero <= i_square == '0 && q_square == '0;
-    end
-    if (step[3]) begin
-      prompt_power <= pair_sum;
-    end
+    pair_power <= pair_sum;
+    pair_zero <= pair_sum == '0;
   end
 
-  // Form the divisor and the doubled magnitude of the difference from early power and the late squares. The quotient is 128 or more only when early or late power is zero, and then it is limited to 127 anyway, so division starts at quotient bit 6.
-  assign early_minus_late = {1'b0, early_power} - {2'b00, i_square} - {2'b00, q_square};
-  assign late_minus_early = {1'b0, i_square} + {1'b0, q_square} - early_power;
+  // Form the divisor and the doubled magnitude of the difference from early power and the
+  // late pair sum. The quotient is 128 or more only when early or late power is zero, and
+  // then it is limited to 127 anyway, so division starts at quotient bit 6.
+  assign early_minus_late = {1'b0, pair_power} - {1'b0, pair_sum};
+  assign late_minus_early = pair_sum - pair_power;
 
   always_ff @(posedge clk) begin
     if (step[2]) begin
-      power_sum <= {1'b0, early_power} + {2'b00, i_square} + {2'b00, q_square};
-      saturated <= early_zero || (i_square == '0 && q_square == '0);
+      power_sum <= {1'b0, pair_power} + {1'b0, pair_sum};
+      saturated <= pair_zero || pair_sum == '0;
       late_wins <= early_minus_late[32];
-    end
-    if (step[3]) begin
-      power_triple <= {2'b00, power_sum} + {1'b0, power_sum, 1'b0};
     end
   end
 
-  // Divide: one quotient bit while three times the divisor is formed, then two a cycle
+  // Divide by two restoring steps a cycle in steps 3 to 5, and the last bit in step 6
   assign {single_bit, single_partial} = divide_step(partial, power_sum);
-  assign {high_bit, low_bit, double_partial} = divide_two_steps(partial, power_sum, power_triple);
+  assign {double_bit, double_partial} = divide_step(single_partial, power_sum);
 
   always_ff @(posedge clk) begin
     if (step[2]) begin
@@ -183,19 +130,13 @@ module ddc_loop
       end else begin
         partial <= {1'b0, early_minus_late[31:0], 1'b0};
       end
-    end else if (step[3]) begin
-      partial <= single_partial;
-    end else if (step[4] | step[5]) begin
+    end else begin
       partial <= double_partial;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step[3]) begin
-      quotient <= {quotient[3:0], single_bit};
-    end else if (step[4] | step[5]) begin
-      quotient <= {quotient[2:0], high_bit, low_bit};
-    end
+    quotient <= {quotient[3:0], single_bit, double_bit};
   end
 
   // Compare prompt power for the lock indicator
@@ -203,24 +144,20 @@ module ddc_loop
     if (step[3]) begin
       power_zero <= power_sum == '0;
     end
-    if (step[4]) begin
-      prompt_wins <= {1'b0, prompt_power} > power_sum;
-    end
+    prompt_wins <= {1'b0, pair_power} > power_sum;
   end
 
   // Limit and sign the discriminator
-  assign magnitude = saturated ? 7'd127 : {quotient, high_bit, low_bit};
+  assign magnitude = saturated ? 7'd127 : {quotient, single_bit};
   assign signed_magnitude = {1'b0, magnitude};
 
   always_ff @(posedge clk) begin
-    if (step[6]) begin
-      if (power_zero) begin
-        discriminator <= '0;
-      end else if (late_wins) begin
-        discriminator <= -signed_magnitude;
-      end else begin
-        discriminator <= signed_magnitude;
-      end
+    if (power_zero) begin
+      discriminator <= '0;
+    end else if (late_wins) begin
+      discriminator <= -signed_magnitude;
+    end else begin
+      discriminator <= signed_magnitude;
     end
   end
 
@@ -238,12 +175,11 @@ module ddc_loop
     end
   end
 
+  // The lanes read the update fields only with valid
   always_ff @(posedge clk) begin
-    if (step[7]) begin
-      update_channel <= dump_channel;
-      update_delay <= dump_delay + delay_correction;
-      update_rate <= dump_rate + rate_correction;
-    end
+    update_channel <= dump_in.channel;
+    update_delay <= dump_in.delay + delay_correction;
+    update_rate <= dump_in.code_rate + rate_correction;
   end
 
   assign update_out.valid = update_valid;
@@ -258,10 +194,10 @@ module ddc_loop
         lock_count[c] <= 2'd0;
       end else if (fresh[c]) begin
         lock_count[c] <= 2'd0;
-      end else if (step[5] && dump_channel == 5'(c)) begin
+      end else if (step[5] && dump_in.channel == 5'(c)) begin
         if (!prompt_wins) begin
           lock_count[c] <= 2'd0;
-        end else if (dump_first) begin
+        end else if (dump_in.first) begin
           lock_count[c] <= 2'd1;
         end else if (lock_count[c] != 2'd3) begin
           lock_count[c] <= lock_count[c] + 2'd1;
