@@ -338,7 +338,7 @@ proc next_scan_pin {net} {
       } elseif {$master eq $lockup_master && $pin eq "D"} {
         incr latches
         lappend todo [list [[$inst findITerm Q] getNet] $inversions]
-      } elseif {[regexp {^sg13g2_buf_} $master]} {
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
         lappend todo [list [[$inst findITerm X] getNet] $inversions]
       } elseif {[regexp {^sg13g2_inv_} $master]} {
         lappend todo [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
