@@ -41,27 +41,27 @@ All figures are at the pin, against the clock at its own pin. Inputs are
 driven by a buffer of the strength of ``sg13g2_buf_4``, and every output
 drives 10 pF.
 
-==================  ==========  ===============================================
-interface           clock       timing at the pins
-==================  ==========  ===============================================
-sample port         ``smp_clk``  ``smp_i``, ``smp_q`` change 3 ns to 27 ns
-                                 after the rising edge
-results port        ``res_clk``  ``res_data``, ``res_valid``, ``res_start``
-                                 valid at most 12 ns and held at least 2 ns
-                                 after the rising edge; ``res_ready`` changes
-                                 0 ns to 10 ns after it
-SPI                 ``spi_sclk`` ``spi_cs_n``, ``spi_mosi`` change at most
-                                 45 ns after the falling edge; ``spi_miso``
-                                 changes on the falling edge and is valid
-                                 35 ns later; ``spi_cs_n`` high for at least
-                                 200 ns between frames
-system              none         ``rst_n`` low for at least 100 ns; ``pps``,
-                                 ``irq`` and ``lock`` are asynchronous levels
-test, shift mode    ``core_clk`` 40 ns shift clock; ``smp_i[2k]`` (scan in)
-                                 changes 5 ns to 10 ns after the rising edge,
-                                 ``res_data[k]`` (scan out) is valid 10 ns
-                                 before the next one
-==================  ==========  ===============================================
+==================  ============  ===============================================
+interface           clock         timing at the pins
+==================  ============  ===============================================
+sample port         ``smp_clk``   ``smp_i``, ``smp_q`` change 3 ns to 27 ns
+                                  after the rising edge
+results port        ``res_clk``   ``res_data``, ``res_valid``, ``res_start``
+                                  valid at most 12 ns and held at least 2 ns
+                                  after the rising edge; ``res_ready`` changes
+                                  0 ns to 10 ns after it
+SPI                 ``spi_sclk``  ``spi_cs_n``, ``spi_mosi`` change at most
+                                  45 ns after the falling edge; ``spi_miso``
+                                  changes on the falling edge and is valid
+                                  35 ns later; ``spi_cs_n`` high for at least
+                                  200 ns between frames
+system              none          ``rst_n`` low for at least 100 ns; ``pps``,
+                                  ``irq`` and ``lock`` are asynchronous levels
+test, shift mode    ``core_clk``  40 ns shift clock; ``smp_i[2k]`` (scan in)
+                                  changes 5 ns to 10 ns after the rising edge,
+                                  ``res_data[k]`` (scan out) is valid 10 ns
+                                  before the next one
+==================  ============  ===============================================
 
 ``test_mode`` and ``scan_en`` must be tied low on a flight board.
 
