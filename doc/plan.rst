@@ -141,7 +141,7 @@ computes
 
 - E = I_E^2 + Q_E^2, L = I_L^2 + Q_L^2 and P = I_P^2 + Q_P^2
 - the normalized early-minus-late power discriminator D = 0 if E + L = 0, else
-  the sign of E - L times floor(128 |E - L| / (E + L)), with 128 limited to
+  the sign of E - L times floor(128 abs(E - L) / (E + L)), with 128 limited to
   127 and -128 kept, so that D lies in -128 to 127
 - the delay correction (D x 2^18) >> kp and the code-rate correction
   (D x 2^10) >> ki, as 32-bit two's complement numbers, with kp and ki from
@@ -282,14 +282,14 @@ Pad ring
 
 Each side has 16 pad cells of 80 um between two 180 um corner cells.
 
-=======  =========================================  ===  ===  =====  =====
-side     signals                                    VDD  VSS  IOVDD  IOVSS
-=======  =========================================  ===  ===  =====  =====
-west     ``smp_i[5:0]``, ``smp_q[5:0]``              1    1    1      1
+=======  ===========================================  ===  ===  =====  =====
+side     signals                                      VDD  VSS  IOVDD  IOVSS
+=======  ===========================================  ===  ===  =====  =====
+west     ``smp_i[5:0]``, ``smp_q[5:0]``               1    1    1      1
 north    ``smp_clk``, ``smp_i[7:6]``, ``smp_q[7:6]``  2    2    3      4
-east     ``res_*`` (12)                             1    1    1      1
-south    system (7) and SPI (4)                     2    2    1      0
-=======  =========================================  ===  ===  =====  =====
+east     ``res_*`` (12)                               1    1    1      1
+south    system (7) and SPI (4)                       2    2    1      0
+=======  ===========================================  ===  ===  =====  =====
 
 The north side carries its five signals in its west half, and its I/O
 supplies above the notch.
@@ -311,28 +311,39 @@ along the south edge holds the clock root, the resets, the SPI port and the
 register file next to their pads.
 
 The outline of the core follows from the synthesized area. The flow takes
-the cell area after the scan swap, adds 6% for placement repair, and sizes
-the core so that standard cells fill 53% of the area left by SRAMs, halos and
-the notch. The width is two SRAM columns of 784.48 um and the spine, so the
-height follows. The spine is 400 um wide. The first global route overflowed
-by 17,747 tracks at about 220 um, and a trial with the clock tree still
-overflowed by 1,822 tracks at 300 um, nearly all of them vertical in the
-spine; at 400 um 267 tracks remain, all with free tracks below the router's
-adjustment. Lanes 0 to 2 may spill into the spine's west 40%. Lane 3 has no
-share of the spine, so its band is made taller until its region has the area
-that a west lane's region would have for the same cells.
+the cell area after the scan swap, allows 5.7% for placement repair and a
+further 5.3% for the clock trees, hold padding and antenna diodes, both
+measured on the first routed chip, and sizes the core so that the routed
+standard cells fill 53% of the area left by SRAMs, halos and the notch. The
+width is two SRAM columns of 784.48 um and the spine, so the height follows.
+The spine is 400 um wide. The first global route overflowed by 17,747
+tracks at about 220 um, and a trial with the clock tree still overflowed by
+1,822 tracks at 300 um, nearly all of them vertical in the spine. At 400 um
+global route leaves 24 tracks over the router's adjusted capacity, all with
+free tracks, and detailed routing ends without a violation. Lanes 0 to 2 may
+spill into the spine's west 40%. Lane 3 has no share of the spine, so its
+band is made taller until its region has the area that a west lane's region
+would have for the same cells.
+
+The RTL is frozen at commit ``9d28a25``, and the outline below is frozen
+with it. It was measured on the routed design of the frozen RTL (run
+``freeze_outline``). After the freeze, an RTL change needs a reason from a
+report, a review finding or a failing test, and its run record gives that
+reason.
 
 ===================================  ====================================
-item                                 figure (42,281 cells)
+item                                 figure (42,453 cells)
 ===================================  ====================================
-cell area to place, with repair      800,955 um2
-core                                 1,968.96 x 1,417.50 um
-notch                                656.64 x 472.50 um
-L-shaped core                        2,480,738 um2
+routed cell area expected            843,739 um2
+routed cell area measured            850,300 um2
+core                                 1,968.96 x 1,462.86 um
+notch                                656.64 x 487.62 um
+L-shaped core                        2,560,122 um2
 SRAMs                                670,945 um2
 halos outside the SRAMs              292,941 um2
-area left for cells                  1,516,852 um2
-die                                  2,700 x 2,150 um
+area left for cells                  1,596,236 um2
+utilization, routed                  53.3%
+die                                  2,700 x 2,200 um (5,940,000 um2)
 ===================================  ====================================
 
 The die is wider than the core needs on its east and west sides only by the
