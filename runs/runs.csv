@@ -10,4 +10,4 @@ area_reduction,2026-12-24,947b64e,placement,+0.946,0,,,,800448,48215,"synthesis 
 route_t1,2026-12-24,f727528,routed,+0.086,0,+0.076,267,0,,,"flow's own extraction; sign-off t1: grid, top layer, shift output and slew misses"
 route_t3,2026-12-24,c083cd3,routed,+0.165,0,+0.044,145,0,913258,58282,"sign-off logic, timing and layout groups all pass; utilization 55.4% routed"
 outline_routed,2026-12-24,1455fc9,routed,+0.073,0,+0.080,24,0,917733,58800,"flow's own extraction; outline sized for the routed area: 53.1%, die 2700 x 2270 um"
-freeze_outline,2026-12-24,9d28a25,routed,+0.067,0,+0.097,,0,850300,52131,"flow's own extraction; frozen RTL, 42453 cells at synthesis; routed utilization 53.3%, core 1968.96 x 1462.86 um, die 2700 x 2200 um"
+freeze_outline,2026-12-24,9d28a25,routed,+0.067,0,+0.097,54,0,850300,52131,"flow's own extraction; frozen RTL, 42453 cells at synthesis; routed utilization 53.3%, core 1968.96 x 1462.86 um, die 2700 x 2200 um"
