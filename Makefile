@@ -14,6 +14,7 @@ RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/
 RTL_INCLUDE_DIRS ?= rtl
 RTL_PARAMETERS ?= LANES=4
 SDC_FILES ?= constraints/ddc_chip_func.sdc
+SHIFT_SDC_FILES ?= constraints/ddc_chip_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/geometry.tcl
 
 # clock ports, and the test pins held in functional mode
@@ -66,6 +67,9 @@ $(STAGE_DIR)/route.stamp: $(STAGE_DIR)/grt.odb FORCE
 
 $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/route.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/route.odb $(SDC_FILES) flow/eco.tcl $(FLOW_COMMON),)
+
+$(STAGE_DIR)/eco_shift.stamp: $(STAGE_DIR)/eco.odb FORCE
+	$(call content_stamp,$(STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)
 
 # layout picture of the placed design, cut to a few colours to keep it small
 picture: $(STAGE_DIR)/place.def flow/picture.tcl

@@ -149,3 +149,9 @@ set eco_hold_target 0.03
 set eco_hold_margin 0.05
 set eco_slew_margin 15
 set eco_cap_margin 10
+
+# Shift-mode hold on the routed design. Sign-off read 21 ps less hold at
+# the fast corner than this extraction on the first routed chip of the
+# frozen RTL, so the target keeps more in hand than the functional one.
+set shift_hold_target 0.05
+set shift_hold_margin 0.06

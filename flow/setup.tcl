@@ -340,3 +340,59 @@ proc trim_hold_cells {corners hold_target} {
   step "$trimmed delay cells made smaller on failing setup paths"
   return $trimmed
 }
+
+# Extract the routed wires and read them back into the timer
+proc extract {name} {
+  global build_dir rcx_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/$name.spef
+  read_spef $build_dir/$name.spef
+}
+
+# Nets whose pins moved or changed since the last route
+proc touched_nets {before} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set key [$inst getName]
+    set now [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $key] || [dict get $before $key] ne $now} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc placement_of_instances {} {
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $placed
+}
+
+# Route again the nets whose cells moved or changed since the placement
+# given, inside an incremental global route that the caller opened, and
+# fill the rows again
+proc route_changes {before name} {
+  global route_fillers route_seed signal_layers report_dir
+  set nets [touched_nets $before]
+  step "[llength $nets] nets to route again"
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  filler_placement $route_fillers
+  global_connect
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $report_dir/${name}_drc.rpt -or_seed $route_seed \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
