@@ -38,6 +38,7 @@ $(STAGE_DIR)/synth.v: $(STAGE_DIR)/synth.stamp
 
 # layout stages, each an OpenROAD script
 LAYOUT_ENV = env BUILD_DIR=$(abspath $(STAGE_DIR)) THREADS=$(THREADS) SDC_FILES="$(abspath $(SDC_FILES))" \
+  SHIFT_SDC_FILES="$(abspath $(SHIFT_SDC_FILES))" \
   SYNTH_NETLIST=$(abspath $(STAGE_DIR)/synth.v) OUTLINE=$(abspath $(STAGE_DIR)/outline.tcl)
 
 $(STAGE_DIR)/outline.tcl: $(STAGE_DIR)/outline.stamp
@@ -61,8 +62,11 @@ $(STAGE_DIR)/grt.odb: $(STAGE_DIR)/grt.stamp
 $(STAGE_DIR)/route.odb $(STAGE_DIR)/route.def &: $(STAGE_DIR)/route.stamp
 	$(call run_stage,route,$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route.tcl)
 
-$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def &: $(STAGE_DIR)/eco.stamp
+$(STAGE_DIR)/eco.odb: $(STAGE_DIR)/eco.stamp
 	$(call run_stage,eco,$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/eco.tcl)
+
+$(STAGE_DIR)/final.odb $(STAGE_DIR)/final.def &: $(STAGE_DIR)/eco_shift.stamp
+	$(call run_stage,eco_shift,$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/eco_shift.tcl)
 
 # netlist of a layout stage, for the equivalence check
 $(STAGE_DIR)/%.v: $(STAGE_DIR)/%.odb flow/netlist.tcl
