@@ -82,16 +82,32 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(STAGE_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/place.def --out $(BUILD)/ci/early
 
+# GDS: stream with the seal ring, then density fill
+FINAL_DEF ?= $(STAGE_DIR)/final.def
+FINAL_GDS ?= $(STAGE_DIR)/final.gds
+GDS_WORK ?= $(STAGE_DIR)/gds
+GDS_SCRIPTS := flow/gds_stream.py flow/gds_fill.py flow/gds_common.py flow/settings.tcl
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DEF) $(GDS_SCRIPTS)
+	@mkdir -p $(GDS_WORK)
+	$(call run_stage,gds_stream,klayout -zz -r flow/gds_stream.py -rd def_file=$(abspath $<) \
+	  -rd gds_file=$(abspath $(GDS_WORK))/sealed.gds -rd work_dir=$(abspath $(GDS_WORK)))
+	$(call run_stage,gds_fill,klayout -zz -r flow/gds_fill.py -rd gds_in=$(abspath $(GDS_WORK))/sealed.gds \
+	  -rd def_file=$(abspath $<) -rd gds_out=$(abspath $@))
+
 # Rebuild every stage to the GDS, run the sign-off command, then the
 # project's own checks of the routed design; each is run and reported even
 # when one before it failed
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) eco $(STAGE_DIR)/final.v gds THREADS=$(THREADS)
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
+	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	  tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	  for check in check-final scan-flush reset-x em; do \
 	    if $(MAKE) --no-print-directory $$check NETLIST=$(STAGE_DIR)/final.v EM_IR_DIR=$(SIGNOFF_OUT)/ir; \
