@@ -71,9 +71,9 @@ $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/route.odb FORCE
 $(STAGE_DIR)/eco_shift.stamp: $(STAGE_DIR)/eco.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)
 
-# layout picture of the placed design, cut to a few colours to keep it small
-picture: $(STAGE_DIR)/place.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(STAGE_DIR)/place.def) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
+# layout picture of the routed design, cut to a few colours to keep it small
+picture: $(STAGE_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(STAGE_DIR)/final.def) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
 	  PICTURE_RESOLUTION=3 openroad -no_splash -exit flow/picture.tcl
 	convert $(STAGE_DIR)/layout.png -colors 32 doc/layout.png
 
