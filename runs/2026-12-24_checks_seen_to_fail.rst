@@ -18,6 +18,17 @@ equivalence                 one nand2 of lane 0 changed to a nor2            INC
 model self-tests            PRN 1 and 2 taps swapped, early and late         the matching tests fail
                             swapped, the discriminator clamped to 127
 case check                  one line of a generated case changed             ``--check`` exits 1
+scan flush                  chain 2 cut at its middle flip-flop              chain 2 fails, 850 flip-flops on no
+                            (``--cut 2``)                                    chain, exit 1
+scan flush                  chain 2 stitched around its middle flip-flop     pattern after 1,699 cycles instead of
+                            (``--skip 2``)                                   1,700, exit 1
+four-state reset            ``res_valid`` without its reset, in the RTL      ``res_valid`` unknown in reset and after
+                            and the netlist (``--drop-reset``)               the release, exit 1
+electromigration            currents scaled by 3.34, a lowered or missing    each fails (173 and 154 items over,
+                            limit, a garbled row, an empty table, a          or exit 2 naming the fault);
+                            missing file (``make em-test``)                  ``make em-test`` passes only then
+routed floorplan check      the routed design at the old outline             utilization 55.4% FAIL, exit 1
+bench, ``scan_en`` check    a copy of the bench with ``scan_en`` high        ``registers`` run ends BENCH FAIL
 ==========================  ===============================================  ==========================================
 
 A wrong gate makes the equivalence job end without an answer at its budget
