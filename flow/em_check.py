@@ -6,6 +6,7 @@ import csv
 import math
 import os
 import re
+import shutil
 import sys
 from collections import defaultdict
 
@@ -638,6 +639,9 @@ def link_folder(source, target, keep=()):
 
 def self_test(options):
     work = os.path.abspath(options.test)
+    # start from empty case folders, so that no file of an earlier run is read
+    for case_dir in ("scaled", "garbled", "empty", "missing"):
+        shutil.rmtree(os.path.join(work, case_dir), ignore_errors=True)
     os.makedirs(work, exist_ok=True)
     say(f"em test: reading {options.layout}")
     layout = Layout(options.layout)
