@@ -9,9 +9,9 @@ Each finding below names its fix and the test or run that covers it. The
 status column gives the result on the design as it now stands: the bench
 runs on the RTL and, in the sign-off gate simulation, on the synthesized and
 routed netlists, and the timing and layout figures on the routed chip. Run
-``route_t3`` is the sign-off command's logic, timing and layout groups on
-the routed design of commit ``c083cd3``, described in the run record of the
-first detailed route. The bench runs named here are described in the
+``signoff_full`` is the full sign-off of the frozen RTL (``make signoff`` on
+commit ``49d4cf0``), and ``outline_routed`` the flow's own timing of the
+routed chip before the area reduction, both in the run records. The bench runs named here are described in the
 testbench's README.
 
 First review
@@ -81,8 +81,8 @@ First review
        falling edge, timed as recovery against ``spi_sclk``.
      - ``spi_abort`` run; recovery check in sign-off timing.
      - passed: bench; recovery of the frame reset against ``spi_sclk`` met
-       at every corner, +3.24 ns typical and +3.74 ns fast from
-       ``spi_cs_n`` (``route_t3``)
+       at every corner, +4.28 ns from ``spi_cs_n`` at the fast corner
+       (``signoff_full``)
    * - R7
      - The locked ceiling of 62,000 cells would let synthesis reach 93,000.
      - serious as reported
@@ -90,7 +90,7 @@ First review
        runaway synthesis. The design is sized by ``LANES``, and the measured
        count is reported against 31,000.
      - First synthesis cell count in the run table.
-     - open: 42,281 cells
+     - open: 42,493 cells (``signoff_full``)
    * - R8
      - A 130 um spine carried 533 to 593 wires against 541 tracks.
      - serious
@@ -98,17 +98,17 @@ First review
        about 200 um to 300 um after the first global route, and to 400 um
        after the trial with the clock tree.
      - Global route of the first placement: congestion at the spine.
-     - passed: 24 tracks over the adjusted capacity at global route, all
+     - passed: 54 tracks over the adjusted capacity at global route, all
        with free tracks, and no router violation after detailed routing
-       (``outline_routed``)
+       (``signoff_full``)
    * - R9
      - A band sized by the global 53% holds less than one lane's logic.
      - serious
      - Bands sized from each lane's synthesized area; lanes may spill into
        the spine.
      - Placement density per band and the utilization figure.
-     - passed: 53.1% of the free area on the routed design
-       (``outline_routed``)
+     - passed: 53.4% of the free area on the routed design
+       (``signoff_full``)
    * - R10
      - Lane 2, not lane 0, is farthest from the loop unit (about 1,700 um).
      - minor
@@ -123,14 +123,14 @@ First review
      - minor
      - 16 mA pads and about 0.3 ns of added delay on each ``res_*`` path.
      - Sign-off output hold at the fast corner.
-     - passed: +0.84 ns at ``res_valid`` (``route_t3``)
+     - passed: +1.01 ns at ``res_data[4]`` (``signoff_full``)
    * - R12
      - One chain per lane leaves a chain empty at three lanes.
      - minor
      - Chains balanced by flip-flop count for any lane count.
      - Chain lengths from the floorplan and scan check.
-     - passed: 1,700, 1,700, 1,700, 1,699 on the routed design, and the scan
-       flush passes on all four
+     - passed: 1,649, 1,648, 1,648, 1,648 on the routed design, and the
+       scan flush passes on all four (``signoff_full``)
    * - R13
      - ``lock`` was high with no channel enabled.
      - minor
@@ -144,7 +144,7 @@ First review
      - Input delay against the falling edge of ``spi_sclk``.
      - The functional SDC and early sign-off.
      - passed: the sign-off ``sdc`` check holds the SPI budgets
-       (``route_t3``)
+       (``signoff_full``)
 
 Second review
 -------------
@@ -195,8 +195,8 @@ Second review
      - The shift-mode constraints leave ``scan_en`` free, so shift and
        capture paths are both timed on ``scan_clk``.
      - Shift-mode timing after the clock tree.
-     - passed on the routed design: shift setup +0.58 ns and hold +0.04 ns
-       at the fast corner (``route_t3``)
+     - passed on the routed design: shift setup +0.92 ns at the slow corner
+       and hold +0.11 ns at the fast corner (``signoff_full``)
    * - S5
      - ``rst_n`` rising in the middle of an SPI frame released the frame
        logic mid-frame, so a read could decode as a write.
