@@ -10,8 +10,7 @@ status column gives the result on the design as it now stands: the bench
 runs on the RTL and, in the sign-off gate simulation, on the synthesized and
 routed netlists, and the timing and layout figures on the routed chip. Run
 ``signoff_full`` is the full sign-off of the frozen RTL (``make signoff`` on
-commit ``49d4cf0``), and ``outline_routed`` the flow's own timing of the
-routed chip before the area reduction, both in the run records. The bench runs named here are described in the
+commit ``49d4cf0``), described in its run record. The bench runs named here are described in the
 testbench's README.
 
 First review
@@ -114,9 +113,10 @@ First review
      - minor
      - A register stage at each band entry and one at the spine.
      - Placed timing of the dump and update paths to lane 2.
-     - passed on extracted wires at the slow corner: lane 2 to the loop unit
-       +4.72 ns, loop unit to the spine register +5.70 ns, spine register to
-       lane 2 +4.22 ns (``outline_routed``)
+     - passed on the signed-off layout, extracted by the flow, at the slow
+       corner: lane 2 to the loop unit +4.67 ns, loop unit to the spine
+       register +5.88 ns, spine register to lane 2 +4.45 ns
+       (``signoff_full``)
    * - R11
      - The results outputs miss the 2 ns hold at the fast corner (about
        1.82 ns with the 16 mA pad).
