@@ -326,8 +326,8 @@ band is made taller until its region has the area that a west lane's region
 would have for the same cells.
 
 The RTL is frozen at commit ``9d28a25``, and the outline below is frozen
-with it. It was measured on the routed design of the frozen RTL (run
-``freeze_outline``). After the freeze, an RTL change needs a reason from a
+with it. It was measured on the signed-off layout of the frozen RTL (run
+``signoff_full``). After the freeze, an RTL change needs a reason from a
 report, a review finding or a failing test, and its run record gives that
 reason.
 
@@ -335,14 +335,14 @@ reason.
 item                                 figure (42,453 cells)
 ===================================  ====================================
 routed cell area expected            843,739 um2
-routed cell area measured            850,300 um2
+routed cell area measured            851,658 um2
 core                                 1,968.96 x 1,462.86 um
 notch                                656.64 x 487.62 um
 L-shaped core                        2,560,122 um2
 SRAMs                                670,945 um2
 halos outside the SRAMs              292,941 um2
 area left for cells                  1,596,236 um2
-utilization, routed                  53.3%
+utilization, routed                  53.4%
 die                                  2,700 x 2,200 um (5,940,000 um2)
 ===================================  ====================================
 
