@@ -33,7 +33,7 @@ wrote them with `--record`, and later runs are held to it.
 | sign-off command, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | met |
 | core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.551 ns (shift mode +0.924 ns at 40 ns) | met |
 | hold at slow and fast corners | 0 or better, 50 ps uncertainty | +0.107 ns at the fast corner, both modes | met |
-| results outputs into 10 pF | valid within 12 ns, held 2 ns | output setup +2.125 ns, output hold +1.015 ns (fast) | met |
+| results outputs into 10 pF | valid within 12 ns, held 2 ns | output setup +2.125 ns (slow corner), output hold +1.015 ns (fast corner) | met |
 | real-time drain, records in 40,000 core cycles | 96 or more | 96 | met |
 | busy span of a round | 1,680 cycles or less | 1,680 | met |
 | idle at a channel switch | 24 cycles or less | 24 | met |
