@@ -922,6 +922,7 @@ module ddc_tb #(
 
   // Registers and pins after reset, and every access type
   task automatic test_registers();
+    real slow_half_periods [2] = '{53.0, 61.0};
     logic [31:0] data;
     logic [31:0] refused;
     logic [15:0] unused [$];
@@ -949,6 +950,18 @@ module ddc_tb #(
     expect_read(REG_ID, id_value());
     for (logic [15:0] address = REG_STATUS; address <= REG_UPDATE_MAX; address++)
       expect_read(address, 32'h0);
+
+    // Read the maxima twice more at two slower SPI clocks. The frame then
+    // lasts another count of core cycles, and no count may show in the
+    // value that a read leaves behind.
+    note("the maxima stay 0 over reads at SPI half periods of 53 and 61 ns");
+    foreach (slow_half_periods[i]) begin
+      spi.half_period = slow_half_periods[i];
+      for (int repeat_read = 0; repeat_read < 2; repeat_read++)
+        for (logic [15:0] address = REG_FIFO_LEVEL; address <= REG_UPDATE_MAX; address++)
+          expect_read(address, 32'h0);
+    end
+    spi.half_period = 50.0;
 
     note("read-write registers");
     patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h8000_0001,

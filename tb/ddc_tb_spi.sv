@@ -12,7 +12,7 @@ module ddc_tb_spi (
 );
   import ddc_tb_pkg::*;
 
-  localparam real HALF_PERIOD = 50.0;
+  real half_period = 50.0;
   localparam real CS_HIGH = 200.0;
   localparam real MISO_VALID = 35.0;
 
@@ -43,14 +43,14 @@ module ddc_tb_spi (
     cs_n = 1'b0;
     mosi = bits[count - 1];
     for (int i = 0; i < cut; i++) begin
-      #(HALF_PERIOD - skew);
+      #(half_period - skew);
       sclk = 1'b1;
       received = {received[70:0], miso};
       if (i == count - 1 || i == cut - 1) begin
         last_bit_time = $realtime;
         -> last_bit;
       end
-      #(HALF_PERIOD);
+      #(half_period);
       sclk = 1'b0;
       last_fall = $realtime;
       #(skew);
