@@ -23,7 +23,8 @@ The cell count stays above the plan's estimate, as the table shows.
 ## Targets and results
 
 Every figure below comes from the full sign-off run `signoff_full` of
-commit `49d4cf0` (`make signoff` on a clean checkout). The run record is
+commit `49d4cf0` (`make signoff` on a clean checkout), unless its row names
+another run. The run record is
 `runs/2026-12-24_signoff_full.rst`, and the run table is `runs/runs.csv`.
 `runs/signoff.csv` holds the run's main figures as the sign-off command
 wrote them with `--record`, and later runs are held to it.
@@ -49,7 +50,7 @@ wrote them with `--record`, and later runs are held to it.
 | four-state reset, no control output unknown | none unknown | none, on the RTL and the routed netlist | met |
 | equivalence of the routed netlist to the RTL | proved | proved (sign-off and `make equiv`) | met |
 | coverage | 90% lines and branches | 99.8% lines, 99.5% branches | met |
-| mutants | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 | met |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 19 of 20 (function run `function_f4` of commit `f7f58ed`, after the bench gained its slower SPI reads) | met |
 | power at the workload | about 60 mW (plan's estimate) | 44.9 mW at the typical corner | reported |
 
 ## What is closed and what is open
@@ -68,7 +69,7 @@ Open:
   (`signoff/pending`). Four lanes are kept, because three serve only 18 of
   the 24 channels, and the area reduction took synthesis from 48,498 to
   42,493 cells. Most of the rest is the bit-exact arithmetic of four lanes.
-- Three mutants survive; `tb/README.rst` lists them.
+- Two mutants survive; `tb/README.rst` explains both.
 - The hand-off views (LEF, Liberty, SPEF, SDC) are not built yet.
 
 Noted and not acted on: the kit's extra DRC rules are left out, as a release
