@@ -70,5 +70,5 @@ into the adders, and neither did rewriting the counters of the register file
 or taking the loop unit's squarer inputs straight from the spine. The
 synthesis tool's own clock gating finds no enable while the register policy
 keeps every register. The clock tree and global route were not run again for
-the new outline, so the spine's congestion and the hold figures of the
-earlier trials are not confirmed for it.
+the new outline in this run; the full sign-off of the frozen RTL, which
+includes this reduction, has them.
