@@ -73,7 +73,8 @@ Open:
 - The hand-off views (LEF, Liberty, SPEF, SDC) are not built yet.
 
 Noted and not acted on: the kit's extra DRC rules are left out, as a release
-of this size does; the stricter antenna deck was not run; the south band and
+of this size does; a stricter copy of the kit's antenna deck, run once outside
+the flow on the signed-off GDS, found no marker; the south band and
 the area between the FIFO and lane 3 are lightly used; and the flow's own
 extraction reads the shift-mode output setup of `spi_miso` 3.2 ns worse than
 sign-off does. The run record gives the details.
