@@ -70,8 +70,8 @@ What was left out or rests on assumptions:
   ran on the filled GDS.
 - The antenna check notes that the bond pad and ``sg13g2_IOPadOut16mA`` LEFs
   carry no gate area, so nets into them are not judged. A stricter copy of
-  the kit's antenna deck, which counts no diode and no driver that only a
-  higher metal joins, was run afterwards on the same GDS outside the flow
+  the kit's antenna deck, which does not count a driver that only a higher
+  metal joins as protection, was run afterwards on the same GDS outside the flow
   (18 minutes) and found no marker. It is not part of ``make signoff``.
 - The electromigration limits are the technology LEF's, which hold for a
   junction of at most 105 C; the slow corner is timed at 125 C. Current in
