@@ -201,3 +201,34 @@ pad-list:
 
 check-pads:
 	$(PAD_LIST) check
+
+# clock tree report
+# Levels, buffers, insertion delay, skew and power of each clock and branch,
+# in both modes, for the database CLOCK_DB. CLOCK_SPEF_SLOW and
+# CLOCK_SPEF_FAST give an extraction in place of estimated wires, and
+# CLOCK_POWER a per-instance power table of the workload.
+.PHONY: clock-report clock-report-signoff clock-picture
+CLOCK_DB ?= $(STAGE_DIR)/cts.odb
+CLOCK_OUT ?= $(STAGE_DIR)/clock/$(basename $(notdir $(CLOCK_DB)))
+CLOCK_SPEF_SLOW ?=
+CLOCK_SPEF_FAST ?=
+CLOCK_POWER ?=
+
+clock-report:
+	@test -f $(CLOCK_DB) || { echo "clock-report: no database $(CLOCK_DB)"; exit 1; }
+	@mkdir -p $(CLOCK_OUT)
+	@for mode in func shift; do \
+	  $(LAYOUT_ENV) CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_MODE=$$mode CLOCK_OUT=$(abspath $(CLOCK_OUT)) \
+	    CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) CLOCK_POWER=$(CLOCK_POWER) \
+	    $(LAYOUT_TOOL) -exit flow/clock_report.tcl > $(CLOCK_OUT)/clock_report_$$mode.log 2>&1 || \
+	    { grep -E 'ERROR|Error' $(CLOCK_OUT)/clock_report_$$mode.log; exit 1; }; \
+	  grep '^flow: ' $(CLOCK_OUT)/clock_report_$$mode.log; \
+	done
+
+# The signed-off layout, with the sign-off run's extraction and workload power
+SIGNOFF_DB ?= $(STAGE_DIR)/final.odb
+clock-report-signoff:
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(SIGNOFF_DB) CLOCK_OUT=$(STAGE_DIR)/clock/signoff \
+	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
+	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef \
+	  CLOCK_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv
