@@ -138,12 +138,6 @@ set cts_buffer_distance 400.0
 set cts_max_skew 0.15
 set cts_hold_margin 0.1
 set cts_hold_trim 0.05
-set cts_trunk_cell sg13g2_buf_16
-set cts_tap_cell sg13g2_buf_8
-set cts_pad_cell sg13g2_buf_2
-set cts_balance_tolerance 0.05
-set cts_pad_delay 0.13
-set cts_balance_rounds 6
 
 # global route
 set grt_adjustments {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
