@@ -232,3 +232,13 @@ clock-report-signoff:
 	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef \
 	  CLOCK_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv
+
+# Picture of one gate's branch and its way up from the pad, from the DEF
+# that clock-report writes (CLOCK_BRANCH there picks the gate)
+CLOCK_PICTURE ?= doc/clock_tree.png
+clock-picture:
+	@test -f $(CLOCK_OUT)/tree.def || { echo "clock-picture: no $(CLOCK_OUT)/tree.def, run make clock-report first"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(CLOCK_OUT))/tree.def \
+	  PICTURE_PNG=$(abspath $(CLOCK_OUT))/branch.png PICTURE_RESOLUTION=2 \
+	  openroad -no_splash -exit flow/clock_picture.tcl
+	convert $(CLOCK_OUT)/branch.png -colors 32 $(CLOCK_PICTURE)

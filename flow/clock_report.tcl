@@ -371,7 +371,36 @@ foreach clock [dict keys $pads] {
 close $report
 step "clock report written to $out_dir/clock_report_$mode.rpt"
 
-# DEF of the tree for pictures, written once
+# DEF of the tree for pictures, with the cells and nets of one gate's
+# branch and of its way up from the pad
 if {$mode eq "func"} {
+  set branch [expr {[info exists ::env(CLOCK_BRANCH)] ? $::env(CLOCK_BRANCH) : {gen_lane[0].u_lane.u_clock_gate.u_cell}}]
+  if {![dict exists $cells $branch] || [lindex [dict get $cells $branch] 0] ne "core_clk"} {
+    fail "no clock gate $branch on core_clk for the picture"
+  }
+  set picked {}
+  dict for {name info} $cells {
+    if {[lindex $info 3] eq $branch && [lindex $info 0] eq "core_clk" && $name ne $branch} {
+      lappend picked [list branch [lindex $info 4]]
+    }
+  }
+  set name $branch
+  while {[dict exists $cells $name]} {
+    lappend picked [list trunk [lindex [dict get $cells $name] 4]]
+    set name [lindex [dict get $cells $name] 5]
+  }
+  set list_file [open $out_dir/branch.tsv w]
+  foreach entry $picked {
+    lassign $entry group inst
+    puts $list_file [join [list inst $group [$inst getName]] \t]
+    set net [output_net $inst]
+    if {$net ne "NULL"} {
+      puts $list_file [join [list net $group [$net getName]] \t]
+    }
+  }
+  puts $list_file [join [list inst trunk [[$block findInst [dict get $pads core_clk]] getName]] \t]
+  puts $list_file [join [list net trunk [[pad_core_net core_clk] getName]] \t]
+  close $list_file
   write_def $out_dir/tree.def
+  step "[llength $picked] cells of branch $branch and its way up listed for the picture"
 }
