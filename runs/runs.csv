@@ -13,3 +13,5 @@ outline_routed,2026-12-24,1455fc9,routed,+0.073,0,+0.080,24,0,917733,58800,"flow
 freeze_outline,2026-12-24,9d28a25,routed,+0.067,0,+0.097,54,0,850300,52131,"flow's own extraction; frozen RTL, 42453 cells at synthesis; routed utilization 53.3%, core 1968.96 x 1462.86 um, die 2700 x 2200 um"
 signoff_full,2026-12-24,49d4cf0,signed off,+0.551,0,+0.107,54,0,851723,52328,"make signoff on a clean checkout: SIGNOFF PASS, own checks pass; utilization 53.4%, die 2700 x 2200 um, IR 0.375%, 44.9 mW"
 function_f4,2026-12-24,f7f58ed,function,,,,,,,,"sign-off lock, design, bench, coverage, gate simulation and mutants pass; mutants 29 of 30 and 19 of 20 after the slower SPI reads"
+clock_tree,2026-12-24,c89c6d7,routed,+0.345,0,+0.104,28,0,850242,52290,"sign-off extraction: core_clk 14 to 18 levels, 1853 buffers, 2.273 to 2.778 ns slow, skew 0.505 ns; branch power 11.74 mW against 11.73 mW; sign-off FAIL on its record check only"
+clock_attempt_head,2026-12-24,1f5acb9,global route,+0.080,0,+0.090,37,,,,"designed tree on the head's placement: core_clk skew 0.453 to 0.175 ns but scan_clk 1.930 ns; head +0.381 ns and 28 tracks; not kept"
