@@ -19,3 +19,5 @@ cell_count,2026-12-24,3113855,synthesis,,,,,,662147,42453,"specification's estim
 timer_correlation,2026-12-24,2bee008,signed off,+0.472,0,+0.109,,,,,"flow timer on the layout of signoff_full with sign-off's Liberty, LEF via resistances, corner SPEFs and pad nets dropped: worst slacks within 79 ps (was 3.2 ns on spi_miso)"
 signoff_waist,2026-12-24,c89c6d7,signed off,+0.345,0,+0.104,44,0,850242,52290,"make signoff with the spine waist density cap: every check passes but record (setup 0.345 against 0.551 recorded); flow timer within 48 ps of sign-off; IR 0.379%, 44.2 mW"
 views,2026-12-24,4476d1a,views,+0.345,,+0.104,,,,,"make views on the database of c89c6d7: 14 read-back checks pass in 4 min 36 s; SPEF equal to sign-off's, every worst slack equal to sign-off's; models within 17.8 ps of flat port timing"
+clock_tree,2026-12-24,c89c6d7,routed,+0.345,0,+0.104,28,0,850242,52290,"sign-off extraction: core_clk 14 to 18 levels, 1853 buffers, 2.273 to 2.778 ns slow, skew 0.505 ns; branch power 11.74 mW against 11.73 mW; sign-off FAIL on its record check only"
+clock_attempt_head,2026-12-24,1f5acb9,global route,+0.080,0,+0.090,37,,,,"designed tree on the head's placement: core_clk skew 0.453 to 0.175 ns but scan_clk 1.930 ns; head +0.381 ns and 28 tracks; not kept"
