@@ -20,22 +20,38 @@ CURRENT_HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 VOLTAGE_COLUMNS = ["Instance", "X location", "Y location", "Voltage"]
 KIT_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
 
-# The SG13G2 Process Specification (section 2.15, Maximum Current Densities)
-# gives the LEF's limits for 11 years at 105 C, and a via's per cut. Apply them
-# as given, which assumes a junction of at most 105 C in operation, and scale
-# them with --derate for a hotter one.
-LIMIT_TEMPERATURE = "105 C, 11 years"
+# The SG13G2 Process Specification (section 2.15, Maximum Current Densities,
+# and attachment A.v) gives the LEF's limits, a via's per cut, for 11 years at
+# 105 C. It gives no rule for another temperature, and the slow corner runs at
+# 125 C. Scale every limit to the junction temperature by Black's equation
+# (J. R. Black, "Electromigration - A Brief Survey and Some Recent Results",
+# IEEE Transactions on Electron Devices, 1969), which keeps the lifetime:
+#   J2 = J1 * exp(Ea / (n * k) * (1 / T2 - 1 / T1))
+# The factor is an estimate. Ea = 0.9 eV and n = 2 are the usual figures for
+# the kit's aluminium-copper metal (section 1, General Information). Of the
+# values quoted for AlCu, 0.9 eV is near the top, and a higher energy gives
+# the smaller factor (0.50 at 125 C). The measured Al-0.5%Cu pair of
+# "Electromigration investigations of aluminum alloy interconnects"
+# (Ea = 0.95 eV, n = 2.63) would give 0.57.
+LIMIT_CELSIUS = 105.0
+LIMIT_LIFETIME = "11 years"
+BOLTZMANN_EV = 8.617333262e-5
 
 # Stop widening a cross-section at 100 um, which no strap or pad metal reaches:
 # a rail crossed end-on would otherwise pull in its whole row.
 WIDEST_UM = 100
 
-# Metal by what it belongs to. The solver joins all shapes of a pin at one
-# node, so rail current detours through the legs of a standard cell's pin.
-# That current is not real, and those legs are the library's: cell metal is
-# listed but not judged.
+# Metal by what it belongs to. Standard-cell pin metal is judged too. The
+# solver joins all shapes of a pin at one node, so some rail current detours
+# through the legs of a cell's pin, and their figure is pessimistic.
 PARTS = ("grid", "pad", "macro", "cell")
-JUDGED = ("grid", "pad", "macro")
+NETWORK = ("grid", "pad", "macro")
+
+
+def black_factor(celsius, energy, exponent):
+    hot = celsius + 273.15
+    rated = LIMIT_CELSIUS + 273.15
+    return math.exp(energy / (exponent * BOLTZMANN_EV) * (1 / hot - 1 / rated))
 
 
 class CheckError(Exception):
@@ -450,7 +466,7 @@ def check_net(name, ir_dir, layout, limits, derate):
         ends = [[part for part in PARTS if layer0 in geometry["parts"][part]
                  and geometry["parts"][part][layer0].numbers(*point, *point)] for point in (start, end)]
         part = "cell"
-        if all(set(found) & set(JUDGED) for found in ends):
+        if all(set(found) & set(NETWORK) for found in ends):
             part = next(part for part in PARTS if part in ends[0] or part in ends[1])
         items.append({"net": name, "layer": layer0, "kind": "wire", "start": start, "end": end,
                       "current": abs(current), "size": width / units, "part": part})
@@ -545,7 +561,10 @@ def unit_of(item):
 
 def run(options, layout=None):
     limits = read_limits(options.lef)
-    say(f"em: limits of {options.lef} (given for {LIMIT_TEMPERATURE}, scaled by {options.derate:g}):")
+    say(f"em: limits of {options.lef}, given for {LIMIT_CELSIUS:g} C and {LIMIT_LIFETIME}")
+    say(f"em: junction {options.temperature:g} C: every limit times {options.derate:.3f}, by Black's equation with "
+        f"Ea {options.activation_energy:g} eV and n {options.current_exponent:g} (an estimate; the kit gives "
+        f"no derating)")
     for name, layer in limits.items():
         if layer["limit"]:
             unit = "mA/um" if layer["type"] == "ROUTING" else "mA/cut"
@@ -573,8 +592,7 @@ def run(options, layout=None):
     for name, items, _ in results:
         by_layer = defaultdict(list)
         for item in items:
-            if item["part"] in JUDGED:
-                by_layer[item["layer"]].append(item)
+            by_layer[item["layer"]].append(item)
         for layer in sorted(by_layer, key=lambda l: order.get(l, len(order))):
             group = sorted(by_layer[layer], key=lambda i: i["use"], reverse=True)
             over = sum(1 for item in group if item["use"] > 1)
@@ -585,22 +603,28 @@ def run(options, layout=None):
             for item in group[:options.worst]:
                 say(f"        {100 * item['use']:5.1f}%  {1e3 * item['current']:8.3f} mA over {size_text(item):<10} "
                     f"at {where(item, units)} ({item['part']})")
-        legs = [item for item in items if item["part"] not in JUDGED]
-        if legs:
-            top = max(legs, key=lambda i: i["use"])
-            say(f"{name:<5} not judged: {len(legs)} segments on standard-cell pins, at most {100 * top['use']:.0f}% "
-                f"({top['layer']} at {where(top, units)})")
+
+    # worst items by net and part
+    say()
+    say(f"{'net':<5} {'part':<6} {'items':>7} {'use':>6} {'over':>6}  worst at")
+    for name, items, _ in results:
+        for part in PARTS:
+            group = [item for item in items if item["part"] == part]
+            if not group:
+                continue
+            top = max(group, key=lambda i: i["use"])
+            say(f"{name:<5} {part:<6} {len(group):>7} {100 * top['use']:>5.0f}% "
+                f"{sum(1 for item in group if item['use'] > 1):>6}  {top['layer']} {where(top, units)}")
 
     # pad connections
     pad_rows = []
     for name, items, (ring, corridors) in results:
-        judged = [item for item in items if item["part"] in JUDGED]
         for pad, strip in corridors:
-            group = [item for item in judged if inside(item["start"], strip) or inside(item["end"], strip)]
+            group = [item for item in items if inside(item["start"], strip) or inside(item["end"], strip)]
             if not group:
                 raise CheckError(f"{name}: no segment of the IR results lies between pad {pad} and the core ring")
             pad_rows.append((name, pad, group))
-        outside = [item for item in judged if not (inside(item["start"], ring) and inside(item["end"], ring))]
+        outside = [item for item in items if not (inside(item["start"], ring) and inside(item["end"], ring))]
         if outside:
             pad_rows.append((name, "pad ring and straps", outside))
 
@@ -614,7 +638,7 @@ def run(options, layout=None):
         say(f"{name:<5} {pad:<28} {len(group):>6} {top['layer']:<10} {top['density']:>9.3f} {top['limit']:>7.3g} "
             f"{100 * top['use']:>5.0f}% {over:>5}  {1e3 * top['current']:.3f} mA, {size_text(top)}, "
             f"{where(top, units)}")
-    judged = [item for _, items, _ in results for item in items if item["part"] in JUDGED]
+    judged = [item for _, items, _ in results for item in items]
     return (1 if over_total else 0), over_total, judged
 
 
@@ -640,7 +664,7 @@ def link_folder(source, target, keep=()):
 def self_test(options):
     work = os.path.abspath(options.test)
     # start from empty case folders, so that no file of an earlier run is read
-    for case_dir in ("scaled", "garbled", "empty", "missing"):
+    for case_dir in ("scaled", "derated", "garbled", "empty", "missing"):
         shutil.rmtree(os.path.join(work, case_dir), ignore_errors=True)
     os.makedirs(work, exist_ok=True)
     say(f"em test: reading {options.layout}")
@@ -658,6 +682,17 @@ def self_test(options):
     for net in options.nets:
         write_scaled(os.path.join(options.ir, f"{net}.current.csv"), os.path.join(scaled, f"{net}.current.csv"), factor)
     link_folder(options.ir, scaled)
+
+    # Scale the currents half way between the worst item's derated and rated
+    # limits, so that they pass at 105 C and fail at the junction temperature.
+    if options.derate > 0.99:
+        raise CheckError(f"the derating case needs a junction above {LIMIT_CELSIUS:g} C")
+    middle = (1 + 1 / options.derate) / 2 / top["use"]
+    derated = os.path.join(work, "derated")
+    os.makedirs(derated, exist_ok=True)
+    for net in options.nets:
+        write_scaled(os.path.join(options.ir, f"{net}.current.csv"), os.path.join(derated, f"{net}.current.csv"), middle)
+    link_folder(options.ir, derated)
 
     # garble a row, keep the header alone, leave out a voltage file
     with open(os.path.join(options.ir, f"{name}.current.csv")) as stream:
@@ -691,29 +726,32 @@ def self_test(options):
     with open(unlimited, "w") as out:
         out.write(text[:found.start(1)] + text[found.end(1):])
 
+    rated = {"derate": 1.0, "temperature": LIMIT_CELSIUS}
     cases = [
-        (f"currents scaled by {factor:.3g}", scaled, options.lef, 1),
-        (f"{top['layer']} limit lowered by a width table", options.ir, lowered, 1),
-        (f"{top['layer']} limit removed", options.ir, unlimited, 2),
-        (f"{name}.current.csv with a garbled row", garbled, options.lef, 2),
-        (f"{name}.current.csv with its header alone", empty, options.lef, 2),
-        (f"{name}.voltage.csv missing", missing, options.lef, 2),
+        (f"currents scaled by {factor:.3g}", scaled, options.lef, 1, {}),
+        (f"currents scaled by {middle:.3g}, limits at {LIMIT_CELSIUS:g} C (control)", derated, options.lef, 0, rated),
+        (f"currents scaled by {middle:.3g}, limits at {options.temperature:g} C", derated, options.lef, 1, {}),
+        (f"{top['layer']} limit lowered by a width table", options.ir, lowered, 1, {}),
+        (f"{top['layer']} limit removed", options.ir, unlimited, 2, {}),
+        (f"{name}.current.csv with a garbled row", garbled, options.lef, 2, {}),
+        (f"{name}.current.csv with its header alone", empty, options.lef, 2, {}),
+        (f"{name}.voltage.csv missing", missing, options.lef, 2, {}),
     ]
     wrong = 0
-    for title, ir_dir, lef, expected in cases:
+    for title, ir_dir, lef, expected, settings in cases:
         say()
         say(f"em test: {title}")
-        case = argparse.Namespace(**{**vars(options), "ir": ir_dir, "lef": lef})
+        case = argparse.Namespace(**{**vars(options), "ir": ir_dir, "lef": lef, **settings})
         try:
             status, over, _ = run(case, layout)
             outcome = f"exit {status}, {over} items over their limit"
         except CheckError as error:
             status, outcome = 2, f"exit 2, {error}"
         wrong += status != expected
-        verdict = "failed as it must" if status == expected else f"WRONG, exit {expected} expected"
+        verdict = "as it must" if status == expected else f"WRONG, exit {expected} expected"
         say(f"em test: {title}: {outcome}: {verdict}")
     say()
-    say(f"em test: {len(cases) - wrong} of {len(cases)} bad inputs failed as they must")
+    say(f"em test: {len(cases) - wrong} of {len(cases)} cases ended as they must")
     return 1 if wrong else 0
 
 
@@ -727,7 +765,9 @@ def main():
                         help="technology LEF with DCCURRENTDENSITY")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--worst", type=int, default=3, help="items listed per net and layer")
-    parser.add_argument("--derate", type=float, default=1.0, help="factor on every limit, for a junction above 105 C")
+    parser.add_argument("--temperature", type=float, default=125.0, help="junction temperature in C")
+    parser.add_argument("--activation-energy", type=float, default=0.9, help="Ea of Black's equation in eV")
+    parser.add_argument("--current-exponent", type=float, default=2.0, help="n of Black's equation")
     parser.add_argument("--test", metavar="FOLDER", help="write bad inputs to FOLDER and see that each fails")
     options = parser.parse_args()
     if options.layout is None:
@@ -735,9 +775,10 @@ def main():
     if odb is None:
         say("EM ERROR: no odb module; run this script with openroad -python")
         return 2
-    if not options.derate > 0:
-        say("EM ERROR: --derate must be positive")
+    if not (options.activation_energy > 0 and options.current_exponent > 0 and options.temperature > -273.15):
+        say("EM ERROR: the activation energy and current exponent must be positive, the temperature above 0 K")
         return 2
+    options.derate = black_factor(options.temperature, options.activation_energy, options.current_exponent)
 
     try:
         if options.test:
