@@ -192,7 +192,11 @@ def main():
         for net, _, worst, _, _, _, picture in rails:
             out.write(f"{net:<5} {os.path.basename(picture)}, {PIXEL_UM:g} um pixels, worst pin per pixel, "
                       f"blue 0 mV to red {1e3 * worst:.3f} mV, grey where no pin lies\n")
+    over = [net for net, _, worst, *_ in rails if 100 * worst / supply > limit]
     say(f"wrote {options.out}")
+    if over:
+        say(f"FAIL, {', '.join(over)} over {limit:g}%")
+        return 1
     return 0
 
 

@@ -310,3 +310,8 @@ close $out
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $report
 file delete $effective
 step "$mode $corner: wrote $report"
+set failing [expr {[dict get $totals max fail] + [dict get $totals min fail]}]
+if {$failing > 0} {
+  step "$mode $corner: FAIL, $failing ends with negative slack"
+  exit 1
+}
