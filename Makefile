@@ -129,7 +129,7 @@ signoff:
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	  tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	  for check in check-final scan-flush reset-x em; do \
+	  for check in check-final scan-flush reset-x em reports; do \
 	    if $(MAKE) --no-print-directory $$check NETLIST=$(STAGE_DIR)/final.v EM_IR_DIR=$(SIGNOFF_OUT)/ir; \
 	    then echo "signoff: $$check passed"; else echo "signoff: $$check FAILED"; status=1; fi; \
 	  done; \
@@ -154,8 +154,9 @@ EM_IR_DIR ?= $(BUILD)/signoff/$(DESIGN)/ir
 EM_LAYOUT ?= $(EM_IR_DIR)/../layout/final.odb
 EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 EM_TEST_DIR ?= $(BUILD)/em_work/test
+EM_TEMPERATURE ?= 125
 EM_CHECK = openroad -python -no_splash -no_init -exit flow/em_check.py \
-  --ir $(EM_IR_DIR) --layout $(EM_LAYOUT) --lef $(EM_TECH_LEF)
+  --ir $(EM_IR_DIR) --layout $(EM_LAYOUT) --lef $(EM_TECH_LEF) --temperature $(EM_TEMPERATURE)
 
 em:
 	$(EM_CHECK)
@@ -201,3 +202,60 @@ pad-list:
 
 check-pads:
 	$(PAD_LIST) check
+
+# Hand-off reports
+# Flat timing of each mode and corner, static IR and electromigration of the
+# routed design, from the flow's DEF and the sign-off run's results.
+.PHONY: reports
+
+REPORT_DIR ?= $(BUILD)/reports
+REPORT_DEF ?= $(STAGE_DIR)/final.def
+REPORT_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
+REPORT_SPEF_DIR ?= $(REPORT_SIGNOFF_DIR)/parasitics
+REPORT_SPEF_NAME ?= CORNER.spef
+REPORT_LIMITS ?= signoff/$(DESIGN).limits.toml
+REPORT_MODES := func shift
+REPORT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+REPORT_SDC_func = $(SDC_FILES)
+REPORT_SDC_shift = $(SHIFT_SDC_FILES)
+REPORT_THREADS ?= 2
+REPORT_JOBS ?= 2
+
+REPORT_TIMING := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/timing_$(mode)_$(corner).txt))
+# Start the electromigration check first: it is the longest single job.
+REPORT_FILES := $(REPORT_DIR)/em.txt $(REPORT_DIR)/ir.txt $(REPORT_TIMING)
+.PRECIOUS: $(REPORT_FILES)
+
+reports:
+	@mkdir -p $(REPORT_DIR)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -j $(REPORT_JOBS) $(REPORT_FILES); status=$$?; \
+	  echo "reports: $(REPORT_DIR), $$(( $$(date +%s) - start )) s, exit $$status"; \
+	  exit $$status
+
+$(REPORT_DIR)/source.txt: FORCE
+	@mkdir -p $(dir $@)
+	python3 flow/report_source.py --def $(REPORT_DEF) --signoff $(REPORT_SIGNOFF_DIR) > $@
+
+# timing_MODE_CORNER.txt, each in its own session
+report_mode = $(firstword $(subst _, ,$*))
+report_corner = $(patsubst $(report_mode)_%,%,$*)
+
+$(REPORT_DIR)/timing_%.txt: $(REPORT_DIR)/source.txt flow/report_timing.tcl FORCE
+	@env REPORT_MODE=$(report_mode) REPORT_CORNER=$(report_corner) REPORT_FILE=$(abspath $@) \
+	  REPORT_DEF=$(abspath $(REPORT_DEF)) \
+	  REPORT_SPEF=$(abspath $(REPORT_SPEF_DIR)/$(subst CORNER,$(report_corner),$(REPORT_SPEF_NAME))) \
+	  REPORT_SDC="$(abspath $(REPORT_SDC_$(report_mode)))" REPORT_SOURCE="$$(cat $<)" THREADS=$(REPORT_THREADS) \
+	  openroad -no_splash -no_init -exit flow/report_timing.tcl > $(@:.txt=.log) 2>&1; status=$$?; \
+	  grep -h -E '^report: |ERROR' $(@:.txt=.log); exit $$status
+
+$(REPORT_DIR)/ir.txt: $(REPORT_DIR)/source.txt flow/report_ir.py FORCE
+	python3 flow/report_ir.py --ir $(REPORT_SIGNOFF_DIR)/ir --limits $(REPORT_LIMITS) --def $(REPORT_DEF) \
+	  --source "$$(cat $<)" --out $@
+
+# The report keeps the check's verdict: a failing check fails the target.
+$(REPORT_DIR)/em.txt: $(REPORT_DIR)/source.txt flow/em_check.py FORCE
+	@{ echo "DC electromigration of the supply nets at $(EM_TEMPERATURE) C"; echo; cat $<; echo; } > $@
+	@set -o pipefail; openroad -python -no_splash -no_init -exit flow/em_check.py --ir $(REPORT_SIGNOFF_DIR)/ir \
+	  --layout $(REPORT_SIGNOFF_DIR)/layout/final.odb --lef $(EM_TECH_LEF) --temperature $(EM_TEMPERATURE) 2>&1 | \
+	  tee -a $@ | grep --line-buffered -E '^(em: junction|EM )'

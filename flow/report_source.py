@@ -58,6 +58,11 @@ def main():
     print(f"commit       {commit} ({top}, which {role})")
     print(f"sign-off run {os.path.abspath(options.signoff)}, verdict {signoff.get('verdict', 'none')}, "
           f"commit {run_commit} ({run_top})")
+
+    # Refuse a DEF that the run did not read, because the reports would mix two layouts.
+    if digest not in signed:
+        print(f"report source: ERROR: {options.layout} is {match}", file=sys.stderr)
+        return 1
     return 0
 
 
