@@ -22,17 +22,16 @@ KIT_LEF = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"
 
 # The SG13G2 Process Specification (section 2.15, Maximum Current Densities,
 # and attachment A.v) gives the LEF's limits, a via's per cut, for 11 years at
-# 105 C. It gives no rule for another temperature, and the slow corner runs at
-# 125 C. Scale every limit to the junction temperature by Black's equation
-# (J. R. Black, "Electromigration - A Brief Survey and Some Recent Results",
-# IEEE Transactions on Electron Devices, 1969), which keeps the lifetime:
+# 105 C. Neither it nor the SG13G2 Layout Rules give a rule for another
+# temperature, and the slow corner runs at 125 C. Scale every limit to the
+# junction temperature by Black's equation (J. R. Black, "Electromigration - A
+# Brief Survey and Some Recent Results", IEEE Transactions on Electron Devices,
+# 1969), which keeps the lifetime:
 #   J2 = J1 * exp(Ea / (n * k) * (1 / T2 - 1 / T1))
-# The factor is an estimate. Ea = 0.9 eV and n = 2 are the usual figures for
-# the kit's aluminium-copper metal (section 1, General Information). Of the
-# values quoted for AlCu, 0.9 eV is near the top, and a higher energy gives
-# the smaller factor (0.50 at 125 C). The measured Al-0.5%Cu pair of
-# "Electromigration investigations of aluminum alloy interconnects"
-# (Ea = 0.95 eV, n = 2.63) would give 0.57.
+# The factor is an estimate. Ea = 0.9 eV and n = 2 are customary for the kit's
+# aluminium metal (section 1, General Information). Of the energies quoted
+# for aluminium alloys, 0.9 eV is near the top, and a higher energy gives the
+# smaller factor (0.50 at 125 C).
 LIMIT_CELSIUS = 105.0
 LIMIT_LIFETIME = "11 years"
 BOLTZMANN_EV = 8.617333262e-5
