@@ -199,6 +199,17 @@ def read_currents(path):
     return rows
 
 
+# The solver's log counts the resistors, one a row, so a file cut at a line end is caught too.
+def resistor_count(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    with open(path) as stream:
+        found = re.search(r"Number of resistors\s*:\s*(\d+)", stream.read())
+    if not found:
+        raise CheckError(f"{path} gives no number of resistors")
+    return int(found.group(1))
+
+
 def read_voltages(path):
     if not os.path.isfile(path):
         raise CheckError(f"{path} is missing")
@@ -435,6 +446,9 @@ def cross_section(plane, start, end, cap):
 
 def check_net(name, ir_dir, layout, limits, derate):
     rows = read_currents(os.path.join(ir_dir, f"{name}.current.csv"))
+    resistors = resistor_count(os.path.join(ir_dir, f"{name}.log"))
+    if len(rows) != resistors:
+        raise CheckError(f"{name}.current.csv holds {len(rows)} rows, and its log counts {resistors} resistors")
     voltages = read_voltages(os.path.join(ir_dir, f"{name}.voltage.csv"))
     geometry = layout.net(name)
     units = layout.units
@@ -663,7 +677,7 @@ def link_folder(source, target, keep=()):
 def self_test(options):
     work = os.path.abspath(options.test)
     # start from empty case folders, so that no file of an earlier run is read
-    for case_dir in ("scaled", "derated", "garbled", "empty", "missing"):
+    for case_dir in ("scaled", "derated", "garbled", "shortened", "empty", "missing"):
         shutil.rmtree(os.path.join(work, case_dir), ignore_errors=True)
     os.makedirs(work, exist_ok=True)
     say(f"em test: reading {options.layout}")
@@ -701,6 +715,11 @@ def self_test(options):
     with open(os.path.join(garbled, f"{name}.current.csv"), "w") as out:
         out.writelines(lines[:3] + ["Metal1,12.0,x.5,Metal1,14.0,3.5,1e-3\n"] + lines[3:])
     link_folder(options.ir, garbled)
+    shortened = os.path.join(work, "shortened")
+    os.makedirs(shortened, exist_ok=True)
+    with open(os.path.join(shortened, f"{name}.current.csv"), "w") as out:
+        out.writelines(lines[:len(lines) // 2])
+    link_folder(options.ir, shortened)
     empty = os.path.join(work, "empty")
     os.makedirs(empty, exist_ok=True)
     with open(os.path.join(empty, f"{name}.current.csv"), "w") as out:
@@ -733,6 +752,7 @@ def self_test(options):
         (f"{top['layer']} limit lowered by a width table", options.ir, lowered, 1, {}),
         (f"{top['layer']} limit removed", options.ir, unlimited, 2, {}),
         (f"{name}.current.csv with a garbled row", garbled, options.lef, 2, {}),
+        (f"{name}.current.csv cut at a line end", shortened, options.lef, 2, {}),
         (f"{name}.current.csv with its header alone", empty, options.lef, 2, {}),
         (f"{name}.voltage.csv missing", missing, options.lef, 2, {}),
     ]

@@ -52,12 +52,16 @@ def main():
         match = "NOT the DEF that the sign-off run read"
 
     commit, top, role = checkout_of(options.layout)
-    run_commit, run_top, _ = checkout_of(os.path.join(options.signoff, "report.json"))
+    # The run's report names no commit, so name one only where its folder lies in a checkout.
+    run_folder = os.path.dirname(os.path.realpath(os.path.join(options.signoff, "report.json")))
+    run_commit = git(run_folder, "describe", "--always", "--dirty", "--abbrev=7")
+    run_text = f"commit {run_commit} ({git(run_folder, 'rev-parse', '--show-toplevel')})" if run_commit \
+        else "outside any checkout, commit not recorded"
     print(f"layout       {os.path.abspath(options.layout)}")
     print(f"             sha256 {digest}, {match}")
     print(f"commit       {commit} ({top}, which {role})")
     print(f"sign-off run {os.path.abspath(options.signoff)}, verdict {signoff.get('verdict', 'none')}, "
-          f"commit {run_commit} ({run_top})")
+          f"{run_text}")
 
     # Refuse a DEF that the run did not read, because the reports would mix two layouts.
     if digest not in signed:
