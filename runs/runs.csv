@@ -14,3 +14,4 @@ freeze_outline,2026-12-24,9d28a25,routed,+0.067,0,+0.097,54,0,850300,52131,"flow
 signoff_full,2026-12-24,49d4cf0,signed off,+0.551,0,+0.107,54,0,851723,52328,"make signoff on a clean checkout: SIGNOFF PASS, own checks pass; utilization 53.4%, die 2700 x 2200 um, IR 0.375%, 44.9 mW"
 function_f4,2026-12-24,f7f58ed,function,,,,,,,,"sign-off lock, design, bench, coverage, gate simulation and mutants pass; mutants 29 of 30 and 19 of 20 after the slower SPI reads"
 em_125c,2026-12-24,c89c6d7,electromigration,,,,,,,,"make em at 1712d62 on the IR results of the sign-off run: at 125 C (limits x 0.50, Black's equation, estimate) worst grid 56%, via 9.1%, pad connection 31%, cell pin metal 75%; at 105 C 28%, 4.6%, 15%, 37.5%; none over"
+reports_c89c6d7,2026-12-24,c89c6d7,reports,+0.345,0,+0.104,,0,850242,52290,"make reports at 1712d62 on the sign-off run (SIGNOFF FAIL on record alone); IR 0.364% VDD, 0.379% VSS; EM PASS at 125 C; 137 s"
