@@ -43,7 +43,7 @@ wrote them with `--record`, and later runs are held to it.
 | L-shaped core with the northeast third empty | notch free of cells, wires, straps | core 1,968.96 x 1,462.86 um, notch 656.64 x 487.62 um, die 2,700 x 2,200 um | met |
 | signals on Metal1 to Metal5, grid on TopMetal1 and 2 | as stated | as stated (floorplan check, sign-off routing) | met |
 | static IR drop per rail | 3% | 0.375% VDD, 0.375% VSS | met |
-| DC electromigration, grid and pad connections | within the LEF's limits | worst 30% (Metal1 rail), pad connections 16% | met |
+| DC electromigration, grid, pad connections and cell pins | within the LEF's limits scaled to 125 C (an estimate, factor 0.50) | worst 56% grid (Metal1 rail), pad connections 31%, cell pin metal 75% (run `em_125c` on the sign-off run of `c89c6d7`) | met |
 | router violations, DRC, LVS | none | 0, 0, 0 | met |
 | scan: four chains balanced within 5% | 5% | 1,649/1,648/1,648/1,648, all four flush | met |
 | four-state reset, no control output unknown | none unknown | none, on the RTL and the routed netlist | met |
@@ -91,7 +91,8 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make equiv` | proves a layout netlist equal to the RTL (`EQUIV_NETLIST`, default the placed one) |
 | `make check-floorplan`, `make check-final` | floorplan and scan targets on the placed and the routed design |
 | `make scan-flush`, `make reset-x` | scan flush and four-state reset simulation of the routed netlist |
-| `make em` | DC electromigration of the supply grid from the sign-off run's IR results |
+| `make em` | DC electromigration of the supply grid at 125 C from the sign-off run's IR results |
+| `make reports` | flat timing of each mode and corner, IR drop with maps and electromigration, into `build/reports` |
 | `make early` | early sign-off of the constraints on the placed design |
 | `make signoff` | every stage from a clean checkout to the GDS, the sign-off command, then the checks above |
 
