@@ -21,3 +21,5 @@ signoff_waist,2026-12-24,c89c6d7,signed off,+0.345,0,+0.104,44,0,850242,52290,"m
 views,2026-12-24,4476d1a,views,+0.345,,+0.104,,,,,"make views on the database of c89c6d7: 14 read-back checks pass in 4 min 36 s; SPEF equal to sign-off's, every worst slack equal to sign-off's; models within 17.8 ps of flat port timing"
 clock_tree,2026-12-24,c89c6d7,routed,+0.345,0,+0.104,28,0,850242,52290,"sign-off extraction: core_clk 14 to 18 levels, 1853 buffers, 2.273 to 2.778 ns slow, skew 0.505 ns; branch power 11.74 mW against 11.73 mW; sign-off FAIL on its record check only"
 clock_attempt_head,2026-12-24,1f5acb9,global route,+0.080,0,+0.090,37,,,,"designed tree on the head's placement: core_clk skew 0.453 to 0.175 ns but scan_clk 1.930 ns; head +0.381 ns and 28 tracks; not kept"
+em_125c,2026-12-24,c89c6d7,electromigration,,,,,,,,"make em at 1712d62 on the IR results of the sign-off run: at 125 C (limits x 0.50, Black's equation, estimate) worst grid 56%, via 9.1%, pad connection 31%, cell pin metal 75%; at 105 C 28%, 4.6%, 15%, 37.5%; none over"
+reports_c89c6d7,2026-12-24,c89c6d7,reports,+0.345,0,+0.104,,0,850242,52290,"make reports at 1712d62 on the sign-off run (SIGNOFF FAIL on record alone); IR 0.364% VDD, 0.379% VSS; EM PASS at 125 C; 137 s"
