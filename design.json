@@ -80,7 +80,8 @@
       "+test=backpressure",
       "+test=disabled_load",
       "+test=spi_abort",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=first_round"
     ]
   },
   "spec": "doc/plan.rst",

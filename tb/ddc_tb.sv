@@ -1815,6 +1815,43 @@ module ddc_tb #(
     test_mode = 1'b0;
   endtask
 
+  // Commit channel 0 of every lane to block 4 while smp_clk is stopped, so
+  // that the first round after a chip reset opens with an enabled channel.
+  // Block 4 is the earliest target that the commit check accepts.
+  task automatic test_first_round();
+    model_t model_a;
+    int channels [$];
+
+    // Set up the directed checks without starting the samples
+    watchdog_limit = 2.0e6;
+    directed_mode = 1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel_group[c] = -1;
+      channel_records[c] = 0;
+    end
+    epoch = 0;
+    samples.fill_random(samples.CAPACITY);
+    scoreboard();
+    for (int lane = 0; lane < LANES; lane++) channels.push_back(lane * CHANNELS_PER_LANE);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // Load and commit after a chip reset, before sample time 0
+      power_on();
+      model_a = random_model();
+      note($sformatf("pass %0d: channel 0 of every lane committed to block 4 with smp_clk stopped",
+                     pass));
+      foreach (channels[i]) load_model(channels[i], model_a);
+      foreach (channels[i]) commit_channel(channels[i], 4, pass + 1);
+      expect_read(REG_CH_PENDING, pending_mask());
+
+      // Start the samples and take the first records at block 7
+      samples.start(1);
+      wait_started();
+      check_channel_registers($sformatf("pass %0d", pass));
+    end
+    finish_directed("first_round");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
@@ -1832,6 +1869,7 @@ module ddc_tb #(
       "backpressure": test_backpressure();
       "spi_abort": test_spi_abort();
       "test_mode": test_test_mode();
+      "first_round": test_first_round();
       default: test_case(test_name);
     endcase
     samples.stop();
