@@ -48,7 +48,8 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 elif [ "$lanes" = 4 ]; then
   runs=("+test=workload" "+test=registers" "+test=reset_each" "+test=reset_all +seed=3"
-        "+test=commit_phases" "+test=backpressure" "+test=disabled_load" "+test=spi_abort")
+        "+test=commit_phases" "+test=backpressure" "+test=disabled_load" "+test=spi_abort"
+        "+test=first_round")
 else
   runs=("+test=lanes${lanes}" "+test=registers" "+test=reset_each")
 fi
