@@ -25,7 +25,7 @@ FUNC_CONSTANTS := scan_en=0 test_mode=0
 include tools/flow.mk
 
 
-.PHONY: all synth outline freeze-outline floorplan pdn place check-floorplan check-final picture correlate equiv early cts grt route eco gds signoff test scan-flush reset-x em em-test clean FORCE
+.PHONY: all synth outline freeze-outline floorplan pdn place check-floorplan check-final picture correlate equiv early cts grt route eco gds signoff test scan-flush reset-x proof-spine-block em em-test clean FORCE
 
 all: place
 
@@ -147,6 +147,15 @@ scan-flush:
 
 reset-x:
 	NETLIST=$(NETLIST) CHECKS_BUILD=$(CHECKS_SIM_DIR) tools/reset_x.sh $(RESET_X_ARGS)
+
+# Proof that the spine's round block register needs no reset. SPINE_BLOCK_TASK=broken
+# runs the bad input, which must fail.
+FORMAL_DIR ?= $(BUILD)/formal
+SPINE_BLOCK_TASK ?= equal
+
+proof-spine-block:
+	@mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/spine_block_$(SPINE_BLOCK_TASK) tests/formal/spine_block.sby $(SPINE_BLOCK_TASK)
 
 # DC electromigration of the supply grid and pad connections, from the
 # sign-off run's static IR results
