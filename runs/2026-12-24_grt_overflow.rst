@@ -61,9 +61,16 @@ floorplan, and the kept ones through detailed route and sign-off.
      the density cap of 1c removed                                            detailed route clean; sign-off setup
                                                                               +0.763 ns
 2'   stacks two cuts wide with the cap of 1c kept    1            8           cap left out (see below)
-3    global-route grid origin moved 4.96 um, so      5            (not run)   the router printed the new origin but built
+3a   global-route grid origin moved 4.96 um, so      5            (not run)   the router printed the new origin but built
      that a gcell edge falls on the west SRAM                                 the same grid: the report's gcell boxes and
      column's edge                                                            its checksum were unchanged
+3b   region adjustment of 100% on Metal2 to Metal4   5            (not run)   no effect: the same report and checksum
+     over the split gcell column
+3c   routing obstruction on Metal2 to Metal4 over    165                      horizontal crossings into the spine lost
+     the 2.24 um sliver between the SRAM edge and                             their Metal3 tracks; rejected
+     the gcell edge
+3d   as 3c, on Metal2 and Metal4 only                4            (not run)   the single-track overflows moved one or two
+                                                                              gcells east into the SRAM halo; not kept
 ===  ==============================================  ===========  ==========  ===============================================
 
 Attempt 1c looked like a success at global route, but the picture of its
@@ -80,9 +87,16 @@ with two via columns, enough for the rail's current (the static IR drop and
 electromigration checks of the sign-off run below pass), and give back the
 vertical tracks under each strap.
 
-Attempt 3 aimed at cause 3 with ``global_route -grid_origin``; the option is
-accepted and logged, but it did not move the gcell grid here, so the split
-gcells stayed. It left the database unchanged.
+Attempt 3 aimed at cause 3. Moving the router's grid with
+``global_route -grid_origin``, or taking the split column's capacity away
+with ``set_global_routing_region_adjustment``, was accepted and logged but
+changed nothing in the router's result. A real routing obstruction over the
+sliver (3c, 3d) did act: on all three lower layers it cut the horizontal
+crossings and read 165 tracks, and on the vertical layers alone it read 4
+tracks, one on each of four gcells one to three gcells east of the sliver,
+in the SRAM halo where the same wires turn. 3d was not kept: one track less
+is within the run-to-run spread of the router's last iterations, and it
+adds obstructions that detailed routing does not need.
 
 Before and after
 ----------------
@@ -130,11 +144,13 @@ gcell (die, um)             direction   capacity  usage  where
 ==========================  ==========  ========  =====  =====
 
 Four of the five sit at the west SRAM column's split gcells or beside them
-(cause 3), and the router's last extra iterations stayed at 5 tracks. The
-goal of no overflow is not met after three attempts (density caps, narrow
-via stacks, the grid origin) and stays open with its best figure of 5 tracks
-on first route and 8 after repair, down from 107. What limits it is the
-partial gcell at the SRAM column's edge, which the frozen floorplan fixes
-(the SRAMs lie flush with the core's west edge), and the router's own
-option to move its grid, which had no effect. Detailed routing of every
-layout above was clean, with no violation.
+(cause 3), and the router's last extra iterations stayed at 5 tracks. With
+the split gcells blocked (3d), four single-track overflows appear on the
+full gcells beside them, where band wires turn into the spine at the SRAM
+corners. The goal of no overflow is not met after three attempts (density
+caps, narrow via stacks, the split gcells) and stays open with its best
+figure of 5 tracks on first route and 8 after repair, down from 107. What
+limits it is the demand where the bands' wires turn into the spine at the
+corners of the west SRAM column, which the frozen floorplan fixes (the
+SRAMs lie flush with the core's west edge, and the spine is 400 um wide).
+Detailed routing of every layout above was clean, with no violation.

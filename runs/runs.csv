@@ -23,5 +23,5 @@ clock_tree,2026-12-24,c89c6d7,routed,+0.345,0,+0.104,28,0,850242,52290,"sign-off
 clock_attempt_head,2026-12-24,1f5acb9,global route,+0.080,0,+0.090,37,,,,"designed tree on the head's placement: core_clk skew 0.453 to 0.175 ns but scan_clk 1.930 ns; head +0.381 ns and 28 tracks; not kept"
 em_125c,2026-12-24,c89c6d7,electromigration,,,,,,,,"make em at 1712d62 on the IR results of the sign-off run: at 125 C (limits x 0.50, Black's equation, estimate) worst grid 56%, via 9.1%, pad connection 31%, cell pin metal 75%; at 105 C 28%, 4.6%, 15%, 37.5%; none over"
 reports_c89c6d7,2026-12-24,c89c6d7,reports,+0.345,0,+0.104,,0,850242,52290,"make reports at 1712d62 on the sign-off run (SIGNOFF FAIL on record alone); IR 0.364% VDD, 0.379% VSS; EM PASS at 125 C; 137 s"
-grt_overflow,2026-12-24,66fbb19,global route,+0.688,0,+0.099,8,0,,,"rail-to-TopMetal1 stacks two cuts wide, waist cap removed: first route 107 (31 with the cap) to 5 tracks, 8 after repair, route stage 5; detailed route clean; grid origin attempt had no effect; rest at the west SRAM column edge open"
+grt_overflow,2026-12-24,66fbb19,global route,+0.688,0,+0.099,8,0,,,"rail-to-TopMetal1 stacks two cuts wide, waist cap removed: first route 107 (31 with the cap) to 5 tracks, 8 after repair, route stage 5; detailed route clean; split-gcell attempts (grid origin, region adjustment, obstruction) no better than 4; rest at the west SRAM column corners open"
 mutants_m1,2026-12-24,4091905,function,,,,,,,,"first_round run catches control mutant 92 (20 of 20); mutant 22 proved equivalent by make proof-spine-block (904 s), fails on its bad input; mutants 29 of 30; coverage 99.814/99.522; bench 22.9 s"
