@@ -1,0 +1,142 @@
+Tarija-DDC release 1.0
+======================
+
+Release commit
+--------------
+
+Release 1.0 is the commit whose message begins "Release 1.0". The sign-off
+runs of that commit, and its hash, are given under "How it was signed
+off" once they have ended.
+
+What it contains
+----------------
+
+* The RTL of ``ddc_chip`` at four lanes, frozen at commit ``9d28a25``, with
+  the specification (``doc/plan.rst``), the interface
+  (``doc/interface.rst``) and the design review (``doc/design_review.rst``).
+* The bit-exact reference model, its generated cases (``tests/cases``) and
+  the self-checking testbench (``tb/``), with the proof that the one
+  surviving mutant is equivalent (``tests/formal``).
+* The constraints of the functional and shift modes (``constraints/``).
+* The flow from synthesis through scan, the frozen outline, floorplan,
+  power grid, placement, clock trees, global and detailed routing, the
+  timing ECOs of both modes, and the GDS with pad ring, seal ring and fill
+  (``flow/``, ``tools/``, the ``Makefile``).
+* The hand-off views, built by ``make views`` from the signed-off layout
+  and each read back: the GDS, a LEF abstract, the flat netlist with and
+  without supplies, SPEF for each corner, the SDC of each mode, and a
+  Liberty model for each corner.
+* The hand-off reports, built by ``make reports``: flat timing of each mode
+  and corner with every port against its budget, static IR drop of each
+  rail with its map, and electromigration at 125 C.
+* The pad list (``doc/pad_list.csv``), generated from the final layout by
+  ``make pad-list`` and checked against it and against the integration
+  notes by ``make check-pads``.
+* The integration notes (``doc/integration.rst``): package leads and pads,
+  supplies, clocks, power-up and reset, board timing of each interface,
+  test mode and scan, the northeast keep-out, known limits, and the
+  hand-off views and reports with their make targets.
+
+Views, reports, netlists, parasitics and the GDS are built, never
+committed.
+
+Chip figures
+------------
+
+From the sign-off run ``signoff_head`` of commit ``f0d0bda``, whose routed
+layout is byte-identical to the release's (run record "Sign-off of the
+head"):
+
+==========================================  ==========================================
+figure                                      value
+==========================================  ==========================================
+die                                         2,700 x 2,200 um, 64 pads, seal ring, fill
+core                                        1,968.96 x 1,462.86 um, L-shaped, notch
+                                            656.64 x 487.62 um kept free
+standard cells                              42,493 at synthesis, 51,999 placed
+SRAMs                                       9 (4 window, 4 state, 1 FIFO)
+core clock                                  137.5 MHz (7.2727 ns)
+setup, slow corner                          +0.763 ns functional, +0.882 ns shift
+hold, fast corner                           +0.096 ns functional, +0.072 ns shift
+static IR drop                              0.511% VDD, 0.502% VSS
+power at the workload, typical corner       44.98 mW
+==========================================  ==========================================
+
+How it was signed off
+---------------------
+
+The machine's ``signoff`` command is the sign-off; only its SIGNOFF PASS
+signs the chip off. Two runs are made on a clean checkout of the release
+commit: ``make signoff``, which rebuilds every stage from the RTL, runs the
+sign-off command, and then the project's own checks, the hand-off views and
+the hand-off reports; and ``signoff run signoff/ddc_chip.toml --release``,
+which holds the release bars, under which nothing may be open.
+
+Before the release commit, ``make signoff SIGNOFF_ARGS=--record`` on a clean
+checkout of ``f0d0bda`` ended with SIGNOFF PASS (28 checks passed), every
+own check, view and report passed, and it rewrote the record of the main
+figures where the narrow via stacks had moved them by intent (run record
+"Sign-off of the head").
+
+Checks left out, and why
+------------------------
+
+* The kit's extra DRC rules (``[decks] extra_rules = false``), which run on
+  one core and which a release of this size leaves out. The main rules and
+  the density rules run on the filled GDS.
+* Antenna rules on nets into the bond pads and the output pads, whose LEFs
+  carry no gate area. A stricter copy of the kit's antenna deck, which does
+  not count a driver joined only by a higher metal as protection, was run
+  outside the flow on the GDS of ``f0d0bda`` and found no marker. It is not
+  part of ``make signoff``, because it takes about 20 minutes.
+* Equivalence is proved with ``scan_en`` and ``test_mode`` at 0. The scan
+  chains are checked by a flush of the routed netlist (``make scan-flush``),
+  not by the sign-off command.
+* Timing of test mode's capture cycles. Shift mode is timed at 40 ns.
+* Electromigration at 125 C rests on limits derated by Black's equation
+  (activation energy 0.9 eV, current exponent 2, factor 0.50), an estimate,
+  because the kit gives no derating.
+* Glitch power, since the activity comes from a simulation without cell
+  delays, and the pads' own current in the IR analysis.
+* The proof that mutant 22 is equivalent (about 15 minutes) is not part of
+  CI or of ``make signoff``; it is run by ``make proof-spine-block``.
+
+Mutants
+-------
+
+The sign-off draw catches 29 of 30 mutants and 20 of 20 in control logic.
+The one survivor, mutant 22, removes the reset of the spine's round-bus
+register; ``tb/README.rst`` ("Mutants") argues, and ``make
+proof-spine-block`` proves, that it is equivalent at every port and every
+register that the specification names. The earlier control survivor,
+mutant 92, is caught by the bench run ``first_round`` (run record "Mutant
+survivors").
+
+Open items
+----------
+
+The sign-off command lists nothing as pending. The project keeps these
+open:
+
+* Global route ends with 5 tracks over the adjusted capacity at first route
+  and 8 after repair, at the corners of the west SRAM column, all with free
+  tracks, down from 107. Detailed routing is clean. Three attempts are
+  recorded (run record "Global-route overflow in the spine").
+* The clock tree of ``core_clk`` is 14 to 18 levels deep with 0.505 ns of
+  skew at the slow corner and 11.5 mW; a designed trunk was tried and not
+  kept, since it was worse at global route and on setup (run record "Clock
+  tree of the signed-off layout").
+* The hand-off timing models are written in functional mode only, carry
+  setup and hold arcs on ``smp_i[0]``, ``smp_i[2]``, ``smp_i[4]`` and
+  ``smp_i[6]`` to the scan chains' first flip-flops that are false in that
+  mode, leave out the bounds of ``rst_n`` and ``pps``, and have ideal input
+  slews. The LEF abstract obstructs the bond pads' Metal5 (integration
+  notes, "Hand-off views").
+* The views' equivalence check was shown to fail on a bad netlist only as
+  an undecided run (exit 2, out of its time budget), not as a proved
+  difference (run record "Hand-off views").
+* Lane 2's band is rounded down to whole rows, so its region is 80.5% full
+  against 74 to 75% for the other lanes (design review, T2). It meets
+  timing and routes; the next outline can round by share.
+* The cell count is 42,493 against the first estimate of about 31,000; the
+  specification's estimate is corrected to the measured figures by unit.
