@@ -29,6 +29,8 @@ electromigration            currents scaled by 3.34, a lowered or missing    eac
                             missing file (``make em-test``)                  ``make em-test`` passes only then
 routed floorplan check      the routed design at the old outline             utilization 55.4% FAIL, exit 1
 bench, ``scan_en`` check    a copy of the bench with ``scan_en`` high        ``registers`` run ends BENCH FAIL
+pad list check              a copy of the integration notes with the rows    ``FAILED, 14 differences``, naming each
+                            of leads 5 and 6 swapped (``PADS_DOC``)          field and lead, exit 1
 ==========================  ===============================================  ==========================================
 
 A wrong gate makes the equivalence job end without an answer at its budget
