@@ -46,8 +46,7 @@ floorplan, and the kept ones through detailed route and sign-off.
 ===  ==============================================  ===========  ==========  ===============================================
 #    change                                          first route  repaired    result
 ===  ==============================================  ===========  ==========  ===============================================
-0    none (placement with the corrected timer)       107          (54 in      reference
-                                                                  signoff_full)
+0    none (placement with the corrected timer)       107          54 (a)      reference
 1a   density cap 40% over lane 1's state SRAM's      82           88          little gain; the cells moved to the next rows
      side of the spine
 1b   density cap 50% over the whole waist            3,586                    cells pushed out of the waist into the
@@ -72,6 +71,9 @@ floorplan, and the kept ones through detailed route and sign-off.
 3d   as 3c, on Metal2 and Metal4 only                4            (not run)   the single-track overflows moved one or two
                                                                               gcells east into the SRAM halo; not kept
 ===  ==============================================  ===========  ==========  ===============================================
+
+(a) The figure of the layout of ``signoff_full``, placed before the timer
+correction.
 
 Attempt 1c looked like a success at global route, but the picture of its
 placement showed why: the placer's density cap emptied the capped window
