@@ -4,9 +4,11 @@ Tarija-DDC release 1.0
 Release commit
 --------------
 
-Release 1.0 is the commit whose message begins "Release 1.0". The sign-off
-runs of that commit, and its hash, are given under "How it was signed
-off" once they have ended.
+Release 1.0 is commit ``6d26c26`` ("Release 1.0: release notes, README
+with the release section, the floorplan picture and the figures of the
+head's sign-off run"), signed off by the runs ``release_make`` and
+``release_bar`` below. The commits after it add run records and correct
+documents only; no RTL, constraint, flow or configuration file differs.
 
 What it contains
 ----------------
@@ -43,9 +45,8 @@ committed.
 Chip figures
 ------------
 
-From the sign-off run ``signoff_head`` of commit ``f0d0bda``, whose routed
-layout is byte-identical to the release's (run record "Sign-off of the
-head"):
+From the release run ``release_make``, whose figures equal those of
+``signoff_head``:
 
 ==========================================  ==========================================
 figure                                      value
@@ -66,11 +67,32 @@ How it was signed off
 ---------------------
 
 The machine's ``signoff`` command is the sign-off; only its SIGNOFF PASS
-signs the chip off. Two runs are made on a clean checkout of the release
-commit: ``make signoff``, which rebuilds every stage from the RTL, runs the
-sign-off command, and then the project's own checks, the hand-off views and
-the hand-off reports; and ``signoff run signoff/ddc_chip.toml --release``,
-which holds the release bars, under which nothing may be open.
+signs the chip off. Both runs used one clean clone of ``6d26c26``, built
+from nothing (run record "Release 1.0 sign-off runs"):
+
+* ``release_make``: ``make signoff`` rebuilt every stage from the RTL to the
+  filled GDS, ran the sign-off command, and then the project's own checks,
+  the hand-off views and the hand-off reports, in 53 minutes. The routed
+  layout was byte-identical to that of ``signoff_head``, and the record
+  check passed against ``runs/signoff.csv``::
+
+      PASS  record       20 of 20 items passed, 0 s
+      SIGNOFF PASS ddc_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+      check: all 9 floorplan and scan checks passed
+      signoff: scan-flush passed
+      signoff: reset-x passed
+      EM PASS: every segment and via is within its limit
+      views: 14 read-back checks passed, views in build/views
+      signoff: reports passed
+
+* ``release_bar``: ``signoff run signoff/ddc_chip.toml --release`` on the
+  same layout, under the release bars, with nothing open::
+
+      SIGNOFF PASS ddc_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check is not applicable in a clone that holds no copy of the
+customer's lock; ``signoff lock`` in the working tree reads LOCK PASS, and
+CI compares the lock on every change.
 
 Before the release commit, ``make signoff SIGNOFF_ARGS=--record`` on a clean
 checkout of ``f0d0bda`` ended with SIGNOFF PASS (28 checks passed), every
@@ -100,6 +122,15 @@ Checks left out, and why
   delays, and the pads' own current in the IR analysis.
 * The proof that mutant 22 is equivalent (about 15 minutes) is not part of
   CI or of ``make signoff``; it is run by ``make proof-spine-block``.
+* The sign-off command's comparison of the RTL with the netlist rests 280
+  of 22,351 compare points, in lane 0's carrier rotator, on 20,000 random
+  cycles. The routed netlist is proved equal to the RTL in full by
+  ``make equiv`` and by the views' netlist check.
+* The sign-off command does not count 851 DRC markers inside the kit's pad
+  cells, where a bond pad meets its I/O cell; they were not acted on.
+* Crossings inside the two-port FIFO SRAM, whose ports take unrelated
+  clocks, are the kit's; the FIFO's pointers cross in Gray code, which the
+  bench exercises.
 
 Mutants
 -------

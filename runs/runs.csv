@@ -26,3 +26,5 @@ reports_c89c6d7,2026-12-24,c89c6d7,reports,+0.345,0,+0.104,,0,850242,52290,"make
 grt_overflow,2026-12-24,66fbb19,global route,+0.688,0,+0.099,8,0,,,"rail-to-TopMetal1 stacks two cuts wide, waist cap removed: first route 107 (31 with the cap) to 5 tracks, 8 after repair, route stage 5; detailed route clean; split-gcell attempts (grid origin, region adjustment, obstruction) no better than 4; rest at the west SRAM column corners open"
 mutants_m1,2026-12-24,4091905,function,,,,,,,,"first_round run catches control mutant 92 (20 of 20); mutant 22 proved equivalent by make proof-spine-block (904 s), fails on its bad input; mutants 29 of 30; coverage 99.814/99.522; bench 22.9 s"
 signoff_head,2026-12-24,f0d0bda,signed off,+0.763,0,+0.072,5,0,851318,51999,"make signoff --record on a clean clone: SIGNOFF PASS (28 passed), own checks, views and reports pass; setup and endpoint counts re-recorded by intent; IR 0.511%, 44.98 mW; strict antenna deck no marker"
+release_make,2026-12-24,6d26c26,signed off,+0.763,0,+0.072,5,0,851318,51999,"release 1.0: make signoff on a clean clone: SIGNOFF PASS (29 passed, record included), own checks, 14 view read-backs and reports pass; DEF identical to signoff_head; 53 min"
+release_bar,2026-12-24,6d26c26,signed off,+0.763,0,+0.072,5,0,851318,51999,"release 1.0: signoff run --release on the same clone: SIGNOFF PASS (29 passed), nothing open; 42 min"

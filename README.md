@@ -15,34 +15,37 @@ early-minus-late residual back into each channel's model. The core clock is
 
 The picture shows the floorplan of the routed chip with its wires hidden
 (`make floorplan-picture`); `doc/layout.png` shows the same chip with its
-wires (`make picture`). Both are drawn from the layout that the flow builds
-at commit `f0d0bda` and later, which is byte-identical from one build to
-the next. The RTL is frozen at commit `9d28a25`, and the specification
+wires (`make picture`). Both are drawn from the layout of release 1.0, which
+the flow rebuilds byte-identical from a clean checkout. The RTL is frozen at commit `9d28a25`, and the specification
 (`doc/plan.rst`) gives the outline frozen with it.
 
 ## Release 1.0
 
-The chip is signed off: `make signoff` on a clean checkout of `f0d0bda`
-rebuilt it from the RTL to the filled GDS, the sign-off command ended with
-SIGNOFF PASS, and the project's own checks, the hand-off views and the
-hand-off reports passed (run `signoff_head`). The release notes
-(`doc/release.rst`) give the release commit, its contents, the sign-off runs
-with their verdict lines, the checks left out and every open item. The hand-off views and reports are built by
-`make views` and `make reports` and never committed; the integration notes
+Release 1.0 is commit `6d26c26`, and it is signed off: on a clean clone of
+that commit, `make signoff` rebuilt the chip from the RTL to the filled GDS,
+the sign-off command ended with SIGNOFF PASS (29 checks, the record check
+included), and the project's own checks, the 14 read-back checks of the
+hand-off views and the hand-off reports passed (run `release_make`); then
+`signoff run signoff/ddc_chip.toml --release` ended with SIGNOFF PASS with
+nothing open (run `release_bar`). The release notes (`doc/release.rst`)
+give its contents, the verdict lines, the checks left out and every open
+item. The hand-off views and reports are built by `make views` and
+`make reports` and never committed; the integration notes
 (`doc/integration.rst`) describe them, the pads, the board timing, the
 power-up and reset sequence and test mode.
 
 ## Targets and results
 
-Unless its row names another run, every figure below comes from the run
-`signoff_head`: `make signoff` on a clean checkout of commit `f0d0bda`, with
-`--record` (run record "Sign-off of the head" in `runs/`). The run table
-is `runs/runs.csv`. `runs/signoff.csv` holds that run's main figures as the
-sign-off command wrote them, and later runs are held to it.
+Unless its row names another run, every figure below comes from the
+release run `release_make` of commit `6d26c26` (run record "Release 1.0
+sign-off runs" in `runs/`), whose figures equal those of the run
+`signoff_head` of commit `f0d0bda`. The run table is `runs/runs.csv`.
+`runs/signoff.csv` holds the main figures as `signoff_head` recorded them
+with `--record`, and the release runs were held to it.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| sign-off command, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met |
+| sign-off command, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and under the release bars (run `release_bar`) | met |
 | core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.763 ns (shift mode +0.882 ns at 40 ns) | met |
 | hold at slow and fast corners | 0 or better, 50 ps uncertainty | +0.096 ns functional, +0.072 ns shift, at the fast corner | met |
 | results outputs into 10 pF | valid within 12 ns, held 2 ns | output setup +1.978 ns (slow corner), output hold +1.220 ns (fast corner) | met |
@@ -100,7 +103,7 @@ Open:
 
 Noted and not acted on: the kit's extra DRC rules are left out, as a release
 of this size does; a stricter copy of the kit's antenna deck, run outside
-the flow on the GDS of `f0d0bda`, found no marker; the south band and the
+the flow on the GDS of `f0d0bda` (the release's layout), found no marker; the south band and the
 area between the FIFO and lane 3 are lightly used.
 
 ## Using the repository
