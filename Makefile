@@ -383,6 +383,17 @@ clock-report-signoff:
 	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef \
 	  CLOCK_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv
 
+# Power by unit and register group, from a sign-off run's per-instance power
+# and workload activity
+POWER_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
+POWER_OUT ?= $(BUILD)/power
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	python3 flow/power_breakdown.py --netlist $(POWER_SIGNOFF_DIR)/layout/final.v \
+	  --power $(POWER_SIGNOFF_DIR)/power/instances.tsv --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl \
+	  --groups $(POWER_OUT)/groups.csv --units $(POWER_OUT)/units.csv
+
 # Picture of one gate's branch and its way up from the pad, from the DEF
 # that clock-report writes (CLOCK_BRANCH there picks the gate)
 CLOCK_PICTURE ?= doc/clock_tree.png

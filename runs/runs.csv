@@ -28,3 +28,4 @@ mutants_m1,2026-12-24,4091905,function,,,,,,,,"first_round run catches control m
 signoff_head,2026-12-24,f0d0bda,signed off,+0.763,0,+0.072,5,0,851318,51999,"make signoff --record on a clean clone: SIGNOFF PASS (28 passed), own checks, views and reports pass; setup and endpoint counts re-recorded by intent; IR 0.511%, 44.98 mW; strict antenna deck no marker"
 release_make,2026-12-24,6d26c26,signed off,+0.763,0,+0.072,5,0,851318,51999,"release 1.0: make signoff on a clean clone: SIGNOFF PASS (29 passed, record included), own checks, 14 view read-backs and reports pass; DEF identical to signoff_head; 53 min"
 release_bar,2026-12-24,6d26c26,signed off,+0.763,0,+0.072,5,0,851318,51999,"release 1.0: signoff run --release on the same clone: SIGNOFF PASS (29 passed), nothing open; 42 min"
+power_breakdown,2026-12-24,6d26c26,power,,,,,,,,"release 1.0 at the workload: flip-flops 25.80 mW (ungated 2,981 bits 16.14 mW at 5.4 uW a bit; gated 0.5 uW), clock 12.57 (ungated leaves 5.87); core_clk skew 0.254 ns and scan_clk 0.325 ns with sign-off extraction; chooses the groups to gate"
