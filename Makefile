@@ -139,7 +139,7 @@ signoff:
 	@status=0; \
 	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
 	  tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	  for check in check-final scan-flush reset-x em views reports; do \
+	  for check in check-final scan-flush reset-x em clock-skew views reports; do \
 	    if $(MAKE) --no-print-directory $$check NETLIST=$(STAGE_DIR)/final.v EM_IR_DIR=$(SIGNOFF_OUT)/ir; \
 	    then echo "signoff: $$check passed"; else echo "signoff: $$check FAILED"; status=1; fi; \
 	  done; \
@@ -393,6 +393,24 @@ power-breakdown:
 	python3 flow/power_breakdown.py --netlist $(POWER_SIGNOFF_DIR)/layout/final.v \
 	  --power $(POWER_SIGNOFF_DIR)/power/instances.tsv --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl \
 	  --groups $(POWER_OUT)/groups.csv --units $(POWER_OUT)/units.csv
+
+# Skew of every clock at the slow corner, in both modes, from the clock report
+# of the signed-off layout
+CLOCK_SKEW_MAX ?= 0.25
+CLOCK_SKEW_DIR ?= $(STAGE_DIR)/clock/signoff
+.PHONY: clock-skew check-skew
+clock-skew: clock-report-signoff
+	$(MAKE) --no-print-directory check-skew
+
+check-skew:
+	@awk -v limit=$(CLOCK_SKEW_MAX) ' \
+	  /^flow: [a-z_]+: [0-9]+ sinks, / { \
+	    clocks++; skew = $$0; sub(/.*skew /, "", skew); sub(/ ns.*/, "", skew); \
+	    verdict = (skew + 0 <= limit) ? "within" : "OVER"; if (verdict == "OVER") over++; \
+	    print "clock-skew: " FILENAME ": " $$2 " " skew " ns, " verdict " " limit " ns" } \
+	  END { if (clocks < 5) { print "clock-skew: " clocks " clocks read, 5 expected"; exit 1 } \
+	        if (over) { print "clock-skew: " over " clocks over " limit " ns"; exit 1 } }' \
+	  $(CLOCK_SKEW_DIR)/clock_report_func.log $(CLOCK_SKEW_DIR)/clock_report_shift.log
 
 # Picture of one gate's branch and its way up from the pad, from the DEF
 # that clock-report writes (CLOCK_BRANCH there picks the gate)

@@ -31,6 +31,8 @@ routed floorplan check      the routed design at the old outline             uti
 bench, ``scan_en`` check    a copy of the bench with ``scan_en`` high        ``registers`` run ends BENCH FAIL
 pad list check              a copy of the integration notes with the rows    ``FAILED, 14 differences``, naming each
                             of leads 5 and 6 swapped (``PADS_DOC``)          field and lead, exit 1
+clock skew check            release 1.0's clock report with the sign-off     core_clk 0.254 ns and scan_clk 0.325 ns
+                            extraction, against 0.25 ns                      OVER, exit 1; no report read, exit 2
 ==========================  ===============================================  ==========================================
 
 A wrong gate makes the equivalence job end without an answer at its budget

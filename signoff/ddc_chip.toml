@@ -208,3 +208,12 @@ reason = "lockup latches where a scan chain passes from one clock branch to anot
 # the kit's technology LEF, which the platform's copy lacks (ODB-0421 on read).
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# Release 1.1 power at the workload, typical corner
+[[goal]]
+figure = "power_mw"
+max = 38.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 9.0
