@@ -13,6 +13,8 @@ module ddc_sram_window (
 
   logic        gated_clk;
   logic        read;
+  logic        read_done;
+  logic        data_clk;
   logic [63:0] macro_data;
 
   // Clock the macro only in cycles with an access
@@ -45,8 +47,27 @@ module ddc_sram_window (
     .A_BIST_BM   (64'd0)
   );
 
-  // Register the read data at the macro, with no logic before it
+  // Flag the cycle after a read
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read;
+    end
+  end
+
+  // Clock the output register only in the cycle after a read. The macro changes its output
+  // only at a read, so after the first read this register holds what a copy taken every
+  // cycle would hold.
+  ddc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  // Register the read data at the macro, with no logic before it
+  always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin
