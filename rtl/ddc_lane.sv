@@ -19,7 +19,10 @@ module ddc_lane
   output lane_status_t   status
 );
 
-  window_bus_t                  window_entry;
+  logic                         window_entry_valid;
+  logic [7:0]                   window_entry_addr;
+  logic [63:0]                  window_entry_data;
+  logic                         window_clk;
   logic                         datapath_clk;
   logic                         model_clk;
   logic                         staging_clk;
@@ -127,9 +130,28 @@ module ddc_lane
   // Window bus entry stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_entry <= '0;
+      window_entry_valid <= 1'b0;
     end else begin
-      window_entry <= window_in;
+      window_entry_valid <= window_in.valid;
+    end
+  end
+
+  // Take the address and data only with valid. The SRAM reads them only in a write cycle,
+  // which is the cycle after a valid word on the bus.
+  ddc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_in.valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_entry_addr <= '0;
+      window_entry_data <= '0;
+    end else begin
+      window_entry_addr <= window_in.addr;
+      window_entry_data <= window_in.data;
     end
   end
 
@@ -287,6 +309,7 @@ module ddc_lane
   ) u_state_port (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .update_in      (update_in),
     .lane_access    (lane_access),
     .lane_write     (lane_write),
@@ -323,9 +346,9 @@ module ddc_lane
   );
 
   // Window SRAM, a window write goes before the lane's read
-  assign window_write = window_entry.valid;
+  assign window_write = window_entry_valid;
   assign window_enable = window_write || read_request;
-  assign window_address = window_write ? window_entry.addr : read_address;
+  assign window_address = window_write ? window_entry_addr : read_address;
 
   ddc_sram_window u_window_sram (
     .clk        (clk),
@@ -334,7 +357,7 @@ module ddc_lane
     .enable     (window_enable),
     .write      (window_write),
     .address    (window_address),
-    .write_data (window_entry.data),
+    .write_data (window_entry_data),
     .read_data  (window_data)
   );
 

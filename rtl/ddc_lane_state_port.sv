@@ -7,6 +7,7 @@ module ddc_lane_state_port
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  update_bus_t update_in,
   input  logic        lane_access,
   input  logic        lane_write,
@@ -33,22 +34,47 @@ module ddc_lane_state_port
   localparam logic [4:0] FIRST_CHANNEL = 5'(LANE * CHANNELS_PER_LANE);
   localparam logic [3:0] TRACK_WORD = 4'd6;
 
-  update_bus_t update_entry;
+  logic        update_entry_valid;
+  logic [4:0]  update_entry_channel;
+  logic [31:0] update_entry_delay;
+  logic [31:0] update_entry_rate;
+  logic        update_clk;
   logic [4:0]  channel_offset;
   logic [63:0] lane_data;
 
   // Update entry stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      update_entry <= '0;
+      update_entry_valid <= 1'b0;
     end else begin
-      update_entry <= update_in;
+      update_entry_valid <= update_in.valid;
+    end
+  end
+
+  // Take the channel, delay and rate only with valid. Each of them is read only through
+  // update_present, which requires the registered valid.
+  ddc_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (update_in.valid),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_entry_channel <= '0;
+      update_entry_delay <= '0;
+      update_entry_rate <= '0;
+    end else begin
+      update_entry_channel <= update_in.channel;
+      update_entry_delay <= update_in.delay;
+      update_entry_rate <= update_in.code_rate;
     end
   end
 
   // Keep only this lane's channels
-  assign channel_offset = update_entry.channel - FIRST_CHANNEL;
-  assign update_present = update_entry.valid && channel_offset < 5'(CHANNELS_PER_LANE);
+  assign channel_offset = update_entry_channel - FIRST_CHANNEL;
+  assign update_present = update_entry_valid && channel_offset < 5'(CHANNELS_PER_LANE);
   assign update_channel = channel_offset[2:0];
 
   // Write-back word of the outgoing channel
@@ -72,7 +98,7 @@ module ddc_lane_state_port
       sram_enable = 1'b1;
       sram_write = 1'b1;
       sram_address = 6'(update_channel) * 6'd10 + 6'(TRACK_WORD);
-      sram_data = {update_entry.code_rate, update_entry.delay};
+      sram_data = {update_entry_rate, update_entry_delay};
       sram_mask = '1;
     end else if (lane_access) begin
       sram_enable = 1'b1;
@@ -88,7 +114,7 @@ module ddc_lane_state_port
 
   // Range decode matches channel / 6
   assert property (@(posedge clk) disable iff (!rst_n)
-    update_present == (update_entry.valid && int'(update_entry.channel) / CHANNELS_PER_LANE == LANE));
+    update_present == (update_entry_valid && int'(update_entry_channel) / CHANNELS_PER_LANE == LANE));
 
   // At most one user of the port in a cycle
   assert property (@(posedge clk) disable iff (!rst_n) !(update_present && lane_access));
