@@ -73,6 +73,7 @@ module ddc_lane
   logic [5:0]                   host_address;
   logic                         host_half;
   logic [31:0]                  host_data;
+  logic                         commit_request;
   logic                         commit_valid;
   logic [2:0]                   commit_channel;
   logic                         commit_enable;
@@ -260,6 +261,7 @@ module ddc_lane
   ddc_lane_channels u_channels (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .lane_reset     (lane_reset),
     .select         (select),
     .advance        (advance),
@@ -268,6 +270,7 @@ module ddc_lane
     .block          (block),
     .dump_strobe    (dump_strobe),
     .dump_channel   (visit),
+    .commit_request (commit_request),
     .commit_valid   (commit_valid),
     .commit_channel (commit_channel),
     .commit_enable  (commit_enable),
@@ -296,6 +299,7 @@ module ddc_lane
     .address        (host_address),
     .half           (host_half),
     .data           (host_data),
+    .commit_request (commit_request),
     .commit_valid   (commit_valid),
     .commit_channel (commit_channel),
     .commit_enable  (commit_enable),

@@ -5,6 +5,7 @@ module ddc_lane_channels
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         lane_reset,
   input  logic                         select,
   input  logic                         advance,
@@ -13,6 +14,7 @@ module ddc_lane_channels
   input  logic [15:0]                  block,
   input  logic                         dump_strobe,
   input  logic [2:0]                   dump_channel,
+  input  logic                         commit_request,
   input  logic                         commit_valid,
   input  logic [2:0]                   commit_channel,
   input  logic                         commit_enable,
@@ -27,8 +29,8 @@ module ddc_lane_channels
   output logic                         visit_enabled
 );
 
-  logic [15:0]                  target [CHANNELS_PER_LANE];
-  logic [CHANNELS_PER_LANE-1:0] target_enable;
+  logic [15:0]                  targets [CHANNELS_PER_LANE];
+  logic [CHANNELS_PER_LANE-1:0] target_enables;
   logic                         due;
   logic                         due_now;
   logic                         activate;
@@ -37,6 +39,7 @@ module ddc_lane_channels
   logic                         held_enabled;
   logic                         held_fresh;
   logic                         held_bank;
+  logic                         state_clk;
 
   // Look up the incoming channel
   always_comb begin
@@ -45,8 +48,8 @@ module ddc_lane_channels
     selected_bank = 1'b0;
     for (int ch = 0; ch < CHANNELS_PER_LANE; ch++) begin
       if (next_channel == 3'(ch)) begin
-        due_now = pending[ch] && target[ch] == block;
-        selected_enabled = due ? target_enable[ch] : enabled[ch];
+        due_now = pending[ch] && targets[ch] == block;
+        selected_enabled = due ? target_enables[ch] : enabled[ch];
         selected_bank = bank[ch] ^ due;
       end
     end
@@ -89,8 +92,17 @@ module ddc_lane_channels
     end
   end
 
+  // Clock the channel state only in cycles that can change it. A commit request covers
+  // every served commit and stays shallower than commit_valid.
+  ddc_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (lane_reset || select || dump_strobe || commit_request),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   // Channel state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       enabled <= '0;
       pending <= '0;
@@ -104,7 +116,7 @@ module ddc_lane_channels
     end else begin
       for (int ch = 0; ch < CHANNELS_PER_LANE; ch++) begin
         if (activate && next_channel == 3'(ch)) begin
-          enabled[ch] <= target_enable[ch];
+          enabled[ch] <= target_enables[ch];
           pending[ch] <= 1'b0;
           bank[ch] <= ~bank[ch];
           fresh[ch] <= 1'b1;
@@ -121,22 +133,39 @@ module ddc_lane_channels
     end
   end
 
-  // Commit targets
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int ch = 0; ch < CHANNELS_PER_LANE; ch++) begin
-        target[ch] <= '0;
-      end
-      target_enable <= '0;
-    end else begin
-      for (int ch = 0; ch < CHANNELS_PER_LANE; ch++) begin
-        if (commit_valid && commit_channel == 3'(ch)) begin
-          target[ch] <= commit_target;
-          target_enable[ch] <= commit_enable;
-        end
+  // Commit targets, one clock gate per channel
+  for (genvar ch = 0; ch < CHANNELS_PER_LANE; ch++) begin : g_channel
+    logic        target_clk;
+    logic [15:0] target;
+    logic        target_enable;
+
+    // Load the target while a commit for the channel waits and none is pending, to keep the
+    // enable a few gates from flip-flops. The target is read only while pending is set, and
+    // the commit that sets pending is served from the same request.
+    ddc_clock_gate u_target_gate (
+      .clk         (clk),
+      .enable      (commit_request && commit_channel == 3'(ch) && !pending[ch]),
+      .test_enable (scan_en),
+      .gated_clk   (target_clk)
+    );
+
+    always_ff @(posedge target_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        target <= '0;
+        target_enable <= 1'b0;
+      end else begin
+        target <= commit_target;
+        target_enable <= commit_enable;
       end
     end
+
+    assign targets[ch] = target;
+    assign target_enables[ch] = target_enable;
   end
+
+  // A served commit finds its channel's target gate open
+  assert property (@(posedge clk) disable iff (!rst_n)
+    commit_valid |-> commit_request && !pending[commit_channel]);
 
   // The registered match agrees with the registers at the select slot
   assert property (@(posedge clk) disable iff (!rst_n || lane_reset) select |-> due == due_now);

@@ -15,6 +15,7 @@ module ddc_lane_host
   output logic [5:0]                   address,
   output logic                         half,
   output logic [31:0]                  data,
+  output logic                         commit_request,
   output logic                         commit_valid,
   output logic [2:0]                   commit_channel,
   output logic                         commit_enable,
@@ -81,6 +82,7 @@ module ddc_lane_host
   assign data = request.data;
 
   // Commit to channel control
+  assign commit_request = request.valid && commit;
   assign commit_valid = serve && commit && !refuse;
   assign commit_channel = request.channel;
   assign commit_enable = request.data[31];
