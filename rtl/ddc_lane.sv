@@ -289,6 +289,7 @@ module ddc_lane
   ddc_lane_host u_host (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .host_request   (host_request),
     .host_slot      (host_slot && !update_present),
     .pending        (pending),
