@@ -222,6 +222,7 @@ module ddc_lane
   ) u_sequencer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .lane_reset     (lane_reset),
     .tick           (round_in.tick),
     .tick_block     (round_in.block),

@@ -8,6 +8,7 @@ module ddc_lane_sequencer
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        lane_reset,
   input  logic        tick,
   input  logic [15:0] tick_block,
@@ -69,6 +70,7 @@ module ddc_lane_sequencer
   logic                 write_window;
   logic                 loading;
   logic [3:0]           bank_base;
+  logic                 block_clk;
 
   // Round start after the stagger
   assign idle = !running && !waiting;
@@ -84,18 +86,14 @@ module ddc_lane_sequencer
       wait_count <= '0;
       visit <= LEAD_IN;
       slot <= '0;
-      block <= '0;
     end else if (lane_reset) begin
       tick_seen <= 1'b0;
       running <= 1'b0;
       waiting <= 1'b0;
       visit <= LEAD_IN;
     end else begin
-      // Round tick entry, with the block register as its data stage
+      // Round tick entry
       tick_seen <= tick && idle;
-      if (tick && idle) begin
-        block <= tick_block;
-      end
 
       if (idle && tick_seen && STAGGER != 0) begin
         waiting <= 1'b1;
@@ -118,6 +116,22 @@ module ddc_lane_sequencer
       end else if (running) begin
         slot <= slot + 9'd1;
       end
+    end
+  end
+
+  // Take the block of an accepted tick, as the tick's data stage
+  ddc_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (tick && idle && !lane_reset),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block <= '0;
+    end else begin
+      block <= tick_block;
     end
   end
 
