@@ -19,7 +19,10 @@ module ddc_lane
   output lane_status_t   status
 );
 
-  window_bus_t                  window_entry;
+  logic                         window_entry_valid;
+  logic [7:0]                   window_entry_addr;
+  logic [63:0]                  window_entry_data;
+  logic                         window_clk;
   logic                         datapath_clk;
   logic                         model_clk;
   logic                         staging_clk;
@@ -70,6 +73,7 @@ module ddc_lane
   logic [5:0]                   host_address;
   logic                         host_half;
   logic [31:0]                  host_data;
+  logic                         commit_request;
   logic                         commit_valid;
   logic [2:0]                   commit_channel;
   logic                         commit_enable;
@@ -127,9 +131,28 @@ module ddc_lane
   // Window bus entry stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_entry <= '0;
+      window_entry_valid <= 1'b0;
     end else begin
-      window_entry <= window_in;
+      window_entry_valid <= window_in.valid;
+    end
+  end
+
+  // Take the address and data only with valid. The SRAM reads them only in a write cycle,
+  // which is the cycle after a valid word on the bus.
+  ddc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_in.valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_entry_addr <= '0;
+      window_entry_data <= '0;
+    end else begin
+      window_entry_addr <= window_in.addr;
+      window_entry_data <= window_in.data;
     end
   end
 
@@ -199,6 +222,7 @@ module ddc_lane
   ) u_sequencer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .lane_reset     (lane_reset),
     .tick           (round_in.tick),
     .tick_block     (round_in.block),
@@ -238,6 +262,7 @@ module ddc_lane
   ddc_lane_channels u_channels (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .lane_reset     (lane_reset),
     .select         (select),
     .advance        (advance),
@@ -246,6 +271,7 @@ module ddc_lane
     .block          (block),
     .dump_strobe    (dump_strobe),
     .dump_channel   (visit),
+    .commit_request (commit_request),
     .commit_valid   (commit_valid),
     .commit_channel (commit_channel),
     .commit_enable  (commit_enable),
@@ -264,6 +290,7 @@ module ddc_lane
   ddc_lane_host u_host (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .host_request   (host_request),
     .host_slot      (host_slot && !update_present),
     .pending        (pending),
@@ -274,6 +301,7 @@ module ddc_lane
     .address        (host_address),
     .half           (host_half),
     .data           (host_data),
+    .commit_request (commit_request),
     .commit_valid   (commit_valid),
     .commit_channel (commit_channel),
     .commit_enable  (commit_enable),
@@ -287,6 +315,7 @@ module ddc_lane
   ) u_state_port (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .update_in      (update_in),
     .lane_access    (lane_access),
     .lane_write     (lane_write),
@@ -323,9 +352,9 @@ module ddc_lane
   );
 
   // Window SRAM, a window write goes before the lane's read
-  assign window_write = window_entry.valid;
+  assign window_write = window_entry_valid;
   assign window_enable = window_write || read_request;
-  assign window_address = window_write ? window_entry.addr : read_address;
+  assign window_address = window_write ? window_entry_addr : read_address;
 
   ddc_sram_window u_window_sram (
     .clk        (clk),
@@ -334,7 +363,7 @@ module ddc_lane
     .enable     (window_enable),
     .write      (window_write),
     .address    (window_address),
-    .write_data (window_entry.data),
+    .write_data (window_entry_data),
     .read_data  (window_data)
   );
 
