@@ -66,8 +66,14 @@ module ddc_chip
 
   window_bus_t                window_capture;
   window_bus_t                window_spine;
+  logic                       window_clk;
+  logic                       window_valid_spine;
+  logic [$bits(window_bus_t)-2:0] window_fields_spine;
   round_start_t               round_capture;
   round_start_t               round_spine;
+  logic                       round_clk;
+  logic                       round_tick_spine;
+  logic [15:0]                round_block_spine;
   dump_bus_t [LANES-1:0]      dump_lane;
   dump_bus_t                  dump_any;
   dump_bus_t                  dump_spine;
@@ -76,6 +82,9 @@ module ddc_chip
   logic [$bits(dump_bus_t)-2:0] dump_fields_spine;
   update_bus_t                update_loop;
   update_bus_t                update_spine;
+  logic                       update_clk;
+  logic                       update_valid_spine;
+  logic [$bits(update_bus_t)-2:0] update_fields_spine;
   host_request_t [LANES-1:0]  host_request;
   host_response_t [LANES-1:0] host_response;
   lane_status_t [LANES-1:0]   lane_status;
@@ -188,16 +197,50 @@ module ddc_chip
     .running       (running)
   );
 
-  // Register the window and round buses at the spine
+  // Register the window and round buses at the spine. Their fields load on clocks gated by
+  // the bus's valid or tick, because every lane reads them only in that cycle.
+  ddc_clock_gate u_window_gate (
+    .clk         (core_clk_core),
+    .enable      (window_capture.valid),
+    .test_enable (scan_en_core),
+    .gated_clk   (window_clk)
+  );
+
+  ddc_clock_gate u_round_gate (
+    .clk         (core_clk_core),
+    .enable      (round_capture.tick),
+    .test_enable (scan_en_core),
+    .gated_clk   (round_clk)
+  );
+
   always_ff @(posedge core_clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      window_spine <= '0;
-      round_spine <= '0;
+      window_valid_spine <= 1'b0;
+      round_tick_spine <= 1'b0;
     end else begin
-      window_spine <= window_capture;
-      round_spine <= round_capture;
+      window_valid_spine <= window_capture.valid;
+      round_tick_spine <= round_capture.tick;
     end
   end
+
+  always_ff @(posedge window_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_fields_spine <= '0;
+    end else begin
+      window_fields_spine <= window_capture[$bits(window_bus_t)-2:0];
+    end
+  end
+
+  always_ff @(posedge round_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      round_block_spine <= '0;
+    end else begin
+      round_block_spine <= round_capture.block;
+    end
+  end
+
+  assign window_spine = {window_valid_spine, window_fields_spine};
+  assign round_spine = {round_tick_spine, round_block_spine};
 
   // Lanes
   for (genvar k = 0; k < LANES; k++) begin : gen_lane
@@ -270,14 +313,32 @@ module ddc_chip
     .lock_indicator (lock_indicator)
   );
 
-  // Register the update bus at the spine
+  // Register the update bus at the spine, its fields on a clock gated by its valid. Every
+  // lane's state port writes the fields back only with valid.
+  ddc_clock_gate u_update_gate (
+    .clk         (core_clk_core),
+    .enable      (update_loop.valid),
+    .test_enable (scan_en_core),
+    .gated_clk   (update_clk)
+  );
+
   always_ff @(posedge core_clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      update_spine <= '0;
+      update_valid_spine <= 1'b0;
     end else begin
-      update_spine <= update_loop;
+      update_valid_spine <= update_loop.valid;
     end
   end
+
+  always_ff @(posedge update_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      update_fields_spine <= '0;
+    end else begin
+      update_fields_spine <= update_loop[$bits(update_bus_t)-2:0];
+    end
+  end
+
+  assign update_spine = {update_valid_spine, update_fields_spine};
 
   // Results path
   ddc_results u_results (
