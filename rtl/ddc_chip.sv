@@ -305,6 +305,7 @@ module ddc_chip
   ) u_loop (
     .clk            (core_clk_core),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en_core),
     .dump_in        (dump_spine),
     .delay_shift    (delay_shift),
     .rate_shift     (rate_shift),

@@ -7,6 +7,7 @@ module ddc_loop
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  dump_bus_t                            dump_in,
   input  logic [3:0]                           delay_shift,
   input  logic [3:0]                           rate_shift,
@@ -21,6 +22,9 @@ module ddc_loop
   logic [15:0]        square_i;
   logic [15:0]        square_q;
   logic [7:0]         step;
+  logic               pipeline_clk;
+  logic               sum_clk;
+  logic               update_clk;
 
   logic [31:0]        pair_sum;
   logic [31:0]        pair_power;
@@ -80,9 +84,31 @@ module ddc_loop
     end
   end
 
-  // Square early, late and prompt in turn on one pair of squarers and register the sum of each
-  // pair. Each stage is read only in the step after it is loaded, so the stages run free.
-  always_ff @(posedge clk) begin
+  // Clock the pipeline from the dump to step 6, the sums in step 2 and the update in step 7.
+  // The stages still load in every step of that span, so each is read in the step after it.
+  ddc_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (dump_in.valid || step[6:0] != '0),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  ddc_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (step[2]),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  ddc_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (step[7]),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  // Square early, late and prompt in turn on one pair of squarers and register the sum of each pair
+  always_ff @(posedge pipeline_clk) begin
     if (dump_in.valid) begin
       square_i <= dump_in.early_i;
       square_q <= dump_in.early_q;
@@ -95,12 +121,12 @@ module ddc_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     pair_sum <= {1'b0, square(square_i)} + {1'b0, square(square_q)};
   end
 
   // Hold each pair sum for one cycle: early power in step 2, prompt power in step 4
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     pair_power <= pair_sum;
     pair_zero <= pair_sum == '0;
   end
@@ -111,19 +137,17 @@ module ddc_loop
   assign early_minus_late = {1'b0, pair_power} - {1'b0, pair_sum};
   assign late_minus_early = pair_sum - pair_power;
 
-  always_ff @(posedge clk) begin
-    if (step[2]) begin
-      power_sum <= {1'b0, pair_power} + {1'b0, pair_sum};
-      saturated <= pair_zero || pair_sum == '0;
-      late_wins <= early_minus_late[32];
-    end
+  always_ff @(posedge sum_clk) begin
+    power_sum <= {1'b0, pair_power} + {1'b0, pair_sum};
+    saturated <= pair_zero || pair_sum == '0;
+    late_wins <= early_minus_late[32];
   end
 
   // Divide by two restoring steps a cycle in steps 3 to 5, and the last bit in step 6
   assign {single_bit, single_partial} = divide_step(partial, power_sum);
   assign {double_bit, double_partial} = divide_step(single_partial, power_sum);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (step[2]) begin
       if (early_minus_late[32]) begin
         partial <= {1'b0, late_minus_early, 1'b0};
@@ -135,7 +159,7 @@ module ddc_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     quotient <= {quotient[3:0], single_bit, double_bit};
   end
 
@@ -151,7 +175,7 @@ module ddc_loop
   assign magnitude = saturated ? 7'd127 : {quotient, single_bit};
   assign signed_magnitude = {1'b0, magnitude};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (power_zero) begin
       discriminator <= '0;
     end else if (late_wins) begin
@@ -176,7 +200,7 @@ module ddc_loop
   end
 
   // The lanes read the update fields only with valid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     update_channel <= dump_in.channel;
     update_delay <= dump_in.delay + delay_correction;
     update_rate <= dump_in.code_rate + rate_correction;
