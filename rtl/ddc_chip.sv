@@ -383,6 +383,7 @@ module ddc_chip
   ) u_regs (
     .clk             (core_clk_core),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en_core),
     .bus_request     (bus_request),
     .bus_write       (bus_write),
     .bus_read_end    (bus_read_end),

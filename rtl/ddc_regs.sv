@@ -7,6 +7,7 @@ module ddc_regs
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic                                bus_request,
   input  logic                                bus_write,
@@ -85,6 +86,10 @@ module ddc_regs
   logic [3:0]           irq_enable;
   logic                 irq_pin;
   logic                 lock_pin;
+  logic                 bus_clk;
+  logic                 dumps_clk;
+  logic                 drops_clk;
+  logic                 scratch_clk;
 
   logic [CHANNELS-1:0]  enabled;
   logic [CHANNELS-1:0]  pending;
@@ -246,32 +251,53 @@ module ddc_regs
   assign model_refused = (write_cycle & model_access & target_in_reset) | (lane_done & response.refused & model_access);
   assign commit_refused = (write_cycle & commit_access & ~commit_allowed) | (lane_done & response.refused & commit_access);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The refusal terms run through the commit check's block arithmetic and the lane response,
+  // too deep for a gate's enable. Gate on any bus cycle instead and add each refusal as a carry.
+  ddc_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_request || waiting),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk or negedge rst_n) begin
     if (!rst_n) begin
       refused_commits <= '0;
       refused_writes <= '0;
     end else begin
-      if (commit_refused && refused_commits != 16'hFFFF) begin
-        refused_commits <= refused_commits + 16'd1;
-      end
-      if (model_refused && refused_writes != 16'hFFFF) begin
-        refused_writes <= refused_writes + 16'd1;
-      end
+      refused_commits <= refused_commits + 16'(commit_refused && refused_commits != 16'hFFFF);
+      refused_writes <= refused_writes + 16'(model_refused && refused_writes != 16'hFFFF);
     end
   end
 
   // Count dumps and drops
-  always_ff @(posedge clk or negedge rst_n) begin
+  ddc_clock_gate u_dumps_gate (
+    .clk         (clk),
+    .enable      (dump_valid),
+    .test_enable (scan_en),
+    .gated_clk   (dumps_clk)
+  );
+
+  ddc_clock_gate u_drops_gate (
+    .clk         (clk),
+    .enable      (dump_dropped),
+    .test_enable (scan_en),
+    .gated_clk   (drops_clk)
+  );
+
+  always_ff @(posedge dumps_clk or negedge rst_n) begin
     if (!rst_n) begin
       dumps <= '0;
+    end else begin
+      dumps <= dumps + 32'd1;
+    end
+  end
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
+    if (!rst_n) begin
       drops <= '0;
     end else begin
-      if (dump_valid) begin
-        dumps <= dumps + 32'd1;
-      end
-      if (dump_dropped) begin
-        drops <= drops + 32'd1;
-      end
+      drops <= drops + 32'd1;
     end
   end
 
@@ -280,13 +306,27 @@ module ddc_regs
   // Write the local registers
   assign irq_events = {pps_edge, commit_refused, model_refused, dump_dropped};
 
+  ddc_clock_gate u_scratch_gate (
+    .clk         (clk),
+    .enable      (write_cycle && bus_address == ADDRESS_SCRATCH),
+    .test_enable (scan_en),
+    .gated_clk   (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scratch <= '0;
+    end else begin
+      scratch <= bus_write_data;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_capture <= 1'b0;
       ctrl_results <= 1'b0;
       ctrl_lanes <= '0;
       loop_config <= 8'h62;
-      scratch <= '0;
       irq_status <= '0;
       irq_enable <= '0;
     end else begin
@@ -297,9 +337,6 @@ module ddc_regs
       end
       if (write_cycle && bus_address == ADDRESS_LOOP) begin
         loop_config <= bus_write_data[7:0];
-      end
-      if (write_cycle && bus_address == ADDRESS_SCRATCH) begin
-        scratch <= bus_write_data;
       end
       if (write_cycle && bus_address == ADDRESS_IRQ_STATUS) begin
         irq_status <= (irq_status & ~bus_write_data[3:0]) | irq_events;
