@@ -39,10 +39,13 @@ module ddc_capture
   logic        round_tick;
   logic [15:0] round_block;
   logic        window_ready;
+  logic        count_clk;
+  logic        block_clk;
 
   logic        pps_sync;
   logic        pps_last;
   logic [29:0] pps_words;
+  logic        pps_clk;
 
   // Register the sample pins into the word
   // The pins go straight into the word registers, so the first edge out of
@@ -101,27 +104,49 @@ module ddc_capture
   end
 
   // Count words and blocks
+  ddc_clock_gate u_count_gate (
+    .clk         (core_clk),
+    .enable      (window_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  ddc_clock_gate u_block_gate (
+    .clk         (core_clk),
+    .enable      (word_arrived & block_end),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
   always_ff @(posedge core_clk or negedge capture_rst_n) begin
     if (!capture_rst_n) begin
       word_toggle_seen <= 1'b0;
       window_valid <= 1'b0;
-      word_count <= '0;
       round_tick <= 1'b0;
-      round_block <= '0;
       window_ready <= 1'b0;
     end else begin
       word_toggle_seen <= word_toggle_sync;
       window_valid <= word_arrived;
       round_tick <= word_arrived & block_end & (window_ready | window_filled);
-      if (word_arrived & block_end) begin
-        round_block <= word_count[21:6];
-      end
       if (word_arrived & window_filled) begin
         window_ready <= 1'b1;
       end
-      if (window_valid) begin
-        word_count <= word_count + 30'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge capture_rst_n) begin
+    if (!capture_rst_n) begin
+      word_count <= '0;
+    end else begin
+      word_count <= word_count + 30'd1;
+    end
+  end
+
+  always_ff @(posedge block_clk or negedge capture_rst_n) begin
+    if (!capture_rst_n) begin
+      round_block <= '0;
+    end else begin
+      round_block <= word_count[21:6];
     end
   end
 
@@ -150,10 +175,17 @@ module ddc_capture
 
   assign pps_edge = pps_sync & ~pps_last;
 
-  always_ff @(posedge core_clk or negedge capture_rst_n) begin
+  ddc_clock_gate u_pps_gate (
+    .clk         (core_clk),
+    .enable      (pps_edge),
+    .test_enable (scan_en),
+    .gated_clk   (pps_clk)
+  );
+
+  always_ff @(posedge pps_clk or negedge capture_rst_n) begin
     if (!capture_rst_n) begin
       pps_words <= '0;
-    end else if (pps_edge) begin
+    end else begin
       pps_words <= word_count;
     end
   end
