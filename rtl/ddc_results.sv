@@ -26,6 +26,7 @@ module ddc_results
   logic [2:0]  word_index;
   logic        fifo_write;
   logic [31:0] fifo_data;
+  logic        data_clk;
   logic [31:0] record_word;
   logic [8:0]  write_pointer;
   logic [8:0]  write_pointer_next;
@@ -78,9 +79,15 @@ module ddc_results
     endcase
   end
 
-  // Write the five words in consecutive cycles. The FIFO takes the data only in a write,
-  // so the data register loads in every cycle.
-  always_ff @(posedge core_clk) begin
+  // Write the five words in consecutive cycles, loading the data on a clock gated to the record
+  ddc_clock_gate u_data_gate (
+    .clk         (core_clk),
+    .enable      (record_start | writing),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (record_start) begin
       fifo_data <= {dump_in.channel, dump_in.bank, dump_in.first, 1'b0, sequence_number, dump_in.block};
     end else begin
