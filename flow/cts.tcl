@@ -10,12 +10,545 @@ set_routing_layers -signal $signal_layers
 set_dont_use $place_dont_use
 estimate_parasitics -placement
 
-# Build the tree with leaf clusters inside the fanout limit of 8. Bound the
-# skew, since the builder otherwise clocks the SRAMs up to 0.8 ns ahead of
-# the registers that take their read data.
+# Settings may be overridden from the environment for a trial run
+foreach name {cts_buffer_distance cts_cluster_size cts_cluster_diameter cts_max_skew cts_balance_rounds cts_balance_window cts_balance_pad_min} {
+  if {[info exists ::env([string toupper $name])]} {
+    set $name $::env([string toupper $name])
+    step "trial: $name $::env([string toupper $name])"
+  }
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Every object of the tree is found by query: the clock gates by their
+# master, the clock muxes as the mux cells whose test input hangs on the
+# core_clk pad's net, and the pads by name.
+proc pin_point {iterm} {
+  global units
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+proc inst_point {inst} {
+  global units
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+proc centroid {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    lassign $point x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc clock_gates {} {
+  global cts_gate_pattern
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $cts_gate_pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc clock_muxes {root_net} {
+  set found {}
+  foreach iterm [load_iterms $root_net] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc place_at {inst point} {
+  global units
+  lassign $point x y
+  set box [$inst getBBox]
+  set w [expr {[$box xMax] - [$box xMin]}]
+  set h [expr {[$box yMax] - [$box yMin]}]
+  $inst setLocation [expr {round($x * $units - $w / 2.0)}] [expr {round($y * $units - $h / 2.0)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Balance the tree by the project's measure of skew: the latest rising
+# arrival at the slow corner at every sink, in the shift mode's topology, in
+# which the scan clock enters every domain through its mux from the core_clk
+# pad, so that the core clock and every muxed domain are balanced together.
+# The builder balances its branches coarsely. Each leaf group (the sinks of
+# one driver) whose mean arrival lies more than the tolerance off the middle
+# of all sinks has its driver made one size smaller or larger, and a group
+# that is early by more than a smaller driver can make up gets a buffer in
+# front. SRAM clock pins are held inside their own bound (see below).
+proc set_test_mode {value} {
+  foreach pin [concat [get_ports test_mode] [get_pins -quiet {u_pads.u_pad_test_mode/p2c u_pads/u_pad_test_mode/p2c}]] {
+    unset_case_analysis $pin
+    set_case_analysis $value $pin
+  }
+}
+
+proc is_clock_cell {master} {
+  global cts_gate_pattern
+  return [expr {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master] || [string match $cts_gate_pattern $master] || [string match sg13g2_mux2* $master]}]
+}
+
+# Sinks below a net, each as {pin driver}, through buffers, inverters, gates
+# and muxes
+proc tree_sinks {net} {
+  set found {}
+  set driver [[$net getFirstOutput] getInst]
+  foreach iterm [load_iterms $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_clock_cell $master]} {
+      set out [output_iterm $inst]
+      if {$out ne "NULL"} {
+        set found [concat $found [tree_sinks [$out getNet]]]
+      }
+    } else {
+      lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" $driver]
+    }
+  }
+  return $found
+}
+
+# Latest arrival of the clock's rising edge at the slow corner, as the clock
+# report reads it: a pin behind an odd count of inverters sees it as a fall
+proc rising_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 4 -scene slow $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+    return {}
+  }
+  foreach late [list $rise_late $fall_late] {
+    if {[string is double -strict $late]} {
+      return $late
+    }
+  }
+  return {}
+}
+
+proc sink_arrivals {sinks} {
+  set arrivals {}
+  foreach sink $sinks {
+    set pin [get_pins -quiet [lindex $sink 0]]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set arrival [rising_arrival $pin]
+    if {$arrival ne {}} {
+      lappend arrivals [list [lindex $sink 0] [lindex $sink 1] $arrival]
+    }
+  }
+  return $arrivals
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc spread_text {arrivals} {
+  set values [lsort -real [lmap entry $arrivals {lindex $entry 2}]]
+  return [format "%d sinks %.3f to %.3f ns, skew %.3f ns, middle %.3f ns" [llength $values] \
+    [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}] [median $values]]
+}
+
+proc sram_pin {pin_name} {
+  global sram_masters
+  set inst [[ord::get_db_block] findInst [file dirname $pin_name]]
+  return [expr {$inst ne "NULL" && [lsearch -exact $sram_masters [[$inst getMaster] getName]] >= 0}]
+}
+
+# One size step of a buffer or inverter, or {} at the end of its family
+proc next_size {master step} {
+  set sizes {1 2 4 8 16}
+  if {![regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size]} {
+    return {}
+  }
+  set index [expr {[lsearch -exact $sizes $size] + $step}]
+  if {$index < 0 || $index >= [llength $sizes]} {
+    return {}
+  }
+  return ${family}_[lindex $sizes $index]
+}
+
+# The tree as nodes: each clock cell with the cells and sinks it drives
+proc tree_nodes {net parent} {
+  global node_children node_sinks node_parent
+  set driver [[$net getFirstOutput] getInst]
+  set name [$driver getName]
+  set node_children($name) {}
+  set node_sinks($name) {}
+  set node_parent($name) $parent
+  foreach iterm [load_iterms $net] {
+    set inst [$iterm getInst]
+    if {[is_clock_cell [[$inst getMaster] getName]]} {
+      set out [output_iterm $inst]
+      if {$out ne "NULL"} {
+        lappend node_children($name) [$inst getName]
+        tree_nodes [$out getNet] $name
+      }
+    } else {
+      lappend node_sinks($name) "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+# Least, greatest and summed arrival and sink count below a node
+proc node_span {name} {
+  global node_children node_sinks arrival_of span_of
+  set low 1e9
+  set high -1e9
+  set sum 0.0
+  set count 0
+  foreach pin $node_sinks($name) {
+    if {[info exists arrival_of($pin)]} {
+      set value $arrival_of($pin)
+      set low [expr {min($low, $value)}]
+      set high [expr {max($high, $value)}]
+      set sum [expr {$sum + $value}]
+      incr count
+    }
+  }
+  foreach child $node_children($name) {
+    lassign [node_span $child] child_low child_high child_sum child_count
+    if {$child_count > 0} {
+      set low [expr {min($low, $child_low)}]
+      set high [expr {max($high, $child_high)}]
+      set sum [expr {$sum + $child_sum}]
+      incr count $child_count
+    }
+  }
+  set span_of($name) [list $low $high $sum $count]
+  return $span_of($name)
+}
+
+proc clock_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc measure_tree {root_net} {
+  global node_children node_sinks node_parent arrival_of span_of
+  array unset node_children
+  array unset node_sinks
+  array unset node_parent
+  array unset arrival_of
+  array unset span_of
+  tree_nodes $root_net {}
+  estimate_parasitics -placement
+  set values {}
+  foreach name [array names node_sinks] {
+    foreach pin $node_sinks($name) {
+      set arrival [rising_arrival [get_pins $pin]]
+      if {$arrival ne {}} {
+        set arrival_of($pin) $arrival
+        lappend values $arrival
+      }
+    }
+  }
+  node_span [[[$root_net getFirstOutput] getInst] getName]
+  return $values
+}
+
+# Sinks below a node
+proc node_pins {name} {
+  global node_children node_sinks
+  set pins $node_sinks($name)
+  foreach child $node_children($name) {
+    set pins [concat $pins [node_pins $child]]
+  }
+  return $pins
+}
+
+# How far a set of sinks reaches past the window, in ns, and the new arrivals
+proc window_excess {pins low_limit high_limit} {
+  global arrival_of
+  set excess 0.0
+  set fresh {}
+  foreach pin $pins {
+    set value [rising_arrival [get_pins $pin]]
+    if {$value eq {}} {
+      continue
+    }
+    dict set fresh $pin $value
+    set excess [expr {$excess + max(0.0, $low_limit - $value) + max(0.0, $value - $high_limit)}]
+  }
+  return [list $excess $fresh]
+}
+
+# Balance: in each round, walk down from the root to the highest nodes whose
+# sinks all lie on one side of the middle and past the window, and try one
+# step on each: a size smaller, or a buffer in front where the whole
+# subtree is early by more than a buffer's delay, where early; a size larger
+# where late. A gate or mux steps through the buffer that drives it alone.
+# A step is kept only if it brings the sinks of the node's parent (or of the
+# node, below a large parent) closer into the window.
+proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late} {
+  global node_children node_sinks node_parent arrival_of span_of
+  set block [ord::get_db_block]
+  set_test_mode 1
+  set root [[[$root_net getFirstOutput] getInst] getName]
+  set resized 0
+  set padded 0
+  set tried 0
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    set values [measure_tree $root_net]
+    set sorted [lsort -real $values]
+    set middle [lindex $sorted [expr {[llength $sorted] / 2}]]
+    step [format "balance round %d: %d sinks %.3f to %.3f ns, skew %.3f ns, middle %.3f ns" $round \
+      [llength $sorted] [lindex $sorted 0] [lindex $sorted end] \
+      [expr {[lindex $sorted end] - [lindex $sorted 0]}] $middle]
+    if {$round > $rounds} {
+      break
+    }
+    set low_limit [expr {$middle - $window}]
+    set high_limit [expr {$middle + $window}]
+    set kept 0
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+      set name [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      lassign $span_of($name) low high sum count
+      if {$count == 0} {
+        continue
+      }
+      set mean [expr {$sum / $count}]
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set sram [expr {[llength $node_sinks($name)] == 1 && [sram_pin [lindex $node_sinks($name) 0]]}]
+      set early_limit [expr {$sram ? $middle - $sram_early : $low_limit}]
+      set late_limit [expr {$sram ? $middle + $sram_late : $high_limit}]
+      set move 0
+      if {$high < $middle && $low < $early_limit} {
+        set move -1
+      } elseif {$low > $middle && $high > $late_limit} {
+        set move 1
+      }
+      if {$move == 0 || $name eq $root} {
+        set queue [concat $queue $node_children($name)]
+        continue
+      }
+      set target $inst
+      if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+        set in [clock_input $inst]
+        set parent [[[$in getNet] getFirstOutput] getInst]
+        if {[llength [load_iterms [$in getNet]]] == 1 && [regexp {^sg13g2_(buf|inv)_} [[$parent getMaster] getName]]} {
+          set target $parent
+        }
+      }
+      set target_master [[$target getMaster] getName]
+      # the sinks that the step moves: the parent's, or the node's own
+      set judged [node_pins $name]
+      if {$node_parent($name) ne {}} {
+        set wider [node_pins $node_parent($name)]
+        if {[llength $wider] <= 600} {
+          set judged $wider
+        }
+      }
+      set before 0.0
+      foreach pin $judged {
+        if {[info exists arrival_of($pin)]} {
+          set value $arrival_of($pin)
+          set before [expr {$before + max(0.0, $early_limit - $value) + max(0.0, $value - $late_limit)}]
+        }
+      }
+      # steps to try, the likelier first: an early subtree is slowed by a
+      # buffer in front or a smaller driver, a late one sped up by a larger
+      # one; behind a weak clock gate a larger first cell slows the gate
+      set tries {}
+      if {$move < 0 && $middle - $mean >= $pad_min} {
+        lappend tries pad
+      }
+      if {[regexp {^sg13g2_(buf|inv)_} $target_master]} {
+        foreach size_step [list $move [expr {-$move}]] {
+          set next [next_size $target_master $size_step]
+          if {$next ne {}} {
+            lappend tries $next
+          }
+        }
+      }
+      set done 0
+      foreach try $tries {
+        if {$try eq "pad"} {
+          set in [clock_input $inst]
+          set buffer [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins "$name/[[$in getMTerm] getName]"] \
+            -location [inst_point $inst] -buffer_name clk_balance -net_name clk_balance_net]
+          set undo [list buffer [get_full_name $buffer]]
+        } else {
+          replace_cell [$target getName] $try
+          set undo [list size [$target getName] $target_master]
+        }
+        estimate_parasitics -placement
+        incr tried
+        lassign [window_excess $judged $early_limit $late_limit] after fresh
+        if {[info exists ::env(CTS_TRIAL_DEBUG)]} {
+          step [format "try %s %s %d sinks %.3f..%.3f: %s, judged %d, excess %.3f -> %.3f" $name $master $count $low $high $try [llength $judged] $before $after]
+        }
+        if {$after < $before - 0.001} {
+          dict for {pin value} $fresh {
+            set arrival_of($pin) $value
+          }
+          incr kept
+          if {$try eq "pad"} {
+            incr padded
+          } else {
+            incr resized
+          }
+          set done 1
+          break
+        }
+        if {$try eq "pad"} {
+          remove_buffers [list [lindex $undo 1]]
+        } else {
+          replace_cell [$target getName] $target_master
+        }
+        estimate_parasitics -placement
+      }
+      if {!$done} {
+        set queue [concat $queue $node_children($name)]
+      }
+    }
+    if {$kept == 0} {
+      break
+    }
+  }
+  step "balanced: $tried steps tried, $resized drivers resized and $padded buffers added"
+  set_test_mode 0
+}
+
+# The clock root: the core side of the core_clk pad, where its core pin
+# meets the core
+source $flow_dir/outline_frozen.tcl
+lassign [dict get $plan origin] core_x core_y
+set root_net [pad_core_net core_clk]
+set pad_iterm {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set pad_iterm $iterm
+  }
+}
+lassign [pin_point $pad_iterm] pad_x pad_y
+set root_point [list $pad_x [expr {$core_y + 2.0 * $row_height}]]
+step [format "clock root at %.1f %.1f um, beside pad %s" {*}$root_point [[$pad_iterm getInst] getName]]
+
+# Each clock gate to the middle of its sinks' clock pins, an SRAM's gate to
+# its SRAM's clock pin. The placer leaves a gate near the logic of its enable,
+# up to the far end of its lane's band from its registers.
+step "clock gates to their sinks"
+set gates [clock_gates]
+foreach inst $gates {
+  set out [output_iterm $inst]
+  if {$out eq "NULL"} {
+    continue
+  }
+  set points [lmap iterm [load_iterms [$out getNet]] {pin_point $iterm}]
+  if {[llength $points] > 0} {
+    place_at $inst [centroid $points]
+  }
+}
+
+# The clock muxes beside the root, so that in shift mode the scan clock
+# enters every domain's tree at the root, as the core clock's tree does.
+set muxes [clock_muxes $root_net]
+set offset [expr {-5.0 * ([llength $muxes] - 1) / 2.0}]
+foreach inst $muxes {
+  place_at $inst [list [expr {[lindex $root_point 0] + $offset}] [expr {[lindex $root_point 1] + $row_height}]]
+  set offset [expr {$offset + 5.0}]
+}
+detailed_placement
+step "[llength $gates] clock gates at their sinks, [llength $muxes] clock muxes at the root"
+
 step "clock tree"
+create_ndr -name $cts_trunk_ndr -width $cts_trunk_width -spacing $cts_trunk_spacing
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -apply_ndr none -no_timing \
+  {*}[expr {[info exists ::env(CTS_TRIAL_ARGS)] ? $::env(CTS_TRIAL_ARGS) : {}}]
+if {[info exists ::env(CTS_TRIAL_REPAIR)]} {
+  step "trial: repair_clock_tree $::env(CTS_TRIAL_REPAIR)"
+  repair_clock_tree {*}$::env(CTS_TRIAL_REPAIR)
+}
+
+# The trunk: the long clock nets above the leaf buffers, on the top two
+# signal layers at double width and spacing. Shorter nets gain little from
+# the rule (their wire delay is a few ps) and would only take tracks.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [load_iterms $net] {
+    if {![regexp {^sg13g2_(buf|inv)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  set points [lmap iterm [$net getITerms] {pin_point $iterm}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {!$leaf && $length >= $cts_trunk_min_length} {
+    assign_ndr -ndr $cts_trunk_ndr -net [$net getName]
+    set_net_routing -layers $cts_trunk_layers [get_nets [$net getName]]
+    incr trunk_nets
+  }
+}
+step "$trunk_nets trunk nets of $cts_trunk_min_length um or more on $cts_trunk_layers with rule $cts_trunk_ndr"
+
+step "clock tree balance"
+balance_tree $root_net $cts_balance_rounds $cts_balance_window $cts_balance_cell $cts_balance_pad_min $cts_sram_early $cts_sram_late
+detailed_placement
+
+# Keep the balanced tree: timing repair would size its cells again
+set kept_cells 0
+foreach name [array names node_children] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [is_clock_cell [[$inst getMaster] getName]]} {
+    set_dont_touch [get_cells [get_full_name [get_cells -quiet $name]]]
+    incr kept_cells
+  }
+}
+step "$kept_cells clock tree cells kept from timing repair"
+
 report_cts -out_file $report_dir/cts_tree.rpt
 
 # time through the tree
@@ -54,6 +587,9 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_limits.rpt
 
+set_test_mode 1
+step "after repair, shift topology: [spread_text [sink_arrivals [tree_sinks $root_net]]]"
+set_test_mode 0
 write_db $build_dir/cts.odb
 write_def $build_dir/cts.def
 step "clock tree written"
