@@ -511,6 +511,7 @@ if {[info exists ::env(CTS_TRIAL_REPAIR)]} {
 # signal layers at double width and spacing. Shorter nets gain little from
 # the rule (their wire delay is a few ps) and would only take tracks.
 set trunk_nets 0
+set upper_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
@@ -526,13 +527,17 @@ foreach net [$block getNets] {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {!$leaf && $length >= $cts_trunk_min_length} {
+  if {$leaf} {
+    continue
+  }
+  set_net_routing -layers $cts_trunk_layers [get_nets [$net getName]]
+  incr upper_nets
+  if {$length >= $cts_trunk_min_length} {
     assign_ndr -ndr $cts_trunk_ndr -net [$net getName]
-    set_net_routing -layers $cts_trunk_layers [get_nets [$net getName]]
     incr trunk_nets
   }
 }
-step "$trunk_nets trunk nets of $cts_trunk_min_length um or more on $cts_trunk_layers with rule $cts_trunk_ndr"
+step "$upper_nets clock nets above the leaves on $cts_trunk_layers, $trunk_nets of them of $cts_trunk_min_length um or more with rule $cts_trunk_ndr"
 
 step "clock tree balance"
 balance_tree $root_net $cts_balance_rounds $cts_balance_window $cts_balance_cell $cts_balance_pad_min $cts_sram_early $cts_sram_late

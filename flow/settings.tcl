@@ -141,7 +141,7 @@ set cts_trunk_width *2
 set cts_trunk_spacing *2
 set cts_trunk_layers Metal4-Metal5
 set cts_trunk_min_length 300.0
-set cts_balance_rounds 6
+set cts_balance_rounds 10
 set cts_balance_window 0.08
 set cts_balance_cell sg13g2_buf_2
 set cts_balance_pad_min 0.15
