@@ -11,7 +11,7 @@ set_dont_use $place_dont_use
 estimate_parasitics -placement
 
 # Settings may be overridden from the environment for a trial run
-foreach name {cts_buffer_distance cts_cluster_size cts_cluster_diameter cts_max_skew cts_balance_rounds cts_balance_window cts_balance_pad_min} {
+foreach name {cts_buffer_distance cts_cluster_size cts_cluster_diameter cts_max_skew cts_balance_rounds cts_balance_window cts_balance_pad_min cts_trunk_min_length cts_trunk_layers cts_trunk_ndr} {
   if {[info exists ::env([string toupper $name])]} {
     set $name $::env([string toupper $name])
     step "trial: $name $::env([string toupper $name])"
@@ -207,10 +207,14 @@ proc next_size {master step} {
 }
 
 # The tree as nodes: each clock cell with the cells and sinks it drives
-proc tree_nodes {net parent} {
-  global node_children node_sinks node_parent
+proc tree_nodes {net parent {muxed 0}} {
+  global node_children node_sinks node_parent muxed_of node_muxed
   set driver [[$net getFirstOutput] getInst]
   set name [$driver getName]
+  if {[string match sg13g2_mux2* [[$driver getMaster] getName]]} {
+    set muxed 1
+  }
+  set node_muxed($name) $muxed
   set node_children($name) {}
   set node_sinks($name) {}
   set node_parent($name) $parent
@@ -220,10 +224,12 @@ proc tree_nodes {net parent} {
       set out [output_iterm $inst]
       if {$out ne "NULL"} {
         lappend node_children($name) [$inst getName]
-        tree_nodes [$out getNet] $name
+        tree_nodes [$out getNet] $name $muxed
       }
     } else {
-      lappend node_sinks($name) "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend node_sinks($name) $pin
+      set muxed_of($pin) $muxed
     }
   }
 }
@@ -299,9 +305,23 @@ proc node_pins {name} {
   return $pins
 }
 
-# How far a set of sinks reaches past the window, in ns, and the new arrivals
-proc window_excess {pins low_limit high_limit} {
-  global arrival_of
+# How far one sink lies past its bound, in ns: SRAM clock pins have their
+# own bound, every other sink the window about the middle
+proc pin_excess {pin value} {
+  global bounds sram_of muxed_of
+  if {![info exists sram_of($pin)]} {
+    set sram_of($pin) [sram_pin $pin]
+  }
+  lassign [expr {$sram_of($pin) ? [dict get $bounds sram] : [dict get $bounds window]}] low high
+  if {[info exists muxed_of($pin)] && $muxed_of($pin)} {
+    set low [expr {$low + [dict get $bounds mux_bias]}]
+    set high [expr {$high + [dict get $bounds mux_bias]}]
+  }
+  return [expr {max(0.0, $low - $value) + max(0.0, $value - $high)}]
+}
+
+# How far a set of sinks reaches past their bounds, and the new arrivals
+proc window_excess {pins} {
   set excess 0.0
   set fresh {}
   foreach pin $pins {
@@ -310,9 +330,117 @@ proc window_excess {pins low_limit high_limit} {
       continue
     }
     dict set fresh $pin $value
-    set excess [expr {$excess + max(0.0, $low_limit - $value) + max(0.0, $value - $high_limit)}]
+    set excess [expr {$excess + [pin_excess $pin $value]}]
   }
   return [list $excess $fresh]
+}
+
+# Clock arrival at a pin and whether the pin carries the clock inverted:
+# {late_ns inverted}, or {} where no clock reaches it
+proc clock_polarity {pin} {
+  sta::redirect_string_begin
+  report_arrival -digits 4 -scene slow $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+    return {}
+  }
+  if {[string is double -strict $rise_late]} {
+    return [list $rise_late 0]
+  }
+  if {[string is double -strict $fall_late]} {
+    return [list $fall_late 1]
+  }
+  return {}
+}
+
+# The nets of a clock's buffer network below a net, through buffers and
+# inverters only
+proc buffer_network {net} {
+  set nets [list $net]
+  foreach iterm [load_iterms $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      set out [output_iterm $inst]
+      if {$out ne "NULL"} {
+        set nets [concat $nets [buffer_network [$out getNet]]]
+      }
+    }
+  }
+  return $nets
+}
+
+# Hang each SRAM's clock gate on the tree net whose arrival, plus the gate's
+# own delay, puts the SRAM clock pin nearest the middle of its bound. The
+# builder treats a gate with one SRAM behind it like a register, so the
+# SRAM pin ends a gate's delay (about 0.2 ns at the slow corner) after the
+# registers. Candidates are buffer outputs of the same polarity within reach
+# that drive fewer than the fanout limit.
+proc hang_sram_gates {root_net middle sram_early sram_late reach fanout_limit} {
+  global units
+  set block [ord::get_db_block]
+  set target [expr {$middle + ($sram_late - $sram_early) / 2.0}]
+  set moved 0
+  foreach gate [clock_gates] {
+    set out [output_iterm $gate]
+    if {$out eq "NULL"} {
+      continue
+    }
+    set loads [load_iterms [$out getNet]]
+    if {[llength $loads] != 1 || ![sram_pin "[[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]"]} {
+      continue
+    }
+    set sram [lindex $loads 0]
+    set clk [$gate findITerm CLK]
+    set now [clock_polarity [get_pins "[$gate getName]/CLK"]]
+    set pin_now [clock_polarity [get_pins "[[$sram getInst] getName]/[[$sram getMTerm] getName]"]]
+    if {$now eq {} || $pin_now eq {}} {
+      continue
+    }
+    set gate_delay [expr {[lindex $pin_now 0] - [lindex $now 0]}]
+    # candidate nets: the buffer network of the gate's own clock, from the
+    # first cell up that is no buffer or inverter (a pad, mux or gate)
+    set top [$clk getNet]
+    while {1} {
+      set driver [[$top getFirstOutput] getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        break
+      }
+      set top [[clock_input $driver] getNet]
+    }
+    set taps [buffer_network $top]
+    set want [expr {$target - $gate_delay}]
+    lassign [inst_point $gate] gx gy
+    set best {}
+    set best_cost [expr {abs([lindex $now 0] - $want)}]
+    foreach net $taps {
+      set tap_out [$net getFirstOutput]
+      set inst [$tap_out getInst]
+      if {$net eq [$clk getNet] || [llength [load_iterms $net]] >= $fanout_limit} {
+        continue
+      }
+      lassign [inst_point $inst] tx ty
+      if {abs($tx - $gx) + abs($ty - $gy) > $reach} {
+        continue
+      }
+      set arrival [clock_polarity [get_pins "[$inst getName]/[[$tap_out getMTerm] getName]"]]
+      if {$arrival eq {} || [lindex $arrival 1] != [lindex $now 1]} {
+        continue
+      }
+      # the wire to the gate adds about its share of a stage
+      set cost [expr {abs([lindex $arrival 0] - $want)}]
+      if {$cost < $best_cost - 0.02} {
+        set best_cost $cost
+        set best $net
+      }
+    }
+    if {$best ne {}} {
+      $clk disconnect
+      $clk connect $best
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  step "$moved SRAM clock gates hung where their SRAM pin meets its bound"
 }
 
 # Balance: in each round, walk down from the root to the highest nodes whose
@@ -322,8 +450,8 @@ proc window_excess {pins low_limit high_limit} {
 # where late. A gate or mux steps through the buffer that drives it alone.
 # A step is kept only if it brings the sinks of the node's parent (or of the
 # node, below a large parent) closer into the window.
-proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late} {
-  global node_children node_sinks node_parent arrival_of span_of
+proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late mux_bias} {
+  global node_children node_sinks node_parent arrival_of span_of node_muxed
   set block [ord::get_db_block]
   set_test_mode 1
   set root [[[$root_net getFirstOutput] getInst] getName]
@@ -342,6 +470,9 @@ proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late}
     }
     set low_limit [expr {$middle - $window}]
     set high_limit [expr {$middle + $window}]
+    global bounds
+    set bounds [dict create window [list $low_limit $high_limit] \
+      sram [list [expr {$middle - $sram_early}] [expr {$middle + $sram_late}]] mux_bias $mux_bias]
     set kept 0
     set queue [list $root]
     while {[llength $queue] > 0} {
@@ -355,12 +486,17 @@ proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late}
       set inst [$block findInst $name]
       set master [[$inst getMaster] getName]
       set sram [expr {[llength $node_sinks($name)] == 1 && [sram_pin [lindex $node_sinks($name) 0]]}]
-      set early_limit [expr {$sram ? $middle - $sram_early : $low_limit}]
-      set late_limit [expr {$sram ? $middle + $sram_late : $high_limit}]
+      # a muxed domain aims the bias later than the core clock's tree
+      set shift [expr {$node_muxed($name) ? $mux_bias : 0.0}]
+      set early_limit [expr {($sram ? $middle - $sram_early : $low_limit) + $shift}]
+      set late_limit [expr {($sram ? $middle + $sram_late : $high_limit) + $shift}]
+      set centre [expr {$middle + $shift}]
       set move 0
-      if {$high < $middle && $low < $early_limit} {
+      if {$sram} {
+        set move [expr {$low < $early_limit ? -1 : ($high > $late_limit ? 1 : 0)}]
+      } elseif {$high < $centre && $low < $early_limit} {
         set move -1
-      } elseif {$low > $middle && $high > $late_limit} {
+      } elseif {$low > $centre && $high > $late_limit} {
         set move 1
       }
       if {$move == 0 || $name eq $root} {
@@ -371,7 +507,7 @@ proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late}
       if {![regexp {^sg13g2_(buf|inv)_} $master]} {
         set in [clock_input $inst]
         set parent [[[$in getNet] getFirstOutput] getInst]
-        if {[llength [load_iterms [$in getNet]]] == 1 && [regexp {^sg13g2_(buf|inv)_} [[$parent getMaster] getName]]} {
+        if {([llength [load_iterms [$in getNet]]] == 1 || $sram) && [regexp {^sg13g2_(buf|inv)_} [[$parent getMaster] getName]]} {
           set target $parent
         }
       }
@@ -387,15 +523,14 @@ proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late}
       set before 0.0
       foreach pin $judged {
         if {[info exists arrival_of($pin)]} {
-          set value $arrival_of($pin)
-          set before [expr {$before + max(0.0, $early_limit - $value) + max(0.0, $value - $late_limit)}]
+          set before [expr {$before + [pin_excess $pin $arrival_of($pin)]}]
         }
       }
       # steps to try, the likelier first: an early subtree is slowed by a
       # buffer in front or a smaller driver, a late one sped up by a larger
       # one; behind a weak clock gate a larger first cell slows the gate
       set tries {}
-      if {$move < 0 && $middle - $mean >= $pad_min} {
+      if {$move < 0 && $centre - $mean >= $pad_min} {
         lappend tries pad
       }
       if {[regexp {^sg13g2_(buf|inv)_} $target_master]} {
@@ -419,7 +554,7 @@ proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late}
         }
         estimate_parasitics -placement
         incr tried
-        lassign [window_excess $judged $early_limit $late_limit] after fresh
+        lassign [window_excess $judged] after fresh
         if {[info exists ::env(CTS_TRIAL_DEBUG)]} {
           step [format "try %s %s %d sinks %.3f..%.3f: %s, judged %d, excess %.3f -> %.3f" $name $master $count $low $high $try [llength $judged] $before $after]
         }
@@ -498,7 +633,9 @@ detailed_placement
 step "[llength $gates] clock gates at their sinks, [llength $muxes] clock muxes at the root"
 
 step "clock tree"
-create_ndr -name $cts_trunk_ndr -width $cts_trunk_width -spacing $cts_trunk_spacing
+if {$cts_trunk_ndr ne {}} {
+  create_ndr -name $cts_trunk_ndr -width $cts_trunk_width -spacing $cts_trunk_spacing
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -apply_ndr none -no_timing \
   {*}[expr {[info exists ::env(CTS_TRIAL_ARGS)] ? $::env(CTS_TRIAL_ARGS) : {}}]
@@ -532,7 +669,7 @@ foreach net [$block getNets] {
   }
   set_net_routing -layers $cts_trunk_layers [get_nets [$net getName]]
   incr upper_nets
-  if {$length >= $cts_trunk_min_length} {
+  if {$cts_trunk_ndr ne {} && $length >= $cts_trunk_min_length} {
     assign_ndr -ndr $cts_trunk_ndr -net [$net getName]
     incr trunk_nets
   }
@@ -540,7 +677,11 @@ foreach net [$block getNets] {
 step "$upper_nets clock nets above the leaves on $cts_trunk_layers, $trunk_nets of them of $cts_trunk_min_length um or more with rule $cts_trunk_ndr"
 
 step "clock tree balance"
-balance_tree $root_net $cts_balance_rounds $cts_balance_window $cts_balance_cell $cts_balance_pad_min $cts_sram_early $cts_sram_late
+set_test_mode 1
+set middle [median [measure_tree $root_net]]
+hang_sram_gates $root_net $middle $cts_sram_early $cts_sram_late $cts_sram_reach $cts_cluster_size
+set_test_mode 0
+balance_tree $root_net $cts_balance_rounds $cts_balance_window $cts_balance_cell $cts_balance_pad_min $cts_sram_early $cts_sram_late $cts_mux_bias
 detailed_placement
 
 # Keep the balanced tree: timing repair would size its cells again

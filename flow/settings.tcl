@@ -136,17 +136,19 @@ set cts_cluster_diameter 60.0
 set cts_buffer_distance 1000.0
 set cts_max_skew 0.15
 set cts_gate_pattern sg13g2_*lgcp_*
-set cts_trunk_ndr clock_2w2s
+set cts_trunk_ndr {}
 set cts_trunk_width *2
 set cts_trunk_spacing *2
 set cts_trunk_layers Metal4-Metal5
 set cts_trunk_min_length 300.0
-set cts_balance_rounds 10
-set cts_balance_window 0.08
+set cts_balance_rounds 12
+set cts_balance_window 0.06
 set cts_balance_cell sg13g2_buf_2
 set cts_balance_pad_min 0.15
-set cts_sram_early 0.10
-set cts_sram_late 0.0
+set cts_sram_early 0.08
+set cts_sram_late -0.02
+set cts_sram_reach 300.0
+set cts_mux_bias 0.05
 set cts_hold_margin 0.1
 set cts_hold_trim 0.05
 
