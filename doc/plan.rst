@@ -268,6 +268,121 @@ The latch is cleared while ``rst_n`` is low and set while ``spi_cs_n`` is high,
 so a frame in which ``rst_n`` rises is never decoded. The release by the
 falling edge of ``spi_cs_n`` is timed as a recovery check against ``spi_sclk``.
 
+Clock tree derivation
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by ``flow/cts.tcl`` from the settings in the clock tree
+block of ``flow/settings.tcl``. Every object is found by query: the clock
+gates by their master (``sg13g2_*lgcp_*``, the cell of
+``ddc_clock_gate``), the clock muxes as the mux cells whose test input hangs
+on the ``core_clk`` pad's net (the cell of ``ddc_clock_mux``), and the pads
+by name. The figures below are the kit's slow corner (1.08 V, 125 C) from
+the flow platform's Liberty, and the per-layer wire values that the flow
+estimates with (the platform's ``setRC.tcl``).
+
+Structure. The root is the core pin of the ``core_clk`` pad in the south
+pad row. The three clock muxes are placed beside it, so that in shift mode
+the scan clock enters the smp, res and spi domains at the root, as it
+enters the ``core_clk`` tree, and each domain's tree below its mux is the
+same in both modes. The builder makes one tree for ``core_clk`` that takes
+in the muxed domains (6,644 sinks: the 6,346 of ``core_clk`` and the 297
+behind the muxes, with the mux as a sink), and a buffered wire from each
+functional clock pad to its mux. Each clock gate is moved to the middle of
+the clock pins it drives, and an SRAM's gate to its SRAM's clock pin, before
+the tree is built: the placer leaves a gate beside the logic of its enable,
+up to the far end of a lane band from its registers. The builder runs with
+``-no_timing``, because it otherwise spends skew on data paths.
+
+Buffer distance. The kit's clock buffers have a large intrinsic delay
+against their drive: ``sg13g2_buf_16`` takes 0.160 ns at a light load
+against 0.27 kohm of drive and 15.9 fF of input, so the Elmore optimum of a
+repeated wire, sqrt(2 (t0 + R C_in) / (r c)), lies at about 2,000 um, and
+the slew at the far end of a stage binds first. A stage is a ``buf_16``
+driving a wire on Metal4 and Metal5 (0.66 ohm/um and 0.126 fF/um, the mean
+of the two layers) into the next ``buf_16``. The driver's transition is
+0.030 ns + 0.39 kohm x C, and the wire adds 2.2 r L (c L / 2 + C_in) in
+quadrature:
+
+=========  ============  ==============  ===========  ===============
+stage um   single width  double width    stage delay  delay per mm
+           far slew ps   far slew ps     ps (single)  ps (single)
+=========  ============  ==============  ===========  ===============
+400        61            57              185          463
+600        81            70              199          332
+800        108           86              216          270
+1,000      143           104             234          234
+1,200      185           125             255          213
+=========  ============  ==============  ===========  ===============
+
+The distance is the longest stage that keeps the far-end slew inside the
+sign-off limit on clock pins (150 ps): 1,000 um at single width, where a
+stage costs 234 ps a millimetre against 463 ps at the 400 um of release 1.0.
+A trial at 750 um (100 ps at single width) gave one more level, 11 to 15,
+and more skew after routing (0.232 against 0.203 ns on ``core_clk`` at
+sign-off), so ``cts_buffer_distance`` is 1,000 um. The farthest register
+lies about 2,500 um from the root, so distance alone needs three stages.
+
+Trunk layers and width. Every clock net above the leaf buffers is routed on
+Metal4 and Metal5 (``cts_trunk_layers``), whose resistance is a quarter of
+Metal2's and two fifths of Metal3's in the flow's figures. Double width and
+spacing would halve the resistance for 2% more capacitance (the technology
+LEF's area term) and allow 960 um at 100 ps, but each such wire takes three
+tracks. The trunk climbs the spine, the chip's most crowded area, and with
+the rule on the 69 nets of 300 um or more global routing overflowed by 8 to
+9 tracks on first route against 3 to 4 without it (release 1.0: 5). The
+trunk is therefore single width: ``cts_trunk_ndr`` is empty, and naming a
+rule there puts it back on the nets of ``cts_trunk_min_length`` or more.
+
+Cluster size and diameter. The Liberty's fanout limit of 8 binds clock nets
+too, so a leaf drives at most 8 registers (``cts_cluster_size``). Eight
+clock pins load a leaf with 22 fF; a cluster of diameter D adds about
+1.5 D of Metal2 and Metal3 wire at 0.17 fF/um. At 60 um
+(``cts_cluster_diameter``) the wire adds 15 fF, less than the pins, and a
+``buf_8`` leaf drives the 37 fF at 59 ps, a ``buf_4`` at 95 ps, against the
+builder's aim of 84 ps at the registers and the 150 ps limit. At 80 um a
+``buf_4`` leaf reaches 103 ps, and at 40 um the builder needed 2,617 buffers
+against 1,776.
+
+Balance. The builder balances gated against free branches coarsely (0.24 to
+0.29 ns of skew on this netlist). The flow then balances the tree by the
+clock report's own measure, the latest rising arrival at the slow corner at
+every sink, in the shift mode's topology (test mode held at 1 for the
+measure), so that ``core_clk``, the muxed domains and ``scan_clk`` are
+balanced together. In each round it walks down from the root to the
+highest cells whose sinks all lie on one side of the middle (the median
+arrival) and beyond a window of +-0.06 ns (``cts_balance_window``), and
+tries one step on each: a driver one size smaller or larger, or, where a
+whole subtree is early by 0.15 ns or more, a ``buf_2`` in front. A step is
+kept only if it brings the sinks of the cell's parent closer into their
+bounds. The balanced cells are kept from timing repair with
+``set_dont_touch``. The muxed domains are aimed 0.05 ns later than the core
+tree (``cts_mux_bias``): on three routed layouts the sign-off extraction
+added 0.075 ns on average to the ``core_clk`` sinks, whose trunk crosses
+the crowded spine, and 0.00 to 0.01 ns to the res and smp domains' sinks
+near the root, which had made ``scan_clk`` 0.05 to 0.08 ns wider at sign-off
+than ``core_clk``.
+
+SRAM clock pins. An SRAM's read data goes straight into registers (its
+clock-to-output is 5.2 ns of the 7.27 ns period), and the SRAM inputs need
+a hold margin of 0.1 ns, so an early SRAM clock helps both, while setup
+into the SRAM loses as much. The SRAM clock pins are bounded to 0.02 to
+0.08 ns ahead of the middle of the tree (``cts_sram_late``,
+``cts_sram_early``): the early edge is the window's, so that the SRAM pins
+stay inside the skew target, and the late edge keeps every read path at
+least at its slack with a level clock. The builder treats a gate with one
+SRAM behind it as a register, so the SRAM pin ended a gate's delay (about
+0.2 ns) after the registers. Each such gate is therefore hung on the net of
+its own clock's buffer network, within 300 um and under the fanout limit,
+whose arrival puts the SRAM pin nearest the middle of its bound, and the
+balance then holds the pin to its bound where it can. On release 1.0 the
+read paths had 0.86 to 1.13 ns of slack at sign-off.
+
+Results outputs. The res domain's tree starts at its mux at the root, so in
+functional mode ``res_clk`` crosses from the east pad to the root and back.
+Its insertion delay is paid from the outputs' 12 ns budget. The domain is
+small (115 sinks) and its tree below the mux short, so the insertion stays
+below release 1.0's (see the run record ``runs/2026-12-25_clock_tree_designed.rst``).
+
 Test
 ----
 

@@ -632,21 +632,23 @@ foreach inst $muxes {
 detailed_placement
 step "[llength $gates] clock gates at their sinks, [llength $muxes] clock muxes at the root"
 
+# The builder makes one tree for core_clk that takes in the domains behind
+# the muxes (their test inputs hang on the core_clk pad's net), and buffers
+# each functional clock's way from its pad to its mux. Leaf clusters stay
+# inside the fanout limit of 8, the buffer distance and cluster diameter
+# are derived in doc/plan.rst, and -no_timing keeps it from spending skew on
+# timing: the balance below and the skew target want an even tree.
 step "clock tree"
 if {$cts_trunk_ndr ne {}} {
   create_ndr -name $cts_trunk_ndr -width $cts_trunk_width -spacing $cts_trunk_spacing
 }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -apply_ndr none -no_timing \
-  {*}[expr {[info exists ::env(CTS_TRIAL_ARGS)] ? $::env(CTS_TRIAL_ARGS) : {}}]
-if {[info exists ::env(CTS_TRIAL_REPAIR)]} {
-  step "trial: repair_clock_tree $::env(CTS_TRIAL_REPAIR)"
-  repair_clock_tree {*}$::env(CTS_TRIAL_REPAIR)
-}
+  -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew -apply_ndr none -no_timing
 
-# The trunk: the long clock nets above the leaf buffers, on the top two
-# signal layers at double width and spacing. Shorter nets gain little from
-# the rule (their wire delay is a few ps) and would only take tracks.
+# The trunk: every clock net above the leaf buffers on the top two signal
+# layers, which have a third to a quarter of the resistance of Metal2 and
+# Metal3. Where settings name a rule, the nets of cts_trunk_min_length or
+# more also take it; the derivation in doc/plan.rst keeps single width.
 set trunk_nets 0
 set upper_nets 0
 foreach net [$block getNets] {
