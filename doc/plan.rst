@@ -285,8 +285,8 @@ pad row. The three clock muxes are placed beside it, so that in shift mode
 the scan clock enters the smp, res and spi domains at the root, as it
 enters the ``core_clk`` tree, and each domain's tree below its mux is the
 same in both modes. The builder makes one tree for ``core_clk`` that takes
-in the muxed domains (6,644 sinks: the 6,346 of ``core_clk`` and the 297
-behind the muxes, with the mux as a sink), and a buffered wire from each
+in the muxed domains (it counts 6,644 sinks, where ``core_clk`` alone has
+6,346 and the muxed domains 297), and a buffered wire from each
 functional clock pad to its mux. Each clock gate is moved to the middle of
 the clock pins it drives, and an SRAM's gate to its SRAM's clock pin, before
 the tree is built: the placer leaves a gate beside the logic of its enable,
@@ -340,8 +340,9 @@ clock pins load a leaf with 22 fF; a cluster of diameter D adds about
 (``cts_cluster_diameter``) the wire adds 15 fF, less than the pins, and a
 ``buf_8`` leaf drives the 37 fF at 59 ps, a ``buf_4`` at 95 ps, against the
 builder's aim of 84 ps at the registers and the 150 ps limit. At 80 um a
-``buf_4`` leaf reaches 103 ps, and at 40 um the builder needed 2,617 buffers
-against 1,776.
+``buf_4`` leaf reaches 103 ps; a trial there saved 275 buffers but ended
+with 0.307 ns of skew at sign-off. At 40 um the builder needed 2,617
+buffers against 1,776.
 
 Balance. The builder balances gated against free branches coarsely (0.24 to
 0.29 ns of skew on this netlist). The flow then balances the tree by the
@@ -374,14 +375,18 @@ SRAM behind it as a register, so the SRAM pin ended a gate's delay (about
 0.2 ns) after the registers. Each such gate is therefore hung on the net of
 its own clock's buffer network, within 300 um and under the fanout limit,
 whose arrival puts the SRAM pin nearest the middle of its bound, and the
-balance then holds the pin to its bound where it can. On release 1.0 the
-read paths had 0.86 to 1.13 ns of slack at sign-off.
+balance then moves the pin toward its bound where a driver size allows.
+On the frozen netlist 2 of the 10 SRAM pins end inside the bound and the
+rest up to 0.05 ns late against it; the read paths kept 0.78 to 1.19 ns of
+slack at sign-off, against 0.86 to 1.13 ns on release 1.0.
 
 Results outputs. The res domain's tree starts at its mux at the root, so in
-functional mode ``res_clk`` crosses from the east pad to the root and back.
-Its insertion delay is paid from the outputs' 12 ns budget. The domain is
-small (115 sinks) and its tree below the mux short, so the insertion stays
-below release 1.0's (see the run record ``runs/2026-12-25_clock_tree_designed.rst``).
+functional mode ``res_clk`` crosses from the east pad to the root and back,
+and its insertion delay is paid from the outputs' 12 ns budget. The domain
+is small (115 sinks) and the tree below its mux short, so the insertion is
+1.72 to 1.82 ns at the slow corner after sign-off extraction, against 2.27
+to 2.43 ns on release 1.0, and the outputs' setup slack rose from +1.98 to
++2.38 ns (run record ``runs/2026-12-25_clock_tree_designed.rst``).
 
 Test
 ----

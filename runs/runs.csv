@@ -28,3 +28,7 @@ mutants_m1,2026-12-24,4091905,function,,,,,,,,"first_round run catches control m
 signoff_head,2026-12-24,f0d0bda,signed off,+0.763,0,+0.072,5,0,851318,51999,"make signoff --record on a clean clone: SIGNOFF PASS (28 passed), own checks, views and reports pass; setup and endpoint counts re-recorded by intent; IR 0.511%, 44.98 mW; strict antenna deck no marker"
 release_make,2026-12-24,6d26c26,signed off,+0.763,0,+0.072,5,0,851318,51999,"release 1.0: make signoff on a clean clone: SIGNOFF PASS (29 passed, record included), own checks, 14 view read-backs and reports pass; DEF identical to signoff_head; 53 min"
 release_bar,2026-12-24,6d26c26,signed off,+0.763,0,+0.072,5,0,851318,51999,"release 1.0: signoff run --release on the same clone: SIGNOFF PASS (29 passed), nothing open; 42 min"
+clock_tree_trial,2026-12-25,0e0030c,sign-off timing,+0.433,0,+0.105,8,,,,"designed tree, first full run: gates at sinks, muxes at the root, 1000 um, balance +-0.08 ns, double width on 69 trunk nets: skew core/scan 0.158/0.159 at CTS, 0.228/0.252 at sign-off; extraction adds 0.077 ns mean"
+clock_tree_750,2026-12-25,abd104e,sign-off timing,+0.501,0,+0.105,10,0,,,"trial CTS_BUFFER_DISTANCE=750, single width, no mux bias: levels 11-15, skew core/scan 0.232/0.283 at sign-off; rejected"
+clock_tree_d80,2026-12-25,abd104e,sign-off timing,+0.520,0,+0.064,4,0,,,"trial CTS_CLUSTER_DIAMETER=80: 1501 buffers, levels 8-10, skew core/scan 0.144/0.177 at CTS, 0.307/0.307 at sign-off; rejected"
+clock_tree_designed,2026-12-25,bb7056f,sign-off timing,+0.690,0,+0.064,7,0,,,"kept: skew core/scan 0.122/0.167 at CTS, 0.231/0.231 at sign-off (1.0: 0.254/0.325), levels 10-14, 1776 core_clk buffers, clock power 11.23 mW (1.0: 12.59), outputs +2.380/+1.154; signoff --only timing,clocks,power: 9 passed"
