@@ -386,7 +386,7 @@ and its insertion delay is paid from the outputs' 12 ns budget. The domain
 is small (115 sinks) and the tree below its mux short, so the insertion is
 1.72 to 1.82 ns at the slow corner after sign-off extraction, against 2.27
 to 2.43 ns on release 1.0, and the outputs' setup slack rose from +1.98 to
-+2.38 ns (run record ``runs/2026-12-25_clock_tree_designed.rst``).
++2.38 ns (run record "Designed clock tree for release 1.1").
 
 Test
 ----
