@@ -3,44 +3,44 @@
 # corner, die size and core origin in um on the die
 
 # sizing inputs
-set core_height 1462.86
-set lane_areas {149802.30719999815 151037.91359999817 151965.07199999766 150773.0111999984}
+set core_height 1455.3
+set lane_areas {149145.49439999842 149575.50719999836 149731.5455999983 149811.37919999828}
 
 # die, core and notch
-dict set plan die {2700.0 2200.0}
+dict set plan die {2700.0 2190.0}
 dict set plan origin {365.28 366.66}
 dict set plan width 1968.96
-dict set plan height 1462.86
-dict set plan notch {1312.32 975.24 1968.96 1462.86}
+dict set plan height 1455.3
+dict set plan notch {1312.32 967.68 1968.96 1455.3}
 dict set plan south {0.0 0.0 1968.96 80.0}
-dict set plan results {1184.48 633.96 1968.96 796.48}
+dict set plan results {1184.48 630.18 1968.96 788.92}
 
 # sram boxes
-dict set plan sram {window 0} {0.0 1341.9 N}
-dict set plan sram {state 0} {0.0 1031.94 FS}
-dict set plan sram {window 1} {0.0 869.4 N}
-dict set plan sram {state 1} {0.0 559.44 FS}
-dict set plan sram {window 2} {0.0 396.9 N}
+dict set plan sram {window 0} {0.0 1334.34 N}
+dict set plan sram {state 0} {0.0 1028.16 FS}
+dict set plan sram {window 1} {0.0 865.62 N}
+dict set plan sram {state 1} {0.0 555.66 FS}
+dict set plan sram {window 2} {0.0 393.12 N}
 dict set plan sram {state 2} {0.0 102.06 FS}
 dict set plan sram {state 3} {1184.48 102.06 FS}
-dict set plan sram {window 3} {1184.48 495.18 N}
-dict set plan sram fifo {1184.48 816.48 N}
+dict set plan sram {window 3} {1184.48 491.4 N}
+dict set plan sram fifo {1184.48 808.92 N}
 
 # band boxes
-dict set plan band 0 {0.0 1096.3 784.48 1341.9}
-dict set plan band 1 {0.0 623.8 784.48 869.4}
-dict set plan band 2 {0.0 166.42 784.48 396.9}
-dict set plan band 3 {1184.48 166.42 1968.96 495.18}
+dict set plan band 0 {0.0 1092.52 784.48 1334.34}
+dict set plan band 1 {0.0 620.02 784.48 865.62}
+dict set plan band 2 {0.0 166.42 784.48 393.12}
+dict set plan band 3 {1184.48 166.42 1968.96 491.4}
 
 # stack boxes
-dict set plan stack 0 {0.0 1031.94 784.48 1460.68}
-dict set plan stack 1 {0.0 559.44 784.48 988.18}
-dict set plan stack 2 {0.0 102.06 784.48 515.68}
-dict set plan stack 3 {1184.48 102.06 1968.96 613.96}
+dict set plan stack 0 {0.0 1028.16 784.48 1453.12}
+dict set plan stack 1 {0.0 555.66 784.48 984.4}
+dict set plan stack 2 {0.0 102.06 784.48 511.9}
+dict set plan stack 3 {1184.48 102.06 1968.96 610.18}
 
 # region boxes
-dict set plan region {lane 0} {{0.0 1096.3 784.48 1341.9} {784.48 1031.94 944.16 1460.68}}
-dict set plan region {lane 1} {{0.0 623.8 784.48 869.4} {784.48 559.44 944.16 988.18}}
-dict set plan region {lane 2} {{0.0 166.42 784.48 396.9} {784.48 102.06 944.16 515.68}}
-dict set plan region {lane 3} {{1184.48 166.42 1968.96 495.18}}
+dict set plan region {lane 0} {{0.0 1092.52 784.48 1334.34} {784.48 1028.16 944.16 1453.12}}
+dict set plan region {lane 1} {{0.0 620.02 784.48 865.62} {784.48 555.66 944.16 984.4}}
+dict set plan region {lane 2} {{0.0 166.42 784.48 393.12} {784.48 102.06 944.16 511.9}}
+dict set plan region {lane 3} {{1184.48 166.42 1968.96 491.4}}
 dict set plan region south {{0.0 0.0 1968.96 80.0}}
