@@ -215,11 +215,25 @@ and sequencer run on the ungated ``core_clk`` and are reset only with the core
 domain, so a lane whose datapath clock is stopped or whose reset bit is set
 neither blocks nor corrupts another lane's traffic. Each lane's datapath clock
 is gated on while a round is running, and each SRAM's clock is gated on in
-every cycle with an access. The wide registers that load once a visit (the
-next visit's start values, the code rate of the visit and the delay of the
-next block) and the window position, the spine's dump register, the capture's two word registers and
-the SPI port's request and read data registers are clocked through gates of
-their own, which their load strobes open.
+every cycle with an access.
+
+A register group that holds its value between loads is clocked through a
+gate of its own, which its load strobe opens, because the kit's flip-flops
+have no enable and a held register otherwise costs its clock power every
+cycle. The gated groups are the wide registers that load once a visit, the
+window position, the channel table (one gate for each channel's commit
+target and one for the channel state bits), the host request, the SRAM read
+data registers (opened by the read of the cycle before), the sequencer's
+block, the spine's dump register, the data fields of the window, round and
+update buses at the spine and at each lane's entry (opened by the bus's
+valid, which itself stays on the free clock), the loop unit's pipeline, the
+register file's counters and scratch register, the capture's word
+registers, counters and time stamp, the FIFO data register, and the SPI
+port's request and read data registers. Groups whose load comes on most
+cycles (the monitors' counters, the sequencer's slot) and groups of fewer
+than about 8 bits keep their load multiplexers. Every gate takes
+``scan_en`` on its test input. The run record "Where the power of release
+1.0 goes" gives the power and load rate of each group.
 
 Every bus crossing the spine has a register stage at the lane band's entry and
 one at the spine, so every lane sees the same latency. On the 400 um spine a
