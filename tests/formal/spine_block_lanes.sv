@@ -15,7 +15,7 @@ module sequencer_lane0 (
   ddc_lane_sequencer #(.LANE(0), .LANES(4)) u_sequencer (
     .clk(clk), .rst_n(rst_n), .lane_reset(lane_reset), .tick(tick), .tick_block(tick_block),
     .next_enabled(next_enabled), .next_fresh(next_fresh), .next_bank(next_bank),
-    .visit_enabled(visit_enabled),
+    .visit_enabled(visit_enabled), .scan_en(1'b0),
     .running(out[0]), .busy(out[1]), .sample_slot(out[2]), .host_slot(out[3]),
     .update_slot(out[4]), .visit(out[7:5]), .block(out[23:8]), .select(out[24]),
     .advance(out[25]), .has_next(out[26]), .next_channel(out[29:27]),
@@ -42,7 +42,7 @@ module sequencer_lane1 (
   ddc_lane_sequencer #(.LANE(1), .LANES(4)) u_sequencer (
     .clk(clk), .rst_n(rst_n), .lane_reset(lane_reset), .tick(tick), .tick_block(tick_block),
     .next_enabled(next_enabled), .next_fresh(next_fresh), .next_bank(next_bank),
-    .visit_enabled(visit_enabled),
+    .visit_enabled(visit_enabled), .scan_en(1'b0),
     .running(out[0]), .busy(out[1]), .sample_slot(out[2]), .host_slot(out[3]),
     .update_slot(out[4]), .visit(out[7:5]), .block(out[23:8]), .select(out[24]),
     .advance(out[25]), .has_next(out[26]), .next_channel(out[29:27]),
@@ -69,7 +69,7 @@ module sequencer_lane2 (
   ddc_lane_sequencer #(.LANE(2), .LANES(4)) u_sequencer (
     .clk(clk), .rst_n(rst_n), .lane_reset(lane_reset), .tick(tick), .tick_block(tick_block),
     .next_enabled(next_enabled), .next_fresh(next_fresh), .next_bank(next_bank),
-    .visit_enabled(visit_enabled),
+    .visit_enabled(visit_enabled), .scan_en(1'b0),
     .running(out[0]), .busy(out[1]), .sample_slot(out[2]), .host_slot(out[3]),
     .update_slot(out[4]), .visit(out[7:5]), .block(out[23:8]), .select(out[24]),
     .advance(out[25]), .has_next(out[26]), .next_channel(out[29:27]),
@@ -96,7 +96,7 @@ module sequencer_lane3 (
   ddc_lane_sequencer #(.LANE(3), .LANES(4)) u_sequencer (
     .clk(clk), .rst_n(rst_n), .lane_reset(lane_reset), .tick(tick), .tick_block(tick_block),
     .next_enabled(next_enabled), .next_fresh(next_fresh), .next_bank(next_bank),
-    .visit_enabled(visit_enabled),
+    .visit_enabled(visit_enabled), .scan_en(1'b0),
     .running(out[0]), .busy(out[1]), .sample_slot(out[2]), .host_slot(out[3]),
     .update_slot(out[4]), .visit(out[7:5]), .block(out[23:8]), .select(out[24]),
     .advance(out[25]), .has_next(out[26]), .next_channel(out[29:27]),

@@ -16,14 +16,14 @@ module miter (
   reg        tick_mutant;
   reg [15:0] block_mutant;
 
-  // Spine stage as the RTL has it
+  // Spine stage as the RTL has it, the block loaded only with a tick
   always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       tick_reference <= 1'b0;
       block_reference <= 16'd0;
     end else begin
       tick_reference <= tick_in;
-      block_reference <= block_in;
+      if (tick_in) block_reference <= block_in;
     end
 
   // Spine stage with the block's reset lost. The bad input drops the
@@ -36,7 +36,7 @@ module miter (
     else tick_mutant <= tick_in;
 `endif
 
-  always @(posedge clk) block_mutant <= block_in;
+  always @(posedge clk) if (tick_in) block_mutant <= block_in;
 
   wire [49:0] reference [0:3];
   wire [49:0] mutant [0:3];
