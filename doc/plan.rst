@@ -6,7 +6,7 @@ SG13G2. It takes 2-bit I and Q samples from four RF front ends at 16.368 Msps,
 tracks 24 direct and reflected GPS L1 channels from models that the host loads
 over SPI, and streams early, prompt and late correlations to the payload FPGA
 over an 8-bit results port. The core clock is 137.5 MHz. The chip is one flat
-level, ``ddc_chip``, with 42,453 standard cells at synthesis (the first
+level, ``ddc_chip``, with 41,351 standard cells at synthesis (the first
 estimate was about 31,000, see Size) and nine SRAMs inside a 64-pad frame.
 This plan is the specification: it gives the arithmetic, the
 structure, the clocking and the floorplan. What is seen at the pins and
@@ -463,26 +463,38 @@ spill into the spine's west 40%. Lane 3 has no share of the spine, so its
 band is made taller until its region has the area that a west lane's region
 would have for the same cells.
 
-The RTL is frozen at commit ``9d28a25``, and the outline below is frozen
-with it. It was measured on the signed-off layout of the frozen RTL (run
-``signoff_full``). After the freeze, an RTL change needs a reason from a
-report, a review finding or a failing test, and its run record gives that
-reason.
+The RTL of release 1.0 was frozen at commit ``9d28a25``. Release 1.1 reopened
+the freeze for register clock gating, and its RTL is frozen at commit
+``bdfd3d8`` with the outline below (commit ``ae28fc7``). The measured
+figures come from the routed layout of that outline. After the freeze, an
+RTL change needs a reason from a report, a review finding or a failing test,
+and its run record gives that reason.
 
-===================================  ====================================
-item                                 figure (42,453 cells)
-===================================  ====================================
-routed cell area expected            843,739 um2
-routed cell area measured            851,658 um2
-core                                 1,968.96 x 1,462.86 um
-notch                                656.64 x 487.62 um
-L-shaped core                        2,560,122 um2
-SRAMs                                670,945 um2
-halos outside the SRAMs              292,941 um2
-area left for cells                  1,596,236 um2
-utilization, routed                  53.4%
-die                                  2,700 x 2,200 um (5,940,000 um2)
-===================================  ====================================
+===================================  ==================  ==================
+item                                 release 1.0         release 1.1
+                                     (42,453 cells)      (41,351 cells)
+===================================  ==================  ==================
+routed cell area expected            843,739 um2         835,491 um2
+routed cell area measured            851,658 um2         851,576 um2
+core                                 1,968.96 x          1,968.96 x
+                                     1,462.86 um         1,455.30 um
+notch                                656.64 x 487.62 um  656.64 x 487.62 um
+L-shaped core                        2,560,122 um2       2,545,237 um2
+SRAMs                                670,945 um2         670,945 um2
+halos outside the SRAMs              292,941 um2         292,941 um2
+area left for cells                  1,596,236 um2       1,581,350 um2
+utilization, routed                  53.4%               53.9%
+die                                  2,700 x 2,200 um    2,700 x 2,190 um
+                                     (5,940,000 um2)     (5,913,000 um2)
+===================================  ==================  ==================
+
+The gated RTL has 1.1% less cell area, but its 113 clock gates each drive a
+subtree of their own, so the clock tree and hold repair add more cells than
+before and the routed area is nearly the same. The outline step's growth
+factors (5.7% for placement repair and 5.3% for the tree, hold padding and
+diodes) were measured on release 1.0, so the routed utilization ends
+0.9 points above the 53% that the outline aims at, inside the floorplan
+check's 2-point band.
 
 The die is wider than the core needs on its east and west sides only by the
 pad ring: 16 pads of 80 um, two corners of 180 um, the bond pads and the seal
@@ -496,37 +508,42 @@ Size
 ----
 
 The first estimate of about 31,000 standard cells came before the RTL. At
-four lanes, with nothing padded or cut, synthesis of the frozen RTL gives
-42,453 standard cells, and that figure replaces the estimate. The sign-off
-command counts 42,493, because it also counts the 40 signal pad cells.
+four lanes, with nothing padded or cut, synthesis of the frozen RTL of
+release 1.1 gives 41,351 standard cells, and that figure replaces the
+estimate. The sign-off command counts 40 more, because it also counts the
+signal pad cells. Release 1.0 had 42,453.
 
-==========================  ========  ===========
-unit                        cells     area (um2)
-==========================  ========  ===========
-lane 0                      8,608     131,366
-lane 1                      8,715     132,502
-lane 2                      8,800     133,414
-lane 3                      8,681     132,218
-loop unit                   3,615     46,724
-register file               1,903     26,771
-results path                729       14,598
-capture                     454       14,715
-SPI port                    367       9,320
-clocks, resets, dump gate   34        829
-top level                   547       19,688
-total                       42,453    662,147
-==========================  ========  ===========
+==========================  =============  =============  ===========
+unit                        cells 1.0      cells 1.1      area 1.1
+                                                          (um2)
+==========================  =============  =============  ===========
+lane 0                      8,608          8,463          130,687
+lane 1                      8,715          8,476          131,016
+lane 2                      8,800          8,534          131,156
+lane 3                      8,681          8,502          131,237
+loop unit                   3,615          3,524          45,876
+register file               1,903          1,814          26,122
+results path                729            734            14,663
+capture                     454            346            13,875
+SPI port                    367            366            9,310
+clocks, resets, spine gates 34             37             922
+top level                   547            555            19,784
+total                       42,453         41,351         654,646
+==========================  =============  =============  ===========
 
-The count exceeds the first estimate for two reasons. The kit's flip-flops
-have no enable input, so each of the 6,593 registers that holds its value
-between loads takes a load multiplexer, which synthesis builds from about
-5,700 ``sg13g2_a22oi_1`` cells and their inverters. The lanes also keep the
-bit-exact widths of the reference model in the Farrow interpolator, the
-rotator and the six correlators, so the four lanes hold 34,804 cells, 82% of
-the count. The area reduction after the first
-synthesis (48,498 cells) took the loop unit, the Farrow's second stage and 33
-more clock gates as far as they go without changing a result. Three or five
-lanes would change the count, but the 24 channels need four.
+Release 1.1 clocks each register group that holds its value through its own
+gate (113 gates against 47), so 663 load multiplexers
+(``sg13g2_a22oi_1``, 5,704 to 5,041) and their select logic are gone, for
+66 more gate cells. The count still exceeds the first estimate for two
+reasons. The kit's flip-flops have no enable input, so the registers that
+keep a load multiplexer (those whose load comes on most cycles, the narrow
+groups and the datapath registers that load on every sample of a visit)
+take about 5,000 ``sg13g2_a22oi_1`` cells and their inverters. The lanes
+also keep the bit-exact widths of the reference model in the Farrow
+interpolator, the rotator and the six correlators, so the four lanes hold
+33,975 cells, 82% of the count. Three or five lanes would change the count,
+but the 24 channels need four.
+100 cells from run to run with unchanged sources.
 
 Budgets
 -------
