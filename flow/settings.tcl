@@ -166,8 +166,11 @@ set route_fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_seed 1
 
 # timing ECO on the routed design
+# Repair setup to 0.3 ns. With the gated clocks the register file's read
+# path into the SPI read register closed at 0.17 ns, and sign-off's
+# extraction moves clock arrivals by up to 0.08 ns against the flow's.
 set eco_rounds 3
-set eco_setup_target 0.05
+set eco_setup_target 0.3
 set eco_hold_target 0.03
 set eco_hold_margin 0.05
 set eco_slew_margin 15
