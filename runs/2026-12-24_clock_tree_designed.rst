@@ -1,9 +1,9 @@
 Designed clock tree for release 1.1
 ===================================
 
-Release 1.1, item 3: a designed clock tree. The tree of branch ``clock11``
-(``flow/cts.tcl``, the clock tree block of ``flow/settings.tcl``; the
-derivation is in ``doc/plan.rst``, section "Clock tree derivation") puts
+Release 1.1 gets a designed clock tree. The tree (``flow/cts.tcl`` and the
+clock tree block of ``flow/settings.tcl``, derived in the plan's section
+"Clock tree derivation") puts
 the three clock muxes at the root beside the ``core_clk`` pad, each clock
 gate at its sinks, builds one balanced tree at the derived buffer distance
 and cluster size with every clock net above the leaves on Metal4 and
