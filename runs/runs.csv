@@ -33,4 +33,4 @@ clock_tree_trial,2026-12-24,0e0030c,sign-off timing,+0.433,0,+0.105,8,,,,"design
 clock_tree_750,2026-12-24,abd104e,sign-off timing,+0.501,0,+0.105,10,0,,,"trial CTS_BUFFER_DISTANCE=750, single width, no mux bias: levels 11-15, skew core/scan 0.232/0.283 at sign-off; rejected"
 clock_tree_d80,2026-12-24,abd104e,sign-off timing,+0.520,0,+0.064,4,0,,,"trial CTS_CLUSTER_DIAMETER=80: 1501 buffers, levels 8-10, skew core/scan 0.144/0.177 at CTS, 0.307/0.307 at sign-off; rejected"
 clock_tree_designed,2026-12-24,bb7056f,sign-off timing,+0.690,0,+0.064,7,0,,,"kept: skew core/scan 0.122/0.167 at CTS, 0.231/0.231 at sign-off (1.0: 0.254/0.325), levels 10-14, 1776 core_clk buffers, clock power 11.23 mW (1.0: 12.59), outputs +2.380/+1.154; signoff --only timing,clocks,power: 9 passed"
-function_11,2026-12-24,834a464,function,,,,,,,,"gated RTL: lock, design, bench, coverage and mutants pass; bench 96/1680/24/14; coverage 99.824/99.527; mutants 29 of 30 (survivor 29, sequencer visit_start, listed in tb/pending) and 20 of 20; spine block proof passes on the gated stage (1,413 s) and fails on its bad input"
+function_11,2026-12-24,b6aa3a1,function,,,,,,,,"gated RTL: lock, design, bench, coverage and mutants pass; bench 96/1680/24/14; coverage 99.824/99.527; mutants 29 of 30 (survivor 29, sequencer visit_start, listed in tb/pending) and 20 of 20; spine block proof passes on the gated stage (1,413 s) and fails on its bad input"
