@@ -64,7 +64,7 @@ $(STAGE_DIR)/place.stamp: $(STAGE_DIR)/pdn.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/cts.stamp: $(STAGE_DIR)/place.odb FORCE
-	$(call content_stamp,$(STAGE_DIR)/place.odb $(SDC_FILES) flow/cts.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$(STAGE_DIR)/place.odb $(SDC_FILES) flow/cts.tcl flow/clock_balance.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/grt.stamp: $(STAGE_DIR)/cts.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/cts.odb $(SDC_FILES) flow/grt.tcl $(FROZEN_OUTLINE) $(FLOW_COMMON),)
