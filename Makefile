@@ -73,7 +73,7 @@ $(STAGE_DIR)/route.stamp: $(STAGE_DIR)/grt.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/grt.odb $(SDC_FILES) flow/route.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/route.odb FORCE
-	$(call content_stamp,$(STAGE_DIR)/route.odb $(SDC_FILES) flow/eco.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$(STAGE_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/clock_balance.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/eco_shift.stamp: $(STAGE_DIR)/eco.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)

@@ -317,11 +317,13 @@ proc buffer_network {net} {
 # builder treats a gate with one SRAM behind it like a register, so the
 # SRAM pin ends a gate's delay (about 0.2 ns at the slow corner) after the
 # registers. Candidates are buffer outputs of the same polarity within reach
-# that drive fewer than the fanout limit.
-proc hang_sram_gates {root_net middle sram_early sram_late reach fanout_limit} {
+# that drive fewer than the fanout limit. With outside_only set, a gate
+# whose SRAM pin already lies inside its bound stays where it is.
+proc hang_sram_gates {root_net middle sram_early sram_late reach fanout_limit {outside_only 0}} {
   set block [ord::get_db_block]
   set target [expr {$middle + ($sram_late - $sram_early) / 2.0}]
   set moved 0
+  set changed {}
   foreach gate [clock_gates] {
     set out [output_iterm $gate]
     if {$out eq "NULL"} {
@@ -336,6 +338,10 @@ proc hang_sram_gates {root_net middle sram_early sram_late reach fanout_limit} {
     set now [clock_polarity [get_pins "[$gate getName]/CLK"]]
     set pin_now [clock_polarity [get_pins "[[$sram getInst] getName]/[[$sram getMTerm] getName]"]]
     if {$now eq {} || $pin_now eq {}} {
+      continue
+    }
+    set offset [expr {[lindex $pin_now 0] - $middle}]
+    if {$outside_only && $offset >= -$sram_early && $offset <= $sram_late} {
       continue
     }
     set gate_delay [expr {[lindex $pin_now 0] - [lindex $now 0]}]
@@ -376,6 +382,7 @@ proc hang_sram_gates {root_net middle sram_early sram_late reach fanout_limit} {
       }
     }
     if {$best ne {}} {
+      lappend changed [$clk getNet] $best
       $clk disconnect
       $clk connect $best
       incr moved
@@ -383,6 +390,7 @@ proc hang_sram_gates {root_net middle sram_early sram_late reach fanout_limit} {
   }
   update_clock_wires
   step "$moved SRAM clock gates hung where their SRAM pin meets its bound"
+  return $changed
 }
 
 # Balance: in each round, walk down from the root to the highest nodes whose
@@ -391,8 +399,9 @@ proc hang_sram_gates {root_net middle sram_early sram_late reach fanout_limit} {
 # subtree is early by more than a buffer's delay, where early; a size larger
 # where late. A gate or mux steps through the buffer that drives it alone.
 # A step is kept only if it brings the sinks of the node's parent (or of the
-# node, below a large parent) closer into the window.
-proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late mux_bias} {
+# node, below a large parent) closer into the window, together with any
+# watched pins.
+proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late mux_bias {watched {}}} {
   global node_children node_sinks node_parent arrival_of span_of node_muxed
   set block [ord::get_db_block]
   set_test_mode 1
@@ -461,6 +470,9 @@ proc balance_tree {root_net rounds window pad_cell pad_min sram_early sram_late 
         if {[llength $wider] <= 600} {
           set judged $wider
         }
+      }
+      if {[llength $watched] > 0} {
+        set judged [lsort -unique [concat $judged $watched]]
       }
       set before 0.0
       foreach pin $judged {
