@@ -33,3 +33,4 @@ clock_tree_trial,2026-12-24,0e0030c,sign-off timing,+0.433,0,+0.105,8,,,,"design
 clock_tree_750,2026-12-24,abd104e,sign-off timing,+0.501,0,+0.105,10,0,,,"trial CTS_BUFFER_DISTANCE=750, single width, no mux bias: levels 11-15, skew core/scan 0.232/0.283 at sign-off; rejected"
 clock_tree_d80,2026-12-24,abd104e,sign-off timing,+0.520,0,+0.064,4,0,,,"trial CTS_CLUSTER_DIAMETER=80: 1501 buffers, levels 8-10, skew core/scan 0.144/0.177 at CTS, 0.307/0.307 at sign-off; rejected"
 clock_tree_designed,2026-12-24,bb7056f,sign-off timing,+0.690,0,+0.064,7,0,,,"kept: skew core/scan 0.122/0.167 at CTS, 0.231/0.231 at sign-off (1.0: 0.254/0.325), levels 10-14, 1776 core_clk buffers, clock power 11.23 mW (1.0: 12.59), outputs +2.380/+1.154; signoff --only timing,clocks,power: 9 passed"
+clock_skew_eco,2026-12-24,0ba19ae,sign-off timing,+0.127,0,+0.099,,0,,,"clock balance on the extracted routed tree ahead of the timing ECO: 27 tree cells resized, 0 added, 3 routes; skew core/scan 0.167/0.169 at sign-off (b6aa3a1: 0.266/0.266), smp/res/spi 0.071/0.056/0.116; setup and hold as b6aa3a1 (+0.127/+0.099); ECO stage 59 s (13 s)"
