@@ -173,11 +173,12 @@ set eco_hold_margin 0.05
 set eco_slew_margin 15
 set eco_cap_margin 10
 
-# Clock balance on the extracted wires ahead of the timing ECO: up to
-# eco_balance_rounds routes, each after eco_balance_steps rounds of steps,
-# until the skew of the shift topology is eco_balance_skew or less. The flow's
-# extraction put sinks 0.006 ns earlier to 0.024 ns later than sign-off's on
-# the first routed tree, so the skew kept here stays 0.03 ns under 0.22 ns.
+# Clock balance on the extracted wires, ahead of the timing ECO. It routes
+# up to eco_balance_rounds times, each after eco_balance_steps rounds of
+# steps, and stops once the shift topology's skew is eco_balance_skew or
+# less. The flow's extraction read each sink 0.006 ns earlier to 0.024 ns
+# later than sign-off's on the routed tree before the balance, so this stop
+# keeps 0.03 ns in hand under 0.22 ns.
 set eco_balance_rounds 3
 set eco_balance_steps 6
 set eco_balance_window 0.08
