@@ -64,7 +64,7 @@ $(STAGE_DIR)/place.stamp: $(STAGE_DIR)/pdn.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/cts.stamp: $(STAGE_DIR)/place.odb FORCE
-	$(call content_stamp,$(STAGE_DIR)/place.odb $(SDC_FILES) flow/cts.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$(STAGE_DIR)/place.odb $(SDC_FILES) flow/cts.tcl flow/clock_balance.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/grt.stamp: $(STAGE_DIR)/cts.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/cts.odb $(SDC_FILES) flow/grt.tcl $(FROZEN_OUTLINE) $(FLOW_COMMON),)
@@ -73,7 +73,7 @@ $(STAGE_DIR)/route.stamp: $(STAGE_DIR)/grt.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/grt.odb $(SDC_FILES) flow/route.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/route.odb FORCE
-	$(call content_stamp,$(STAGE_DIR)/route.odb $(SDC_FILES) flow/eco.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$(STAGE_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/clock_balance.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/eco_shift.stamp: $(STAGE_DIR)/eco.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)
