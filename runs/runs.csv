@@ -35,3 +35,4 @@ clock_tree_d80,2026-12-24,abd104e,sign-off timing,+0.520,0,+0.064,4,0,,,"trial C
 clock_tree_designed,2026-12-24,bb7056f,sign-off timing,+0.690,0,+0.064,7,0,,,"kept: skew core/scan 0.122/0.167 at CTS, 0.231/0.231 at sign-off (1.0: 0.254/0.325), levels 10-14, 1776 core_clk buffers, clock power 11.23 mW (1.0: 12.59), outputs +2.380/+1.154; signoff --only timing,clocks,power: 9 passed"
 function_11,2026-12-24,b6aa3a1,function,,,,,,,,"gated RTL: lock, design, bench, coverage and mutants pass; bench 96/1680/24/14; coverage 99.824/99.527; mutants 29 of 30 (survivor 29, sequencer visit_start, listed in tb/pending) and 20 of 20; spine block proof passes on the gated stage (1,413 s) and fails on its bad input"
 clock_skew_eco,2026-12-24,0ba19ae,sign-off timing,+0.127,0,+0.099,,0,,,"clock balance on the extracted routed tree ahead of the timing ECO: 27 tree cells resized, 0 added, 3 routes; skew core/scan 0.167/0.169 at sign-off (b6aa3a1: 0.266/0.266), smp/res/spi 0.071/0.056/0.116; setup and hold as b6aa3a1 (+0.127/+0.099); ECO stage 59 s (13 s)"
+signoff_11,2026-12-24,c8da1b4,signed off,+0.374,0,+0.099,5,0,851939,52190,"release 1.1 candidate: make signoff --record in the working tree: SIGNOFF PASS (29 passed), own checks, clock-skew (core 0.167, scan 0.168 ns), 14 view read-backs and reports pass; 26.03 mW, clock 6.98 mW; IR 0.322%/0.266%; record rewritten by intent"
