@@ -1,8 +1,105 @@
-Tarija-DDC release 1.0
-======================
+Tarija-DDC releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 draws less power at the same function, package, pads and
+testbench. It clocks each register group that holds its value between loads
+through its own gate, designs the clock tree, and sizes the outline again for
+the gated RTL. The testbench, its cases and the locked limits are those of
+release 1.0.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: 66 more clock gates behind ``ddc_clock_gate``, 113 in all, each
+  opened by its group's load strobe or its bus's valid, with ``scan_en`` on
+  its test input. The gated groups were chosen from the power of 1.0 by unit,
+  register group and clock branch (run record "Where the power of release
+  1.0 goes"); groups whose load comes on most cycles, and groups of fewer
+  than about 8 bits, keep their load multiplexers (specification, "Structure"
+  and "Size").
+* Clock tree: the three domain clock muxes stand at the root beside the
+  ``core_clk`` pad, each gate stands at its sinks, the buffer distance
+  (1,000 um), the cluster size and the trunk's layers come from the kit's
+  buffer and wire figures (specification, "Clock tree derivation"), the tree
+  is balanced by the project's own measure of skew after it is built, and
+  again on the extracted wires of the routed layout ahead of the timing ECO
+  (run records "Designed clock tree for release 1.1" and "Clock skew ECO on
+  the routed tree").
+* Outline: frozen again at 53% with the gated RTL, core 1,968.96 x
+  1,455.30 um and die 2,700 x 2,190 um; the pad ring, the pad list, the
+  hand-off views and the integration notes follow it.
+* The timing ECO repairs setup to 0.3 ns.
+* ``make power-breakdown`` and ``make clock-skew`` are new; ``make
+  signoff`` runs the skew check after its other own checks.
+
+Targets
+~~~~~~~
+
+The 1.1 column comes from the run ``signoff_11`` of commit ``c8da1b4``
+(``make signoff SIGNOFF_ARGS=--record``), the 1.0 column from the run
+``release_make`` of commit ``6d26c26``, and the 1.0 skew from the clock
+report of the rebuilt 1.0 layout with the sign-off extraction (run
+``power_breakdown``).
+
+===========================================  =================  =================  =================
+target                                       goal or limit      1.0                1.1
+===========================================  =================  =================  =================
+power at the workload, typical corner        38.0 mW            44.98 mW           26.03 mW
+clock power at the workload                  9.0 mW             12.57 mW           6.98 mW
+skew, slow corner, ``core_clk``              0.25 ns            0.254 ns           0.167 ns
+skew, slow corner, ``scan_clk`` (shift)      0.25 ns            0.325 ns           0.168 ns
+skew, slow corner, other clocks              0.25 ns            0.155-0.228 ns     0.056-0.116 ns
+sign-off command                             SIGNOFF PASS       PASS, 29 checks    PASS, 29 checks
+setup, slow corner, functional / shift       0 ns               +0.763 / +0.882    +0.374 / +0.964
+hold, fast corner, functional / shift        0 ns               +0.096 / +0.072    +0.099 / +0.099
+results outputs, setup / hold                0 ns               +1.978 / +1.220    +2.149 / +1.234
+records drained in real time                 96                 96                 96
+busy / switch idle / update cycles           1,680 / 24 / 16    1,680 / 24 / 14    1,680 / 24 / 14
+scan chains, spread and flush                5%                 0.1%, flush        0.1%, flush
+four-state reset                             none unknown       none               none
+static IR drop, VDD / VSS                    3%                 0.511 / 0.502%     0.322 / 0.266%
+electromigration at 125 C, worst grid        100%               36%                34%
+DRC, LVS                                     0                  0, 0               0, 0
+utilization, routed                          53%                53.3%              53.9%
+die                                          5,940,000 um2      5,940,000 um2      5,913,000 um2
+standard cells at synthesis                  about 31,000       42,453             41,351
+===========================================  =================  =================  =================
+
+Figures re-recorded by intent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff_11`` rewrote ``runs/signoff.csv`` where 1.1 moved a figure by
+intent: power (44.98 to 26.03 mW) by the register gating and the tree; the
+die and core areas (5,940,000 to 5,913,000 um2, 2,880,310 to 2,865,430 um2)
+by the new outline; the synthesized cells (42,493 to 41,391), the timed and
+excepted endpoints (46,905 to 47,289 and 25,594 to 25,754, the new gates'
+enable pins) and the cell area (851,318 to 851,939 um2) by the gated RTL;
+the setup slack (+0.763 to +0.374 ns) and the hold slack (+0.072 to +0.099
+ns) by the balanced tree and the new layout; and the wire length (3.504 to
+3.534 m).
+
+Open items
+~~~~~~~~~~
+
+* Global route ends with 5 tracks over the adjusted capacity at first route,
+  as in 1.0, and up to 12 during repair, all at the corners of the west SRAM
+  column and with free tracks. Detailed routing is clean.
+* Mutant 29 of the new draw survives the locked bench and is not proved
+  equivalent (``tb/pending``, and ``tb/README.rst``, "Mutants").
+* Lane 2's two SRAM clock pins arrive up to 0.019 ns past the bound that the
+  clock tree gives them; their read paths are met.
+* Setup slack is half of 1.0's, on the register file's read path into the
+  SPI read register.
+* The items of 1.0 below that are not named as closed here stay open.
+
+Release 1.0
+-----------
 
 Release commit
---------------
+~~~~~~~~~~~~~~
 
 Release 1.0 is commit ``6d26c26`` ("Release 1.0: release notes, README
 with the release section, the floorplan picture and the figures of the
@@ -11,7 +108,7 @@ head's sign-off run"), signed off by the runs ``release_make`` and
 documents only; no RTL, constraint, flow or configuration file differs.
 
 What it contains
-----------------
+~~~~~~~~~~~~~~~~
 
 * The RTL of ``ddc_chip`` at four lanes, frozen at commit ``9d28a25``, with
   the specification (``doc/plan.rst``), the interface
@@ -43,7 +140,7 @@ Views, reports, netlists, parasitics and the GDS are built, never
 committed.
 
 Chip figures
-------------
+~~~~~~~~~~~~
 
 From the release run ``release_make``, whose figures equal those of
 ``signoff_head``:
@@ -64,7 +161,7 @@ power at the workload, typical corner       44.98 mW
 ==========================================  ==========================================
 
 How it was signed off
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The machine's ``signoff`` command is the sign-off; only its SIGNOFF PASS
 signs the chip off. Both runs used one clean clone of ``6d26c26``, built
@@ -101,7 +198,7 @@ figures where the narrow via stacks had moved them by intent (run record
 "Sign-off of the head").
 
 Checks left out, and why
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The kit's extra DRC rules (``[decks] extra_rules = false``), which run on
   one core and which a release of this size leaves out. The main rules and
@@ -133,7 +230,7 @@ Checks left out, and why
   bench exercises.
 
 Mutants
--------
+~~~~~~~
 
 The sign-off draw catches 29 of 30 mutants and 20 of 20 in control logic.
 The one survivor, mutant 22, removes the reset of the spine's round-bus
@@ -144,7 +241,7 @@ mutant 92, is caught by the bench run ``first_round`` (run record "Mutant
 survivors").
 
 Open items
-----------
+~~~~~~~~~~
 
 The sign-off command lists nothing as pending. The project keeps these
 open:

@@ -207,3 +207,39 @@ What is open
 - Not run: the rest of sign-off (DRC, LVS, function, equivalence, IR, the
   record check, whose recorded setup figure moves), the typical corner, and
   shift-mode power.
+
+On the gated RTL of release 1.1
+-------------------------------
+
+The same tree, with the clock balance on the routed wires that the ECO stage
+now adds (run record "Clock skew ECO on the routed tree"), was built on the
+gated RTL (113 clock gates) and the new outline, and signed off in the run
+``signoff_11`` of commit ``c8da1b4``. The clock report of that layout with
+the sign-off extraction and the workload's power, against release 1.0's own
+layout read the same way (run ``power_breakdown``):
+
+==============================================  ===================  ===================
+figure                                          1.0 (``6d26c26``)    1.1 (``c8da1b4``)
+==============================================  ===================  ===================
+core_clk skew slow / fast                       0.254 / 0.108 ns     0.167 / 0.134 ns
+smp_clk skew slow / fast                        0.228 / 0.058 ns     0.071 / 0.033 ns
+res_clk skew slow / fast                        0.159 / 0.030 ns     0.056 / 0.024 ns
+spi_sclk skew slow / fast                       0.155 / 0.045 ns     0.116 / 0.040 ns
+scan_clk skew slow / fast (shift mode)          0.325 / 0.111 ns     0.168 / 0.143 ns
+core_clk insertion, slow                        2.512-2.766 ns       2.251-2.418 ns
+res_clk insertion, slow                         2.270-2.430 ns       1.960-2.015 ns
+core_clk levels                                 15-18                10-14
+core_clk buffers                                1,967                2,346
+buffers of every clock in shift mode            2,132                2,476
+ungated core_clk sinks                          2,982                520
+clock power at the workload                     12.57 mW             6.98 mW
+setup, slow corner (sign-off)                   +0.763 ns            +0.374 ns
+hold, fast corner, functional / shift           +0.096 / +0.072 ns   +0.099 / +0.099 ns
+results outputs, setup / hold                   +1.978 / +1.220 ns   +2.149 / +1.234 ns
+global route overflow at first route            5 tracks             5 tracks
+==============================================  ===================  ===================
+
+The tree has more buffers than 1.0's, because each of the 66 new gates
+drives a subtree of its own, but most of them stand still at the workload,
+so the clock power fell by 44%. The tree is kept: it signs off, and every
+clock is within the 0.25 ns goal with 0.08 ns to spare.

@@ -15,9 +15,55 @@ early-minus-late residual back into each channel's model. The core clock is
 
 The picture shows the floorplan of the routed chip with its wires hidden
 (`make floorplan-picture`); `doc/layout.png` shows the same chip with its
-wires (`make picture`). Both are drawn from the layout of release 1.0, which
-the flow rebuilds byte-identical from a clean checkout. The RTL is frozen at commit `9d28a25`, and the specification
+wires (`make picture`). Both are drawn from the layout of release 1.1. The
+RTL of release 1.1 is frozen at commit `bdfd3d8`, and the specification
 (`doc/plan.rst`) gives the outline frozen with it.
+
+## Release 1.1
+
+Release 1.1 recovers power at the same function, package and pads. Each
+register group that holds its value between loads is clocked through its
+own gate in place of its load multiplexers (113 clock gates against 47), the
+clock tree is designed (the domain muxes at the root beside the `core_clk`
+pad, each gate at its sinks, a balance by the project's own skew measure
+after the tree and again on the extracted routed wires), and the outline is
+sized again for the gated RTL. The power at the workload fell from 44.98 mW
+to 26.03 mW and the clock power from 12.57 mW to 6.98 mW, and every clock's
+skew is 0.168 ns or less. The release notes (`doc/release.rst`) give the
+release commit, its sign-off runs, the checks left out and every open item.
+
+Every 1.1 figure below comes from the run `signoff_11` of commit `c8da1b4`
+(`make signoff SIGNOFF_ARGS=--record`, SIGNOFF PASS with 29 checks passed,
+and every own check, view and report passed), unless its row names another
+run. The 1.0 figures come from the run `release_make` of commit `6d26c26`.
+The run table is `runs/runs.csv`, and `runs/signoff.csv` holds the main
+figures as `signoff_11` recorded them.
+
+| target | specification or goal | 1.0 (`release_make`, `6d26c26`) | 1.1 (`signoff_11`, `c8da1b4`) | status |
+|---|---|---|---|---|
+| power at the workload, typical corner | 38.0 mW or less (goal of 1.1) | 44.98 mW | 26.03 mW | met |
+| clock power at the workload | 9.0 mW or less (goal of 1.1) | 12.57 mW | 6.98 mW | met |
+| skew of every clock, slow corner, both modes (`make clock-skew`) | 0.25 ns or less (goal of 1.1) | `core_clk` 0.254, `scan_clk` 0.325, others 0.155 to 0.228 ns (run `power_breakdown`) | `core_clk` 0.167, `scan_clk` 0.168, `smp_clk` 0.071, `res_clk` 0.056, `spi_sclk` 0.116 ns | met |
+| sign-off command, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | met |
+| core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.763 ns (shift +0.882 ns) | +0.374 ns (shift +0.964 ns) | met |
+| hold at slow and fast corners | 0 or better, 50 ps uncertainty | +0.096 ns functional, +0.072 ns shift | +0.099 ns functional, +0.099 ns shift | met |
+| results outputs into 10 pF | valid within 12 ns, held 2 ns | setup +1.978 ns, hold +1.220 ns | setup +2.149 ns, hold +1.234 ns | met |
+| real-time drain, records in 40,000 core cycles | 96 or more | 96 | 96 | met |
+| busy span of a round, idle at a switch, dump-to-update latency | 1,680 / 24 / 16 cycles or less | 1,680 / 24 / 14 | 1,680 / 24 / 14 | met |
+| standard cells | first estimate about 31,000 (specification, Size) | 42,453 at synthesis | 41,351 at synthesis (41,391 with the signal pads, as sign-off counts) | reported |
+| utilization over the area left by SRAMs, halos and notch | 53% | 53.3% routed | 53.9% routed | met |
+| L-shaped core with the northeast third empty, outline frozen with the RTL | notch free; die at most 5,940,000 um2 | core 1,968.96 x 1,462.86 um, die 2,700 x 2,200 um | core 1,968.96 x 1,455.30 um, notch 656.64 x 487.62 um, die 2,700 x 2,190 um, each equal to the frozen figures | met |
+| signals on Metal1 to Metal5, grid on TopMetal1 and 2 | as stated | as stated | as stated (floorplan check, sign-off routing) | met |
+| static IR drop per rail | 3% | 0.511% VDD, 0.502% VSS | 0.322% VDD, 0.266% VSS | met |
+| DC electromigration at 125 C (limits scaled by an estimate, factor 0.50) | within limits | worst 36% grid, 52% cell pins | worst 34% grid, 9% vias, 6% pads, 36% cell pins | met |
+| router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | met |
+| global route | no overflow | 5 tracks at first route, 8 after repair | 5 tracks at first route, 12 during repair, none left for detailed routing | open |
+| scan: four chains within 5%, flushed | 5% | 1,649/1,648/1,648/1,648 | 1,651/1,650/1,650/1,650, all four flush in 1,650 cycles | met |
+| four-state reset, no control output unknown | none unknown | none | none, on the RTL and the routed netlist | met |
+| equivalence of the routed netlist to the RTL | proved | proved | proved (sign-off, views' netlist) | met |
+| hand-off views read back | 14 checks | 14 passed | 14 passed | met |
+| coverage | 90% lines and branches | 99.8% / 99.5% | 99.8% / 99.5% | met |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; survivor 29 open (tb/README.rst) | met |
 
 ## Release 1.0
 
@@ -32,79 +78,54 @@ give its contents, the verdict lines, the checks left out and every open
 item. The hand-off views and reports are built by `make views` and
 `make reports` and never committed; the integration notes
 (`doc/integration.rst`) describe them, the pads, the board timing, the
-power-up and reset sequence and test mode.
-
-## Targets and results
-
-Unless its row names another run, every figure below comes from the
-release run `release_make` of commit `6d26c26` (run record "Release 1.0
-sign-off runs" in `runs/`), whose figures equal those of the run
-`signoff_head` of commit `f0d0bda`. The run table is `runs/runs.csv`.
-`runs/signoff.csv` holds the main figures as `signoff_head` recorded them
-with `--record`, and the release runs were held to it.
-
-| target | specification | measured | status |
-|---|---|---|---|
-| sign-off command, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, and under the release bars (run `release_bar`) | met |
-| core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.763 ns (shift mode +0.882 ns at 40 ns) | met |
-| hold at slow and fast corners | 0 or better, 50 ps uncertainty | +0.096 ns functional, +0.072 ns shift, at the fast corner | met |
-| results outputs into 10 pF | valid within 12 ns, held 2 ns | output setup +1.978 ns (slow corner), output hold +1.220 ns (fast corner) | met |
-| real-time drain, records in 40,000 core cycles | 96 or more | 96 | met |
-| busy span of a round | 1,680 cycles or less | 1,680 | met |
-| idle at a channel switch | 24 cycles or less | 24 | met |
-| dump-to-update latency | 16 cycles or less | 14 | met |
-| standard cells | first estimate about 31,000, corrected to 42,453 at synthesis (specification, Size; run `cell_count` of `3113855`) | 42,453 at synthesis (42,493 with the 40 signal pads, as sign-off counts), 51,999 placed with tree, repair and fillers | met |
-| utilization over the area left by SRAMs, halos and notch | 53% | 53.3% routed | met |
-| L-shaped core with the northeast third empty, outline frozen with the RTL | notch free of cells, wires, straps; die at most 5,940,000 um2 | core 1,968.96 x 1,462.86 um, notch 656.64 x 487.62 um, die 2,700 x 2,200 um, each equal to the frozen figures (floorplan check) | met |
-| signals on Metal1 to Metal5, grid on TopMetal1 and 2 | as stated | as stated (floorplan check, sign-off routing) | met |
-| static IR drop per rail | 3% | 0.511% VDD, 0.502% VSS | met |
-| DC electromigration, grid, pad connections and cell pins | within the LEF's limits scaled to 125 C (an estimate, factor 0.50) | worst 36% grid (VSS Metal1 rail), vias 15%, pad connections 10%, cell pin metal 52% | met |
-| router violations, DRC, LVS | none | 0, 0, 0 | met |
-| global route | no overflow | 5 tracks over the adjusted capacity at first route, 8 after repair, all with free tracks (107 before; run `grt_overflow` of `66fbb19`) | open |
-| flow timer against sign-off | within 50 ps or 2% of the period | within 48 ps (run `timer_correlation` of `2bee008`, on the layout of `c89c6d7`) | met |
-| scan: four chains balanced within 5% | 5% | 1,649/1,648/1,648/1,648, all four flush | met |
-| four-state reset, no control output unknown | none unknown | none, on the RTL and the routed netlist | met |
-| equivalence of the routed netlist to the RTL | proved | proved (sign-off, `make equiv`, and the views' netlist) | met |
-| hand-off views read back | 14 checks | 14 passed; SPEF timing equal to sign-off's, models within 16.5 ps of flat port timing | met |
-| coverage | 90% lines and branches | 99.8% lines, 99.5% branches | met |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30 (the survivor proved equivalent), 20 of 20 | met |
-| power at the workload | about 60 mW (plan's estimate) | 44.98 mW at the typical corner, clock 12.57 mW | reported |
+power-up and reset sequence and test mode. A clean checkout of `6d26c26`
+still rebuilds the release's routed layout byte-identical (run
+`power_breakdown`).
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review
-table with results and the review of the widened spine
-(`doc/design_review.rst`), the integration notes with the pad list, the
-board timing, reset, clocks, test mode and the hand-off views and reports
+Closed: the specification (`doc/plan.rst`, with the register gating, the
+clock tree derivation and the size table of 1.1), the interface
+(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
+integration notes with the pad list, the board timing, reset, clocks, test
+mode with each chain's shift length, and the hand-off views and reports
 (`doc/integration.rst`), the bit-exact reference model and its generated
-cases, the RTL at four lanes, frozen, the self-checking testbench with the
-mutant survivors answered, constraints by mode, and the flow from synthesis
-through scan, floorplan, power grid, placement, clock trees, routing, the
-timing ECOs of both modes and the GDS with seal ring and fill, on an outline
-frozen with the RTL. The flow's timer agrees with sign-off's within 48 ps.
+cases, the gated RTL at four lanes, frozen, the locked self-checking
+testbench, constraints by mode, and the flow from synthesis through scan,
+floorplan, power grid, placement, the designed clock tree, routing, the
+clock balance and timing ECOs of both modes and the GDS with seal ring and
+fill, on an outline frozen with the RTL. The power breakdown of 1.0 that
+chose the gated groups is the run record "Where the power of release 1.0
+goes".
 
 Open:
 
-- Global route ends with 5 tracks over the adjusted capacity (8 after
-  repair) at the corners of the west SRAM column, down from 107, after
-  three attempts; detailed routing is clean (run record "Global-route
-  overflow in the spine").
-- The clock tree is 14 to 18 buffer levels deep, with 0.505 ns of skew on
-  `core_clk` at the slow corner; a designed trunk was tried and not kept
-  (run record "Clock tree of the signed-off layout", run `clock_tree` of
-  `c89c6d7`).
+- Global route ends with 5 tracks over the adjusted capacity at first route
+  at the corners of the west SRAM column, as in 1.0, and up to 12 during
+  repair, all with free tracks; detailed routing is clean (run record
+  "Global-route overflow in the spine").
+- Mutant 29 of the new draw (the lane sequencer's visit start with
+  `has_next && next_enabled` tied high) survives the locked bench and is
+  not proved equivalent; it stands in `tb/pending` (tb/README.rst,
+  "Mutants").
+- Two of the ten SRAM clock pins (lane 2's) arrive up to 0.019 ns later than
+  the bound that the clock tree sets them, with their read paths still met
+  (run record "Clock skew ECO on the routed tree").
+- Setup slack is +0.374 ns against +0.763 ns in 1.0: the balanced tree gives
+  the register file's read path into the SPI read register none of the
+  skew that 1.0's tree had spent on it.
 - The electromigration limits at 125 C are an estimate by Black's
   equation, since the kit gives no derating.
 - The timing models of the hand-off views are written in functional mode
   only, and carry arcs on the scan inputs that are false in that mode
   (integration notes, "Hand-off views").
 - Lane 2's band is rounded down to whole rows and its region is fuller than
-  the others (design review, T2), left for a next outline.
+  the others (design review, T2).
 
 Noted and not acted on: the kit's extra DRC rules are left out, as a release
-of this size does; a stricter copy of the kit's antenna deck, run outside
-the flow on the GDS of `f0d0bda` (the release's layout), found no marker; the south band and the
-area between the FIFO and lane 3 are lightly used.
+of this size does; the stricter copy of the kit's antenna deck was run on
+the layout of 1.0 only; the south band and the area between the FIFO and
+lane 3 are lightly used.
 
 ## Using the repository
 
@@ -130,7 +151,9 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make picture`, `make floorplan-picture` | the layout pictures `doc/layout.png` and `doc/floorplan.png` |
 | `make correlate` | the flow's timer on a routed database against a sign-off run |
 | `make clock-report`, `make clock-report-signoff` | the clock tree by clock and branch: levels, buffers, insertion delay, skew and power |
-| `make proof-spine-block` | the proof that mutant 22 is equivalent (about 15 minutes on one thread) |
+| `make clock-skew` | the clock report of the signed-off layout, failing where a clock's skew at the slow corner exceeds 0.25 ns |
+| `make power-breakdown` | power by unit and register group from a sign-off run's per-instance power and activity |
+| `make proof-spine-block` | the proof that mutant 22 of 1.0's draw is equivalent (about 25 minutes on one thread) |
 | `make early` | early sign-off of the constraints on the placed design |
 | `make signoff` | every stage from a clean checkout to the GDS, the sign-off command, then the checks above |
 
