@@ -286,3 +286,127 @@ the fast corner for hold.
      - Sign-off static IR drop, and the floorplan check of the notch.
      - passed: 4.50 mV (0.375%) on each rail, notch free of cells, wires and
        straps
+
+Review of release 1.1
+---------------------
+
+Release 1.1 adds 66 clock gates (113 ``ddc_clock_gate`` instances in all),
+so that a register group that holds its value between loads is clocked
+through a gate of its own in place of its load multiplexer. It also builds a
+designed clock tree with the three domain muxes at the root beside the
+``core_clk`` pad and a second balance on the routed wires, and freezes a new
+outline with a die of 2,700 x 2,190 um. A fourth review worked the RTL
+change against release 1.0 (commit ``1dbc447``), the clock tree and ECO
+scripts and the constraints against the requirements and the specification,
+and read the sign-off reports of run ``signoff_11`` (commit ``c8da1b4``). It
+found one minor fault, in the specification's figures, and no fault in the
+design. The figures are sign-off's, at the slow corner for setup and the
+fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - U1
+     - The specification's section "Clock tree derivation" (paragraph
+       "Results outputs") gives a ``res_clk`` insertion of 1.72 to 1.82 ns
+       and an output setup slack of +2.38 ns. These are the figures of the
+       designed tree on release 1.0's RTL (commit ``bb7056f``). On the
+       release candidate the insertion is 1.960 to 2.015 ns and the slack
+       +2.149 ns, so the outputs are valid 9.85 ns after the clock.
+     - minor
+     - The paragraph should give the figures of ``signoff_11``. The
+       12 ns budget still holds with 2.1 ns to spare, so the layout needs
+       no change.
+     - Sign-off output setup and hold of the results port, and the
+       release 1.1 table of the run record "Designed clock tree for
+       release 1.1".
+     - open
+   * - U2
+     - A gate's enable could change while its clock is high, or arrive
+       late now that each gate is placed at its sinks, low in the tree.
+     - none
+     - None needed. The cell latches the enable while its clock is low,
+       and every enable is timed as a gating check in both modes.
+     - Sign-off setup and hold of the 113 gates' enable pins (226 checks).
+     - passed: worst setup +0.888 ns at the SPI read gate, worst hold
+       +0.319 ns at lane 1's window SRAM gate
+   * - U3
+     - A gated copy could differ from the free-running copy of release 1.0
+       where it is read. Cases worked: the lane host's read answer uses
+       ``request_half`` two cycles after the request is served, a channel
+       target loads while a commit waits, the loop unit's update fields
+       load in step 7, and the spine and lane entry fields are read in the
+       cycle after their valid.
+     - none
+     - None needed. The register file holds a request until it sees done,
+       a target loads only while its channel is not pending and is read
+       only while it is, and the loop pipeline is clocked in every step
+       from the dump to step 6.
+     - Every bench run on the RTL and, from four start states, on the
+       synthesized and routed netlists, the lane assertion that a served
+       commit finds its target gate open, and the mutants (20 of 20 in
+       control logic).
+     - passed (``signoff_11``)
+   * - U4
+     - The SRAM read data registers load only in the cycle after a read,
+       so they would hold a stale word if the macro output also changed on
+       a write.
+     - none
+     - None needed. The wrappers drive ``A_REN`` low in a write, and the
+       macro changes its output only on a read (write-through needs
+       ``A_REN`` high), so from the first read on the gated register
+       equals the free-running one.
+     - ``workload`` and ``commit_phases`` runs, with state writes and reads
+       interleaved, and the gate-level runs of the bench.
+     - passed (``signoff_11``)
+   * - U5
+     - A gate could stop scan shift or an asynchronous reset, and shift
+       could lose hold between gated and free branches. Registers without a
+       reset (the loop pipeline, the FIFO data register) now load only
+       behind their gates.
+     - none
+     - None needed. ``scan_en`` opens every gate, the gates act on clocks
+       only, and the unreset registers are unknown only until their first
+       load, which comes before the valid that qualifies them.
+     - Scan flush of the routed netlist, shift-mode hold, recovery at the
+       gated flip-flops, and the four-state reset check on the RTL and the
+       routed netlist.
+     - passed: four chains of 1,650 flush, scan data hold +0.128 ns,
+       recovery +1.285 ns, no unknown output after reset
+   * - U6
+     - With the muxes at the root, ``res_clk`` runs from the east pad to
+       the root and back before it reaches the byte sender, and
+       ``smp_clk`` from the north pad, so the insertion is paid from the
+       results port's 12 ns and moves the sample inputs' hold.
+     - none
+     - None needed beyond U1.
+     - Sign-off port timing of the results and sample ports.
+     - passed: outputs setup +2.149 ns and hold +1.234 ns against 2 ns,
+       sample inputs hold +1.478 ns at the slow corner
+   * - U7
+     - The window, round and update bus fields now load on gated clocks,
+       so a lane in reset or with its datapath clock stopped could block
+       the bus for the others (review S2).
+     - none
+     - None needed. Each entry gate is opened by its bus's valid alone,
+       which stays on the free clock, and no lane state or lane reset bit
+       reaches it.
+     - ``reset_each`` run, with each lane held in reset in mid-traffic.
+     - passed (``signoff_11``)
+   * - U8
+     - The new outline could miss the utilization target or let the FIFO
+       halo reach the notch.
+     - none
+     - None needed. The routed utilization is 53.9% against 53% with a
+       2-point band, and the FIFO halo ends 1.79 um below the notch.
+     - Floorplan check of the routed design (notch box and utilization)
+       and the sign-off goal on die area (5,913,000 um2 against
+       5,940,000 um2).
+     - passed (``signoff_11``)
