@@ -321,13 +321,13 @@ fast corner for hold.
        release candidate the insertion is 1.960 to 2.015 ns and the slack
        +2.149 ns, so the outputs are valid 9.85 ns after the clock.
      - minor
-     - The paragraph should give the figures of ``signoff_11``. The
+     - The paragraph now gives the figures of ``signoff_11``. The
        12 ns budget still holds with 2.1 ns to spare, so the layout needs
        no change.
      - Sign-off output setup and hold of the results port, and the
        release 1.1 table of the run record "Designed clock tree for
        release 1.1".
-     - open
+     - closed
    * - U2
      - A gate's enable could change while its clock is high, or arrive
        late now that each gate is placed at its sinks, low in the tree.

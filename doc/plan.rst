@@ -390,17 +390,22 @@ SRAM behind it as a register, so the SRAM pin ended a gate's delay (about
 its own clock's buffer network, within 300 um and under the fanout limit,
 whose arrival puts the SRAM pin nearest the middle of its bound, and the
 balance then moves the pin toward its bound where a driver size allows.
-On the frozen netlist 2 of the 10 SRAM pins end inside the bound and the
-rest up to 0.05 ns late against it; the read paths kept 0.78 to 1.19 ns of
-slack at sign-off, against 0.86 to 1.13 ns on release 1.0.
+On the gated RTL of release 1.1, after the clock balance on the routed
+wires, lane 2's two SRAM pins arrive 0.006 and 0.019 ns after the middle,
+past the bound's late edge at -0.02 ns, because no tap within reach of their
+gates arrives earlier; the other eight pins end inside the bound (run record
+"Clock skew ECO on the routed tree"). Every SRAM read path is met at
+sign-off, where the worst setup path of the chip keeps +0.374 ns (run
+``signoff_11``).
 
 Results outputs. The res domain's tree starts at its mux at the root, so in
 functional mode ``res_clk`` crosses from the east pad to the root and back,
 and its insertion delay is paid from the outputs' 12 ns budget. The domain
 is small (115 sinks) and the tree below its mux short, so the insertion is
-1.72 to 1.82 ns at the slow corner after sign-off extraction, against 2.27
-to 2.43 ns on release 1.0, and the outputs' setup slack rose from +1.98 to
-+2.38 ns (run record "Designed clock tree for release 1.1").
+1.96 to 2.02 ns at the slow corner after sign-off extraction on release 1.1,
+against 2.27 to 2.43 ns on release 1.0, and the outputs' setup slack rose
+from +1.98 to +2.15 ns (run ``signoff_11``; run record "Designed clock tree
+for release 1.1").
 
 Test
 ----
