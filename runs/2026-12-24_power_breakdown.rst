@@ -37,13 +37,13 @@ its data does, because the clock pin's internal power dominates. Behind a
 closed gate the same flip-flop costs about 0.5 uW. Data changes little:
 most groups change less than one bit in ten per cycle.
 
-=========================================  =====  ========  =========
-clock of the register                      bits   mW        uW a bit
-=========================================  =====  ========  =========
-ungated, core_clk from the pad             2,981  16.14     5.4
-lane datapath gates (on while a lane runs) 1,848  8.73      4.7
-other gates, muxes and the FIFO            1,764  0.91      0.5
-=========================================  =====  ========  =========
+============================================  =====  ========  =========
+clock of the register                         bits   mW        uW a bit
+============================================  =====  ========  =========
+ungated, core_clk from the pad                2,981  16.14     5.4
+lane datapath gates (on while a lane runs)    1,848  8.73      4.7
+other gates, muxes and the FIFO               1,764  0.91      0.5
+============================================  =====  ========  =========
 
 Of the ungated registers, 2,593 bits sit in groups of 8 bits or more whose
 bits change on fewer than one cycle in ten (13.91 mW), and 1,831 of them on
