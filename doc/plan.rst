@@ -531,7 +531,7 @@ register file               1,903          1,814          26,122
 results path                729            734            14,663
 capture                     454            346            13,875
 SPI port                    367            366            9,310
-clocks, resets and spine   34             37             922
+clocks, resets and spine    34             37             922
 top level                   547            555            19,784
 total                       42,453         41,351         654,646
 ==========================  =============  =============  ===========
