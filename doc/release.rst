@@ -95,6 +95,23 @@ Open items
   SPI read register.
 * The items of 1.0 below that are not named as closed here stay open.
 
+Notes
+~~~~~
+
+* The skew goal is judged on the project's clock report (``make
+  clock-skew``), which reads each clock pin's rising arrival at the slow
+  corner. The sign-off command's own figure ``clock_skew_ns`` reads 0.766 ns
+  on the same layout. It reads the falling-edge register ``spi_miso`` at
+  2.805 ns, where the clock report reads that pin's rising arrival at
+  2.302 ns. How the rest of the two figures' difference arises was not
+  traced. The command's port skew check passes on every port.
+* The window reader's word queue (1.29 mW at 1.0) stays ungated, because
+  its enable needs the carry of a 25-bit adder, which would reach its gate
+  late.
+* The SRAM input hold at the fast corner is +0.099 ns on the FIFO's
+  ``B_ADDR[2]``, against the 0.1 ns margin that the flow aims at for SRAM
+  inputs (+0.096 ns in 1.0). Sign-off hold is met.
+
 Release 1.0
 -----------
 
