@@ -4,6 +4,23 @@ Tarija-DDC releases
 Release 1.1
 -----------
 
+Release 1.1 is commit ``fcc0d19`` ("Release 1.1: register clock gating,
+designed clock tree, new outline"), signed off by two runs on clean clones
+of it (run record "Release 1.1 sign-off runs"):
+
+* ``release_make_11``: ``make signoff`` rebuilt the chip from the RTL to the
+  filled GDS, and the sign-off command ended with SIGNOFF PASS (29 checks,
+  the record and goals checks included); the project's own checks, the
+  clock skew check, the 14 read-back checks of the hand-off views and the
+  hand-off reports passed.
+* ``release_bar_11``: ``signoff run signoff/ddc_chip.toml --release`` ended
+  with SIGNOFF PASS, with nothing open.
+
+Both routed layouts were byte-identical to that of ``signoff_11``, whose
+figures the tables below give. The commits after ``fcc0d19`` add run
+records and correct documents only; no RTL, constraint, flow or
+configuration file differs.
+
 Release 1.1 draws less power at the same function, package, pads and
 testbench. It clocks each register group that holds its value between loads
 through its own gate, designs the clock tree, and sizes the outline again for

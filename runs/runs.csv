@@ -36,3 +36,5 @@ clock_tree_designed,2026-12-24,bb7056f,sign-off timing,+0.690,0,+0.064,7,0,,,"ke
 function_11,2026-12-24,b6aa3a1,function,,,,,,,,"gated RTL: lock, design, bench, coverage and mutants pass; bench 96/1680/24/14; coverage 99.824/99.527; mutants 29 of 30 (survivor 29, sequencer visit_start, listed in tb/pending) and 20 of 20; spine block proof passes on the gated stage (1,413 s) and fails on its bad input"
 clock_skew_eco,2026-12-24,0ba19ae,sign-off timing,+0.127,0,+0.099,,0,,,"clock balance on the extracted routed tree ahead of the timing ECO: 27 tree cells resized, 0 added, 3 routes; skew core/scan 0.167/0.169 at sign-off (b6aa3a1: 0.266/0.266), smp/res/spi 0.071/0.056/0.116; setup and hold as b6aa3a1 (+0.127/+0.099); ECO stage 59 s (13 s)"
 signoff_11,2026-12-24,c8da1b4,signed off,+0.374,0,+0.099,5,0,851939,52190,"release 1.1 candidate: make signoff --record in the working tree: SIGNOFF PASS (29 passed), own checks, clock-skew (core 0.167, scan 0.168 ns), 14 view read-backs and reports pass; 26.03 mW, clock 6.98 mW; IR 0.322%/0.266%; record rewritten by intent"
+release_make_11,2026-12-24,fcc0d19,signed off,+0.374,0,+0.099,5,0,851939,52190,"release 1.1: make signoff on a clean clone: SIGNOFF PASS (29 passed, record and goals included), own checks, clock-skew (0.168 ns at most), 14 view read-backs and reports pass; DEF identical to signoff_11; 66 min beside release_bar_11"
+release_bar_11,2026-12-24,fcc0d19,signed off,+0.374,0,+0.099,5,0,851939,52190,"release 1.1: signoff run --release on a second clean clone: SIGNOFF PASS (29 passed), nothing open; 58 min with the flow"

@@ -29,8 +29,16 @@ pad, each gate at its sinks, a balance by the project's own skew measure
 after the tree and again on the extracted routed wires), and the outline is
 sized again for the gated RTL. The power at the workload fell from 44.98 mW
 to 26.03 mW and the clock power from 12.57 mW to 6.98 mW, and every clock's
-skew is 0.168 ns or less. The release notes (`doc/release.rst`) give the
-release commit, its sign-off runs, the checks left out and every open item.
+skew is 0.168 ns or less.
+
+Release 1.1 is commit `fcc0d19`, and it is signed off: on a clean clone of
+that commit, `make signoff` ended with SIGNOFF PASS (29 checks, the record
+and goals checks included) and every own check, the clock skew check, the
+view read-backs and the reports passed (run `release_make_11`), and on a
+second clean clone `signoff run signoff/ddc_chip.toml --release` ended with
+SIGNOFF PASS with nothing open (run `release_bar_11`). Both layouts were
+byte-identical to that of `signoff_11`. The release notes (`doc/release.rst`)
+give the verdict lines, the checks left out and every open item.
 
 Every 1.1 figure below comes from the run `signoff_11` of commit `c8da1b4`
 (`make signoff SIGNOFF_ARGS=--record`, SIGNOFF PASS with 29 checks passed,
