@@ -242,9 +242,9 @@ cleared by writing 1, WO write only (reads 0).
    * - 0x0000
      - ``ID``
      - RO
-     - 0x0DDC_0401
+     - 0x0DDC_0402
      - bits 31:16 0x0DDC, bits 15:8 the lane count (4 by default), bits 7:0
-       the revision 1
+       the interface revision, 2 (release 1.1 reads 1)
    * - 0x0001
      - ``CTRL``
      - RW
@@ -345,12 +345,18 @@ cleared by writing 1, WO write only (reads 0).
      - W1C
      - 0
      - bit 0 record dropped, bit 1 shadow write refused, bit 2 commit refused,
-       bit 3 ``pps`` edge seen
+       bit 3 ``pps`` edge seen, bit 4 a channel's delay out of range
    * - 0x0014
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bits 3:0 enable the matching ``IRQ_STATUS`` bits onto ``irq``
+     - bits 4:0 enable the matching ``IRQ_STATUS`` bits onto ``irq``
+   * - 0x0015
+     - ``CH_RANGE``
+     - W1C
+     - 0
+     - bit c set when channel c started a visit from a delay out of range
+       (bits 23:0, see "Delay range")
    * - 0x1000 + 8c + 2w + h
      - ``MODEL``
      - WO
@@ -441,6 +447,36 @@ While a channel has a commit pending, a ``MODEL`` write to it is refused,
 counted in ``REFUSED`` and sets ``IRQ_STATUS`` bit 1, and the shadow bank
 keeps its content. A ``MODEL`` write to a channel of a lane in reset is
 refused in the same way.
+
+Delay range
+-----------
+
+The lanes track a delay d between 2 and 500 samples. As the unsigned Q10.22
+value that model word 1 and the track word hold, d is in range when
+
+- 0x0080_0000 <= d <= 0x7D00_0000
+
+so 2 and 500 samples are both in range, while 0x007F_FFFF (just under 2),
+0x7D00_0001 (just over 500) and every value with bit 31 set (a negative delay
+in two's complement) are out of range. Outside the range the channel's results
+are not specified, but the schedule, the other channels and the drain of the
+results port are unaffected.
+
+Each lane checks the delay that a visit starts from, at every visit of an
+enabled channel: model word 1's delay at the visit in the target block of a
+commit, otherwise the track word's delay, which holds the lane's own
+write-back or, after a dump, the loop unit's update with its correction
+folded in. The delay that the delay rate moves within a visit is not checked
+until the next visit starts from it. A visit of a disabled channel checks
+nothing.
+
+Counting the visit's first sample as core cycle 0, a visit that starts out of
+range sets the channel's ``CH_RANGE`` bit and ``IRQ_STATUS`` bit 4 at the end
+of cycle 1, so a read fetched from cycle 2 on returns them set. With
+``IRQ_ENABLE`` bit 4 set, ``irq`` rises at the end of cycle 2. The bits stay
+set until the host writes 1 to them, and a later visit out of range sets them
+again. A visit in range never clears them. Only ``rst_n`` resets them: a lane
+reset and the capture and results resets keep them.
 
 Schedule
 --------
@@ -549,6 +585,10 @@ Where requests meet
      - refused and counted; the first stands
    * - dump while the FIFO has fewer than five free words
      - the record is dropped whole and counted
+   * - write of 1 to a ``CH_RANGE`` bit in the cycle in which a visit out of
+       range sets it, and the same for ``IRQ_STATUS`` bit 4
+     - the set wins and the bit stays set; a write in any earlier cycle
+       clears the bit and the set then takes it again
    * - two dumps at the loop unit
      - cannot occur: dumps are at least floor(280 / L) cycles apart, which an
        assertion checks

@@ -569,3 +569,64 @@ results bandwidth                24 records of 20 bytes in 9.6 us at 50 MHz,
                                  against 15.6 us a block
 static IR drop                   3% per rail
 ===============================  ============================================
+
+Delay range flag
+----------------
+
+Release 1.2 adds the delay range flag of interface revision 2 to the routed
+database of release 1.1 as an ECO. The RTL of 1.1 stays frozen. The change is
+a patch that the build applies to a copy of the RTL, and the ECO stage copies
+the logic that the patch changes into 1.1's routed database without moving a
+1.1 cell.
+
+Check in each lane
+   The sequencer's load of the delay word (model word 1 at a fresh start,
+   otherwise the track word, in the switch before the visit) also compares
+   the word from the state SRAM with 0x0080_0000 and 0x7D00_0000 and keeps
+   the result in one flip-flop. In the visit's first sample cycle the lane
+   registers a pulse on the bit of the visited channel, in a 6-bit flag
+   register that is reset with the core domain. The register is the lane
+   end of the flag path and joins the lane's status to the register file.
+   The comparator reads the state SRAM's output pins, next to the SRAM read
+   path of the window reader.
+
+Path through the spine
+   Like the lane status and the host response, the flags run from each lane
+   to the register file in the south band with a register at each end and
+   none in the spine. Lane 2, at the top of the west column, is farthest,
+   about 1,650 um of wire, as for the host ports whose paths meet the period
+   with more than 1.6 ns to spare. Lane 0 and lane 3 sit next to the south
+   band. A flag is a pulse of one cycle, and the stagger of the rounds keeps
+   two lanes' first samples at least floor(280 / L) cycles apart, but the 24
+   flags are kept apart all the same, one wire each.
+
+Sticky bits in the register file
+   ``CH_RANGE`` is 24 flip-flops, each set by its flag and cleared by a write
+   of 1 in which no flag of the same bit arrives. ``IRQ_STATUS`` bit 4 is set
+   by the OR of the 24 flags and cleared in the same way, and ``IRQ_ENABLE``
+   gains bit 4. These registers are the south end of the flag path.
+
+Read data
+   The register file's read multiplexer gains address 0x0015 and bit 4 of
+   addresses 0x0013 and 0x0014, and the ``ID`` constant changes its
+   revision. Its outputs feed the SPI read register, which is the chip's
+   worst path in release 1.1 (+0.374 ns at the slow corner), so the ECO
+   times this path from its first trial. A read is fetched in the core
+   cycle after the request crosses from ``spi_sclk`` and the data are not
+   shifted out until the dummy byte has passed, at least 8 SPI clocks of
+   100 ns later, so a register stage between the multiplexer and the SPI
+   read register is allowed where the period is not met.
+
+Clock and scan
+   Every new flip-flop loads on most cycles or holds a pulse of one cycle,
+   so none is behind a clock gate. Each joins the ungated ``core_clk`` tree
+   at the leaf buffer nearest to it, within the 0.25 ns skew goal, and is
+   stitched into the nearest scan chain between two flip-flops of the
+   ungated tree, so no lockup latch is added. The tester's shift lengths in
+   the integration notes follow the new chain lengths, which must stay
+   within 5% of each other.
+
+The ECO keeps the ports, the pins and their order, the outline, the place of
+every 1.1 cell and the clock tree but for the added flip-flops. Its own
+sign-off configuration states the cells added and moved and the nets
+rerouted as goals before its first run.
