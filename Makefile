@@ -478,3 +478,33 @@ $(REPORT_DIR)/em.txt: $(REPORT_DIR)/source.txt flow/em_check.py FORCE
 	@set -o pipefail; openroad -python -no_splash -no_init -exit flow/em_check.py --ir $(REPORT_SIGNOFF_DIR)/ir \
 	  --layout $(REPORT_SIGNOFF_DIR)/layout/final.odb --lef $(EM_TECH_LEF) --temperature $(EM_TEMPERATURE) 2>&1 | \
 	  tee -a $@ | grep --line-buffered -E '^(em: junction|EM )'
+
+# Release 1.2 sources
+# The ECO's RTL and bench are release 1.1's with the patches of eco/ applied
+# to a copy. The copy keeps the checkout's relative names, so the bench runs
+# in it unchanged, and a second design file names the copy from the
+# checkout's root for the sign-off command.
+ECO_BUILD ?= $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH_INPUTS := $(sort $(wildcard rtl/*.sv tb/*)) design.json $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-sources eco-test
+eco-sources: $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/sources.stamp: FORCE
+	$(call content_stamp,$(ECO_PATCH_INPUTS),)
+
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/sources.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for link in tests model tools; do ln -s $(abspath $$link) $(ECO_SRC)/$$link; done
+	for patch in $(sort $(wildcard eco/*.patch)); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+# the patched bench at each lane count
+eco-test: $(ECO_BUILD)/design.json
+	$(MAKE) -C $(ECO_SRC) -f $(abspath Makefile) test BUILD=build
