@@ -377,8 +377,9 @@ clock-report:
 
 # The signed-off layout, with the sign-off run's extraction and workload power
 SIGNOFF_DB ?= $(STAGE_DIR)/final.odb
+CLOCK_SIGNOFF_OUT ?= $(STAGE_DIR)/clock/signoff
 clock-report-signoff:
-	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(SIGNOFF_DB) CLOCK_OUT=$(STAGE_DIR)/clock/signoff \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(SIGNOFF_DB) CLOCK_OUT=$(CLOCK_SIGNOFF_OUT) \
 	  CLOCK_SPEF_SLOW=$(abspath $(SIGNOFF_OUT))/parasitics/slow_1p08V_125C.spef \
 	  CLOCK_SPEF_FAST=$(abspath $(SIGNOFF_OUT))/parasitics/fast_1p32V_m40C.spef \
 	  CLOCK_POWER=$(abspath $(SIGNOFF_OUT))/power/instances.tsv
@@ -395,9 +396,9 @@ power-breakdown:
 	  --groups $(POWER_OUT)/groups.csv --units $(POWER_OUT)/units.csv
 
 # Skew of every clock at the slow corner, in both modes, from the clock report
-# of the signed-off layout
+# of the signed-off layout: every sink at its active edge, both edges together
 CLOCK_SKEW_MAX ?= 0.25
-CLOCK_SKEW_DIR ?= $(STAGE_DIR)/clock/signoff
+CLOCK_SKEW_DIR ?= $(CLOCK_SIGNOFF_OUT)
 .PHONY: clock-skew check-skew
 clock-skew: clock-report-signoff
 	$(MAKE) --no-print-directory check-skew
@@ -405,10 +406,11 @@ clock-skew: clock-report-signoff
 check-skew:
 	@awk -v limit=$(CLOCK_SKEW_MAX) ' \
 	  /^flow: [a-z_]+: [0-9]+ sinks, / { \
-	    clocks++; skew = $$0; sub(/.*skew /, "", skew); sub(/ ns.*/, "", skew); \
+	    if (!match($$0, / skew [0-9.]+ ns/)) { print "clock-skew: no skew in " $$0; bad++; next } \
+	    clocks++; skew = substr($$0, RSTART + 6, RLENGTH - 9); \
 	    verdict = (skew + 0 <= limit) ? "within" : "OVER"; if (verdict == "OVER") over++; \
 	    print "clock-skew: " FILENAME ": " $$2 " " skew " ns, " verdict " " limit " ns" } \
-	  END { if (clocks < 5) { print "clock-skew: " clocks " clocks read, 5 expected"; exit 1 } \
+	  END { if (bad || clocks < 5) { print "clock-skew: " clocks " clocks read, 5 or more expected"; exit 1 } \
 	        if (over) { print "clock-skew: " over " clocks over " limit " ns"; exit 1 } }' \
 	  $(CLOCK_SKEW_DIR)/clock_report_func.log $(CLOCK_SKEW_DIR)/clock_report_shift.log
 
