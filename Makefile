@@ -424,6 +424,18 @@ clock-picture:
 	  openroad -no_splash -exit flow/clock_picture.tcl
 	convert $(CLOCK_OUT)/branch.png -colors 32 $(CLOCK_PICTURE)
 
+# Picture of every clock net by domain, with the die, SRAMs and pads, from a
+# routed DEF (CLOCK_TREE_DEF)
+PYTHON_EXE ?= python3
+CLOCK_TREE_DEF ?= $(STAGE_DIR)/final.def
+CLOCK_TREE_PICTURE ?= doc/clock_tree_full.png
+.PHONY: clock-tree-picture
+clock-tree-picture:
+	@test -f $(CLOCK_TREE_DEF) || { echo "clock-tree-picture: no routed DEF $(CLOCK_TREE_DEF)"; exit 1; }
+	@mkdir -p $(STAGE_DIR)/clock
+	$(PYTHON_EXE) flow/clock_tree_picture.py --def $(CLOCK_TREE_DEF) --png $(STAGE_DIR)/clock/tree_full.png \
+	  --out $(CLOCK_TREE_PICTURE)
+
 # Hand-off reports
 # Flat timing of each mode and corner, static IR and electromigration of the
 # routed design, from the flow's DEF and the sign-off run's results.
