@@ -359,9 +359,9 @@ with 0.307 ns of skew at sign-off. At 40 um the builder needed 2,617
 buffers against 1,776.
 
 Balance. The builder balances gated against free branches coarsely (0.24 to
-0.29 ns of skew on this netlist). The flow then balances the tree by the
-clock report's own measure, the latest rising arrival at the slow corner at
-every sink, in the shift mode's topology (test mode held at 1 for the
+0.29 ns of skew on this netlist). The flow then balances the tree by its own
+measure, the latest rising arrival at the slow corner at every sink, in the
+shift mode's topology (test mode held at 1 for the
 measure), so that ``core_clk``, the muxed domains and ``scan_clk`` are
 balanced together. In each round it walks down from the root to the
 highest cells whose sinks all lie on one side of the middle (the median
@@ -406,6 +406,45 @@ is small (115 sinks) and the tree below its mux short, so the insertion is
 against 2.27 to 2.43 ns on release 1.0, and the outputs' setup slack rose
 from +1.98 to +2.15 ns (run ``signoff_11``; run record "Designed clock tree
 for release 1.1").
+
+Skew measures. The clock report (``make clock-report``, and ``make
+clock-skew`` on the signed-off layout) counts every register, latch and SRAM
+clock pin as a sink and times it at its active edge, the edge of the clock's
+source that clocks a flip-flop or SRAM or opens a latch. A sink's delay is
+the latest arrival of that edge at the slow corner less the edge's time at
+the source, and a clock's skew is the spread of these delays in one mode,
+which is held to 0.25 ns. Clock gates are listed at their rising edge and
+kept out of the skew, because each one sits ahead of its sinks by design.
+The report also gives the spread of the rising-edge sinks alone and the skew
+measured from the pad's core pin.
+
+The sign-off command's figure ``clock_skew_ns`` is the largest spread, over
+both modes, the three corners and every clock, of the latencies of registers
+and latches at their active edge, each midway between its early and late
+arrival. It leaves out the SRAM clock pins and the clock gates, and it counts
+the SPI frame latch as a clock of its own. Both measures include the uneven
+edges of the input pads. At the slow corner the kit's input pad passes a
+falling edge about 0.6 ns later than a rising one (0.424 against 1.049 ns at
+the core pin of the ``core_clk`` pad), so the 106 lockup latches, which open
+on the falling edge, and the falling-edge register ``spi_miso`` arrive about
+0.6 ns after the rising-edge sinks. Up to release 1.1 the clock report read
+every pin at the rising edge of its clock and gave 0.167 ns for
+``core_clk``. On the layout of release 1.1 the figures are (run
+``clock_skew_trace``; run record "Two skew figures of release 1.1"):
+
+============  ==========  ============  =============  =================
+clock         skew, ns    rising edges  from the pad   ``clock_skew_ns``
+                          alone, ns     core pin, ns   per clock, ns
+============  ==========  ============  =============  =================
+``core_clk``  0.807       0.167         0.188          0.766
+``smp_clk``   0.707       0.066         0.066          0.672
+``res_clk``   0.677       0.056         0.056          0.640
+``spi_sclk``  0.709       0.105         0.105          0.670
+``scan_clk``  0.808       0.168         0.188          0.766
+============  ==========  ============  =============  =================
+
+Every clock with a falling-edge sink is over the 0.25 ns goal by this
+measure, while the tree below each pad stays within it.
 
 Test
 ----
