@@ -361,10 +361,10 @@ buffers against 1,776.
 Balance. The builder balances gated against free branches coarsely (0.24 to
 0.29 ns of skew on this netlist). The flow then balances the tree by its own
 measure, the latest rising arrival at the slow corner at every sink, in the
-shift mode's topology (test mode held at 1 for the
-measure), so that ``core_clk``, the muxed domains and ``scan_clk`` are
-balanced together. In each round it walks down from the root to the
-highest cells whose sinks all lie on one side of the middle (the median
+shift mode's topology (test mode held at 1 for the measure), so that
+``core_clk``, the muxed domains and ``scan_clk`` are balanced together. In
+each round it walks down from the root to the highest cells whose sinks all
+lie on one side of the middle (the median
 arrival) and beyond a window of +-0.06 ns (``cts_balance_window``), and
 tries one step on each: a driver one size smaller or larger, or, where a
 whole subtree is early by 0.15 ns or more, a ``buf_2`` in front. A step is
