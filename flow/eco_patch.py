@@ -1,0 +1,515 @@
+#!/usr/bin/env python3
+# Functional patch of a routed layout from two synthesized netlists
+
+import argparse
+import collections
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+# Cells whose outputs end a cone: registers, latches, clock gates, macros, pads
+LEAF_PATTERN = re.compile(r"^(sg13g2_(s?dfrbp|dlhrq|dllrq|dlygate|slgcp|lgcp|IOPad)|RM_IHPSG13|bondpad)")
+BUFFER_PATTERN = re.compile(r"^sg13g2_buf_[0-9]+$")
+
+
+def read_directions(liberty_files):
+    """Pin directions of every cell in the Liberty files."""
+    directions = collections.defaultdict(dict)
+    cell = None
+    pin = None
+    for path in liberty_files:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([A-Za-z0-9_\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*bus\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*direction\s*:\s*\"?(input|output|inout)\"?", line)
+                if match and cell and pin:
+                    directions[cell].setdefault(pin, match.group(1))
+    return directions
+
+
+def tokens(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    position = 0
+    length = len(text)
+    while position < length:
+        char = text[position]
+        if char.isspace():
+            position += 1
+        elif char == "\\":
+            end = position
+            while end < length and not text[end].isspace():
+                end += 1
+            yield text[position + 1:end]
+            position = end
+        elif char in "(),;{}.":
+            yield char
+            position += 1
+        else:
+            end = position
+            while end < length and not text[end].isspace() and text[end] not in "(),;{}":
+                end += 1
+            yield text[position:end]
+            position = end
+
+
+class Netlist:
+    """A flat gate netlist: cells with their pin nets, and the ports."""
+
+    def __init__(self, path, directions):
+        self.cells = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.directions = directions
+        stream = list(tokens(open(path).read()))
+        index = 0
+        while index < len(stream):
+            word = stream[index]
+            if word in ("module", "wire", "input", "output", "inout"):
+                end = stream.index(";", index)
+                if word in ("input", "output"):
+                    self.read_ports(word, stream[index + 1:end])
+                index = end + 1
+            elif word == "endmodule":
+                index += 1
+            elif index + 2 < len(stream) and stream[index + 2] == "(":
+                cell_type, name = word, stream[index + 1]
+                end = stream.index(";", index)
+                self.cells[name] = (cell_type, self.read_pins(stream[index + 3:end - 1]))
+                index = end + 1
+            else:
+                raise SystemExit(f"eco: unparsed netlist text near '{' '.join(stream[index:index + 8])}' in {path}")
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+        for name, (cell_type, pins) in self.cells.items():
+            for pin, nets in pins.items():
+                direction = self.direction(cell_type, pin)
+                for bit, net in enumerate(nets):
+                    if net is None:
+                        continue
+                    if direction == "output":
+                        self.drivers[net] = (name, pin, bit)
+                    else:
+                        self.loads[net].append((name, pin, bit))
+
+    def read_ports(self, kind, words):
+        names = [word for word in words if word not in (",",) and not word.startswith("[")]
+        width = None
+        for word in words:
+            if word.startswith("["):
+                high, low = word[1:-1].split(":")
+                width = (int(high), int(low))
+        for name in names:
+            if width:
+                high, low = width
+                bits = [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+            else:
+                bits = [name]
+            (self.inputs if kind == "input" else self.outputs).update(bits)
+
+    def read_pins(self, words):
+        pins = {}
+        index = 0
+        while index < len(words):
+            if words[index] == ",":
+                index += 1
+                continue
+            if words[index] != ".":
+                raise SystemExit(f"eco: unparsed pin list near '{' '.join(words[index:index + 6])}'")
+            pin = words[index + 1]
+            depth = 0
+            expression = []
+            index += 2
+            while True:
+                word = words[index]
+                index += 1
+                if word == "(":
+                    depth += 1
+                    if depth == 1:
+                        continue
+                if word == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                expression.append(word)
+            nets = [word for word in expression if word not in ("{", "}", ",")]
+            # Concatenations list the most significant bit first
+            pins[pin] = list(reversed(nets)) if nets else [None]
+        return pins
+
+    def direction(self, cell_type, pin):
+        pins = self.directions.get(cell_type)
+        if pins is None:
+            raise SystemExit(f"eco: no Liberty view of {cell_type}")
+        if pin not in pins:
+            raise SystemExit(f"eco: no pin {pin} on {cell_type}")
+        return pins[pin]
+
+    def input_pins(self, name):
+        cell_type, pins = self.cells[name]
+        return [pin for pin in pins if self.direction(cell_type, pin) != "output"]
+
+
+class Signatures:
+    """Structural hash of each net: the cone down to leaf cells and ports."""
+
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+
+    def of(self, net):
+        if net is None:
+            return "open"
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            driver = self.netlist.drivers.get(current)
+            if driver is None:
+                self.memo[current] = digest(("port", current))
+                stack.pop()
+                continue
+            name, pin, bit = driver
+            cell_type, pins = self.netlist.cells[name]
+            if LEAF_PATTERN.match(cell_type):
+                self.memo[current] = digest(("leaf", name, pin, bit))
+                stack.pop()
+                continue
+            inputs = [(input_pin, pins[input_pin][0]) for input_pin in sorted(self.netlist.input_pins(name))]
+            waiting = [input_net for _, input_net in inputs if input_net is not None and input_net not in self.memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            self.memo[current] = digest((cell_type, pin, tuple((input_pin, self.memo.get(input_net, "open"))
+                                                                for input_pin, input_net in inputs)))
+            stack.pop()
+        return self.memo[net]
+
+
+def prove_unchanged(base, patched, endpoints, work, liberty):
+    """Endpoints whose cone has the same function in both netlists, by SAT."""
+    names = {}
+
+    def port(kind, key):
+        if key not in names:
+            names[key] = f"{kind}{len(names)}"
+        return names[key]
+
+    def cone_cells(netlist, nets):
+        cells = set()
+        stack = [net for net in nets if net is not None]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = netlist.drivers.get(net)
+            if driver is None or LEAF_PATTERN.match(netlist.cells[driver[0]][0]):
+                continue
+            cells.add(driver[0])
+            for pin in netlist.input_pins(driver[0]):
+                stack.append(netlist.cells[driver[0]][1][pin][0])
+        return cells
+
+    def leaf_name(netlist, net):
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return port("i", ("port", net))
+        name, pin, bit = driver
+        if LEAF_PATTERN.match(netlist.cells[name][0]):
+            return port("i", (name, pin, bit))
+        return None
+
+    modules = {}
+    inputs = set()
+    for module, netlist, prefix in (("gold", base, "g"), ("gate", patched, "p")):
+        ends = [(port("o", (name, pin)), netlist.cells[name][1][pin][0]) for name, pin in endpoints]
+        cells = cone_cells(netlist, [net for _, net in ends])
+        local = {}
+
+        def wire(net):
+            if net is None:
+                return "1'bx"
+            name = leaf_name(netlist, net)
+            if name is not None:
+                inputs.add(name)
+                return name
+            if net not in local:
+                local[net] = f"{prefix}n{len(local)}"
+            return local[net]
+
+        lines = []
+        for index, name in enumerate(sorted(cells)):
+            cell_type, pins = netlist.cells[name]
+            connections = ", ".join(f".{pin}({wire(nets[0])})" for pin, nets in pins.items())
+            lines.append(f"  {cell_type} {prefix}c{index} ({connections});")
+        for output, net in ends:
+            lines.append(f"  assign {output} = {wire(net)};")
+        modules[module] = (lines, [output for output, _ in ends], sorted(local.values()))
+
+    with open(f"{work}/cones.v", "w") as handle:
+        for module, (lines, outputs, wires) in modules.items():
+            handle.write(f"module {module}({', '.join(sorted(inputs) + outputs)});\n")
+            for name in sorted(inputs):
+                handle.write(f"  input {name};\n")
+            for name in outputs:
+                handle.write(f"  output {name};\n")
+            for name in wires:
+                handle.write(f"  wire {name};\n")
+            handle.write("\n".join(lines) + "\nendmodule\n")
+    # Miter of every endpoint, swept by simulation and SAT: an output that the
+    # sweep leaves constant 0 keeps its function
+    outputs = modules["gold"][1]
+    with open(f"{work}/miter.v", "w") as handle:
+        ports = sorted(inputs)
+        handle.write(f"module miter({', '.join(ports + ['d' + name for name in outputs])});\n")
+        for name in ports:
+            handle.write(f"  input {name};\n")
+        for name in outputs:
+            handle.write(f"  output d{name};\n  wire g{name};\n  wire p{name};\n")
+        connections = ", ".join(f".{name}({name})" for name in ports)
+        handle.write(f"  gold gold_cone ({connections}, {', '.join(f'.{name}(g{name})' for name in outputs)});\n")
+        handle.write(f"  gate gate_cone ({connections}, {', '.join(f'.{name}(p{name})' for name in outputs)});\n")
+        for name in outputs:
+            handle.write(f"  assign d{name} = g{name} ^ p{name};\n")
+        handle.write("endmodule\n")
+    script = (f"read_liberty -ignore_miss_func {liberty}; read_verilog {work}/cones.v {work}/miter.v; "
+              "hierarchy -top miter; flatten; techmap; opt -fast; setundef -zero; aigmap; opt_clean; "
+              f"write_aiger -symbols {work}/miter.aig")
+    result = subprocess.run(["yosys", "-p", script], capture_output=True, text=True)
+    with open(f"{work}/miter.log", "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode != 0:
+        raise SystemExit(f"eco: the miter was not written, see {work}/miter.log")
+    result = subprocess.run(["yosys-abc", "-c", f"read_aiger {work}/miter.aig; strash; fraig -C 100000; "
+                             f"print_stats; write_blif {work}/swept.blif"], capture_output=True, text=True)
+    with open(f"{work}/sweep.log", "w") as handle:
+        handle.write(result.stdout + result.stderr)
+    if result.returncode != 0 or not os.path.exists(f"{work}/swept.blif"):
+        raise SystemExit(f"eco: the sweep did not run, see {work}/sweep.log")
+
+    # Outputs of the swept miter, by name
+    blif = open(f"{work}/swept.blif").read().replace("\\\n", " ")
+    po_names = re.search(r"^\.outputs (.*)$", blif, re.M).group(1).split()
+    if sorted(po_names) != sorted("d" + name for name in outputs):
+        raise SystemExit(f"eco: the swept outputs are not the {len(outputs)} endpoints, see {work}")
+    constant = set()
+    for match in re.finditer(r"^\.names ([^\n]*)\n((?:[01-]* ?[01]\n)*)", blif, re.M):
+        signals = match.group(1).split()
+        cover = match.group(2).split()
+        if len(signals) == 1 and all(line == "0" for line in cover):
+            constant.add(signals[0])
+    unproven = {name[1:] for name in po_names if name not in constant}
+    reverse = {value: key for key, value in names.items()}
+    return [key for key in endpoints if names[key] not in unproven], [reverse[name] for name in sorted(unproven)]
+
+
+def digest(value):
+    return hashlib.sha1(repr(value).encode()).hexdigest()
+
+
+def odb_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base", required=True, help="synthesized netlist of the frozen RTL")
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--layout", required=True, help="netlist of the routed layout")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True, help="change list for the layout session")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--work", required=True, help="folder for the cone proof")
+    args = parser.parse_args()
+
+    directions = read_directions(args.liberty)
+    base = Netlist(args.base, directions)
+    patched = Netlist(args.patched, directions)
+    layout = Netlist(args.layout, directions)
+    print(f"eco: base {len(base.cells)} cells, patched {len(patched.cells)}, layout {len(layout.cells)}")
+
+    base_signatures = Signatures(base)
+    patched_signatures = Signatures(patched)
+
+    # Index the base's nets by cone, to reuse any driver that the layout kept
+    reusable = {}
+    for net, (name, pin, bit) in base.drivers.items():
+        if name in layout.cells:
+            reusable.setdefault(base_signatures.of(net), (name, pin, bit))
+
+    # Compare every leaf cell input and output port of the patched netlist
+    changed = []
+    new_leaves = []
+    for name, (cell_type, pins) in sorted(patched.cells.items()):
+        if not LEAF_PATTERN.match(cell_type):
+            continue
+        if name not in base.cells:
+            new_leaves.append(name)
+            for pin in patched.input_pins(name):
+                changed.append((name, pin))
+            continue
+        for pin in patched.input_pins(name):
+            base_net = base.cells[name][1].get(pin, [None])[0]
+            patched_net = pins[pin][0]
+            if base_signatures.of(base_net) != patched_signatures.of(patched_net):
+                changed.append((name, pin))
+    for leaf in base.cells:
+        if LEAF_PATTERN.match(base.cells[leaf][0]) and leaf not in patched.cells:
+            raise SystemExit(f"eco: leaf cell {leaf} of the base is gone from the patch; not handled")
+    print(f"eco: {len(new_leaves)} new leaf cells, {len(changed)} leaf inputs whose cone differs in structure")
+
+    # Keep the inputs whose cone keeps its function
+    existing = [item for item in changed if item[0] in base.cells]
+    os.makedirs(args.work, exist_ok=True)
+    same, different = prove_unchanged(base, patched, existing, args.work, args.liberty[0])
+    changed = [item for item in changed if item[0] not in base.cells] + different
+    print(f"eco: {len(same)} of them proved to keep their function, {len(different)} changed")
+
+    # Build each new cone, reusing the layout's drivers where the cone exists
+    commands = []
+    new_cells = {}
+    net_names = {}
+    counter = [0]
+
+    def layout_source(signature):
+        name, pin, bit = reusable[signature]
+        return ("existing", name, pin)
+
+    def source_of(net):
+        """The layout net that carries the patched net's function."""
+        signature = patched_signatures.of(net)
+        if signature in reusable:
+            return layout_source(signature)
+        driver = patched.drivers.get(net)
+        if driver is None:
+            raise SystemExit(f"eco: patched net {net} has no driver and no match in the layout")
+        name, pin, bit = driver
+        cell_type, pins = patched.cells[name]
+        if LEAF_PATTERN.match(cell_type):
+            if name in layout.cells:
+                return ("existing", name, pin)
+            return ("new", name, pin)
+        if name not in new_cells:
+            counter[0] += 1
+            new_name = f"eco_cell_{counter[0]}"
+            new_cells[name] = new_name
+            commands.append(f"eco_cell {new_name} {cell_type}")
+            for input_pin in patched.input_pins(name):
+                connect(new_name, input_pin, source_of(pins[input_pin][0]))
+        return ("new", name, pin)
+
+    def net_for(source):
+        kind, name, pin = source
+        if kind == "existing":
+            return None
+        key = (name, pin)
+        if key not in net_names:
+            counter[0] += 1
+            net_names[key] = f"eco_net_{counter[0]}"
+            cell = new_cells.get(name, odb_name(name))
+            commands.append(f"eco_net {net_names[key]} {{{cell}}} {pin}")
+        return net_names[key]
+
+    def connect(cell, pin, source):
+        kind, name, driver_pin = source
+        if kind == "existing":
+            commands.append(f"eco_load {{{cell}}} {pin} {{{odb_name(name)}}} {driver_pin}")
+        else:
+            commands.append(f"eco_connect {{{cell}}} {pin} {net_for(source)}")
+
+    for name in new_leaves:
+        cell_type = patched.cells[name][0]
+        commands.append(f"eco_register {{{odb_name(name)}}} {cell_type}")
+    for name, pin in changed:
+        net = patched.cells[name][1][pin][0]
+        cell = odb_name(name)
+        if name in layout.cells:
+            old_net = layout.cells[name][1].get(pin, [None])[0]
+            commands.append(f"eco_disconnect {{{cell}}} {pin}")
+        if pin == "CLK":
+            kind, driver, driver_pin = source_of(net)
+            if kind != "existing":
+                raise SystemExit(f"eco: clock of {name} is not an existing net")
+            commands.append(f"eco_clock {{{cell}}} {pin} {{{odb_name(driver)}}} {driver_pin}")
+        else:
+            connect(cell, pin, source_of(net))
+
+    # Sweep the layout's cells that the rewired inputs leave without a load
+    removed = []
+    released = [layout.cells[name][1].get(pin, [None])[0] for name, pin in changed if name in layout.cells]
+    dropped_loads = collections.Counter((net, name, pin) for (name, pin), net in
+                                        zip([item for item in changed if item[0] in layout.cells], released))
+    remaining = {net: [load for load in layout.loads[net]] for net in set(released) if net}
+    for net, name, pin in dropped_loads:
+        if net in remaining:
+            remaining[net] = [load for load in remaining[net] if not (load[0] == name and load[1] == pin)]
+    queue = [net for net in remaining if not remaining[net]]
+    dead = set()
+    while queue:
+        net = queue.pop()
+        driver = layout.drivers.get(net)
+        if driver is None or net in layout.outputs:
+            continue
+        name = driver[0]
+        cell_type, pins = layout.cells[name]
+        if LEAF_PATTERN.match(cell_type) or name in dead:
+            continue
+        outputs = [pin_net for pin, nets in pins.items() if layout.direction(cell_type, pin) == "output" for pin_net in nets]
+        if any(layout.loads.get(output) for output in outputs if output != net):
+            continue
+        dead.add(name)
+        removed.append(name)
+        for input_pin in layout.input_pins(name):
+            input_net = pins[input_pin][0]
+            if input_net is None:
+                continue
+            loads = remaining.setdefault(input_net, list(layout.loads[input_net]))
+            remaining[input_net] = [load for load in loads if load[0] != name]
+            if not remaining[input_net]:
+                queue.append(input_net)
+    for name in removed:
+        commands.append(f"eco_remove {{{odb_name(name)}}}")
+
+    with open(args.tcl, "w") as handle:
+        handle.write("# Generated by flow/eco_patch.py from the base, patched and layout netlists\n")
+        handle.write("\n".join(commands) + "\n")
+
+    # Summary by scope of the patched netlist
+    by_type = collections.Counter(patched.cells[name][0] for name in new_cells)
+    with open(args.report, "w") as handle:
+        handle.write(f"new leaf cells {len(new_leaves)}\n")
+        for name in new_leaves:
+            handle.write(f"  {patched.cells[name][0]} {name}\n")
+        handle.write(f"leaf inputs with a new cone {len(changed)}\n")
+        for name, pin in changed:
+            handle.write(f"  {name}/{pin}\n")
+        handle.write(f"new logic cells {len(new_cells)}\n")
+        for cell_type, count in by_type.most_common():
+            handle.write(f"  {cell_type} {count}\n")
+        handle.write(f"layout cells left without a load and removed {len(removed)}\n")
+        for name in removed:
+            handle.write(f"  {layout.cells[name][0]} {name}\n")
+    print(f"eco: {len(new_leaves)} registers added, {len(new_cells)} logic cells added, "
+          f"{len(removed)} layout cells removed, {len(changed)} leaf inputs rewired")
+
+
+if __name__ == "__main__":
+    sys.setrecursionlimit(100000)
+    main()
