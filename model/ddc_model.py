@@ -41,10 +41,17 @@ REG_CTRL = 0x0001
 REG_LOOP = 0x0002
 REG_COMMIT = 0x000B
 REG_IRQ_STATUS = 0x0013
+REG_CH_RANGE = 0x0015
 REG_MODEL = 0x1000
 REG_MODEL_END = 0x2000
 LOOP_RESET = 0x62
 REFUSED_LIMIT = 0xFFFF
+IRQ_BITS = 0x1F
+IRQ_RANGE = 0x10
+
+
+def delay_in_range(delay):
+    return DELAY_MIN <= delay & MASK32 <= DELAY_MAX
 
 
 def signed(value, bits):
@@ -522,6 +529,7 @@ class Record:
     sequence: int
     dump: Dump
     update: tuple
+    specified: bool = True
 
 
 @dataclass
@@ -552,6 +560,10 @@ class ScenarioResult:
     swaps: list = field(default_factory=list)
     states: dict = field(default_factory=dict)
     sram: list = field(default_factory=list)
+    ch_range: int = 0
+    range_unknown: int = 0
+    irq_unknown: bool = False
+    unspecified: int = 0
 
     @property
     def refused(self):
@@ -584,6 +596,10 @@ class Chip:
         self.dumps = 0
         self.drops = 0
         self.irq_status = 0
+        self.ch_range = 0
+        self.range_unknown = 0
+        self.irq_unknown = False
+        self.unspecified = [False] * self.channels
         self.records = []
         self.swaps = []
         self.visits = []
@@ -695,7 +711,16 @@ class Chip:
         elif address == REG_CTRL:
             self._ctrl(time, data)
         elif address == REG_IRQ_STATUS:
-            self.irq_status &= ~data & 15
+            if data & IRQ_RANGE:
+                self._range_clear(time, "IRQ_STATUS write", (1 << self.channels) - 1)
+            self.irq_status &= ~data & IRQ_BITS
+        elif address == REG_CH_RANGE:
+            self._range_clear(time, "CH_RANGE write", data)
+            self.ch_range &= ~data
+
+    def _range_clear(self, time, what, channels):
+        # A clear races with the range check of a busy visit of a cleared channel
+        self._check_clear(time, what, lambda e: channels >> e.channel & 1 and self._busy_visit(e))
 
     def _model_write(self, time, address, data):
         offset = address - REG_MODEL
@@ -793,12 +818,23 @@ class Chip:
             self._read_word(lane, bank_base + 2, "model word 2"))
         if fresh:
             state = fresh_state(model)
+            self.unspecified[channel] = False
         else:
             state = state_from_words(*(self._read_word(lane, base + 6 + i, f"state word {6 + i}")
                                        for i in range(4)))
-        if not DELAY_MIN <= state.delay <= DELAY_MAX:
-            raise ValueError(f"channel {channel} delay {state.delay / 2**22:.3f} samples "
-                             f"out of range in block {event.block}")
+
+        # Check the delay that the visit starts from. Once a visit starts out of range the
+        # channel's results are not specified until its next fresh start, so a later check of
+        # it is known only while its bits are still set.
+        if self.unspecified[channel]:
+            if not self.ch_range >> channel & 1:
+                self.range_unknown |= 1 << channel
+            if not self.irq_status & IRQ_RANGE:
+                self.irq_unknown = True
+        elif not delay_in_range(state.delay):
+            self.ch_range |= 1 << channel
+            self.irq_status |= IRQ_RANGE
+            self.unspecified[channel] = True
 
         # Run the visit and write back
         window = self._window(event.origin, event.block)
@@ -827,7 +863,8 @@ class Chip:
             self.irq_status |= 1
             return
         self.records.append(Record(words=record_words(dump, sequence), time=dump_time,
-                                   sequence=sequence, dump=dump, update=(delay, code_rate, value)))
+                                   sequence=sequence, dump=dump, update=(delay, code_rate, value),
+                                   specified=not self.unspecified[channel]))
 
     # Run
 
@@ -873,6 +910,10 @@ class Chip:
             swaps=self.swaps,
             states=self.states,
             sram=self.sram,
+            ch_range=self.ch_range,
+            range_unknown=self.range_unknown,
+            irq_unknown=self.irq_unknown,
+            unspecified=mask(self.unspecified),
         )
 
 

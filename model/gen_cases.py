@@ -2,6 +2,7 @@
 # Tarija-DDC test case generator
 
 import argparse
+import dataclasses
 import math
 import random
 import sys
@@ -21,6 +22,7 @@ NOMINAL_CODE_RATE = 1 << 28
 WINDOW_CYCLES = 40000
 FIRST_FRAME = 40
 COMMIT_OFFSETS = (32, 224)
+RANGE_SEED = 1
 
 
 # Signal of one channel
@@ -184,6 +186,7 @@ class Case:
     writes: list
     window_start: int = 0
     result: object = None
+    range_file: bool = False
 
 
 def case_workload():
@@ -322,12 +325,72 @@ def case_disabled_load():
     return case, check
 
 
+def case_range_limits(seed=RANGE_SEED):
+    lanes = 4
+    rng = random.Random(11 + seed)
+
+    # Start delay and delay rate of each channel. Channels 14 and 21 start on the limits and
+    # drift inwards faster than the weak loop can pull them. Channel 20 walks over 500
+    # samples by its rate at its fourth visit, and the loop's first update of channel 17
+    # takes it under 2 samples.
+    starts = {
+        0: (0x0000_0000, 0),
+        7: (0x007F_FFFF, 0),
+        14: (0x0080_0000, 64),
+        21: (0x7D00_0000, -64),
+        3: (0x7D00_0001, 0),
+        10: (0xFFC0_0000, 0),
+        17: (0x0080_0010, 0),
+        20: (0x7CFF_FC00, 2),
+    }
+    out_at_start = (0, 7, 20, 3, 10)
+    loop_word = 0x6A
+    signals = {c: random_signal(rng, prn=c + 1, front_end=c % 4) for c in starts}
+    signals[17] = dataclasses.replace(signals[17], delay=1.5, delay_rate=0, amplitude=0.6)
+
+    # Weak loop, then every model, then one commit target for all
+    schedule = Schedule()
+    schedule.write(ddc.REG_LOOP, loop_word)
+    for c, (delay, rate) in starts.items():
+        model = dataclasses.replace(signals[c].model(0), delay=delay, delay_rate=rate & ddc.MASK32)
+        schedule.load(c, model)
+    target = schedule.earliest_target(schedule.slot(after=len(starts) + 2))
+    for c in starts:
+        schedule.commit(c, target, at=schedule.slot())
+
+    # Disable the channels that leave the range by their first dump, in visit order from
+    # just after channel 0's swap
+    schedule.free = max(schedule.free, (target + 1) * ddc.BLOCK_SAMPLES + 60 - ddc.FRAME_SAMPLES)
+    for c in out_at_start:
+        schedule.commit(c, target + 4, enable=False, at=schedule.slot())
+    schedule.commit(17, target + 8, enable=False, at=schedule.slot())
+
+    blocks = target + 13
+    samples = make_samples(list(signals.values()), blocks * ddc.BLOCK_SAMPLES, seed=111 + seed)
+    case = Case("range_limits", lanes, samples, schedule.writes, range_file=True)
+
+    def check(result):
+        flagged = sum(1 << c for c in out_at_start + (17,))
+        require(result.refused == 0, f"REFUSED {result.refused:08x}")
+        require(result.ch_range == flagged, f"CH_RANGE {result.ch_range:08x}, planned {flagged:08x}")
+        require(result.irq_status == ddc.IRQ_RANGE, f"IRQ_STATUS {result.irq_status:02x}")
+        require(result.ch_enabled == 1 << 14 | 1 << 21, "only the limit channels enabled at the end")
+        first17 = [r for r in result.records if r.dump.channel == 17][0]
+        require(first17.specified and not ddc.delay_in_range(first17.update[0]),
+                "the loop's first update of channel 17 under 2 samples")
+        for c in (14, 21):
+            records = [r for r in result.records if r.dump.channel == c]
+            require(len(records) >= 2 and all(r.specified for r in records), f"channel {c} records")
+    return case, check
+
+
 CASES = {
     "workload": case_workload,
     "commit_phases": case_commit_phases,
     "lanes3": lambda: case_lanes(3, (0, 4, 7, 12), 0x73, 3),
     "lanes5": lambda: case_lanes(5, (1, 6, 15, 23, 24), 0x52, 5),
     "disabled_load": case_disabled_load,
+    "range_limits": case_range_limits,
 }
 
 
@@ -364,13 +427,22 @@ def case_files(case):
         case.window_start,
     ]
     host = [value for write in case.writes for value in write]
-    records = [word for record in result.records for word in record.words]
-    return {
+    records = []
+    for record in result.records:
+        records += record.words if record.specified else (record.words[0], 0, 0, 0, 0)
+    files = {
         "meta.hex": [f"{v:08x}" for v in meta],
         "samples.hex": [f"{v:04x}" for v in case.samples],
         "host.hex": [f"{v:08x}" for v in host],
         "records.hex": [f"{v:08x}" for v in records],
     }
+
+    # Range bits at the end, and the records whose words past W0 are not specified
+    if case.range_file:
+        unspecified = [index for index, record in enumerate(result.records) if not record.specified]
+        files["range.hex"] = [f"{v:08x}" for v in [result.ch_range, result.irq_status, len(unspecified)]
+                              + unspecified]
+    return files
 
 
 def file_text(lines):
@@ -399,6 +471,12 @@ def main():
         check(case.result)
         final_block = len(case.samples) // ddc.BLOCK_SAMPLES - 1
         require(case.result.ch_pending == 0, "no commit pending at the end")
+        require(case.result.range_unknown == 0 and not case.result.irq_unknown,
+                "range bits known at the end")
+        require(case.result.unspecified & case.result.ch_enabled == 0,
+                "channels left out of range disabled at the end")
+        require(case.range_file or all(r.specified for r in case.result.records),
+                "every record specified")
         require(all(block < final_block for _, _, block in case.result.swaps), "no swap in the final round")
         files = case_files(case)
         directory = args.out / case.name

@@ -316,6 +316,95 @@ def test_scenario_capture_restart():
     assert result.records[1].dump.first is False
 
 
+# Delay range
+
+def test_delay_range_limits():
+    inside = (0x0080_0000, 0x0080_0001, 200 << 22, 0x7CFF_FFFF, 0x7D00_0000)
+    outside = (0, 0x007F_FFFF, 0x7D00_0001, 0x7FFF_FFFF, 0x8000_0000, 0xFFC0_0000, 0xFFFF_FFFF)
+    assert all(ddc.delay_in_range(d) for d in inside)
+    assert not any(ddc.delay_in_range(d) for d in outside)
+    assert ddc.DELAY_MIN == 0x0080_0000 and ddc.DELAY_MAX == 0x7D00_0000
+
+
+def range_scenario(delay, rate, blocks=13, extra=(), enable=True):
+    # Channel 9 committed to block 4 with the given start delay and delay rate
+    rng = random.Random(15)
+    samples = [rng.getrandbits(16) for _ in range(blocks * 256)]
+    tap_a, tap_b = ddc.prn_taps(9)
+    g1, g2 = ddc.ca_state_before(100)
+    model = ddc.ChannelModel(carrier_freq=12345, delay_rate=rate & ddc.MASK32, code_rate=1 << 28,
+                             delay=delay, front_end=0, tap_a=tap_a, tap_b=tap_b, g2=g2, g1=g1,
+                             code_phase=0x8000, carrier_phase=0x4000)
+    writes = [(40 + 99 * i, address, data) for i, (address, data) in enumerate(ddc.model_writes(9, model))]
+    writes.append((700, ddc.REG_COMMIT, int(enable) << 31 | 9 << 24 | 4))
+    writes += list(extra)
+    return ddc.simulate(4, samples, writes)
+
+
+def test_scenario_range_limits_in_range():
+    for delay, rate in ((0x0080_0000, 40), (0x7D00_0000, -40)):
+        result = range_scenario(delay, rate, blocks=8)
+        assert result.ch_range == 0 and result.irq_status == 0
+        assert [r.specified for r in result.records] == [True]
+
+
+def test_scenario_range_loop_update():
+    # The loop's first update takes the delay from just over 2 samples to under 2
+    result = range_scenario(0x0080_0000, 40)
+    first, second = result.records
+    assert first.specified and not ddc.delay_in_range(first.update[0])
+    assert not second.specified
+    assert result.ch_range == 1 << 9 and result.irq_status == ddc.IRQ_RANGE
+
+
+def test_scenario_range_out_at_start():
+    for delay in (0, 0x007F_FFFF, 0x7D00_0001, 0xFFC0_0000):
+        result = range_scenario(delay, 0)
+        assert result.ch_range == 1 << 9 and result.irq_status == ddc.IRQ_RANGE
+        assert [r.specified for r in result.records] == [False, False]
+        assert result.unspecified == 1 << 9 and result.range_unknown == 0
+
+
+def test_scenario_range_rate_walk():
+    # The first visit starts on the limit, the second from one visit's walk under it
+    result = range_scenario(0x0080_0000, -40, blocks=9)
+    assert result.ch_range == 1 << 9
+    assert [r.specified for r in result.records] == [False]
+    assert result.states[(9, 0, 4)].delay == 0x0080_0000 - 256 * 40
+
+
+def test_scenario_range_disabled_visit():
+    result = range_scenario(0, 0, enable=False)
+    assert result.ch_range == 0 and result.irq_status == 0 and result.records == []
+
+
+def test_scenario_range_clear_and_resets():
+    # Cleared between visits the bits come back at the next visit. A lane reset keeps them,
+    # and a clear after it, with the channel reset and idle, leaves them clear.
+    clear = [(1100, ddc.REG_CH_RANGE, 1 << 9), (1200, ddc.REG_IRQ_STATUS, ddc.IRQ_RANGE)]
+    result = range_scenario(0, 0, blocks=9, extra=clear)
+    assert result.ch_range == 1 << 9 and result.irq_status == ddc.IRQ_RANGE
+    lane = [(2400, ddc.REG_CTRL, 1 << 9), (2500, ddc.REG_CTRL, 0)]
+    result = range_scenario(0, 0, blocks=13, extra=lane)
+    assert result.ch_range == 1 << 9
+    later = [(2600, ddc.REG_CH_RANGE, 0xFFFF_FFFF), (2700, ddc.REG_IRQ_STATUS, 0x1F)]
+    result = range_scenario(0, 0, blocks=13, extra=lane + later)
+    assert result.ch_range == 0 and result.irq_status == 0 and result.range_unknown == 0
+
+
+def test_scenario_range_clear_unknown():
+    # A clear while the channel runs unspecified leaves its next check unknown
+    clear = [(1700, ddc.REG_CH_RANGE, 1 << 9)]
+    result = range_scenario(0, 0, blocks=9, extra=clear)
+    assert result.ch_range == 0 and result.range_unknown == 1 << 9
+
+
+def test_scenario_range_clear_guard():
+    visit = 6 * 256 + (24 + 3 * 280 + 70) / ddc.CYCLES_PER_SAMPLE
+    clear = [(round(visit) - ddc.FRAME_SAMPLES, ddc.REG_CH_RANGE, 1 << 9)]
+    expect_raises(ddc.TimingError, range_scenario, 0, 0, 9, clear)
+
+
 def main():
     tests = [(name, value) for name, value in globals().items()
              if name.startswith("test_") and callable(value)]
