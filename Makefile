@@ -503,8 +503,10 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/sources.stamp
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+	  d["bench"]["inc"] = [sys.argv[2] + "/" + f for f in d["bench"]["inc"] + ["tb"]]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(ECO_SRC)/design.json $(ECO_SRC) $@
 
-# the patched bench at each lane count
+# Model self-tests, generated cases and the patched bench at 4, 3 and 5 lanes,
+# run in the patched copy with its own build folder
 eco-test: $(ECO_BUILD)/design.json
 	$(MAKE) -C $(ECO_SRC) -f $(abspath Makefile) test BUILD=build
