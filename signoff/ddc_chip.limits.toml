@@ -138,7 +138,7 @@ max = 16
 figure = "bench_busy_cycles"
 max = 1680
 
-# Outline frozen with the RTL: die 2,700 x 2,200 um around the L-shaped core at 53% utilization
+# Outline frozen with the RTL: die 2,700 x 2,190 um around the L-shaped core at 53% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 5940000
+max = 5913000
