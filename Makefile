@@ -524,3 +524,55 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/sources.stamp
 # run in the patched copy with its own build folder
 eco-test: $(ECO_BUILD)/design.json
 	$(MAKE) -C $(ECO_SRC) -f $(abspath Makefile) test BUILD=build
+
+# Release 1.2 layout
+# The ECO starts from the routed database of release 1.1, which the stages
+# above rebuild byte for byte, and keeps its own stages in build/eco.
+ECO_STAGE_DIR := $(ECO_BUILD)/$(DESIGN)
+ECO_RTL_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/design.json
+ECO_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EQCHECK_PAD_LIB) \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
+ECO_LAYOUT_ENV = env BUILD_DIR=$(abspath $(ECO_STAGE_DIR)) THREADS=$(THREADS) SDC_FILES="$(abspath $(SDC_FILES))" \
+  SHIFT_SDC_FILES="$(abspath $(SHIFT_SDC_FILES))" SYNTH_NETLIST=$(abspath $(ECO_STAGE_DIR)/synth.v)
+
+.PHONY: eco-synth eco-changes eco-layout eco-gds
+eco-synth: $(ECO_STAGE_DIR)/synth.v
+eco-changes: $(ECO_STAGE_DIR)/changes.tcl
+eco-layout: $(ECO_STAGE_DIR)/final.def
+
+# Synthesize the patched RTL with the frozen settings
+$(ECO_STAGE_DIR)/synth.v: $(ECO_BUILD)/design.json FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) THREADS=$(THREADS) \
+	  RTL_FILES="$$($(ECO_RTL_LIST))" RTL_INCLUDE_DIRS=$(ECO_SRC)/rtl
+
+$(ECO_STAGE_DIR)/changes.stamp: $(ECO_STAGE_DIR)/synth.v $(STAGE_DIR)/synth.v $(STAGE_DIR)/final.v FORCE
+	$(call content_stamp,$(ECO_STAGE_DIR)/synth.v $(STAGE_DIR)/synth.v $(STAGE_DIR)/final.v flow/eco_patch.py,)
+
+$(ECO_STAGE_DIR)/changes.tcl: $(ECO_STAGE_DIR)/changes.stamp
+	$(call run_stage,eco_changes,python3 flow/eco_patch.py --base $(STAGE_DIR)/synth.v --patched $(ECO_STAGE_DIR)/synth.v \
+	  --layout $(STAGE_DIR)/final.v --liberty $(ECO_LIBERTY) --tcl $@ --report $(ECO_STAGE_DIR)/changes.txt \
+	  --work $(ECO_STAGE_DIR)/cones)
+
+$(ECO_STAGE_DIR)/eco.stamp: $(ECO_STAGE_DIR)/changes.tcl $(STAGE_DIR)/final.odb FORCE
+	$(call content_stamp,$(ECO_STAGE_DIR)/changes.tcl $(STAGE_DIR)/final.def $(SDC_FILES) flow/eco_function.tcl \
+	  flow/clock_balance.tcl $(FLOW_COMMON),)
+
+$(ECO_STAGE_DIR)/eco.odb: $(ECO_STAGE_DIR)/eco.stamp
+	$(call run_stage,eco_function,$(ECO_LAYOUT_ENV) ECO_BASE_DB=$(abspath $(STAGE_DIR)/final.odb) \
+	  ECO_CHANGES=$(abspath $(ECO_STAGE_DIR)/changes.tcl) $(LAYOUT_TOOL) -exit flow/eco_function.tcl)
+
+$(ECO_STAGE_DIR)/eco_shift.stamp: $(ECO_STAGE_DIR)/eco.odb FORCE
+	$(call content_stamp,$(ECO_STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)
+
+$(ECO_STAGE_DIR)/final.odb $(ECO_STAGE_DIR)/final.def &: $(ECO_STAGE_DIR)/eco_shift.stamp
+	$(call run_stage,eco_function_shift,$(ECO_LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/eco_shift.tcl)
+
+$(ECO_STAGE_DIR)/final.v: $(ECO_STAGE_DIR)/final.odb flow/netlist.tcl
+	$(call run_stage,eco_final_netlist,$(ECO_LAYOUT_ENV) NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) \
+	  $(LAYOUT_TOOL) -exit flow/netlist.tcl)
+
+# The GDS of the ECO'd layout comes from the rule of the frozen layout, run
+# on the ECO's DEF
+eco-gds: $(ECO_STAGE_DIR)/final.def
+	$(MAKE) --no-print-directory gds FINAL_DEF=$(ECO_STAGE_DIR)/final.def FINAL_GDS=$(ECO_STAGE_DIR)/final.gds \
+	  GDS_WORK=$(ECO_STAGE_DIR)/gds

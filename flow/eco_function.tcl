@@ -271,7 +271,9 @@ foreach inst $new_insts {
 step "$rehung loads moved to the nearest buffer of their tree"
 
 # Clock each new register from the nearest leaf of the ungated tree. The
-# tree is built of inverters, so a leaf must lie behind an even count.
+# tree is built of inverters, so a leaf must lie behind an even count. The
+# test-mode muxes of the other domains are not followed, since core_clk
+# reaches them only as the scan clock.
 proc clock_leaves {net {inversions 0}} {
   set leaves {}
   set registers 0
@@ -280,7 +282,7 @@ proc clock_leaves {net {inversions 0}} {
       continue
     }
     set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+|mux2_[0-9]+)$} $master]} {
+    if {[regexp {^sg13g2_(buf_[0-9]+|inv_[0-9]+)$} $master]} {
       set out [output_iterm [$iterm getInst]]
       if {$out ne "NULL" && [$out getNet] ne "NULL"} {
         set parity [expr {$inversions + [string match sg13g2_inv_* $master]}]

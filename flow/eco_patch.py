@@ -40,6 +40,31 @@ def read_directions(liberty_files):
     return directions
 
 
+def read_functions(liberty_files):
+    """Boolean function of each single-output combinational cell, as Python."""
+    functions = {}
+    cell = None
+    pin = None
+    for path in liberty_files:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([A-Za-z0-9_]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell and pin:
+                    text = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                    text = re.sub(r"\b0\b", "0", text)
+                    text = re.sub(r"\b1\b", "MASK", text)
+                    functions.setdefault(cell, {})[pin] = compile(text, f"{cell}/{pin}", "eval")
+    return functions
+
+
 def tokens(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
@@ -201,8 +226,67 @@ class Signatures:
         return self.memo[net]
 
 
+PATTERNS = 256
+MASK = (1 << PATTERNS) - 1
+
+
+class Simulation:
+    """Random simulation of each net, with the same values on leaves of one name."""
+
+    def __init__(self, netlist, functions):
+        self.netlist = netlist
+        self.functions = functions
+        self.memo = {}
+
+    @staticmethod
+    def random(key):
+        seed = hashlib.sha256(repr(key).encode()).digest()
+        value = int.from_bytes(seed, "big")
+        return value & MASK
+
+    def of(self, net):
+        if net is None:
+            return 0
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            driver = self.netlist.drivers.get(current)
+            if driver is None:
+                self.memo[current] = self.random(("port", current))
+                stack.pop()
+                continue
+            name, pin, bit = driver
+            cell_type, pins = self.netlist.cells[name]
+            function = self.functions.get(cell_type, {}).get(pin)
+            if LEAF_PATTERN.match(cell_type) or function is None:
+                self.memo[current] = self.random(("leaf", name, pin, bit))
+                stack.pop()
+                continue
+            inputs = {input_pin: pins[input_pin][0] for input_pin in self.netlist.input_pins(name)}
+            waiting = [input_net for input_net in inputs.values() if input_net is not None and input_net not in self.memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            scope = {input_pin: self.memo.get(input_net, 0) for input_pin, input_net in inputs.items()}
+            scope["MASK"] = MASK
+            self.memo[current] = eval(function, {}, scope) & MASK
+            stack.pop()
+        return self.memo[net]
+
+
 def prove_unchanged(base, patched, endpoints, work, liberty):
     """Endpoints whose cone has the same function in both netlists, by SAT."""
+    pairs = [((name, pin), base.cells[name][1][pin][0], patched.cells[name][1][pin][0]) for name, pin in endpoints]
+    proven = prove_equal(base, patched, pairs, work, liberty)
+    return [key for key in endpoints if key in proven], [key for key in endpoints if key not in proven]
+
+
+def prove_equal(base, patched, pairs, work, liberty):
+    """Keys of the net pairs that have the same function, by SAT sweeping."""
+    os.makedirs(work, exist_ok=True)
     names = {}
 
     def port(kind, key):
@@ -238,8 +322,8 @@ def prove_unchanged(base, patched, endpoints, work, liberty):
 
     modules = {}
     inputs = set()
-    for module, netlist, prefix in (("gold", base, "g"), ("gate", patched, "p")):
-        ends = [(port("o", (name, pin)), netlist.cells[name][1][pin][0]) for name, pin in endpoints]
+    for module, netlist, prefix, side in (("gold", base, "g", 1), ("gate", patched, "p", 2)):
+        ends = [(port("o", item[0]), item[side]) for item in pairs]
         cells = cone_cells(netlist, [net for _, net in ends])
         local = {}
 
@@ -316,8 +400,7 @@ def prove_unchanged(base, patched, endpoints, work, liberty):
         if len(signals) == 1 and all(line == "0" for line in cover):
             constant.add(signals[0])
     unproven = {name[1:] for name in po_names if name not in constant}
-    reverse = {value: key for key, value in names.items()}
-    return [key for key in endpoints if names[key] not in unproven], [reverse[name] for name in sorted(unproven)]
+    return {item[0] for item in pairs if names[item[0]] not in unproven}
 
 
 def digest(value):
@@ -382,6 +465,43 @@ def main():
     changed = [item for item in changed if item[0] not in base.cells] + different
     print(f"eco: {len(same)} of them proved to keep their function, {len(different)} changed")
 
+    # Find, for each net of the new cones, a net of the base with the same
+    # function whose driver the layout kept: candidates by simulation, each
+    # proved by SAT before it is reused
+    functions = read_functions(args.liberty)
+    base_simulation = Simulation(base, functions)
+    patched_simulation = Simulation(patched, functions)
+    by_value = collections.defaultdict(list)
+    for net, (name, pin, bit) in base.drivers.items():
+        if name in layout.cells:
+            by_value[base_simulation.of(net)].append(net)
+    cone_nets = set()
+    stack = [patched.cells[name][1][pin][0] for name, pin in changed]
+    while stack:
+        net = stack.pop()
+        if net is None or net in cone_nets:
+            continue
+        cone_nets.add(net)
+        if patched_signatures.of(net) in reusable:
+            continue
+        driver = patched.drivers.get(net)
+        if driver is None or LEAF_PATTERN.match(patched.cells[driver[0]][0]):
+            continue
+        for pin in patched.input_pins(driver[0]):
+            stack.append(patched.cells[driver[0]][1][pin][0])
+    candidates = []
+    for net in sorted(cone_nets):
+        if patched_signatures.of(net) in reusable:
+            continue
+        for base_net in by_value.get(patched_simulation.of(net), [])[:4]:
+            candidates.append(((net, base_net), base_net, net))
+    proven = prove_equal(base, patched, candidates, os.path.join(args.work, "reuse"), args.liberty[0]) if candidates else set()
+    equivalent = {}
+    for net, base_net in sorted(proven):
+        equivalent.setdefault(net, base_net)
+    print(f"eco: {len(cone_nets)} nets in the new cones, {len(candidates)} candidates by simulation, "
+          f"{len(equivalent)} proved equal to a kept net")
+
     # Build each new cone, reusing the layout's drivers where the cone exists
     commands = []
     new_cells = {}
@@ -397,6 +517,9 @@ def main():
         signature = patched_signatures.of(net)
         if signature in reusable:
             return layout_source(signature)
+        if net in equivalent:
+            name, pin, bit = base.drivers[equivalent[net]]
+            return ("existing", name, pin)
         driver = patched.drivers.get(net)
         if driver is None:
             raise SystemExit(f"eco: patched net {net} has no driver and no match in the layout")
@@ -427,9 +550,12 @@ def main():
             commands.append(f"eco_net {net_names[key]} {{{cell}}} {pin}")
         return net_names[key]
 
+    reused = set()
+
     def connect(cell, pin, source):
         kind, name, driver_pin = source
         if kind == "existing":
+            reused.add(name)
             commands.append(f"eco_load {{{cell}}} {pin} {{{odb_name(name)}}} {driver_pin}")
         else:
             commands.append(f"eco_connect {{{cell}}} {pin} {net_for(source)}")
@@ -456,7 +582,7 @@ def main():
     released = [layout.cells[name][1].get(pin, [None])[0] for name, pin in changed if name in layout.cells]
     dropped_loads = collections.Counter((net, name, pin) for (name, pin), net in
                                         zip([item for item in changed if item[0] in layout.cells], released))
-    remaining = {net: [load for load in layout.loads[net]] for net in set(released) if net}
+    remaining = {net: [load for load in layout.loads[net]] for net in sorted(set(released) - {None})}
     for net, name, pin in dropped_loads:
         if net in remaining:
             remaining[net] = [load for load in remaining[net] if not (load[0] == name and load[1] == pin)]
@@ -469,7 +595,7 @@ def main():
             continue
         name = driver[0]
         cell_type, pins = layout.cells[name]
-        if LEAF_PATTERN.match(cell_type) or name in dead:
+        if LEAF_PATTERN.match(cell_type) or name in dead or name in reused:
             continue
         outputs = [pin_net for pin, nets in pins.items() if layout.direction(cell_type, pin) == "output" for pin_net in nets]
         if any(layout.loads.get(output) for output in outputs if output != net):
