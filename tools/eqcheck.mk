@@ -8,11 +8,12 @@ EQCHECK_PAD_LIB := $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 EQUIV_NETLIST ?= $(STAGE_DIR)/place.v
 EQCHECK_NETLIST ?= $(EQUIV_NETLIST)
 EQCHECK_WALL ?= 180
+EQUIV_STAGE_DIR ?= $(STAGE_DIR)
 
 # The synthesis stages guide the proof, so synthesis comes first.
-equiv: $(EQCHECK_NETLIST) $(STAGE_DIR)/synth.v tools/eqcheck.sh tools/eqcheck.yaml
+equiv: $(EQCHECK_NETLIST) $(EQUIV_STAGE_DIR)/synth.v tools/eqcheck.sh tools/eqcheck.yaml
 	$(call run_stage,eqcheck,env EQ_TOP=$(DESIGN) EQ_NETLIST=$(abspath $(EQCHECK_NETLIST)) \
-	  EQ_WORK=$(abspath $(STAGE_DIR))/eqcheck EQ_STAGES=$(abspath $(STAGE_DIR)/synth_stages) \
+	  EQ_WORK=$(abspath $(EQUIV_STAGE_DIR))/eqcheck EQ_STAGES=$(abspath $(EQUIV_STAGE_DIR)/synth_stages) \
 	  EQ_JOB=$(abspath tools/eqcheck.yaml) EQ_LIBS="$(EQCHECK_LIBS)" EQ_PAD_LIB=$(EQCHECK_PAD_LIB) \
 	  EQ_RTL_FILES="$(RTL_FILES)" EQ_INCLUDE_DIRS="$(RTL_INCLUDE_DIRS)" EQ_PARAMETERS="$(RTL_PARAMETERS)" \
 	  EQ_CLOCKS="$(CLOCK_PORTS)" EQ_CONSTANTS="$(FUNC_CONSTANTS)" EQ_WALL=$(EQCHECK_WALL) EQ_THREADS=$(THREADS) \

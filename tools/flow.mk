@@ -77,7 +77,7 @@ $(STAGE_DIR)/check_floorplan.txt: $(STAGE_DIR)/place.odb flow/check_floorplan.tc
 	$(call run_stage,check_floorplan,$(LAYOUT_ENV) CHECK_DB=$(abspath $(STAGE_DIR)/place.odb) \
 	  CHECK_REPORT=$(abspath $@) $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl)
 
-$(STAGE_DIR)/check_final.txt: $(STAGE_DIR)/final.odb flow/check_floorplan.tcl $(FROZEN_OUTLINE) flow/settings.tcl flow/geometry.tcl
-	$(call run_stage,check_final,$(LAYOUT_ENV) CHECK_DB=$(abspath $(STAGE_DIR)/final.odb) \
+$(CHECK_FINAL_REPORT): $(CHECK_FINAL_DB) flow/check_floorplan.tcl $(FROZEN_OUTLINE) flow/settings.tcl flow/geometry.tcl
+	$(call run_stage,check_final,$(LAYOUT_ENV) CHECK_DB=$(abspath $(CHECK_FINAL_DB)) \
 	  CHECK_REPORT=$(abspath $@) $(LAYOUT_TOOL) -exit flow/check_floorplan.tcl)
 include tools/eqcheck.mk
