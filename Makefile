@@ -22,6 +22,10 @@ FROZEN_OUTLINE := flow/outline_frozen.tcl
 CLOCK_PORTS := core_clk smp_clk res_clk spi_sclk
 FUNC_CONSTANTS := scan_en=0 test_mode=0
 
+# the routed layout that check-final holds to the floorplan
+CHECK_FINAL_DB ?= $(STAGE_DIR)/final.odb
+CHECK_FINAL_REPORT ?= $(STAGE_DIR)/check_final.txt
+
 include tools/flow.mk
 
 
@@ -45,7 +49,7 @@ grt: $(STAGE_DIR)/grt.odb
 route: $(STAGE_DIR)/route.def
 eco: $(STAGE_DIR)/final.def
 check-floorplan: $(STAGE_DIR)/check_floorplan.txt
-check-final: $(STAGE_DIR)/check_final.txt
+check-final: $(CHECK_FINAL_REPORT)
 
 # stamps: each holds the hash of what its stage reads
 $(STAGE_DIR)/synth.stamp: FORCE
@@ -127,24 +131,50 @@ $(FINAL_GDS): $(FINAL_DEF) $(GDS_SCRIPTS)
 	$(call run_stage,gds_fill,klayout -zz -r flow/gds_fill.py -rd gds_in=$(abspath $(GDS_WORK))/sealed.gds \
 	  -rd def_file=$(abspath $<) -rd gds_out=$(abspath $@))
 
-# Rebuild every stage to the GDS, run the sign-off command, then the
-# project's own checks of the routed design; each is run and reported even
-# when one before it failed
+# make signoff rebuilds release 1.1's layout, the ECO of release 1.2 on it
+# and the ECO'd GDS, runs the sign-off command on the ECO'd chip and then the
+# project's own checks of it; each check runs and reports even when one
+# before it failed. make signoff-11 does the same for release 1.1 alone.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-signoff:
-	$(MAKE) eco $(STAGE_DIR)/final.v gds THREADS=$(THREADS)
-	@mkdir -p $(SIGNOFF_OUT)
+SIGNOFF_CHECKS := check-final scan-flush reset-x em clock-skew views reports
+ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)_eco
+
+# $(1): configuration, $(2): output folder, $(3): variables of the own checks
+define signoff_run
+	@mkdir -p $(2)
 	@status=0; \
-	  signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log; \
-	  tail -n 1 $(BUILD)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
-	  for check in check-final scan-flush reset-x em clock-skew views reports; do \
-	    if $(MAKE) --no-print-directory $$check NETLIST=$(STAGE_DIR)/final.v EM_IR_DIR=$(SIGNOFF_OUT)/ir; \
+	  signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_ARGS) 2>&1 | tee $(2).log; \
+	  tail -n 1 $(2).log | grep -q '^SIGNOFF PASS' || status=1; \
+	  for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check $(3); \
 	    then echo "signoff: $$check passed"; else echo "signoff: $$check FAILED"; status=1; fi; \
 	  done; \
-	  echo "signoff: $$(tail -n 1 $(BUILD)/signoff.log)"; \
+	  echo "signoff: $$(tail -n 1 $(2).log)"; \
 	  exit $$status
+endef
+
+ECO_CHECK_VARS = NETLIST=$(abspath $(ECO_STAGE_DIR))/final.v STITCH_LOG=$(abspath $(STAGE_DIR))/logs/eco_function.log \
+  CHECKS_SIM_DIR=$(ECO_BUILD)/checks_sim EM_IR_DIR=$(abspath $(ECO_SIGNOFF_OUT))/ir \
+  CHECK_FINAL_DB=$(abspath $(ECO_STAGE_DIR))/final.odb CHECK_FINAL_REPORT=$(abspath $(ECO_STAGE_DIR))/check_final.txt \
+  SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT)) SIGNOFF_DB=$(abspath $(ECO_STAGE_DIR))/final.odb \
+  CLOCK_SIGNOFF_OUT=$(abspath $(ECO_STAGE_DIR))/clock/signoff \
+  FINAL_DEF=$(abspath $(ECO_STAGE_DIR))/final.def FINAL_GDS=$(abspath $(ECO_STAGE_DIR))/final.gds \
+  VIEWS_DIR=$(ECO_BUILD)/views VIEWS_ODB=$(abspath $(ECO_STAGE_DIR))/final.odb REPORT_DIR=$(ECO_BUILD)/reports \
+  EQUIV_STAGE_DIR=$(abspath $(ECO_STAGE_DIR)) RTL_INCLUDE_DIRS=$(abspath $(ECO_SRC))/rtl \
+  RTL_FILES="$$($(ECO_RTL_LIST) | tr ' ' '\n' | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')"
+
+.PHONY: signoff-11
+signoff:
+	$(MAKE) eco $(STAGE_DIR)/final.v eco-layout $(ECO_STAGE_DIR)/final.v THREADS=$(THREADS)
+	$(MAKE) eco-gds THREADS=$(THREADS)
+	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_CHECK_VARS))
+
+signoff-11:
+	$(MAKE) eco $(STAGE_DIR)/final.v gds THREADS=$(THREADS)
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),NETLIST=$(STAGE_DIR)/final.v EM_IR_DIR=$(SIGNOFF_OUT)/ir)
 
 # simulation checks of a netlist, which they never rebuild
 NETLIST ?= $(if $(wildcard $(STAGE_DIR)/final.v),$(STAGE_DIR)/final.v,$(STAGE_DIR)/place.v)
@@ -152,8 +182,9 @@ CHECKS_SIM_DIR ?= $(BUILD)/checks_sim
 SCAN_FLUSH_ARGS ?=
 RESET_X_ARGS ?=
 
+STITCH_LOG ?= $(dir $(NETLIST))logs/place.log
 scan-flush:
-	NETLIST=$(NETLIST) CHECKS_BUILD=$(CHECKS_SIM_DIR) tools/scan_flush.sh $(SCAN_FLUSH_ARGS)
+	NETLIST=$(NETLIST) STITCH_LOG=$(STITCH_LOG) CHECKS_BUILD=$(CHECKS_SIM_DIR) tools/scan_flush.sh $(SCAN_FLUSH_ARGS)
 
 reset-x:
 	NETLIST=$(NETLIST) CHECKS_BUILD=$(CHECKS_SIM_DIR) tools/reset_x.sh $(RESET_X_ARGS)
@@ -559,7 +590,8 @@ $(ECO_STAGE_DIR)/eco.stamp: $(ECO_STAGE_DIR)/changes.tcl $(STAGE_DIR)/final.odb 
 
 $(ECO_STAGE_DIR)/eco.odb: $(ECO_STAGE_DIR)/eco.stamp
 	$(call run_stage,eco_function,$(ECO_LAYOUT_ENV) ECO_BASE_DB=$(abspath $(STAGE_DIR)/final.odb) \
-	  ECO_CHANGES=$(abspath $(ECO_STAGE_DIR)/changes.tcl) $(LAYOUT_TOOL) -exit flow/eco_function.tcl)
+	  ECO_CHANGES=$(abspath $(ECO_STAGE_DIR)/changes.tcl) ECO_STITCH_LOG=$(abspath $(STAGE_DIR))/logs/place.log \
+	  $(LAYOUT_TOOL) -exit flow/eco_function.tcl)
 
 $(ECO_STAGE_DIR)/eco_shift.stamp: $(ECO_STAGE_DIR)/eco.odb FORCE
 	$(call content_stamp,$(ECO_STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)

@@ -189,7 +189,8 @@ foreach inst $new_insts {
 }
 step [format "new cells legalized, at most %.1f um from their estimate" [expr {$moved / 1000.0}]]
 
-# Nets of a buffer tree, each with the place of its driver
+# Nets of a buffer tree of the frozen layout. New buffers are left out, or a
+# new cell could be hung on its own output.
 proc buffer_tree {net} {
   set found [list $net]
   foreach iterm [$net getITerms] {
@@ -197,6 +198,9 @@ proc buffer_tree {net} {
       continue
     }
     set inst [$iterm getInst]
+    if {[lsearch -exact $::new_insts $inst] >= 0} {
+      continue
+    }
     if {[regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
       set out [output_iterm $inst]
       if {$out ne "NULL" && [$out getNet] ne "NULL"} {
@@ -395,6 +399,67 @@ foreach anchor_name [dict keys $chains] {
   note_net $previous
   step "[llength [dict get $chains $anchor_name]] registers stitched after $anchor_name"
 }
+
+# Count each chain again from its scan input pad, through lockup latches and
+# hold buffers, and log it as the stitch step does. The falling-edge
+# flip-flops at a chain's head are those of the frozen layout's stitch.
+proc scan_successor {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set next_frontier {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match sg13g2_sdfrbp* $master] && $pin eq "SCD") || ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
+          return $inst
+        }
+        if {[regexp {^sg13g2_(buf_[0-9]+|dlygate.*)$} $master]} {
+          set out [output_iterm $inst]
+          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+            lappend next_frontier [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  return {}
+}
+
+set falling_count {}
+foreach line [split [read [open $::env(ECO_STITCH_LOG)]] "\n"] {
+  if {[regexp {chain ([0-9]+): [0-9]+ registers from \S+ to res_data[0-9]+, ([0-9]+) on the falling edge} $line -> index falling]} {
+    dict set falling_count $index $falling
+  }
+}
+if {[dict size $falling_count] != $scan_chains} {
+  fail "the stitch log $::env(ECO_STITCH_LOG) gives [dict size $falling_count] chains, not $scan_chains"
+}
+set chain_lengths {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set scan_in [pad_core_net smp_i[expr {2 * $index}]]
+  set net $scan_in
+  set count 0
+  while {[set inst [scan_successor $net]] ne {}} {
+    if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+      incr count
+    }
+    set net [[$inst findITerm Q] getNet]
+    if {$count > 10000 || $net eq "NULL"} {
+      fail "chain $index does not end"
+    }
+  }
+  lappend chain_lengths $count
+  step "chain $index: $count registers from [$scan_in getName] to res_data$index, [dict get $falling_count $index] on the falling edge"
+}
+set longest [tcl::mathfunc::max {*}$chain_lengths]
+set shortest [tcl::mathfunc::min {*}$chain_lengths]
+step [format "chains of %d to %d registers, %.1f%% apart" $shortest $longest [expr {100.0 * ($longest - $shortest) / $shortest}]]
 
 # Power pins, then route the new and rewired nets
 global_connect
