@@ -400,33 +400,36 @@ foreach anchor_name [dict keys $chains] {
   step "[llength [dict get $chains $anchor_name]] registers stitched after $anchor_name"
 }
 
-# Count each chain again from its scan input pad, through lockup latches and
-# hold buffers, and log it as the stitch step does. The falling-edge
+# Count each chain again from its scan input pad, through lockup latches,
+# buffers and inverters, and log it as the stitch step does. The falling-edge
 # flip-flops at a chain's head are those of the frozen layout's stitch.
 proc scan_successor {net} {
-  set frontier [list $net]
-  for {set depth 0} {$depth < 6} {incr depth} {
-    set next_frontier {}
-    foreach current $frontier {
-      foreach iterm [$current getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {([string match sg13g2_sdfrbp* $master] && $pin eq "SCD") || ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
-          return $inst
-        }
-        if {[regexp {^sg13g2_(buf_[0-9]+|dlygate.*)$} $master]} {
-          set out [output_iterm $inst]
-          if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-            lappend next_frontier [$out getNet]
-          }
+  set stack [list $net]
+  set seen {}
+  while {[llength $stack] > 0} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $seen [$current getName]]} {
+      continue
+    }
+    dict set seen [$current getName] 1
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {([string match sg13g2_sdfrbp* $master] && $pin eq "SCD") || ([string match sg13g2_dllrq* $master] && $pin eq "D")} {
+        return $inst
+      }
+      if {[regexp {^sg13g2_(buf|inv|dlygate[a-z0-9]*)_[0-9]+$} $master]} {
+        set out [output_iterm $inst]
+        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+          lappend stack [$out getNet]
         }
       }
     }
-    set frontier $next_frontier
   }
   return {}
 }
