@@ -426,8 +426,10 @@ power-breakdown:
 	  --power $(POWER_SIGNOFF_DIR)/power/instances.tsv --activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl \
 	  --groups $(POWER_OUT)/groups.csv --units $(POWER_OUT)/units.csv
 
-# Skew of every clock at the slow corner, in both modes, from the clock report
-# of the signed-off layout: every sink at its active edge, both edges together
+# Skew of every clock tree at the slow corner, in both modes, from the clock
+# report of the signed-off layout: every sink at its active edge, measured
+# from the clock pad's core pin, which leaves out the pad's own difference
+# between its rising and falling delay
 CLOCK_SKEW_MAX ?= 0.25
 CLOCK_SKEW_DIR ?= $(CLOCK_SIGNOFF_OUT)
 .PHONY: clock-skew check-skew
@@ -437,8 +439,8 @@ clock-skew: clock-report-signoff
 check-skew:
 	@awk -v limit=$(CLOCK_SKEW_MAX) ' \
 	  /^flow: [a-z_]+: [0-9]+ sinks, / { \
-	    if (!match($$0, / skew [0-9.]+ ns/)) { print "clock-skew: no skew in " $$0; bad++; next } \
-	    clocks++; skew = substr($$0, RSTART + 6, RLENGTH - 9); \
+	    if (!match($$0, / tree skew [0-9.]+ ns/)) { print "clock-skew: no tree skew in " $$0; bad++; next } \
+	    clocks++; skew = substr($$0, RSTART + 11, RLENGTH - 14); \
 	    verdict = (skew + 0 <= limit) ? "within" : "OVER"; if (verdict == "OVER") over++; \
 	    print "clock-skew: " FILENAME ": " $$2 " " skew " ns, " verdict " " limit " ns" } \
 	  END { if (bad || clocks < 5) { print "clock-skew: " clocks " clocks read, 5 or more expected"; exit 1 } \

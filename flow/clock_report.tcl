@@ -469,7 +469,9 @@ foreach clock $clock_order {
   puts $report "  slow corner by edge: [join $edge_ranges {, }]; $gate_range"
 
   # Measure from the pad's core pin too, which takes out the pad's own
-  # difference between its rising and falling delay.
+  # difference between its rising and falling delay. This is the tree's
+  # skew, which the skew goal judges.
+  set tree_skew [expr {$slow_max - $slow_min}]
   if {[dict exists $root_pins $clock]} {
     set root [dict get $root_pins $clock]
     set root_rise [lindex [arrival $root slow $clock rise] 1]
@@ -478,13 +480,14 @@ foreach clock $clock_order {
       expr {[lindex $row 4] - ([lindex $row 6] eq "rise" ? $root_rise : $root_fall)}
     }]
     lassign [stats $from_root] root_min root_max
+    set tree_skew [expr {$root_max - $root_min}]
     puts $report [format "  pad core pin %s at %.3f ns rising and %.3f ns falling; from there %.3f to %.3f ns, skew %.3f ns" \
       $root $root_rise $root_fall $root_min $root_max [expr {$root_max - $root_min}]]
   }
   puts $report $header
-  step [format "%s: %d sinks, %d on the falling edge, %d gates, %d buffers, levels %d to %d, slow %.3f to %.3f ns, skew %.3f ns, rising edges alone %.3f ns" \
+  step [format "%s: %d sinks, %d on the falling edge, %d gates, %d buffers, levels %d to %d, slow %.3f to %.3f ns, skew %.3f ns, rising edges alone %.3f ns, tree skew %.3f ns" \
     $clock [llength $clock_rows] [llength $falling_rows] [llength $clock_gates] $buffers $level_min $level_max \
-    $slow_min $slow_max [expr {$slow_max - $slow_min}] $rising_spread]
+    $slow_min $slow_max [expr {$slow_max - $slow_min}] $rising_spread $tree_skew]
 
   # the trunk first, then the branches by group and name
   set keys [lsort -unique [lmap row $clock_rows {lindex $row 1}]]
