@@ -355,8 +355,9 @@ cleared by writing 1, WO write only (reads 0).
      - ``CH_RANGE``
      - W1C
      - 0
-     - bit c set when channel c started a visit from a delay out of range
-       (bits 23:0, see "Delay range")
+     - one bit a channel (bits 23:0 with 4 lanes, 17:0 with 3, 29:0 with
+       5), set when the channel starts a visit from a delay out of range;
+       see "Delay range"
    * - 0x1000 + 8c + 2w + h
      - ``MODEL``
      - WO
@@ -458,9 +459,12 @@ value that model word 1 and the track word hold, d is in range when
 
 so 2 and 500 samples are both in range, while 0x007F_FFFF (just under 2),
 0x7D00_0001 (just over 500) and every value with bit 31 set (a negative delay
-in two's complement) are out of range. Outside the range the channel's results
-are not specified, but the schedule, the other channels and the drain of the
-results port are unaffected.
+in two's complement) are out of range. Once a visit starts out of range,
+words W1 to W4 of the channel's records, its ``STATE`` words 6 to 9 and its
+``CH_LOCK`` bit are not specified until a commit restarts the channel, and
+neither is the ``lock`` pin while the channel is enabled. W0 of its records,
+the schedule, the other channels and the drain of the results port are
+unaffected.
 
 Each lane checks the delay that a visit starts from, at every visit of an
 enabled channel: model word 1's delay at the visit in the target block of a
@@ -585,10 +589,12 @@ Where requests meet
      - refused and counted; the first stands
    * - dump while the FIFO has fewer than five free words
      - the record is dropped whole and counted
-   * - write of 1 to a ``CH_RANGE`` bit in the cycle in which a visit out of
-       range sets it, and the same for ``IRQ_STATUS`` bit 4
-     - the set wins and the bit stays set; a write in any earlier cycle
-       clears the bit and the set then takes it again
+   * - write of 1 to a ``CH_RANGE`` bit that takes effect in cycle 1 of a
+       visit that starts out of range (the cycle at whose end the bit is
+       set), and the same for ``IRQ_STATUS`` bit 4
+     - the set wins and the bit stays set; a write that takes effect in an
+       earlier cycle clears the bit and the set then takes it again, and a
+       write in cycle 2 or later clears it until the next visit out of range
    * - two dumps at the loop unit
      - cannot occur: dumps are at least floor(280 / L) cycles apart, which an
        assertion checks

@@ -626,15 +626,17 @@ Check in each lane
    registers a pulse on the bit of the visited channel, in a 6-bit flag
    register that is reset with the core domain. The register is the lane
    end of the flag path and joins the lane's status to the register file.
-   The comparator reads the state SRAM's output pins, next to the SRAM read
-   path of the window reader.
+   The comparator reads the state SRAM's output register (``state_data``)
+   in the cycle of the load, slot 260 for a fresh start and 262 otherwise,
+   and never the SRAM's own output pins, whose read path has no time to
+   spare.
 
 Path through the spine
    Like the lane status and the host response, the flags run from each lane
    to the register file in the south band with a register at each end and
-   none in the spine. Lane 2, at the top of the west column, is farthest,
+   none in the spine. Lane 0, at the top of the west column, is farthest,
    about 1,650 um of wire, as for the host ports whose paths meet the period
-   with more than 1.6 ns to spare. Lane 0 and lane 3 sit next to the south
+   with more than 1.6 ns to spare. Lanes 2 and 3 sit next to the south
    band. A flag is a pulse of one cycle, and the stagger of the rounds keeps
    two lanes' first samples at least floor(280 / L) cycles apart, but the 24
    flags are kept apart all the same, one wire each.
@@ -654,11 +656,18 @@ Read data
    cycle after the request crosses from ``spi_sclk`` and the data are not
    shifted out until the dummy byte has passed, at least 8 SPI clocks of
    100 ns later, so a register stage between the multiplexer and the SPI
-   read register is allowed where the period is not met.
+   read register is allowed where the period is not met. Such a stage must
+   also delay the register file's answer (``bus_done``) of a local read by
+   one cycle, since the address and the request arrive at the same edge; a
+   stage alone hands the SPI port the previous address's data. The ECO met
+   the period without one.
 
 Clock and scan
-   Every new flip-flop loads on most cycles or holds a pulse of one cycle,
-   so none is behind a clock gate. Each joins the ungated ``core_clk`` tree
+   The new flip-flops stay on the free clock, the held ones (``CH_RANGE``,
+   ``IRQ_ENABLE`` bit 4 and the comparison result) with load multiplexers,
+   so that the ECO adds no clock gate or subtree to the routed tree. That
+   costs the clock power of about 26 flip-flops that could be gated. Each
+   joins the ungated ``core_clk`` tree
    at the leaf buffer nearest to it, within the 0.25 ns skew goal, and is
    stitched into the nearest scan chain between two flip-flops of the
    ungated tree, so no lockup latch is added. The tester's shift lengths in
