@@ -410,3 +410,89 @@ fast corner for hold.
        and the sign-off goal on die area (5,913,000 um2 against
        5,940,000 um2).
      - passed (``signoff_11``)
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds the delay range flag of interface revision 2 as an ECO on
+the routed layout of release 1.1. A fifth review read the interface rows,
+the plan's section "Delay range flag" and the RTL patch of commit
+``1c571c5`` against the requirements and the rest of the specification, and
+simulated copies of the patched RTL with Verilator. It found one serious
+fault, in the bench, and five minor faults in the documents. The patch's
+logic held in every case tried: the range against the window arithmetic
+(the oldest tap stays out of the slots that the next block overwrites up to
+a delay of 511 samples, and a delay of 2 keeps x(2) inside the written
+samples), the delay checked at fresh starts, track starts and after the
+loop's update, disabled channels and lane resets, the cycles of the flag,
+the bit and ``irq``, the write that meets a set, and the ID at 3, 4 and 5
+lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - V1
+     - The patch changed only the RTL. The bench of 1.1 still expected ID
+       0x0DDC_0401, so its ``registers`` run failed on the patched RTL at
+       every lane count, and no run read ``CH_RANGE``, ``IRQ_STATUS`` bit 4
+       or a write to 0x0015.
+     - serious
+     - A bench patch sets revision 2 and adds the ``range_limits`` and
+       ``range_timing`` runs, and every case ends by reading ``CH_RANGE``
+       and ``IRQ_STATUS``.
+     - ``make eco-test`` at 3, 4 and 5 lanes; the sign-off bench check of
+       the ECO's configuration.
+     - closed
+   * - V2
+     - The plan put lane 2 at the top of the west column, farthest from
+       the register file. The floorplan stacks lanes 0 to 2 from the top
+       down, so lane 0 has the 1,650 um flag path.
+     - minor
+     - The plan names lane 0.
+     - Sign-off setup of ``gen_lane[0].u_lane.range_flags`` into
+       ``u_regs.ch_range`` in the ECO's sign-off run.
+     - closed
+   * - V3
+     - The plan said that the comparator reads the state SRAM's output
+       pins. The patch reads the output register at the macro, and a load
+       on the pins would eat the read path's 1.3 ns of wire and skew.
+     - minor
+     - The plan names the output register and the load slots.
+     - The ECO's change list (no new load on an SRAM ``A_DOUT`` net) and
+       the SRAM read paths in the ECO's sign-off timing.
+     - closed
+   * - V4
+     - The plan allowed a register stage before the SPI read register
+       without saying that the answer must then wait a cycle. The address
+       and the request load at the same edge, so a stage alone returned the
+       previous register's value (CTRL read as 0x0DDC_0402).
+     - minor
+     - The plan states the condition. The ECO met the period without a
+       stage.
+     - ``registers`` and ``spi_abort`` runs; sign-off setup into
+       ``u_spi.read_hold``.
+     - closed
+   * - V5
+     - The plan said that every new flip-flop loads on most cycles. The
+       comparison result, ``CH_RANGE`` and ``IRQ_ENABLE`` bit 4 hold their
+       values, and the plan's own rule would give a 24-bit held group a
+       gate.
+     - minor
+     - The plan gives the real reason: no gate or subtree is added to the
+       routed tree, at the clock power of about 26 flip-flops.
+     - Power of the ECO's sign-off run against the 1.1 goals.
+     - closed
+   * - V6
+     - The ``CH_RANGE`` row said bits 23:0, but the width follows the lane
+       count: at 5 lanes a run read 0x2100_0019 (channels 24 and 29 set).
+     - minor
+     - The row gives one bit a channel, 23:0, 17:0 or 29:0 by lane count.
+     - Range runs at 3 and 5 lanes.
+     - closed
