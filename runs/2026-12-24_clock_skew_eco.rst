@@ -66,12 +66,10 @@ Before and after
 ----------------
 
 "Before" is the layout of ``b6aa3a1`` (``final.def`` MD5 ``7f3c5ecc...``),
-with its sign-off extraction in ``/var/cache/tarija/main_par`` and its
-sign-off timing in ``/var/cache/tarija/skew_head_timing``. "After" is
-commit ``0ba19ae`` in ``/var/cache/tarija/skewbuild`` (``final.def`` MD5
-``6c2c5892...``), with the sign-off extraction in
-``/var/cache/tarija/skew_par2`` and timing in
-``/var/cache/tarija/skew_timing``. Skew is the clock report's, slow / fast,
+with the sign-off extraction of run ``main_par`` and the sign-off timing of
+run ``skew_head_timing``. "After" is commit ``0ba19ae``, built by run
+``skewbuild`` (``final.def`` MD5 ``6c2c5892...``), with the sign-off
+extraction of run ``skew_par2`` and the timing of run ``skew_timing``. Skew is the clock report's, slow / fast,
 read with ``make clock-report`` on ``final.odb`` and the sign-off SPEFs.
 
 ====================================  ====================  ====================

@@ -33,10 +33,9 @@ layout, whose sign-off clock report is new.
 
 The kept tree is commit ``bb7056f``; its ``final.def`` has SHA-256
 ``cd8490ac...7de602c4``, and a rebuild of the committed files gave the same
-clock tree database, so no later stage ran again. Build folder
-``/var/cache/tarija/clkbuild``, sign-off output
-``/var/cache/tarija/clk_signoff``; release 1.0's in
-``/var/cache/tarija/clkbuild_base`` and ``/var/cache/tarija/clk_base_signoff``.
+clock tree database, so no later stage ran again. The build is run
+``clkbuild`` with sign-off run ``clk_signoff``; release 1.0's are runs
+``clkbuild_base`` and ``clk_base_signoff``.
 
 Before and after
 ----------------
@@ -133,10 +132,10 @@ What the tree does
 Runs that decided
 -----------------
 
-Trials ran in ``/var/cache/tarija/exp`` (clock tree and global route
-only, from main's placement) and in worktrees with their own build folders
-``/var/cache/tarija/clkbuild_x1`` to ``_x4`` (the whole flow and a sign-off
-of timing and clocks, in ``/var/cache/tarija/clk_x*_signoff``). A trial
+Trials ran as run ``exp`` (clock tree and global route only, from main's
+placement) and as runs ``clkbuild_x1`` to ``clkbuild_x4``, each a checkout
+with its own ``build/`` (the whole flow and a sign-off of timing and
+clocks, runs ``clk_x1_signoff`` to ``clk_x4_signoff``). A trial
 sets a clock tree setting from the environment (``CTS_BUFFER_DISTANCE``,
 ``CTS_CLUSTER_DIAMETER``, ``CTS_TRUNK_NDR`` and the others listed at the top
 of ``flow/cts.tcl``), which the stage's log names. Their figures at

@@ -2,15 +2,15 @@ Hand-off reports of commit c89c6d7
 ==================================
 
 ``make reports`` ran at commit ``1712d62`` of the reports branch against the
-full sign-off run of commit ``c89c6d7`` in
-``/var/cache/tarija/build/signoff/ddc_chip``. The DEF was the copy of that
+full sign-off run of commit ``c89c6d7`` (its output folder
+``build/signoff/ddc_chip``). The DEF was the copy of that
 commit's routed layout in this branch's build, which is byte-identical to
 the file that the run read. The target wrote all eight reports in 137 s with
 two jobs of two threads, and exited 0. Each report begins with::
 
-    layout       /work/wt/reports/build/ddc_chip/final.def
+    layout       build/ddc_chip/final.def
                  sha256 86e20e11513415be258756024fa5291445aa74ecfebf8aeab3bc63d5a7c19f3c, the DEF that the sign-off run read
-    sign-off run /var/cache/tarija/build/signoff/ddc_chip, verdict FAIL, outside any checkout, commit not recorded
+    sign-off run build/signoff/ddc_chip, verdict FAIL, outside any checkout, commit not recorded
 
 The main build's ``final.def`` was rewritten by an ECO at 10:22, after the
 run had read it. Given that file, the target stopped at once with
