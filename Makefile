@@ -578,13 +578,13 @@ $(ECO_STAGE_DIR)/synth.v: $(ECO_BUILD)/design.json FORCE
 	$(MAKE) --no-print-directory synth BUILD=$(ECO_BUILD) THREADS=$(THREADS) \
 	  RTL_FILES="$$($(ECO_RTL_LIST))" RTL_INCLUDE_DIRS=$(ECO_SRC)/rtl
 
-$(ECO_STAGE_DIR)/changes.stamp: $(ECO_STAGE_DIR)/synth.v $(STAGE_DIR)/synth.v $(STAGE_DIR)/final.v FORCE
-	$(call content_stamp,$(ECO_STAGE_DIR)/synth.v $(STAGE_DIR)/synth.v $(STAGE_DIR)/final.v flow/eco_patch.py,)
+$(ECO_STAGE_DIR)/changes.stamp: $(ECO_STAGE_DIR)/synth.v $(STAGE_DIR)/final.v FORCE
+	$(call content_stamp,$(ECO_STAGE_DIR)/synth.v $(STAGE_DIR)/final.v flow/eco_patch.py,)
 
 $(ECO_STAGE_DIR)/changes.tcl: $(ECO_STAGE_DIR)/changes.stamp
-	$(call run_stage,eco_changes,python3 flow/eco_patch.py --base $(STAGE_DIR)/synth.v --patched $(ECO_STAGE_DIR)/synth.v \
+	$(call run_stage,eco_changes,python3 flow/eco_patch.py --patched $(ECO_STAGE_DIR)/synth.v \
 	  --layout $(STAGE_DIR)/final.v --liberty $(ECO_LIBERTY) --tcl $@ --report $(ECO_STAGE_DIR)/changes.txt \
-	  --work $(ECO_STAGE_DIR)/cones)
+	  --work $(ECO_STAGE_DIR)/cones --hold $(FUNC_CONSTANTS))
 
 $(ECO_STAGE_DIR)/eco.stamp: $(ECO_STAGE_DIR)/changes.tcl $(STAGE_DIR)/final.odb FORCE
 	$(call content_stamp,$(ECO_STAGE_DIR)/changes.tcl $(STAGE_DIR)/final.def $(SDC_FILES) flow/eco_function.tcl \

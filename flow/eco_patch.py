@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 # Cells whose outputs end a cone: registers, latches, clock gates, macros, pads
-LEAF_PATTERN = re.compile(r"^(sg13g2_(s?dfrbp|dlhrq|dllrq|dlygate|slgcp|lgcp|IOPad)|RM_IHPSG13|bondpad)")
+LEAF_PATTERN = re.compile(r"^(sg13g2_(s?dfrbp|dlhrq|dllrq|slgcp|lgcp|IOPad)|RM_IHPSG13|bondpad)")
 BUFFER_PATTERN = re.compile(r"^sg13g2_buf_[0-9]+$")
 
 
@@ -188,46 +188,11 @@ class Netlist:
         return [pin for pin in pins if self.direction(cell_type, pin) != "output"]
 
 
-class Signatures:
-    """Structural hash of each net: the cone down to leaf cells and ports."""
-
-    def __init__(self, netlist):
-        self.netlist = netlist
-        self.memo = {}
-
-    def of(self, net):
-        if net is None:
-            return "open"
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in self.memo:
-                stack.pop()
-                continue
-            driver = self.netlist.drivers.get(current)
-            if driver is None:
-                self.memo[current] = digest(("port", current))
-                stack.pop()
-                continue
-            name, pin, bit = driver
-            cell_type, pins = self.netlist.cells[name]
-            if LEAF_PATTERN.match(cell_type):
-                self.memo[current] = digest(("leaf", name, pin, bit))
-                stack.pop()
-                continue
-            inputs = [(input_pin, pins[input_pin][0]) for input_pin in sorted(self.netlist.input_pins(name))]
-            waiting = [input_net for _, input_net in inputs if input_net is not None and input_net not in self.memo]
-            if waiting:
-                stack.extend(waiting)
-                continue
-            self.memo[current] = digest((cell_type, pin, tuple((input_pin, self.memo.get(input_net, "open"))
-                                                                for input_pin, input_net in inputs)))
-            stack.pop()
-        return self.memo[net]
-
-
 PATTERNS = 256
 MASK = (1 << PATTERNS) - 1
+
+# Leaf outputs held constant in functional mode, as (cell, pin, bit): value
+HELD = {}
 
 
 class Simulation:
@@ -240,6 +205,8 @@ class Simulation:
 
     @staticmethod
     def random(key):
+        if key[1:] in HELD:
+            return MASK if HELD[key[1:]] else 0
         seed = hashlib.sha256(repr(key).encode()).digest()
         value = int.from_bytes(seed, "big")
         return value & MASK
@@ -277,13 +244,6 @@ class Simulation:
         return self.memo[net]
 
 
-def prove_unchanged(base, patched, endpoints, work, liberty):
-    """Endpoints whose cone has the same function in both netlists, by SAT."""
-    pairs = [((name, pin), base.cells[name][1][pin][0], patched.cells[name][1][pin][0]) for name, pin in endpoints]
-    proven = prove_equal(base, patched, pairs, work, liberty)
-    return [key for key in endpoints if key in proven], [key for key in endpoints if key not in proven]
-
-
 def prove_equal(base, patched, pairs, work, liberty):
     """Keys of the net pairs that have the same function, by SAT sweeping."""
     os.makedirs(work, exist_ok=True)
@@ -316,6 +276,8 @@ def prove_equal(base, patched, pairs, work, liberty):
         if driver is None:
             return port("i", ("port", net))
         name, pin, bit = driver
+        if (name, pin, bit) in HELD:
+            return "1'b1" if HELD[(name, pin, bit)] else "1'b0"
         if LEAF_PATTERN.match(netlist.cells[name][0]):
             return port("i", (name, pin, bit))
         return None
@@ -332,7 +294,8 @@ def prove_equal(base, patched, pairs, work, liberty):
                 return "1'bx"
             name = leaf_name(netlist, net)
             if name is not None:
-                inputs.add(name)
+                if not name.startswith("1'b"):
+                    inputs.add(name)
                 return name
             if net not in local:
                 local[net] = f"{prefix}n{len(local)}"
@@ -403,123 +366,122 @@ def prove_equal(base, patched, pairs, work, liberty):
     return {item[0] for item in pairs if names[item[0]] not in unproven}
 
 
-def digest(value):
-    return hashlib.sha1(repr(value).encode()).hexdigest()
-
-
 def odb_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
+def pin_name(pins, pin, bit):
+    """The layout's name of one bit of a pin."""
+    return pin if len(pins[pin]) == 1 else f"{pin}[{bit}]"
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--base", required=True, help="synthesized netlist of the frozen RTL")
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--layout", required=True, help="netlist of the routed layout")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", required=True, help="change list for the layout session")
     parser.add_argument("--report", required=True)
-    parser.add_argument("--work", required=True, help="folder for the cone proof")
+    parser.add_argument("--work", required=True, help="folder for the proofs")
+    parser.add_argument("--hold", nargs="*", default=[], help="input ports held in functional mode, as PORT=VALUE")
     args = parser.parse_args()
 
     directions = read_directions(args.liberty)
-    base = Netlist(args.base, directions)
+    functions = read_functions(args.liberty)
     patched = Netlist(args.patched, directions)
     layout = Netlist(args.layout, directions)
-    print(f"eco: base {len(base.cells)} cells, patched {len(patched.cells)}, layout {len(layout.cells)}")
+    print(f"eco: patched netlist {len(patched.cells)} cells, layout {len(layout.cells)}")
 
-    base_signatures = Signatures(base)
-    patched_signatures = Signatures(patched)
+    # Hold the pads of the test inputs, as the functional mode does
+    for item in args.hold:
+        port_name, value = item.split("=")
+        pads = [name for name, (cell_type, pins) in layout.cells.items()
+                if cell_type.startswith("sg13g2_IOPad") and pins.get("pad", [None])[0] == port_name]
+        if len(pads) != 1 or patched.cells.get(pads[0], (None, {}))[1].get("pad", [None])[0] != port_name:
+            raise SystemExit(f"eco: no single pad of port {port_name} in both netlists")
+        HELD[(pads[0], "p2c", 0)] = int(value)
+    print(f"eco: {len(HELD)} test inputs held: {' '.join(args.hold)}")
+    patched_simulation = Simulation(patched, functions)
+    layout_simulation = Simulation(layout, functions)
 
-    # Index the base's nets by cone, to reuse any driver that the layout kept
-    reusable = {}
-    for net, (name, pin, bit) in base.drivers.items():
-        if name in layout.cells:
-            reusable.setdefault(base_signatures.of(net), (name, pin, bit))
-
-    # Compare every leaf cell input and output port of the patched netlist
-    changed = []
+    # Compare every input bit of every leaf cell of the patched netlist with
+    # the same pin of the layout: by simulation first, then by SAT
     new_leaves = []
+    changed = []
+    to_prove = []
     for name, (cell_type, pins) in sorted(patched.cells.items()):
         if not LEAF_PATTERN.match(cell_type):
             continue
-        if name not in base.cells:
+        if name not in layout.cells:
             new_leaves.append(name)
-            for pin in patched.input_pins(name):
-                changed.append((name, pin))
+            changed.extend((name, pin, bit) for pin in patched.input_pins(name) for bit in range(len(pins[pin])))
             continue
+        layout_pins = layout.cells[name][1]
         for pin in patched.input_pins(name):
-            base_net = base.cells[name][1].get(pin, [None])[0]
-            patched_net = pins[pin][0]
-            if base_signatures.of(base_net) != patched_signatures.of(patched_net):
-                changed.append((name, pin))
-    for leaf in base.cells:
-        if LEAF_PATTERN.match(base.cells[leaf][0]) and leaf not in patched.cells:
-            raise SystemExit(f"eco: leaf cell {leaf} of the base is gone from the patch; not handled")
-    print(f"eco: {len(new_leaves)} new leaf cells, {len(changed)} leaf inputs whose cone differs in structure")
+            for bit, net in enumerate(pins[pin]):
+                layout_nets = layout_pins.get(pin, [])
+                layout_net = layout_nets[bit] if bit < len(layout_nets) else None
+                if patched_simulation.of(net) != layout_simulation.of(layout_net):
+                    changed.append((name, pin, bit))
+                else:
+                    to_prove.append(((name, pin, bit), layout_net, net))
+    print(f"eco: {len(new_leaves)} new leaf cells, {len(changed)} leaf input bits differ in simulation, "
+          f"{len(to_prove)} to prove")
+    proven = prove_equal(layout, patched, to_prove, os.path.join(args.work, "endpoints"), args.liberty[0])
+    changed += sorted(item[0] for item in to_prove if item[0] not in proven)
+    print(f"eco: {len(proven)} proved to keep their function, {len(changed)} leaf input bits to rewire")
 
-    # Keep the inputs whose cone keeps its function
-    existing = [item for item in changed if item[0] in base.cells]
-    os.makedirs(args.work, exist_ok=True)
-    same, different = prove_unchanged(base, patched, existing, args.work, args.liberty[0])
-    changed = [item for item in changed if item[0] not in base.cells] + different
-    print(f"eco: {len(same)} of them proved to keep their function, {len(different)} changed")
-
-    # Find, for each net of the new cones, a net of the base with the same
-    # function whose driver the layout kept: candidates by simulation, each
-    # proved by SAT before it is reused
-    functions = read_functions(args.liberty)
-    base_simulation = Simulation(base, functions)
-    patched_simulation = Simulation(patched, functions)
+    # Find, for each net of the new cones, a layout net with the same
+    # function: candidates by simulation, each proved by SAT before reuse
     by_value = collections.defaultdict(list)
-    for net, (name, pin, bit) in base.drivers.items():
-        if name in layout.cells:
-            by_value[base_simulation.of(net)].append(net)
-    cone_nets = set()
-    stack = [patched.cells[name][1][pin][0] for name, pin in changed]
-    while stack:
-        net = stack.pop()
-        if net is None or net in cone_nets:
-            continue
-        cone_nets.add(net)
-        if patched_signatures.of(net) in reusable:
-            continue
-        driver = patched.drivers.get(net)
-        if driver is None or LEAF_PATTERN.match(patched.cells[driver[0]][0]):
-            continue
-        for pin in patched.input_pins(driver[0]):
-            stack.append(patched.cells[driver[0]][1][pin][0])
-    candidates = []
-    for net in sorted(cone_nets):
-        if patched_signatures.of(net) in reusable:
-            continue
-        for base_net in by_value.get(patched_simulation.of(net), [])[:4]:
-            candidates.append(((net, base_net), base_net, net))
-    proven = prove_equal(base, patched, candidates, os.path.join(args.work, "reuse"), args.liberty[0]) if candidates else set()
+    for net in layout.drivers:
+        by_value[layout_simulation.of(net)].append(net)
     equivalent = {}
-    for net, base_net in sorted(proven):
-        equivalent.setdefault(net, base_net)
-    print(f"eco: {len(cone_nets)} nets in the new cones, {len(candidates)} candidates by simulation, "
-          f"{len(equivalent)} proved equal to a kept net")
+    cone_nets = set()
+    tried = set()
+    stack = [patched.cells[name][1][pin][bit] for name, pin, bit in changed]
+    for round_index in range(8):
+        while stack:
+            net = stack.pop()
+            if net is None or net in cone_nets:
+                continue
+            cone_nets.add(net)
+            if by_value.get(patched_simulation.of(net)) and net not in tried:
+                continue
+            driver = patched.drivers.get(net)
+            if driver is None or LEAF_PATTERN.match(patched.cells[driver[0]][0]):
+                continue
+            for pin in patched.input_pins(driver[0]):
+                stack.append(patched.cells[driver[0]][1][pin][0])
+        candidates = []
+        for net in sorted(cone_nets - tried):
+            for layout_net in by_value.get(patched_simulation.of(net), [])[:4]:
+                candidates.append(((net, layout_net), layout_net, net))
+        if not candidates:
+            break
+        tried |= {item[0][0] for item in candidates}
+        work = os.path.join(args.work, f"reuse{round_index}")
+        for net, layout_net in sorted(prove_equal(layout, patched, candidates, work, args.liberty[0])):
+            equivalent.setdefault(net, layout_net)
 
-    # Build each new cone, reusing the layout's drivers where the cone exists
+        # Look below the nets whose candidates all failed
+        for net in sorted({item[0][0] for item in candidates} - set(equivalent)):
+            cone_nets.discard(net)
+            stack.append(net)
+        print(f"eco: reuse round {round_index + 1}: {len(candidates)} candidates by simulation, "
+              f"{len(equivalent)} nets proved equal to a layout net so far")
+
+    # Build each new cone, reusing the layout's nets where the function exists
     commands = []
     new_cells = {}
     net_names = {}
     counter = [0]
 
-    def layout_source(signature):
-        name, pin, bit = reusable[signature]
-        return ("existing", name, pin)
-
     def source_of(net):
         """The layout net that carries the patched net's function."""
-        signature = patched_signatures.of(net)
-        if signature in reusable:
-            return layout_source(signature)
         if net in equivalent:
-            name, pin, bit = base.drivers[equivalent[net]]
-            return ("existing", name, pin)
+            name, pin, bit = layout.drivers[equivalent[net]]
+            return ("existing", name, pin_name(layout.cells[name][1], pin, bit))
         driver = patched.drivers.get(net)
         if driver is None:
             raise SystemExit(f"eco: patched net {net} has no driver and no match in the layout")
@@ -527,21 +489,19 @@ def main():
         cell_type, pins = patched.cells[name]
         if LEAF_PATTERN.match(cell_type):
             if name in layout.cells:
-                return ("existing", name, pin)
-            return ("new", name, pin)
+                return ("existing", name, pin_name(pins, pin, bit))
+            return ("new", name, pin_name(pins, pin, bit))
         if name not in new_cells:
             counter[0] += 1
             new_name = f"eco_cell_{counter[0]}"
             new_cells[name] = new_name
-            commands.append(f"eco_cell {new_name} {cell_type}")
+            commands.append(f"eco_cell {new_name} {cell_type} ;# {name}")
             for input_pin in patched.input_pins(name):
                 connect(new_name, input_pin, source_of(pins[input_pin][0]))
         return ("new", name, pin)
 
     def net_for(source):
         kind, name, pin = source
-        if kind == "existing":
-            return None
         key = (name, pin)
         if key not in net_names:
             counter[0] += 1
@@ -563,29 +523,31 @@ def main():
     for name in new_leaves:
         cell_type = patched.cells[name][0]
         commands.append(f"eco_register {{{odb_name(name)}}} {cell_type}")
-    for name, pin in changed:
-        net = patched.cells[name][1][pin][0]
+    for name, pin, bit in changed:
+        pins = patched.cells[name][1]
+        net = pins[pin][bit]
         cell = odb_name(name)
+        pin_bit = pin_name(pins, pin, bit)
         if name in layout.cells:
-            old_net = layout.cells[name][1].get(pin, [None])[0]
-            commands.append(f"eco_disconnect {{{cell}}} {pin}")
+            commands.append(f"eco_disconnect {{{cell}}} {pin_bit}")
         if pin == "CLK":
             kind, driver, driver_pin = source_of(net)
             if kind != "existing":
                 raise SystemExit(f"eco: clock of {name} is not an existing net")
-            commands.append(f"eco_clock {{{cell}}} {pin} {{{odb_name(driver)}}} {driver_pin}")
+            commands.append(f"eco_clock {{{cell}}} {pin_bit} {{{odb_name(driver)}}} {driver_pin}")
         else:
-            connect(cell, pin, source_of(net))
+            connect(cell, pin_bit, source_of(net))
 
     # Sweep the layout's cells that the rewired inputs leave without a load
     removed = []
-    released = [layout.cells[name][1].get(pin, [None])[0] for name, pin in changed if name in layout.cells]
-    dropped_loads = collections.Counter((net, name, pin) for (name, pin), net in
-                                        zip([item for item in changed if item[0] in layout.cells], released))
-    remaining = {net: [load for load in layout.loads[net]] for net in sorted(set(released) - {None})}
-    for net, name, pin in dropped_loads:
-        if net in remaining:
-            remaining[net] = [load for load in remaining[net] if not (load[0] == name and load[1] == pin)]
+    rewired = [(name, pin, bit) for name, pin, bit in changed if name in layout.cells]
+    released = {}
+    for name, pin, bit in rewired:
+        nets = layout.cells[name][1].get(pin, [])
+        if bit < len(nets) and nets[bit] is not None:
+            released.setdefault(nets[bit], set()).add((name, pin, bit))
+    remaining = {net: [load for load in layout.loads[net] if load not in loads]
+                 for net, loads in sorted(released.items())}
     queue = [net for net in remaining if not remaining[net]]
     dead = set()
     while queue:
@@ -614,7 +576,7 @@ def main():
         commands.append(f"eco_remove {{{odb_name(name)}}}")
 
     with open(args.tcl, "w") as handle:
-        handle.write("# Generated by flow/eco_patch.py from the base, patched and layout netlists\n")
+        handle.write("# Generated by flow/eco_patch.py from the patched and layout netlists\n")
         handle.write("\n".join(commands) + "\n")
 
     # Summary by scope of the patched netlist
@@ -623,9 +585,9 @@ def main():
         handle.write(f"new leaf cells {len(new_leaves)}\n")
         for name in new_leaves:
             handle.write(f"  {patched.cells[name][0]} {name}\n")
-        handle.write(f"leaf inputs with a new cone {len(changed)}\n")
-        for name, pin in changed:
-            handle.write(f"  {name}/{pin}\n")
+        handle.write(f"leaf input bits with a new cone {len(changed)}\n")
+        for name, pin, bit in changed:
+            handle.write(f"  {name}/{pin_name(patched.cells[name][1], pin, bit)}\n")
         handle.write(f"new logic cells {len(new_cells)}\n")
         for cell_type, count in by_type.most_common():
             handle.write(f"  {cell_type} {count}\n")
