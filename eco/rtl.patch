@@ -20,7 +20,7 @@ diff -ru a/rtl/ddc_lane.sv b/rtl/ddc_lane.sv
      .dump_strobe    (dump_strobe)
    );
  
-@@ -537,6 +541,27 @@
+@@ -537,6 +541,32 @@
      .update_cycles      (status.update_cycles)
    );
  
@@ -43,6 +43,11 @@ diff -ru a/rtl/ddc_lane.sv b/rtl/ddc_lane.sv
 +      range_flags <= '0;
 +    end
 +  end
++
++  // Expect the flag one cycle after the visit's first sample, found from the sample slots
++  // rather than from the strobe that sets it
++  assert property (@(posedge clk) disable iff (!rst_n || lane_reset)
++    $rose(sample_slot) && visit_enabled && range_outside |=> range_flags == CHANNELS_PER_LANE'(1) << $past(visit));
 +
 +  assign status.range_flags = range_flags;
    assign status.enabled = enabled;
