@@ -1,3 +1,256 @@
+diff -ruN a/tb/ddc_regs_range_tb.sv b/tb/ddc_regs_range_tb.sv
+--- /dev/null
++++ b/tb/ddc_regs_range_tb.sv
+@@ -0,0 +1,249 @@
++// Register file range flag testbench
++
++`timescale 1ns/1ps
++
++module ddc_regs_range_tb #(
++  parameter int LANES = 4
++);
++  import ddc_tb_pkg::*;
++
++  localparam int CHANNELS = LANES * CHANNELS_PER_LANE;
++  localparam logic [15:0] REG_CH_RANGE = 16'h0015;
++  localparam logic [31:0] RANGE_IRQ_BIT = 32'h10;
++  localparam int TRACE_CYCLES = 8;
++
++  logic clk = 1'b0;
++  logic rst_n = 1'b0;
++  logic bus_request = 1'b0;
++  logic bus_write = 1'b0;
++  logic [15:0] bus_address = '0;
++  logic [31:0] bus_write_data = '0;
++  logic bus_done;
++  logic [31:0] bus_read_data;
++  ddc_pkg::lane_status_t [LANES-1:0] status = '0;
++  ddc_pkg::host_request_t [LANES-1:0] host_request;
++  logic irq;
++
++  ddc_regs #(.LANES(LANES)) dut (
++    .clk             (clk),
++    .rst_n           (rst_n),
++    .scan_en         (1'b0),
++    .bus_request     (bus_request),
++    .bus_write       (bus_write),
++    .bus_read_end    (1'b0),
++    .bus_address     (bus_address),
++    .bus_write_data  (bus_write_data),
++    .bus_done        (bus_done),
++    .bus_read_data   (bus_read_data),
++    .block           (16'd0),
++    .pps_time        (32'd0),
++    .pps_edge        (1'b0),
++    .running         (1'b1),
++    .dump_valid      (1'b0),
++    .dump_dropped    (1'b0),
++    .fifo_level      (9'd0),
++    .sequence_number (),
++    .lock_indicator  ('0),
++    .delay_shift     (),
++    .rate_shift      (),
++    .host_request    (host_request),
++    .host_response   ('0),
++    .status          (status),
++    .capture_reset   (),
++    .results_reset   (),
++    .lane_reset_bits (),
++    .irq             (irq),
++    .lock            ()
++  );
++
++  always #5.0 clk = ~clk;
++
++  // Visit script
++  //
++  // Cycle 0 is the visit's first sample. The lane's flag register holds the pulse in
++  // cycle 1, so the flag is driven here in cycle 1 alone. Inputs change 1 ns after the
++  // edge that opens a cycle, and outputs are sampled at its falling edge.
++
++  typedef struct {
++    int cycle;
++    bit write;
++    logic [15:0] address;
++    logic [31:0] data;
++  } access_t;
++
++  access_t accesses [$];
++  logic [31:0] fetched [TRACE_CYCLES];
++  logic irq_trace [TRACE_CYCLES];
++
++  function automatic void plan_read(int cycle, logic [15:0] address);
++    accesses.push_back('{cycle, 1'b0, address, 32'h0});
++  endfunction
++
++  function automatic void plan_write(int cycle, logic [15:0] address, logic [31:0] data);
++    accesses.push_back('{cycle, 1'b1, address, data});
++  endfunction
++
++  task automatic run_visit(int channel);
++    for (int cycle = -2; cycle < TRACE_CYCLES; cycle++) begin
++      @(posedge clk);
++      #1.0;
++      status = '0;
++      if (cycle == 1 && channel >= 0)
++        status[channel / CHANNELS_PER_LANE].range_flags = 6'(1) << (channel % CHANNELS_PER_LANE);
++      bus_request = 1'b0;
++      bus_write = 1'b0;
++      foreach (accesses[i])
++        if (accesses[i].cycle == cycle) begin
++          bus_request = 1'b1;
++          bus_write = accesses[i].write;
++          bus_address = accesses[i].address;
++          bus_write_data = accesses[i].data;
++        end
++      @(negedge clk);
++      if (cycle >= 0) begin
++        fetched[cycle] = (bus_request && !bus_write) ? bus_read_data : 'x;
++        irq_trace[cycle] = irq;
++      end
++    end
++    @(posedge clk);
++    #1.0;
++    status = '0;
++    bus_request = 1'b0;
++    accesses.delete();
++  endtask
++
++  // Single bus accesses outside a visit
++  task automatic write(logic [15:0] address, logic [31:0] data);
++    plan_write(0, address, data);
++    run_visit(-1);
++  endtask
++
++  task automatic expect_read(logic [15:0] address, logic [31:0] expected, string what);
++    plan_read(0, address);
++    run_visit(-1);
++    expect_equal(what, fetched[0], expected);
++  endtask
++
++  // Bring both bits to a known state before a visit
++  task automatic preset_bits(int channel, bit set);
++    write(REG_CH_RANGE, '1);
++    write(REG_IRQ_STATUS, '1);
++    if (set) run_visit(channel);
++  endtask
++
++  function automatic int irq_rise_cycle();
++    for (int cycle = 1; cycle < TRACE_CYCLES; cycle++)
++      if (irq_trace[cycle] === 1'b1 && irq_trace[cycle - 1] !== 1'b1) return cycle;
++    return -1;
++  endfunction
++
++  function automatic bit irq_stayed_high();
++    foreach (irq_trace[cycle]) if (irq_trace[cycle] !== 1'b1) return 0;
++    return 1;
++  endfunction
++
++  function automatic logic [31:0] bit_of(logic [15:0] address, int channel);
++    return (address == REG_CH_RANGE) ? 32'h1 << channel : RANGE_IRQ_BIT;
++  endfunction
++
++  logic [15:0] flag_registers [2] = '{REG_CH_RANGE, REG_IRQ_STATUS};
++
++  initial begin
++    int channel;
++    int first_visible;
++    int irq_rise;
++    logic [31:0] flag;
++
++    channel = CHANNELS - 1;
++    #22.0;
++    rst_n = 1'b1;
++    note($sformatf("register file with %0d lanes, range flag of channel %0d", LANES, channel));
++    expect_read(REG_ID, {16'h0DDC, 8'(LANES), 8'h02}, "ID");
++    expect_read(REG_CH_RANGE, 32'h0, "CH_RANGE after reset");
++    expect_read(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after reset");
++    write(REG_IRQ_ENABLE, RANGE_IRQ_BIT);
++
++    // Fetch each register in cycles 0 to 3, one visit each, from both bits clear
++    first_visible = -1;
++    foreach (flag_registers[r]) begin
++      flag = bit_of(flag_registers[r], channel);
++      for (int cycle = 0; cycle < 4; cycle++) begin
++        preset_bits(channel, 0);
++        plan_read(cycle, flag_registers[r]);
++        run_visit(channel);
++        expect_equal($sformatf("register %04h fetched in cycle %0d", flag_registers[r], cycle),
++                     fetched[cycle], (cycle >= 2) ? flag : 32'h0);
++        if (r == 0 && first_visible < 0 && fetched[cycle] === flag) first_visible = cycle;
++        if (r == 0 && cycle == 0) irq_rise = irq_rise_cycle();
++      end
++    end
++    $display("FIGURE range_bit_visible_from_cycle %0d", first_visible);
++
++    note("irq rises at the end of cycle 2");
++    if (irq_rise != 3)
++      fail($sformatf("irq rose at the end of cycle %0d, expected 2", irq_rise - 1));
++    $display("FIGURE range_irq_rise_end_of_cycle %0d", (irq_rise < 0) ? -1 : irq_rise - 1);
++
++    // Clear meeting the set: a write of 1 in cycle 0 clears the bit before the set, in
++    // cycle 1 the set wins, and in cycle 2 the clear follows the set
++    foreach (flag_registers[r]) begin
++      flag = bit_of(flag_registers[r], channel);
++      note($sformatf("writes of 1 to %04h in cycles 0, 1 and 2 of a visit", flag_registers[r]));
++
++      preset_bits(channel, 1);
++      plan_write(0, flag_registers[r], flag);
++      plan_read(1, flag_registers[r]);
++      plan_read(2, flag_registers[r]);
++      run_visit(channel);
++      expect_equal($sformatf("register %04h after a clear in cycle 0", flag_registers[r]), fetched[1], 32'h0);
++      expect_equal($sformatf("register %04h set again in cycle 2", flag_registers[r]), fetched[2], flag);
++      if (r == 1 && irq_rise_cycle() != 3)
++        fail($sformatf("irq rose in cycle %0d after a clear in cycle 0, expected 3", irq_rise_cycle()));
++
++      for (int preset = 0; preset < 2; preset++) begin
++        preset_bits(channel, preset);
++        plan_write(1, flag_registers[r], flag);
++        plan_read(2, flag_registers[r]);
++        plan_read(3, flag_registers[r]);
++        run_visit(channel);
++        expect_equal($sformatf("register %04h after a clear in cycle 1, bit %0s before",
++                               flag_registers[r], preset ? "set" : "clear"), fetched[3], flag);
++        if (r == 1 && preset == 1 && !irq_stayed_high())
++          fail("irq fell after a clear of IRQ_STATUS bit 4 in the cycle of the set");
++      end
++
++      preset_bits(channel, 1);
++      plan_write(2, flag_registers[r], flag);
++      plan_read(3, flag_registers[r]);
++      run_visit(channel);
++      expect_equal($sformatf("register %04h after a clear in cycle 2", flag_registers[r]), fetched[3], 32'h0);
++    end
++
++    // Every channel sets its own bit and the interrupt bit
++    note("each channel's flag sets its own CH_RANGE bit");
++    for (int c = 0; c < CHANNELS; c++) begin
++      preset_bits(c, 1);
++      expect_read(REG_CH_RANGE, 32'h1 << c, $sformatf("CH_RANGE after a flag of channel %0d", c));
++      expect_read(REG_IRQ_STATUS, RANGE_IRQ_BIT, $sformatf("IRQ_STATUS after a flag of channel %0d", c));
++    end
++
++    // The interrupt bit is still taken with its enable clear, but irq stays low
++    note("no irq with IRQ_ENABLE bit 4 clear");
++    write(REG_IRQ_ENABLE, 32'h0F);
++    preset_bits(channel, 1);
++    if (irq_rise_cycle() >= 0 || irq !== 1'b0) fail("irq rose with IRQ_ENABLE bit 4 clear");
++    expect_read(REG_IRQ_STATUS, RANGE_IRQ_BIT, "IRQ_STATUS with its enable clear");
++
++    if (errors == 0) $display("BENCH PASS");
++    else $display("BENCH FAIL (%0d errors)", errors);
++    $finish;
++  end
++
++  initial begin
++    #1.0e6;
++    fail("watchdog");
++    $display("BENCH FAIL (%0d errors)", errors);
++    $finish;
++  end
++
++endmodule
 diff -ruN a/tb/ddc_tb.sv b/tb/ddc_tb.sv
 --- a/tb/ddc_tb.sv
 +++ b/tb/ddc_tb.sv
@@ -55,14 +308,12 @@ diff -ruN a/tb/ddc_tb.sv b/tb/ddc_tb.sv
 diff -ruN a/tb/ddc_tb_range.svh b/tb/ddc_tb_range.svh
 --- /dev/null
 +++ b/tb/ddc_tb_range.svh
-@@ -0,0 +1,284 @@
+@@ -0,0 +1,189 @@
 +// Delay range checks
 +
 +  localparam logic [15:0] REG_CH_RANGE = 16'h0015;
 +  localparam int IRQ_RANGE = 4;
 +  localparam logic [31:0] RANGE_IRQ_BIT = 32'h1 << IRQ_RANGE;
-+  localparam int RANGE_LANE = LANES - 1;
-+  localparam int RANGE_VISIT = CHANNELS_PER_LANE - 1;
 +  localparam int RANGE_CHANNEL = CHANNELS - 1;
 +  localparam logic [31:0] RANGE_BIT = 32'h1 << RANGE_CHANNEL;
 +  localparam logic [31:0] OUTSIDE_DELAY = 32'hC000_0000;
@@ -107,119 +358,36 @@ diff -ruN a/tb/ddc_tb_range.svh b/tb/ddc_tb_range.svh
 +    end
 +  endtask
 +
-+  // Visit and bus probe
++  // Visit timing from the pins
 +  //
-+  // The timing run places SPI frames on given cycles of a visit, counted from its first
-+  // sample, which no pin shows. This probe therefore reads the round of the last lane and
-+  // the register bus cycles of release 1.1 inside the chip. It samples at the falling edge,
-+  // and every edge time it keeps is the rising edge that opens the cycle.
++  // No pin shows the visit's first sample. The run takes the time from a block's first
++  // sample edge to the irq rise of the first flagged visit and places later frames by it,
++  // well clear of the visits, because the cycle-exact relations are checked by the
++  // register file bench and the lane's assertion.
 +
-+  real probe_period = 0.0;
-+  real probe_edge = 0.0;
-+  real round_zero = -1.0;
-+  int round_block = -1;
-+  real visit_zero = -1.0;
-+  real fetch_edge = -1.0;
-+  logic [15:0] fetch_address = '0;
-+  real write_edge = -1.0;
-+  logic [15:0] write_address = '0;
-+  real irq_rise_edge = -1.0;
-+  real irq_fall_edge = -1.0;
-+  logic irq_last = 1'b0;
-+  event round_seen;
++  real range_offset = -1.0;
++  real irq_rise_time = -1.0;
++  real irq_fall_time = -1.0;
 +
-+  always @(posedge core_clk) begin
-+    if (probe_edge > 0.0) probe_period = $realtime - probe_edge;
-+    probe_edge = $realtime;
-+  end
++  always @(posedge irq) irq_rise_time = $realtime;
++  always @(negedge irq) irq_fall_time = $realtime;
 +
-+  always @(negedge core_clk) begin
-+    if (dut.gen_lane[RANGE_LANE].u_lane.u_sequencer.busy &&
-+        dut.gen_lane[RANGE_LANE].u_lane.u_sequencer.slot == 9'd0) begin
-+      if (dut.gen_lane[RANGE_LANE].u_lane.u_sequencer.visit == 3'd0) begin
-+        round_zero = probe_edge;
-+        round_block = int'(dut.gen_lane[RANGE_LANE].u_lane.u_sequencer.block);
-+        -> round_seen;
-+      end
-+      if (dut.gen_lane[RANGE_LANE].u_lane.u_sequencer.visit == 3'(RANGE_VISIT)) visit_zero = probe_edge;
-+    end
-+    if (dut.u_regs.read_cycle) begin
-+      fetch_edge = probe_edge;
-+      fetch_address = dut.u_regs.bus_address;
-+    end
-+    if (dut.u_regs.write_cycle) begin
-+      write_edge = probe_edge;
-+      write_address = dut.u_regs.bus_address;
-+    end
-+    if (irq === 1'b1 && irq_last !== 1'b1) irq_rise_edge = probe_edge;
-+    if (irq === 1'b0 && irq_last === 1'b1) irq_fall_edge = probe_edge;
-+    irq_last = irq;
-+  end
-+
-+  function automatic int cycle_of(real opened, real zero);
-+    return int'((opened - zero) / probe_period);
++  function automatic real block_edge(int block);
++    return samples.edge_time(block * SAMPLES_PER_BLOCK);
 +  endfunction
 +
-+  // Timed frames
-+
-+  real read_latency = -1.0;
-+  real write_latency = -1.0;
-+  real range_zero = -1.0;
-+
-+  // Measure from the call to the bus cycle, once for each frame type. The SPI clock's edges
-+  // are fixed to the call, so a frame started the same time before a core clock edge lands
-+  // in the same cycle.
-+  task automatic calibrate_frames();
-+    real start;
-+    logic [31:0] data;
-+    fetch_edge = -1.0;
-+    start = $realtime;
-+    read(REG_ID, data);
-+    expect_equal("ID", data, id_value());
-+    read_latency = fetch_edge - start;
-+    write_edge = -1.0;
-+    start = $realtime;
-+    write(REG_IRQ_ENABLE, RANGE_IRQ_BIT);
-+    write_latency = write_edge - start;
-+    note($sformatf("read frames fetch %0.1f ns and write frames write %0.1f ns after their start",
-+                   read_latency, write_latency));
-+    if (fetch_edge < 0.0 || write_edge < 0.0) fail("no bus cycle seen for the calibration frames");
++  // Wait until 20 cycles after the next visit of the timed channel, as timed from the
++  // first sample of the block in which it falls
++  task automatic after_range_visit(output int block);
++    block = bench_block();
++    if ($realtime > block_edge(block) + range_offset - 20.0 * core_period) block++;
++    wait_block(block);
++    #(block_edge(block) + range_offset + 20.0 * core_period - $realtime);
 +  endtask
 +
-+  // Wait for the next round of the last lane and predict cycle 0 of its visit of the
-+  // timed channel, 1,400 cycles after cycle 0 of its first visit
-+  task automatic next_range_visit(output int block);
-+    @(round_seen);
-+    block = round_block;
-+    range_zero = round_zero + 280.0 * RANGE_VISIT * probe_period;
-+  endtask
-+
-+  task automatic start_at(real start, string what);
-+    if (start < $realtime) fail($sformatf("%s: frame start %0.1f ns already passed", what, start));
-+    else #(start - $realtime);
-+  endtask
-+
-+  task automatic check_visit_prediction(string what);
-+    if (visit_zero < range_zero - 1.0 || visit_zero > range_zero + 1.0)
-+      fail($sformatf("%s: visit started at %0.1f ns, predicted %0.1f ns", what, visit_zero, range_zero));
-+  endtask
-+
-+  task automatic timed_read(logic [15:0] address, int cycle, output logic [31:0] data, input string what);
-+    start_at(range_zero + cycle * probe_period - read_latency, what);
-+    read(address, data);
-+    check_visit_prediction(what);
-+    if (fetch_address != address || cycle_of(fetch_edge, range_zero) != cycle)
-+      fail($sformatf("%s: fetch of %04h in cycle %0d, aimed at %0d", what, fetch_address,
-+                     cycle_of(fetch_edge, range_zero), cycle));
-+  endtask
-+
-+  task automatic timed_write(logic [15:0] address, logic [31:0] data, int cycle, string what);
-+    start_at(range_zero + cycle * probe_period - write_latency, what);
-+    write(address, data);
-+    check_visit_prediction(what);
-+    if (write_address != address || cycle_of(write_edge, range_zero) != cycle)
-+      fail($sformatf("%s: write of %04h in cycle %0d, aimed at %0d", what, write_address,
-+                     cycle_of(write_edge, range_zero), cycle));
++  task automatic expect_irq(logic level, string what);
++    wait_cycles(4);
++    if (irq !== level) fail($sformatf("%s: irq %b, expected %b", what, irq, level));
 +  endtask
 +
 +  // Timing run: channel CHANNELS - 1 starts far out of range and stays there, since its
@@ -231,7 +399,7 @@ diff -ruN a/tb/ddc_tb_range.svh b/tb/ddc_tb_range.svh
 +    int target;
 +    int block;
 +    int neighbours [$];
-+    int first_visible;
++    real rise;
 +    logic [31:0] data;
 +
 +    watchdog_limit = 3.0e6;
@@ -249,84 +417,74 @@ diff -ruN a/tb/ddc_tb_range.svh b/tb/ddc_tb_range.svh
 +    write(REG_COMMIT, commit_word(RANGE_CHANNEL, target, 1'b1));
 +    expect_read(REG_CH_PENDING, pending_mask() | RANGE_BIT);
 +
-+    note("revision, bus calibration, and no range bit before the first visit");
-+    calibrate_frames();
++    note("revision, and no range bit before the first visit");
++    expect_read(REG_ID, id_value());
++    write(REG_IRQ_ENABLE, RANGE_IRQ_BIT);
 +    expect_read(REG_CH_RANGE, 32'h0);
 +    expect_read(REG_IRQ_STATUS, 32'h0);
-+    block = -1;
-+    while (block != target) next_range_visit(block);
++    if (irq !== 1'b0) fail("irq high before the first visit");
 +
-+    note($sformatf("block %0d, fresh start out of range: fetch in cycle 1, irq from cycle 3", block));
-+    timed_read(REG_CH_RANGE, 1, data, "fetch in cycle 1");
-+    expect_equal("CH_RANGE fetched in cycle 1", data, 32'h0);
-+    first_visible = data[RANGE_CHANNEL] ? 1 : -1;
-+    if (irq_rise_edge < range_zero) fail("irq did not rise after the visit");
-+    else if (cycle_of(irq_rise_edge, range_zero) != 3)
-+      fail($sformatf("irq rose at the end of cycle %0d, expected 2", cycle_of(irq_rise_edge, range_zero) - 1));
-+    $display("FIGURE range_irq_rise_end_of_cycle %0d",
-+             (irq_rise_edge < range_zero) ? -1 : cycle_of(irq_rise_edge, range_zero) - 1);
++    // The round of block B starts after its last sample, so the visit falls in block B + 1
++    note($sformatf("block %0d: fresh start out of range raises irq", target));
++    irq_rise_time = -1.0;
++    wait_block(target + 2);
++    if (irq_rise_time < block_edge(target + 1)) begin
++      fail($sformatf("no irq in the round of block %0d after the fresh start out of range", target));
++      range_offset = 0.5 * SAMPLES_PER_BLOCK * samples.PERIOD;
++    end else begin
++      range_offset = irq_rise_time - block_edge(target + 1);
++    end
++    note($sformatf("irq rose %0.1f ns after the first sample of the next block", range_offset));
 +    expect_read(REG_CH_RANGE, RANGE_BIT);
 +    expect_read(REG_IRQ_STATUS, RANGE_IRQ_BIT);
 +
-+    next_range_visit(block);
-+    note($sformatf("block %0d: cleared early, fetch in cycle 2", block));
-+    write(REG_CH_RANGE, RANGE_BIT);
-+    timed_read(REG_CH_RANGE, 2, data, "fetch in cycle 2");
-+    expect_equal("CH_RANGE fetched in cycle 2", data, RANGE_BIT);
-+    if (first_visible < 0 && data[RANGE_CHANNEL]) first_visible = 2;
-+    $display("FIGURE range_bit_visible_from_cycle %0d", first_visible);
-+
-+    next_range_visit(block);
-+    note($sformatf("block %0d: CH_RANGE cleared in cycle 1, the set wins", block));
-+    timed_write(REG_CH_RANGE, RANGE_BIT, 1, "CH_RANGE clear in cycle 1");
-+    expect_read(REG_CH_RANGE, RANGE_BIT);
-+
-+    next_range_visit(block);
-+    note($sformatf("block %0d: IRQ_STATUS bit 4 cleared in cycle 1, the set wins", block));
-+    irq_fall_edge = -1.0;
-+    timed_write(REG_IRQ_STATUS, RANGE_IRQ_BIT, 1, "IRQ_STATUS clear in cycle 1");
-+    wait_cycles(4);
-+    if (irq !== 1'b1 || irq_fall_edge >= 0.0)
-+      fail($sformatf("irq fell in cycle %0d after a clear that met the set", cycle_of(irq_fall_edge, range_zero)));
-+    expect_read(REG_IRQ_STATUS, RANGE_IRQ_BIT);
-+
-+    next_range_visit(block);
-+    note($sformatf("block %0d: CH_RANGE cleared in cycle 0, the set takes it again", block));
-+    timed_write(REG_CH_RANGE, RANGE_BIT, 0, "CH_RANGE clear in cycle 0");
-+    expect_read(REG_CH_RANGE, RANGE_BIT);
-+
-+    next_range_visit(block);
-+    note($sformatf("block %0d: CH_RANGE cleared in cycle 2, after the set", block));
-+    timed_write(REG_CH_RANGE, RANGE_BIT, 2, "CH_RANGE clear in cycle 2");
-+    expect_read(REG_CH_RANGE, 32'h0);
-+
-+    // Write and read back between two visits, one write a round, so that no visit sets
-+    // the bit again in between
-+    note("writes of 0 and of the other bits keep the bit");
-+    next_range_visit(block);
-+    wait_cycles(1500);
++    // One write and its read back after each visit, all done before the next
++    note("writes of 0 and of the other bits keep the bits");
++    after_range_visit(block);
 +    write(REG_CH_RANGE, ~RANGE_BIT);
 +    expect_read(REG_CH_RANGE, RANGE_BIT);
-+    next_range_visit(block);
-+    wait_cycles(1500);
++    after_range_visit(block);
 +    write(REG_CH_RANGE, 32'h0);
 +    expect_read(REG_CH_RANGE, RANGE_BIT);
-+    next_range_visit(block);
-+    wait_cycles(1500);
++    after_range_visit(block);
 +    write(REG_IRQ_STATUS, ~RANGE_IRQ_BIT);
++    expect_read(REG_IRQ_STATUS, RANGE_IRQ_BIT);
++    expect_irq(1'b1, "after a write of the other IRQ_STATUS bits");
++
++    note("a write of 1 clears CH_RANGE between visits, and the next visit sets it again");
++    after_range_visit(block);
++    write(REG_CH_RANGE, RANGE_BIT);
++    expect_read(REG_CH_RANGE, 32'h0);
++    after_range_visit(block);
++    expect_read(REG_CH_RANGE, RANGE_BIT);
++
++    note("a write of 1 clears IRQ_STATUS bit 4, and the next visit raises irq again");
++    after_range_visit(block);
++    write(REG_IRQ_STATUS, RANGE_IRQ_BIT);
++    expect_irq(1'b0, "after a write of 1 to IRQ_STATUS bit 4");
++    expect_read(REG_IRQ_STATUS, 32'h0, RANGE_IRQ_BIT);
++    after_range_visit(block);
++    rise = irq_rise_time - block_edge(block);
++    if (irq !== 1'b1 || irq_rise_time < block_edge(block))
++      fail($sformatf("no irq at the visit in sample block %0d", block));
++    else if (rise < range_offset - 2.0 * core_period || rise > range_offset + 2.0 * core_period)
++      fail($sformatf("irq rose %0.1f ns after the first sample of block %0d, %0.1f ns after block %0d",
++                     rise, block, range_offset, target));
 +    expect_read(REG_IRQ_STATUS, RANGE_IRQ_BIT);
 +
 +    note("no irq with IRQ_ENABLE bit 4 clear");
++    after_range_visit(block);
 +    write(REG_IRQ_ENABLE, 32'h0F);
 +    write(REG_IRQ_STATUS, 32'h1F);
-+    irq_rise_edge = -1.0;
-+    next_range_visit(block);
-+    wait_cycles(1500);
-+    if (irq !== 1'b0 || irq_rise_edge >= 0.0) fail("irq rose with IRQ_ENABLE bit 4 clear");
++    expect_irq(1'b0, "after IRQ_ENABLE bit 4 and IRQ_STATUS were cleared");
++    irq_rise_time = -1.0;
++    after_range_visit(block);
++    if (irq !== 1'b0 || irq_rise_time >= 0.0) fail("irq rose with IRQ_ENABLE bit 4 clear");
 +    expect_read(REG_IRQ_STATUS, RANGE_IRQ_BIT);
 +    write(REG_IRQ_ENABLE, RANGE_IRQ_BIT);
-+    #(100.0);
-+    if (irq !== 1'b1) fail("irq low with IRQ_STATUS bit 4 and IRQ_ENABLE bit 4 set");
++    expect_irq(1'b1, "with IRQ_STATUS bit 4 and IRQ_ENABLE bit 4 set");
++    read(REG_CH_RANGE, data);
++    expect_equal("CH_RANGE before the resets", data, RANGE_BIT);
 +    finish_directed("range_timing");
 +
 +    note("lane, capture and results resets keep the bits, rst_n clears them");
@@ -361,3 +519,34 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
         -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY -Wno-TIMESCALEMOD -Wno-ASSIGNIN \
         -GLANES="$lanes" --top-module ddc_tb -Mdir "$build" -o ddc_tb \
         $models $rtl $bench > "$build/build.log" 2>&1; then
+@@ -84,5 +84,30 @@
+   fi
+ done
+ 
++# Register file bench at the same lane count, with the full set of runs only
++if [ $# -eq 0 ]; then
++  unit=$build/regs_range
++  log="$unit.log"
++  echo "building and running the register file bench with LANES=$lanes in $unit"
++  start=$(date +%s.%N)
++  if verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
++       -GLANES="$lanes" --top-module ddc_regs_range_tb -Mdir "$unit" -o ddc_regs_range_tb \
++       $models rtl/ddc_pkg.sv rtl/ddc_clock_gate.sv rtl/ddc_regs.sv tb/ddc_tb_pkg.sv tb/ddc_regs_range_tb.sv \
++       > "$unit.build.log" 2>&1; then
++    "$unit/ddc_regs_range_tb" > "$log" 2>&1
++  else
++    echo "build failed, see $unit.build.log" > "$log"
++  fi
++  seconds=$(echo "$(date +%s.%N) - $start" | bc)
++  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
++    passed=$((passed + 1))
++    printf 'PASS  %-28s %6.2f s\n' "regs_range" "$seconds"
++  else
++    failed=$((failed + 1))
++    printf 'FAIL  %-28s %6.2f s  %s\n' "regs_range" "$seconds" "$log"
++    grep -m 5 -E '^ERROR|%Error|build failed' "$log" | sed 's/^/      /'
++  fi
++fi
++
+ echo "$passed passed, $failed failed"
+ [ $failed -eq 0 ]
