@@ -167,6 +167,16 @@ proof-spine-block:
 	@mkdir -p $(FORMAL_DIR)
 	sby -f -d $(FORMAL_DIR)/spine_block_$(SPINE_BLOCK_TASK) tests/formal/spine_block.sby $(SPINE_BLOCK_TASK)
 
+# Proof that mutant 29 of the 1.1 draw, lane 0's visit start with its
+# channel term tied high, changes nothing that leaves the lane.
+# VISIT_START_TASK=broken runs the bad input, which must fail.
+VISIT_START_TASK ?= equal
+
+.PHONY: proof-visit-start
+proof-visit-start:
+	@mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/visit_start_$(VISIT_START_TASK) tests/formal/visit_start.sby $(VISIT_START_TASK)
+
 # DC electromigration of the supply grid and pad connections, from the
 # sign-off run's static IR results
 EM_IR_DIR ?= $(BUILD)/signoff/$(DESIGN)/ir
