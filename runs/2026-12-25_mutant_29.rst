@@ -60,8 +60,10 @@ The bad input moves the mutant's strobe to slot 263, ahead of the
 write-back, and keeps only the two output assertions
 (``VISIT_START_TASK=broken``). Its shortest difference lies about 300 core
 cycles after reset, that is about 600 steps with the clock as a free input.
-Bounded model checking to 700 steps had reached step 580 after 55 minutes
-on one thread and had not ended when this record was written. The directed
+Bounded model checking to 700 steps reached step 579 in 55 minutes on one
+thread, spent 27 more on step 580, and was stopped after 82 minutes without
+a verdict, so the bad input's failure in the proof script is unchecked. The
+directed
 trace ``tests/formal/visit_start_trace.sv`` shows the difference instead. It
 drives the miter in Verilator through 12 rounds, with commits to five
 channels, a lane reset in mid-round and random SRAM data and samples::
