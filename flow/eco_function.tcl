@@ -43,6 +43,22 @@ proc note_net {net} {
   }
 }
 
+# Frozen cells whose place differs from the start
+proc moved_frozen {before} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master x y orient
+      lassign [$inst getLocation] now_x now_y
+      if {$now_x != $x || $now_y != $y} {
+        lappend moved $name
+      }
+    }
+  }
+  return $moved
+}
+
 # Commands of the change list
 proc eco_cell {name master} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -180,6 +196,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
+}
+if {[llength [moved_frozen $before]] > 0} {
+  fail "the legalization moved frozen cells: [lrange [moved_frozen $before] 0 4]"
 }
 set moved 0
 foreach inst $new_insts {
@@ -509,10 +528,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   detailed_placement
+
+  # Put back any frozen cell that the repair moved, and legalize the new
+  # cells around it once more. Hold repair moved a locked flip-flop by one
+  # site in a trial.
+  set moved [moved_frozen $before]
+  if {[llength $moved] > 0} {
+    step "round $round moved [llength $moved] frozen cells, put back: [lrange $moved 0 4]"
+    foreach name $moved {
+      set inst [$block findInst $name]
+      lassign [dict get $before $name] master x y orient
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+      $inst setOrient $orient
+      $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+  }
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED
     }
+  }
+  set moved [moved_frozen $before]
+  if {[llength $moved] > 0} {
+    fail "round $round left [llength $moved] frozen cells moved: [lrange $moved 0 4]"
   }
   route_changes $round_start eco_function
   extract eco_function
