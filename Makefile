@@ -83,8 +83,9 @@ $(STAGE_DIR)/eco_shift.stamp: $(STAGE_DIR)/eco.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)
 
 # layout picture of the routed design, cut to a few colours to keep it small
-picture: $(STAGE_DIR)/final.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(STAGE_DIR)/final.def) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
+LAYOUT_PICTURE_DEF ?= $(STAGE_DIR)/final.def
+picture: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_PICTURE_DEF)) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
 	  PICTURE_RESOLUTION=3 openroad -no_splash -exit flow/picture.tcl
 	convert $(STAGE_DIR)/layout.png -colors 32 doc/layout.png
 
