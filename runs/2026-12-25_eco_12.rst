@@ -1,0 +1,66 @@
+Delay range flag as an ECO on release 1.1
+=========================================
+
+Release 1.2 adds the delay range flag of interface revision 2 to the routed
+layout of release 1.1 without moving a 1.1 cell. The patch of the RTL
+(``eco/rtl.patch``) is synthesized with the frozen settings, and the ECO
+stage then works in two steps:
+
+* ``flow/eco_patch.py`` compares every input bit of every register, latch,
+  clock gate, SRAM and pad of the patched netlist with the same pin of the
+  routed layout's own netlist, with ``scan_en`` and ``test_mode`` held at 0.
+  A random simulation of 256 patterns separates the inputs that surely
+  differ, and a SAT sweep of one miter proves the rest equal. For each
+  input that differs it writes the patched cone as a change list, reusing
+  any layout net that a second sweep proves to carry the same function, and
+  removes the layout cells that the rewiring leaves without a load.
+* ``flow/eco_function.tcl`` applies the list to the 1.1 database, places the
+  new cells at the middle of the cells they connect to and legalizes them
+  with every 1.1 cell locked, hangs their loads on the nearest buffer of a
+  buffered net, clocks each new flip-flop from the nearest leaf of the
+  ungated ``core_clk`` tree, stitches it into the chain after the nearest
+  flip-flop of that tree, routes the touched nets incrementally and repairs
+  timing with the 1.1 cells held. The shift-mode hold stage of 1.1 follows,
+  then fill and the GDS.
+
+Trials
+------
+
+Each trial ran ``make eco-layout`` on the rebuilt 1.1 layout, and from the
+second on a sign-off run of the ECO's configuration.
+
+=====  ===============================  ======================================
+trial  what it showed                   fix
+=====  ===============================  ======================================
+1      The clock of lane 3's new flags  The search for leaves follows only
+       was hung on a leaf of the        buffers and inverters, not the
+       ``smp_clk`` tree, reached from   test-mode muxes.
+       the ``core_clk`` pad through
+       its test-mode mux; recovery
+       slack -2.94 ns at the slow
+       corner.
+2      ``structure`` found two          New buffers are left out of the
+       combinational loops: a new       search for the nearest buffer.
+       gate had been hung on its own
+       output's buffer tree.
+2      ``equiv`` failed on 31           The change list is made against the
+       registers (``read_hold[23:0]``,  layout's own netlist. The 1.1 repair
+       ``irq_enable[4]``, lane 3's      had buffered some nets through an odd
+       flags). The list had reused      count of inverters, so a 1.1 gate of
+       nets of the 1.1 synthesis by     the same name drives the complement
+       the names of their gates.        of the synthesized net.
+2      ``design`` found the patched     The cycle checks move to a testbench
+       bench reaching inside the chip   of the register file and to an
+       (``range_timing``).              assertion in the lane.
+3      ``frozen`` found one 1.1         The stage puts back a frozen cell
+       flip-flop moved by one site      that the repair moves, legalizes the
+       after hold repair.               new cells around it and stops if any
+                                        frozen cell is left moved.
+=====  ===============================  ======================================
+
+A first version of the change list also took the SRAMs' delay cells for
+leaves and so rewired 942 input bits that had not changed. With the delay
+cells as logic, the list rewires 187 input bits: the 162 of the 54 new
+flip-flops, ``irq_pin``'s data input, which differs in simulation, and the
+24 data inputs of ``read_hold``, which differ only for a read of 0x0015 and
+so only the SAT sweep tells apart.
