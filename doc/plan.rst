@@ -633,11 +633,15 @@ Check in each lane
 
 Path through the spine
    Like the lane status and the host response, the flags run from each lane
-   to the register file in the south band with a register at each end and
-   none in the spine. Lane 0, at the top of the west column, is farthest,
-   about 1,650 um of wire, as for the host ports whose paths meet the period
-   with more than 1.6 ns to spare. Lanes 2 and 3 sit next to the south
-   band. A flag is a pulse of one cycle, and the stagger of the rounds keeps
+   to the register file with a register at each end and none in the spine.
+   Lane 0, at the top of the west column, is farthest. The ECO places each
+   new cell at the middle of the cells it connects to, so the flag registers
+   sit at the spine edge of their lane's band and ``CH_RANGE`` in the spine
+   between the read multiplexer and the lanes, 460 to 600 um above the
+   core's south edge. The flag paths are then 581, 394, 75 and 177 um long
+   for lanes 0 to 3, far below the 1,650 um of the host ports, whose paths
+   meet the period with more than 1.6 ns to spare. A flag is a pulse of one
+   cycle, and the stagger of the rounds keeps
    two lanes' first samples at least floor(280 / L) cycles apart, but the 24
    flags are kept apart all the same, one wire each.
 
