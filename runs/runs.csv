@@ -38,3 +38,9 @@ clock_skew_eco,2026-12-24,0ba19ae,sign-off timing,+0.127,0,+0.099,,0,,,"clock ba
 signoff_11,2026-12-24,c8da1b4,signed off,+0.374,0,+0.099,5,0,851939,52190,"release 1.1 candidate: make signoff --record in the working tree: SIGNOFF PASS (29 passed), own checks, clock-skew (core 0.167, scan 0.168 ns), 14 view read-backs and reports pass; 26.03 mW, clock 6.98 mW; IR 0.322%/0.266%; record rewritten by intent"
 release_make_11,2026-12-24,fcc0d19,signed off,+0.374,0,+0.099,5,0,851939,52190,"release 1.1: make signoff on a clean clone: SIGNOFF PASS (29 passed, record and goals included), own checks, clock-skew (0.168 ns at most), 14 view read-backs and reports pass; DEF identical to signoff_11; 66 min beside release_bar_11"
 release_bar_11,2026-12-24,fcc0d19,signed off,+0.374,0,+0.099,5,0,851939,52190,"release 1.1: signoff run --release on a second clean clone: SIGNOFF PASS (29 passed), nothing open; 58 min with the flow"
+clock_skew_trace,2026-12-25,4e6e90b,clock report,,,,,,,,"clock report with every sink at its active edge on the layout of release_make_11 (fcc0d19) and its sign-off extraction: core_clk 0.807, scan_clk 0.808, smp_clk 0.707, res_clk 0.677, spi_sclk 0.709 ns, over 0.25 ns by the input pad's slower falling edge; rising edges alone 0.167/0.168, from the pad core pin (the tree's skew) 0.188 ns; sign-off clock_skew_ns 0.766 traced to the lockup latches' falling edge"
+drc_extra_11,2026-12-25,513d356,sign-off DRC,,,,,0,,,"kit's extra DRC rules on the layout of release_make_11: signoff/ddc_chip_extra.toml --only drc -j 4: PASS, 863 KLayout rules (272 extra), 0 markers counted, 851 Pad.fR in pad cells not counted as in 1.1; 2,067 s; outside sign-off the pad ring shows the recommended rules Pad.kR (9,216, TopVia2 under the bond pads) and Pad.d1R (84, I/O Activ 8.14 um from the openings)"
+mutants_29,2026-12-25,89d87e0,function,,,,,,,,"mutants only: 29 of 30 and 20 of 20 as before; survivor 29 (lane 0 sequencer visit_start, has_next && next_enabled tied high) proved equivalent by make proof-visit-start (k-induction, 4 s; rotation congruence assumed, its cone checked); bad input shown by the directed trace (80 unequal words from cycle 300), its bounded check stopped at step 580 after 82 min; tb/pending row removed"
+eco_trial1,2026-12-25,e13deba,ECO,,,,,,,,"first ECO of the delay range flag on the 1.1 layout, change list against the 1.1 synthesis (652 cells); lane 3's flags clocked from a smp_clk leaf through the test-mode mux, recovery -2.94 ns; leaf search limited to buffers and inverters"
+eco_trial2,2026-12-25,6b81260,ECO + sign-off (logic timing layout decks project),+0.258,0,+0.102,,0,,,"structure: 2 loops (new gate hung on its own buffer tree); equiv: 31 registers differ (reuse by the 1.1 synthesis's gate names, which the 1.1 repair had inverted); design: bench reaches inside the chip; change list rebuilt against the layout's own netlist"
+eco_trial3,2026-12-25,783a379,ECO + sign-off (partial),,,,,,,,"lock, design, structure, placement, antenna, equiv, frozen, grid pass; stopped after 15 min to record the figures in the same run (signoff_12); the repair had moved one 1.1 flip-flop by a site before this trial's fix"
