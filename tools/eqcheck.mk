@@ -9,6 +9,7 @@ EQUIV_NETLIST ?= $(STAGE_DIR)/place.v
 EQCHECK_NETLIST ?= $(EQUIV_NETLIST)
 EQCHECK_WALL ?= 180
 EQUIV_STAGE_DIR ?= $(STAGE_DIR)
+EQCHECK_GOLDEN ?=
 
 # The synthesis stages guide the proof, so synthesis comes first.
 equiv: $(EQCHECK_NETLIST) $(EQUIV_STAGE_DIR)/synth.v tools/eqcheck.sh tools/eqcheck.yaml
@@ -17,4 +18,5 @@ equiv: $(EQCHECK_NETLIST) $(EQUIV_STAGE_DIR)/synth.v tools/eqcheck.sh tools/eqch
 	  EQ_JOB=$(abspath tools/eqcheck.yaml) EQ_LIBS="$(EQCHECK_LIBS)" EQ_PAD_LIB=$(EQCHECK_PAD_LIB) \
 	  EQ_RTL_FILES="$(RTL_FILES)" EQ_INCLUDE_DIRS="$(RTL_INCLUDE_DIRS)" EQ_PARAMETERS="$(RTL_PARAMETERS)" \
 	  EQ_CLOCKS="$(CLOCK_PORTS)" EQ_CONSTANTS="$(FUNC_CONSTANTS)" EQ_WALL=$(EQCHECK_WALL) EQ_THREADS=$(THREADS) \
+	  EQ_GOLDEN_NETLIST=$(EQCHECK_GOLDEN) \
 	  tools/eqcheck.sh)

@@ -57,6 +57,13 @@ if grep -Eq '(pad_cell|is_pad)[[:space:]]*:[[:space:]]*true' "$pad_lib"; then
 fi
 
 # netlist and hints, copied below the working folder
+# A netlist in place of the RTL as the golden design, keeping the
+# reference's boxes of the macros
+if [ -n "${EQ_GOLDEN_NETLIST:-}" ]; then
+  [ -f "$EQ_GOLDEN_NETLIST" ] || fail "no golden netlist $EQ_GOLDEN_NETLIST"
+  cp "$EQ_GOLDEN_NETLIST" "$work/in/ref.v"
+  step "golden design: the netlist $EQ_GOLDEN_NETLIST in place of the RTL"
+fi
 cp "$EQ_NETLIST" "$work/in/netlist.v"
 cp -r "$EQ_STAGES" "$work/in/stages"
 
@@ -73,7 +80,7 @@ sed -e "s|@TOP@|$EQ_TOP|" -e "s|@LIBERTY@|$liberty|" -e "s|@CLOCKS@|${clocks%, }
     "$EQ_JOB" > "$work/job.yaml"
 
 # proof
-step "proving $(basename "$EQ_NETLIST") against the RTL, at most $EQ_WALL s"
+step "proving $(basename "$EQ_NETLIST") against the ${EQ_GOLDEN_NETLIST:+netlist }${EQ_GOLDEN_NETLIST:-RTL}, at most $EQ_WALL s"
 cd "$work"
 status=0
 eqcheck --config job.yaml 2>&1 | tee out/run.txt \
