@@ -164,7 +164,8 @@ ECO_CHECK_VARS = NETLIST=$(abspath $(ECO_STAGE_DIR))/final.v STITCH_LOG=$(abspat
   CLOCK_SIGNOFF_OUT=$(abspath $(ECO_STAGE_DIR))/clock/signoff \
   FINAL_DEF=$(abspath $(ECO_STAGE_DIR))/final.def FINAL_GDS=$(abspath $(ECO_STAGE_DIR))/final.gds \
   VIEWS_DIR=$(ECO_BUILD)/views VIEWS_ODB=$(abspath $(ECO_STAGE_DIR))/final.odb REPORT_DIR=$(ECO_BUILD)/reports \
-  EQUIV_STAGE_DIR=$(abspath $(ECO_STAGE_DIR)) RTL_INCLUDE_DIRS=$(abspath $(ECO_SRC))/rtl \
+  EQUIV_STAGE_DIR=$(abspath $(ECO_STAGE_DIR)) EQCHECK_GOLDEN=$(abspath $(ECO_STAGE_DIR))/final.v \
+  RTL_INCLUDE_DIRS=$(abspath $(ECO_SRC))/rtl \
   RTL_FILES="$$($(ECO_RTL_LIST) | tr ' ' '\n' | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')"
 
 .PHONY: signoff-11
