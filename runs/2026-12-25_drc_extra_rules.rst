@@ -157,6 +157,19 @@ last in the pad ring.
 For release 1.2
 ---------------
 
+Run ``drc_extra_12`` ran ``signoff/ddc_chip_eco_extra.toml`` (the ECO's
+configuration with ``extra_rules = true`` and nothing else changed) with
+``--only drc -j 4`` on the GDS of the ECO'd layout (``final.def`` SHA-256
+``8327465144d53f29...``, ``final.gds`` ``d5bb98625b7c0bed...``, the layout
+of run ``signoff_12``). It passed with no counted marker in 2,279 s::
+
+    PASS  drc          3 of 3 items passed, 2279 s
+            note: not counted: 851 markers inside black boxes, where a bond
+            pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, ...)
+
+So the ECO's cells, their routing and the new fill break none of the extra
+rules, and no marker needed a fix. What was planned before the run:
+
 - Make ``signoff/ddc_chip_eco_extra.toml`` as shown above and run it on the
   1.2 GDS with four cores, which will take about 35 minutes. The 1.1 layout
   gives no counted marker, so any marker on 1.2 lies in the ECO's cells,
@@ -174,4 +187,5 @@ Not checked
   one placement of each SRAM and pad cell, not on the SRAMs in place.
 - Magic's full rules (``[decks] magic``), which the configuration does not
   ask for.
-- The extra rules on the 1.2 layout, which does not exist yet.
+- Outside sign-off, the pad ring and the black-boxed cells of the 1.2
+  layout, which release 1.2 does not change.

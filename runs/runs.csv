@@ -44,3 +44,4 @@ mutants_29,2026-12-25,89d87e0,function,,,,,,,,"mutants only: 29 of 30 and 20 of 
 eco_trial1,2026-12-25,e13deba,ECO,,,,,,,,"first ECO of the delay range flag on the 1.1 layout, change list against the 1.1 synthesis (652 cells); lane 3's flags clocked from a smp_clk leaf through the test-mode mux, recovery -2.94 ns; leaf search limited to buffers and inverters"
 eco_trial2,2026-12-25,6b81260,ECO + sign-off (logic timing layout decks project),+0.258,0,+0.102,,0,,,"structure: 2 loops (new gate hung on its own buffer tree); equiv: 31 registers differ (reuse by the 1.1 synthesis's gate names, which the 1.1 repair had inverted); design: bench reaches inside the chip; change list rebuilt against the layout's own netlist"
 eco_trial3,2026-12-25,783a379,ECO + sign-off (partial),,,,,,,,"lock, design, structure, placement, antenna, equiv, frozen, grid pass; stopped after 15 min to record the figures in the same run (signoff_12); the repair had moved one 1.1 flip-flop by a site before this trial's fix"
+drc_extra_12,2026-12-25,f23acaa,sign-off DRC,,,,,0,,,"kit's extra DRC rules on the ECO'd layout of release 1.2 (final.def 8327465144d53f29): signoff/ddc_chip_eco_extra.toml --only drc -j 4: PASS, 0 markers counted, 851 Pad.fR inside the pad cells not counted as on 1.1; 2,279 s"
