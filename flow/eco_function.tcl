@@ -522,8 +522,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   repair_timing -hold -skip_pin_swap -hold_margin $eco_hold_margin
   repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_target
+  set statuses {}
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
   }
@@ -545,10 +547,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     detailed_placement
   }
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
   }
   set moved [moved_frozen $before]
   if {[llength $moved] > 0} {
