@@ -17,3 +17,21 @@ ddc_chip,setup_slack_ns,0.373597
 ddc_chip,synth_cells,41391
 ddc_chip,timed_endpoints,47289
 ddc_chip,wire_length_um,3.53447e+06
+ddc_chip_eco,bench_busy_cycles,1680
+ddc_chip_eco,bench_cycles,210475
+ddc_chip_eco,bench_dumps_drained,96
+ddc_chip_eco,bench_switch_idle_cycles,24
+ddc_chip_eco,bench_update_cycles,14
+ddc_chip_eco,cell_area_um2,861463
+ddc_chip_eco,core_area_um2,2.86543e+06
+ddc_chip_eco,die_area_um2,5.913e+06
+ddc_chip_eco,excepted_endpoints,25970
+ddc_chip_eco,exceptions,41
+ddc_chip_eco,hold_slack_ns,0.099105
+ddc_chip_eco,max_delays_ns,251.545
+ddc_chip_eco,period_ns,7.2727
+ddc_chip_eco,power_mw,26.2948
+ddc_chip_eco,setup_slack_ns,0.270018
+ddc_chip_eco,synth_cells,41866
+ddc_chip_eco,timed_endpoints,47667
+ddc_chip_eco,wire_length_um,3.6461e+06
