@@ -321,18 +321,30 @@ proc clock_leaves {net {inversions 0}} {
   return $leaves
 }
 
+# Spread the new flip-flops over the leaves: a leaf takes at most two and
+# keeps at most six loads, so that no leaf's delay grows much
+set eco_leaf_added_max 2
+set eco_leaf_loads_max 6
 set leaf_cache {}
+set leaf_added {}
 foreach entry $clock_loads {
   lassign $entry iterm root
   if {![dict exists $leaf_cache [$root getName]]} {
     dict set leaf_cache [$root getName] [clock_leaves $root]
   }
   set leaves [dict get $leaf_cache [$root getName]]
-  set leaf [nearest_net $leaves [$iterm getInst] $cts_cluster_size]
+  set open_leaves {}
+  foreach net $leaves {
+    if {![dict exists $leaf_added [$net getName]] || [dict get $leaf_added [$net getName]] < $eco_leaf_added_max} {
+      lappend open_leaves $net
+    }
+  }
+  set leaf [nearest_net $open_leaves [$iterm getInst] $eco_leaf_loads_max]
   if {$leaf eq {}} {
     fail "no leaf of [$root getName] with room for [[$iterm getInst] getName]"
   }
   $iterm connect $leaf
+  dict incr leaf_added [$leaf getName]
   note_net $leaf
 }
 step "[llength $clock_loads] clock pins hung on [llength [dict get $leaf_cache [$root getName]]] leaves of the ungated tree"
