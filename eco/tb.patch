@@ -538,7 +538,7 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
 +    echo "build failed, see $unit.build.log" > "$log"
 +  fi
 +  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-+  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
++  if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
 +    passed=$((passed + 1))
 +    printf 'PASS  %-28s %6.2f s\n' "regs_range" "$seconds"
 +  else
