@@ -487,7 +487,7 @@ clock-tree-picture:
 .PHONY: reports
 
 REPORT_DIR ?= $(BUILD)/reports
-REPORT_DEF ?= $(STAGE_DIR)/final.def
+REPORT_DEF ?= $(FINAL_DEF)
 REPORT_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
 REPORT_SPEF_DIR ?= $(REPORT_SIGNOFF_DIR)/parasitics
 REPORT_SPEF_NAME ?= CORNER.spef
