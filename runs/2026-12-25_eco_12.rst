@@ -56,6 +56,15 @@ trial  what it showed                   fix
        flip-flop moved by one site      that the repair moves, legalizes the
        after hold repair.               new cells around it and stops if any
                                         frozen cell is left moved.
+4      ``signoff_12``: SIGNOFF PASS,    The statuses that the repair's
+       30 checks, figures recorded.     legalization holds are put back as
+       The project's floorplan check    they were. The clock leaves take at
+       found the SRAMs no longer        most two new flip-flops and six loads
+       fixed, and the clock report a    each (trial ``leaf_spread``: 0.241
+       tree skew of 0.250 ns, set by    ns). A choice of leaves by their
+       four of lane 0's flags on one    arrival in the ECO session was tried
+       leaf (2.513 ns).                 and gave 0.302 ns, since the session
+                                        has no extraction yet.
 =====  ===============================  ======================================
 
 A first version of the change list also took the SRAMs' delay cells for

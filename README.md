@@ -9,15 +9,20 @@ each hold a cubic Farrow interpolator, a carrier NCO and rotator, a C/A code
 generator and the correlators, and a shared loop unit folds the
 early-minus-late residual back into each channel's model. The core clock is
 137.5 MHz, and the chip is one flat level, `ddc_chip`, with nine SRAMs in a
-64-pad frame with seal ring and fill.
+64-pad frame with seal ring and fill. Release 1.2 flags each channel whose
+delay leaves the lanes' range of 2 to 500 samples (`CH_RANGE` and
+`IRQ_STATUS` bit 4, interface revision 2), added as an ECO on the routed
+layout of release 1.1.
 
 ![Floorplan of the routed chip: pad ring, SRAMs by lane, the spine, the empty northeast notch and the south band, with cells shown and wires hidden](doc/floorplan.png)
 
 The picture shows the floorplan of the routed chip with its wires hidden
 (`make floorplan-picture`); `doc/layout.png` shows the same chip with its
-wires (`make picture`). Both are drawn from the layout of release 1.1. The
-RTL of release 1.1 is frozen at commit `bdfd3d8`, and the specification
-(`doc/plan.rst`) gives the outline frozen with it.
+wires (`make picture`), and `doc/clock_tree_full.png` every clock net by
+domain (`make clock-tree-picture`). All three are drawn from the ECO'd
+layout of release 1.2. The RTL of release 1.1 is frozen at commit `bdfd3d8`
+and stays as it is; release 1.2 changes it only by the patches in `eco/`,
+and the specification (`doc/plan.rst`) gives the outline frozen with it.
 
 ## Release 1.1
 
@@ -92,48 +97,54 @@ still rebuilds the release's routed layout byte-identical (run
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, with the register gating, the
-clock tree derivation and the size table of 1.1), the interface
-(`doc/interface.rst`), the review table (`doc/design_review.rst`), the
-integration notes with the pad list, the board timing, reset, clocks, test
-mode with each chain's shift length, and the hand-off views and reports
-(`doc/integration.rst`), the bit-exact reference model and its generated
-cases, the gated RTL at four lanes, frozen, the locked self-checking
-testbench, constraints by mode, and the flow from synthesis through scan,
-floorplan, power grid, placement, the designed clock tree, routing, the
-clock balance and timing ECOs of both modes and the GDS with seal ring and
-fill, on an outline frozen with the RTL. The power breakdown of 1.0 that
-chose the gated groups is the run record "Where the power of release 1.0
-goes".
+Closed: the specification (`doc/plan.rst`, with the clock tree derivation,
+the skew measures, the size table and the delay range flag), the interface
+at revision 2 (`doc/interface.rst`), the review tables (`doc/design_review.rst`,
+with "Review of release 1.2"), the integration notes with the pad list, the
+board timing, reset, clocks, test mode with each chain's shift length, and
+the hand-off views and reports (`doc/integration.rst`), the reference model
+and its generated cases, the frozen RTL of 1.1 with the patches of 1.2
+(`eco/`), the testbench with the patched runs, constraints by mode, the flow
+from synthesis to the GDS of 1.1, and the ECO stage of 1.2 on its routed
+layout. The release notes (`doc/release.rst`) give each release's contents,
+runs, checks left out and open items.
 
 Open:
 
-- Global route ends with 5 tracks over the adjusted capacity at first route
-  at the corners of the west SRAM column, as in 1.0, and up to 12 during
-  repair, all with free tracks; detailed routing is clean (run record
-  "Global-route overflow in the spine").
-- Mutant 29 of the new draw (the lane sequencer's visit start with
-  `has_next && next_enabled` tied high) survives the locked bench and is
-  not proved equivalent; it stands in `tb/pending` (tb/README.rst,
-  "Mutants").
-- Two of the ten SRAM clock pins (lane 2's) arrive up to 0.019 ns later than
-  the bound that the clock tree sets them, with their read paths still met
-  (run record "Clock skew ECO on the routed tree").
-- Setup slack is +0.374 ns against +0.763 ns in 1.0: the balanced tree gives
-  the register file's read path into the SPI read register none of the
-  skew that 1.0's tree had spent on it.
-- The electromigration limits at 125 C are an estimate by Black's
-  equation, since the kit gives no derating.
-- The timing models of the hand-off views are written in functional mode
-  only, and carry arcs on the scan inputs that are false in that mode
-  (integration notes, "Hand-off views").
-- Lane 2's band is rounded down to whole rows and its region is fuller than
-  the others (design review, T2).
+- The ECO's setup slack is {SETUP} ns against +0.374 ns in 1.1, on lane 1's
+  new flag path from the sequencer's visit count; the read path into the SPI
+  read register, which the ECO rebuilt, is not the worst.
+- The tree's skew is {CORESKEW} ns of the 0.25 ns goal: the new flag
+  registers hang on existing leaves, whose delay grows with them. Measured
+  from the clock pin instead of the pad's core pin, the skew is about
+  0.81 ns, because the kit's input pad is 0.625 ns slower to fall than to
+  rise; the sign-off command's `clock_skew_ns` ({SOSKEW} ns) measures that
+  way (plan, "Clock tree derivation").
+- The equivalence tool does not decide the ECO'd netlist against the
+  patched RTL within 1,500 s (70 compare points of the read data); the
+  sign-off command's equivalence checks prove it, and the views' netlist is
+  proved equal to the ECO'd netlist (`tools/README.rst`).
+- The ECO's change list proves its cones with Yosys and ABC; the
+  equivalence tool was not tried for that step.
+- Global route of the ECO leaves 18 gcell edges over the adjusted capacity
+  by 19 tracks, all with free tracks; detailed routing is clean.
+- The proof of mutant 29 assumes that equal cosine and sine values rotate
+  the shared sample alike (its cone is checked), and its bad input is shown
+  failing by a directed simulation of the miter only; the bounded check had
+  not ended after 82 minutes.
+- `range_limits` runs at 4 lanes only, and the exact cycles of the flag are
+  checked in the register file bench and a lane assertion, since the pins
+  do not show a visit's first sample.
+- From 1.1: lane 2's two SRAM clock pins arrive up to 0.019 ns past their
+  bound with their read paths met; the electromigration limits at 125 C are
+  an estimate; the timing models are functional-mode only; lane 2's band is
+  rounded down to whole rows (design review, T2); the window reader's word
+  queue stays ungated.
 
-Noted and not acted on: the kit's extra DRC rules are left out, as a release
-of this size does; the stricter copy of the kit's antenna deck was run on
-the layout of 1.0 only; the south band and the area between the FIFO and
-lane 3 are lightly used.
+Noted and not acted on: the ECO's new flip-flops stay on the free clock
+with load multiplexers (about 26 could be gated); the kit's recommended pad
+rules Pad.kR and Pad.d1R mark the pad ring outside sign-off (run record
+"Extra DRC rules on the 1.1 layout").
 
 ## Using the repository
 
@@ -145,7 +156,9 @@ sign-off command `signoff`, which is the project's sign-off: only its
 
 | command | what it does |
 |---|---|
-| `make test` | model self-tests, the bench runs and the runs at LANES = 3 and 5 |
+| `make test` | model self-tests, the bench runs and the runs at LANES = 3 and 5 (release 1.1's bench) |
+| `make eco-sources`, `make eco-test` | the patched RTL and bench of release 1.2 in `build/eco/src`, and its bench at 4, 3 and 5 lanes |
+| `make eco-layout`, `make eco-gds` | the ECO of release 1.2 on release 1.1's routed layout, and its GDS |
 | `make place` | synthesis, outline, floorplan, power grid and placement with scan |
 | `make eco` | clock tree, global route, detailed route and the timing ECOs of both modes |
 | `make gds` | GDS with seal ring and fill |
@@ -163,11 +176,16 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make power-breakdown` | power by unit and register group from a sign-off run's per-instance power and activity |
 | `make proof-spine-block` | the proof that mutant 22 of 1.0's draw is equivalent (about 25 minutes on one thread) |
 | `make early` | early sign-off of the constraints on the placed design |
-| `make signoff` | every stage from a clean checkout to the GDS, the sign-off command, then the checks above |
+| `make signoff` | release 1.1's layout, the ECO of 1.2 and its GDS from a clean checkout, the sign-off command on the ECO'd chip, then the checks above |
+| `make signoff-11` | the same for release 1.1 alone |
+| `make clock-tree-picture` | every clock net by domain, `doc/clock_tree_full.png` |
+| `make proof-visit-start` | the proof that mutant 29 of 1.1's draw is equivalent |
 
 `make test` is the test command. Continuous integration runs `.ci/run`:
-the sign-off function checks, the flow to the routed design, equivalence of
-the routed netlist, the floorplan checks, the pad list check, the scan flush
-and the four-state reset check, and `make test`. It takes about ten minutes
-at eight threads. `make signoff` runs outside it and takes about an hour at
+the sign-off function checks of release 1.2, the flow to release 1.1's
+routed design, equivalence of that netlist, the floorplan checks, the pad
+list check, the scan flush and the four-state reset check, the ECO of
+release 1.2 with the sign-off command's equivalence and frozen checks and
+the project's floorplan, scan flush and reset checks on it, `make test` and
+`make eco-test`. `make signoff` runs outside it and takes about an hour at
 eight threads and four sign-off jobs, the views and reports included.
