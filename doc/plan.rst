@@ -671,7 +671,8 @@ Clock and scan
    ``IRQ_ENABLE`` bit 4 and the comparison result) with load multiplexers,
    so that the ECO adds no clock gate or subtree to the routed tree. That
    costs the clock power of about 26 flip-flops that could be gated. Each
-   joins the ungated ``core_clk`` tree
+   joins the ungated ``core_clk`` tree, a leaf taking at most two of them
+   and six loads in all, since every load adds to its leaf's delay,
    at the leaf buffer nearest to it, within the 0.25 ns skew goal, and is
    stitched into the nearest scan chain between two flip-flops of the
    ungated tree, so no lockup latch is added. The tester's shift lengths in

@@ -45,3 +45,5 @@ eco_trial1,2026-12-25,e13deba,ECO,,,,,,,,"first ECO of the delay range flag on t
 eco_trial2,2026-12-25,6b81260,ECO + sign-off (logic timing layout decks project),+0.258,0,+0.102,,0,,,"structure: 2 loops (new gate hung on its own buffer tree); equiv: 31 registers differ (reuse by the 1.1 synthesis's gate names, which the 1.1 repair had inverted); design: bench reaches inside the chip; change list rebuilt against the layout's own netlist"
 eco_trial3,2026-12-25,783a379,ECO + sign-off (partial),,,,,,,,"lock, design, structure, placement, antenna, equiv, frozen, grid pass; stopped after 15 min to record the figures in the same run (signoff_12); the repair had moved one 1.1 flip-flop by a site before this trial's fix"
 drc_extra_12,2026-12-25,f23acaa,sign-off DRC,,,,,0,,,"kit's extra DRC rules on the ECO'd layout of release 1.2 (final.def 8327465144d53f29): signoff/ddc_chip_eco_extra.toml --only drc -j 4: PASS, 0 markers counted, 851 Pad.fR inside the pad cells not counted as on 1.1; 2,279 s"
+signoff_12,2026-12-25,e47a129,signed off,+0.270,0,+0.099,19,0,861463,52787,"release 1.2 candidate: make signoff --record in the working tree: SIGNOFF PASS (30 passed, frozen and goals included; cells added 993, removed 323, moved 0, nets rerouted 2,825); record of ddc_chip_eco written; own checks: floorplan check failed (SRAMs left unfixed by the repair's legalization), views' equivalence undecided against the RTL, tree skew 0.250 ns at its goal"
+leaf_spread,2026-12-25,01166b4,ECO + parasitics,+0.282,,+0.102,19,,,,"new flip-flops spread over the clock leaves (at most two a leaf, six loads): tree skew 0.241 ns with sign-off's extraction against 0.250; a choice of leaves by their arrival in the ECO session gave 0.302 ns and was dropped"
