@@ -671,9 +671,9 @@ Clock and scan
    ``IRQ_ENABLE`` bit 4 and the comparison result) with load multiplexers,
    so that the ECO adds no clock gate or subtree to the routed tree. That
    costs the clock power of about 26 flip-flops that could be gated. Each
-   joins the ungated ``core_clk`` tree, a leaf taking at most two of them
-   and six loads in all, since every load adds to its leaf's delay,
-   at the leaf buffer nearest to it, within the 0.25 ns skew goal, and is
+   joins the ungated ``core_clk`` tree at the nearest leaf buffer with room,
+   within the 0.25 ns skew goal. A leaf takes at most two of them and six
+   loads in all, because every load adds to its leaf's delay. Each is
    stitched into the nearest scan chain between two flip-flops of the
    ungated tree, so no lockup latch is added. The tester's shift lengths in
    the integration notes follow the new chain lengths, which must stay
