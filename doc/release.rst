@@ -1,6 +1,167 @@
 Tarija-DDC releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``d3cefe2`` ("ECO stage: the new flip-flops are spread
+over the clock leaves..."), signed off by two runs on clean clones of it
+(run record "Release 1.2 sign-off runs"):
+
+* ``release_make_12``: ``make signoff`` rebuilt release 1.1's layout from the
+  RTL, byte-identical to that of ``signoff_11``, then the ECO of release 1.2
+  on it and the filled GDS; the sign-off command ended with SIGNOFF PASS on
+  the ECO'd chip (30 checks, the record and goals checks included),
+  and the project's own checks, the clock skew check, the 14 read-back
+  checks of the hand-off views and the hand-off reports passed.
+* ``release_bar_12``: ``signoff run signoff/ddc_chip_eco.toml --release``
+  ended with SIGNOFF PASS, with nothing open.
+
+Release 1.2 adds the delay range flag of interface revision 2. A lane checks
+the delay that each visit of an enabled channel starts from, and a delay
+outside 2 to 500 samples sets the channel's bit in ``CH_RANGE`` (0x0015) and
+``IRQ_STATUS`` bit 4, which ``IRQ_ENABLE`` bit 4 enables onto ``irq``.
+``ID`` reads 0x0DDC_0402. Nothing else changes: the schedule, the drain and
+the results of channels in range are those of release 1.1.
+
+Because release 1.1 is frozen and signed off, the change is an ECO on its
+routed layout. Its RTL and scripts stay as they are, so that make rebuilds
+its layout, and ``make signoff-11`` still signs it off. The RTL and bench
+changes are patches in ``eco/`` that make applies to a copy, and the ECO has
+its own sign-off configuration, ``signoff/ddc_chip_eco.toml``, with the same
+limits, a ``[frozen]`` table whose start is 1.1's routed layout, and goals
+of its own.
+
+What changed
+~~~~~~~~~~~~
+
+* Interface revision 2 (interface, "Delay range", the ``CH_RANGE`` row and
+  "Where requests meet") and the plan's section "Delay range flag", reviewed
+  as "Review of release 1.2" (V1 to V6, all closed).
+* ``eco/rtl.patch``: a comparator and a 6-bit flag register in each lane,
+  the sticky ``CH_RANGE`` bits, ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 4 and
+  the read data in the register file, the ``ID`` revision, and assertions of
+  the flag's cycle. ``eco/tb.patch``: the runs ``range_limits`` and
+  ``range_timing`` of the chip bench and ``regs_range`` of a register file
+  bench, with the model's range check (``eco/README.rst``).
+* ECO stage (``make eco-layout``): the patched RTL synthesized with the
+  frozen settings, a change list made against the routed layout's own
+  netlist and proved cone by cone, the new cells placed in free sites with
+  every 1.1 cell locked, the new flip-flops on leaves of the ungated
+  ``core_clk`` tree and in scan chain 1, incremental routing, repair with
+  the 1.1 cells held, shift hold, fill and GDS (run record "Delay range flag
+  as an ECO on release 1.1").
+* The clock report times every sink at its active edge, and the skew goal is
+  judged on the tree from the pad's core pin (plan, "Clock tree
+  derivation"; run record "Two skew figures of release 1.1").
+* Mutant 29 of 1.1's draw is proved equivalent (``make proof-visit-start``).
+
+ECO figures
+~~~~~~~~~~~
+
+The sign-off command's frozen check gives these figures for run
+``release_make_12``, against the goals that ``signoff/ddc_chip_eco.toml``
+stated before the first sign-off run of the ECO.
+
+==================  =====================  ================
+figure              goal                   release 1.2
+==================  =====================  ================
+cells added         1,100 or fewer         998
+cells removed       400 or fewer           323
+cells moved         none                   0
+cells resized       (not a goal)           0
+nets rerouted       3,000 or fewer         2,845
+==================  =====================  ================
+
+The change list of the patch's synthesis adds 54 flip-flops and 592 gates
+and removes 323 cells of 1.1's read multiplexer and its buffers; the other
+added cells are the buffers and hold cells of the repair, most on the flag
+wires and the new read path.
+
+Targets
+~~~~~~~
+
+The 1.2 column comes from the run ``release_make_12`` of commit ``d3cefe2``, the
+1.1 column from the run ``signoff_11`` of commit ``c8da1b4``, and the 1.1
+tree skew from the run ``clock_skew_trace`` on the layout of
+``release_make_11``.
+
+===========================================  =================  =================  =================
+target                                       goal or limit      1.1                1.2
+===========================================  =================  =================  =================
+sign-off command                             SIGNOFF PASS       PASS, 29 checks    PASS, 30 checks
+cells added / removed / moved by the ECO     1,100 / 400 / 0    -                  998 / 323 / 0
+nets rerouted by the ECO                     3,000              -                  2,845
+power at the workload, typical corner        38.0 mW            26.03 mW           26.32 mW
+clock power at the workload                  9.0 mW             6.98 mW            7.08 mW
+tree skew, slow corner, ``core_clk``         0.25 ns            0.188 ns           0.241 ns
+setup, slow corner, functional / shift       0 ns               +0.374 / +0.964    +0.358 / +0.957
+hold, fast corner, functional / shift        0 ns               +0.099 / +0.099    +0.099 / +0.099
+results outputs, setup / hold                0 ns               +2.149 / +1.234    +2.145 / +1.236
+records drained in real time                 96                 96                 96
+busy / switch idle / update cycles           1,680 / 24 / 16    1,680 / 24 / 14    1,680 / 24 / 14
+scan chains, spread and flush                5%                 0.1%, flush        3.2%, flush
+static IR drop, VDD / VSS                    3%                 0.322 / 0.266%     0.369% VDD, 0.275% VSS
+electromigration at 125 C, worst grid        100%               34%                worst 46% (Metal1 at cell pins), 10% grid vias, 6% pads
+DRC, LVS, extra DRC rules                    0                  0, 0, 0            0, 0, 0
+utilization, routed                          53%                53.9%              54.5%
+standard cells at synthesis                  about 31,000       41,351             41,866
+coverage, lines / branches                   90%                99.8 / 99.5%       99.8 / 99.5%
+mutants, all / control                       85% / 70%          29/30, 20/20       29 of 30, 20 of 20
+===========================================  =================  =================  =================
+
+Figures recorded
+~~~~~~~~~~~~~~~~
+
+The ECO's configuration has a record of its own in ``runs/signoff.csv``
+(rows ``ddc_chip_eco``), written by the run ``signoff_12`` of commit
+``e47a129``, whose layout differs from the release's only in the clock
+leaves of the new flip-flops. Against release 1.1's record the ECO moved, by
+intent: the synthesized cells (41,391 to 41,866) and the timed and excepted
+endpoints (47,289 to 47,667 and 25,754 to 25,970) by the new registers and
+read path; the cell area (851,939 to 861,463 um2), the wire length (3.534 to
+3.646 m) and the power (26.03 to 26.29 mW) by the added cells; the bench's
+cycle count (208,648 to 210,475) by the new run; and the setup slack
+(+0.374 to +0.270 ns in ``signoff_12``, +0.358 ns in the release) by the
+new layout. The record check of
+``release_make_12`` compared the release with those rows.
+
+Open items
+~~~~~~~~~~
+
+* Setup slack is +0.358 ns against +0.374 ns in 1.1, from the
+  capture's block number through the register file's commit check into the
+  SPI port's read gate. The read data path, which the ECO rebuilt, is not
+  the worst, and no read stage was needed.
+* The tree's skew is 0.241 ns of the 0.25 ns goal. The new flag
+  registers hang on existing leaves, whose delay grows with every load.
+* The equivalence tool does not decide the ECO'd netlist against the patched
+  RTL within 1,500 s (70 compare points of the read data). The sign-off
+  command's equiv and rtl checks prove the ECO'd netlist, and the views'
+  netlist is proved equal to it.
+* The change list proves its cones with Yosys and ABC. The equivalence tool
+  was not tried for that step.
+* Global route of the ECO leaves 18 gcell edges over the adjusted capacity
+  by 19 tracks, all with free tracks. Detailed routing is clean.
+* The proof of mutant 29 assumes that equal cosine and sine values rotate
+  the shared sample alike, and its bad input was shown failing by a directed
+  simulation of the miter only.
+* ``range_limits`` runs at 4 lanes only, and the exact cycles of the flag
+  are checked by the register file bench and a lane assertion.
+* The items of 1.1 not named as closed here stay open.
+
+Notes
+~~~~~
+
+* The sign-off command's ``clock_skew_ns`` (0.773 ns) and the clock
+  report's skew from the clock pin (about 0.81 ns) include the input pad's
+  0.625 ns difference between its falling and rising delay, because the
+  lockup latches and ``spi_miso`` are clocked by the falling edge. The goal
+  is judged on the tree from the pad's core pin (plan, "Clock tree
+  derivation").
+* The ECO's new flip-flops stay on the free clock, the held ones with load
+  multiplexers, so the tree gains no gate; about 26 of them could be gated.
+
 Release 1.1
 -----------
 

@@ -47,3 +47,5 @@ eco_trial3,2026-12-25,783a379,ECO + sign-off (partial),,,,,,,,"lock, design, str
 drc_extra_12,2026-12-25,f23acaa,sign-off DRC,,,,,0,,,"kit's extra DRC rules on the ECO'd layout of release 1.2 (final.def 8327465144d53f29): signoff/ddc_chip_eco_extra.toml --only drc -j 4: PASS, 0 markers counted, 851 Pad.fR inside the pad cells not counted as on 1.1; 2,279 s"
 signoff_12,2026-12-25,e47a129,signed off,+0.270,0,+0.099,19,0,861463,52787,"release 1.2 candidate: make signoff --record in the working tree: SIGNOFF PASS (30 passed, frozen and goals included; cells added 993, removed 323, moved 0, nets rerouted 2,825); record of ddc_chip_eco written; own checks: floorplan check failed (SRAMs left unfixed by the repair's legalization), views' equivalence undecided against the RTL, tree skew 0.250 ns at its goal"
 leaf_spread,2026-12-25,01166b4,ECO + parasitics,+0.282,,+0.102,19,,,,"new flip-flops spread over the clock leaves (at most two a leaf, six loads): tree skew 0.241 ns with sign-off's extraction against 0.250; a choice of leaves by their arrival in the ECO session gave 0.302 ns and was dropped"
+release_make_12,2026-12-25,d3cefe2,signed off,+0.358,0,+0.099,19,0,,52792,"release 1.2: make signoff on a clean clone: 1.1 layout byte-identical to signoff_11, ECO'd final.def 70a11ed91dcc2ff3; SIGNOFF PASS (30 passed, frozen, goals and record included; cells added 998, removed 323, moved 0, resized 0, nets rerouted 2,845), own checks, tree skew 0.241 ns, 14 view read-backs, reports; power 26.32 mW, clock 7.08 mW"
+release_bar_12,2026-12-25,d3cefe2,signed off,+0.358,0,+0.099,19,0,,52792,"release 1.2: signoff run signoff/ddc_chip_eco.toml --release on a second clean clone after the flow: SIGNOFF PASS (30 passed), nothing open; same ECO'd DEF"

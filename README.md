@@ -24,6 +24,63 @@ layout of release 1.2. The RTL of release 1.1 is frozen at commit `bdfd3d8`
 and stays as it is; release 1.2 changes it only by the patches in `eco/`,
 and the specification (`doc/plan.rst`) gives the outline frozen with it.
 
+## Release 1.2
+
+Release 1.2 adds the delay range flag of interface revision 2: a lane checks
+the delay that each visit of an enabled channel starts from, and a delay
+outside 2 to 500 samples sets the channel's bit in `CH_RANGE` (0x0015) and
+`IRQ_STATUS` bit 4, which `IRQ_ENABLE` bit 4 enables onto `irq`; `ID` reads
+0x0DDC_0402. Because release 1.1 is frozen and signed off, the change is an
+ECO on its routed layout: the RTL and scripts of 1.1 stay as they are, the
+RTL and bench changes are patches in `eco/` that make applies to a copy,
+and `signoff/ddc_chip_eco.toml` signs off the ECO'd chip with the same
+limits, a `[frozen]` table and goals of its own. The ECO added 998
+cells, removed 323, moved and resized none, and rerouted 2,845 nets
+(run record "Delay range flag as an ECO on release 1.1").
+
+Release 1.2 is commit `d3cefe2`, and it is signed off: on a clean clone of that
+commit, `make signoff` rebuilt release 1.1's layout, the ECO and the filled
+GDS, the sign-off command ended with SIGNOFF PASS (30 checks, the
+record, frozen and goals checks included), and every own check, the clock
+skew check, the view read-backs and the reports passed (run
+`release_make_12`); on a second clean clone `signoff run
+signoff/ddc_chip_eco.toml --release` ended with SIGNOFF PASS with nothing
+open (run `release_bar_12`). Release 1.1 stays buildable from its commit,
+and `make signoff-11` signs it off from any later one.
+
+Every 1.2 figure below comes from `release_make_12` (commit `d3cefe2`), every
+1.1 figure from `signoff_11` (commit `c8da1b4`), unless the row names
+another run. `runs/signoff.csv` holds the ECO's figures as the run
+`signoff_12` recorded them.
+
+| target | specification or goal | 1.1 (`signoff_11`, `c8da1b4`) | 1.2 (`release_make_12`, `d3cefe2`) | status |
+|---|---|---|---|---|
+| sign-off command, both modes, slow, typical and fast corners | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks (frozen included) | met |
+| delay range flag, interface revision 2 | as specified | not present | `range_limits`, `range_timing` and `regs_range` pass at 4, 3 and 5 lanes | met |
+| cells added / removed / moved / resized by the ECO | 1,100 / 400 / 0 / - (ECO goals) | - | 998 / 323 / 0 / 0 | met |
+| nets rerouted by the ECO | 3,000 or fewer (ECO goal) | - | 2,845 | met |
+| power at the workload, typical corner | 38.0 mW or less | 26.03 mW | 26.32 mW | met |
+| clock power at the workload | 9.0 mW or less | 6.98 mW | 7.08 mW | met |
+| clock tree skew, every sink at its active edge, from the pad's core pin, slow corner (`make clock-skew`) | 0.25 ns or less | `core_clk` 0.188, `scan_clk` 0.188 ns (run `clock_skew_trace`) | `core_clk` 0.241, `smp_clk` 0.069, `res_clk` 0.056, `spi_sclk` 0.105, `scan_clk` 0.241 ns | met |
+| core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.374 ns (shift +0.964 ns) | +0.358 ns (shift +0.957 ns) | met |
+| hold at slow and fast corners | 0 or better, 50 ps uncertainty | +0.099 ns functional, +0.099 ns shift | +0.099 ns functional, +0.099 ns shift | met |
+| results outputs into 10 pF | valid within 12 ns, held 2 ns | setup +2.149 ns, hold +1.234 ns | setup +2.145 ns, hold +1.236 ns | met |
+| real-time drain, records in 40,000 core cycles | 96 or more | 96 | 96 | met |
+| busy span, idle at a switch, dump-to-update latency | 1,680 / 24 / 16 cycles or less | 1,680 / 24 / 14 | 1,680 / 24 / 14 | met |
+| standard cells | first estimate about 31,000 | 41,351 at synthesis | 41,866 at synthesis of the patched RTL, 52,792 placed | reported |
+| utilization over the area left by SRAMs, halos and notch | 53% | 53.9% routed | 54.5% routed (floorplan check) | met |
+| L-shaped core, northeast third empty, die | notch free; die at most 5,913,000 um2 | die 2,700 x 2,190 um | unchanged (frozen outline) | met |
+| static IR drop per rail | 3% | 0.322% VDD, 0.266% VSS | 0.369% VDD, 0.275% VSS | met |
+| DC electromigration at 125 C (estimate) | within limits | worst 34% grid | worst 46% (Metal1 at cell pins), 10% grid vias, 6% pads | met |
+| router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | met |
+| the kit's extra DRC rules | none | 0 (run `drc_extra_11`) | 0 (run `drc_extra_12`, on the layout of `signoff_12`, which differs only in the new flip-flops' clock leaves) | met |
+| scan: four chains within 5%, flushed | 5% | 1,651/1,650/1,650/1,650 | 1,651/1,704/1,650/1,650 (3.2%), all four flush | met |
+| four-state reset, no control output unknown | none unknown | none | none, on the ECO'd netlist | met |
+| equivalence | proved | routed netlist to the RTL | ECO'd netlist to the patched synthesis and RTL (sign-off), views' netlist to the ECO'd netlist | met |
+| hand-off views read back | 14 checks | 14 passed | 14 passed | met |
+| coverage | 90% lines and branches | 99.8% / 99.5% | 99.8% / 99.5% | met |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20; the survivor is mutant 29 of 1.1's draw, proved equivalent (`make proof-visit-start`) | met |
+
 ## Release 1.1
 
 Release 1.1 recovers power at the same function, package and pads. Each
@@ -111,14 +168,15 @@ runs, checks left out and open items.
 
 Open:
 
-- The ECO's setup slack is {SETUP} ns against +0.374 ns in 1.1, on lane 1's
-  new flag path from the sequencer's visit count; the read path into the SPI
-  read register, which the ECO rebuilt, is not the worst.
-- The tree's skew is {CORESKEW} ns of the 0.25 ns goal: the new flag
+- The ECO's setup slack is +0.358 ns against +0.374 ns in 1.1, from the
+  capture's block number through the register file's commit check into the
+  SPI port's read gate; the read data path, which the ECO rebuilt, is not
+  the worst.
+- The tree's skew is 0.241 ns of the 0.25 ns goal: the new flag
   registers hang on existing leaves, whose delay grows with them. Measured
   from the clock pin instead of the pad's core pin, the skew is about
   0.81 ns, because the kit's input pad is 0.625 ns slower to fall than to
-  rise; the sign-off command's `clock_skew_ns` ({SOSKEW} ns) measures that
+  rise; the sign-off command's `clock_skew_ns` (0.773 ns) measures that
   way (plan, "Clock tree derivation").
 - The equivalence tool does not decide the ECO'd netlist against the
   patched RTL within 1,500 s (70 compare points of the read data); the
