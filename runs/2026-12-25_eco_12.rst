@@ -73,3 +73,31 @@ cells as logic, the list rewires 187 input bits: the 162 of the 54 new
 flip-flops, ``irq_pin``'s data input, which differs in simulation, and the
 24 data inputs of ``read_hold``, which differ only for a read of 0x0015 and
 so only the SAT sweep tells apart.
+
+Result
+------
+
+On the release commit ``d3cefe2`` (run ``release_make_12``) the ECO added
+998 cells (the change list's 646 and 352 repair buffers and hold cells),
+removed 323, moved and resized none, and rerouted 2,845 nets, against the
+goals of 1,100, 400, 0 and 3,000. Sign-off ended with SIGNOFF PASS (30
+checks). Setup slack at the slow corner is +0.358 ns (1.1: +0.374 ns), hold
+at the fast corner +0.099 ns, power 26.32 mW (1.1: 26.03 mW), and the clock
+tree's skew 0.241 ns. The chains hold 1,651, 1,704, 1,650 and 1,650
+flip-flops and all four flush.
+
+==========================  ============  ==============
+figure                      release 1.1   release 1.2
+==========================  ============  ==============
+setup slack, slow, func     +0.374 ns     +0.358 ns
+hold slack, fast            +0.099 ns     +0.099 ns
+power at the workload       26.03 mW      26.32 mW
+clock power                 6.98 mW       7.08 mW
+tree skew, ``core_clk``     0.188 ns      0.241 ns
+standard cells, synthesis   41,351        41,866
+placed cells                52,190        52,792
+==========================  ============  ==============
+
+Not checked: the equivalence tool's proof of the ECO'd netlist against the
+patched RTL, which it left undecided after 1,500 s; the sign-off command's
+equivalence checks stand for it.

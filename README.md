@@ -230,7 +230,7 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make picture`, `make floorplan-picture` | the layout pictures `doc/layout.png` and `doc/floorplan.png` |
 | `make correlate` | the flow's timer on a routed database against a sign-off run |
 | `make clock-report`, `make clock-report-signoff` | the clock tree by clock and branch: levels, buffers, insertion delay, skew and power |
-| `make clock-skew` | the clock report of the signed-off layout, failing where a clock's skew at the slow corner exceeds 0.25 ns |
+| `make clock-skew` | the clock report of the signed-off layout, failing where a clock tree's skew at the slow corner, every sink at its active edge from the pad's core pin, exceeds 0.25 ns |
 | `make power-breakdown` | power by unit and register group from a sign-off run's per-instance power and activity |
 | `make proof-spine-block` | the proof that mutant 22 of 1.0's draw is equivalent (about 25 minutes on one thread) |
 | `make early` | early sign-off of the constraints on the placed design |
