@@ -244,6 +244,6 @@ the sign-off function checks of release 1.2, the flow to release 1.1's
 routed design, equivalence of that netlist, the floorplan checks, the pad
 list check, the scan flush and the four-state reset check, the ECO of
 release 1.2 with the sign-off command's equivalence and frozen checks and
-the project's floorplan, scan flush and reset checks on it, `make test` and
-`make eco-test`. `make signoff` runs outside it and takes about an hour at
+the project's floorplan, scan flush and reset checks on it, and `make test`
+beside the patched bench at four lanes. `make signoff` runs outside it and takes about an hour at
 eight threads and four sign-off jobs, the views and reports included.
