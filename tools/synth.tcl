@@ -48,6 +48,17 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# Hold the instantiated ties of the revision cells, the open one too. Ties
+# that synthesis adds come later and are not held.
+set ties {}
+foreach pattern {sg13g2_tiehi sg13g2_tielo} {
+  set ties [concat $ties [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern"]]
+}
+if {[llength $ties] > 0} {
+  puts "synth: [llength $ties] instantiated ties held"
+  set_dont_touch $ties
+}
+
 # inner stages, which guide the equivalence check
 file delete -force $::env(SYNTH_STAGES)
 synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
