@@ -600,7 +600,7 @@ $(ECO_STAGE_DIR)/changes.tcl: $(ECO_STAGE_DIR)/changes.stamp
 
 $(ECO_STAGE_DIR)/eco.stamp: $(ECO_STAGE_DIR)/changes.tcl $(STAGE_DIR)/final.odb FORCE
 	$(call content_stamp,$(ECO_STAGE_DIR)/changes.tcl $(STAGE_DIR)/final.def $(SDC_FILES) flow/eco_function.tcl \
-	  flow/clock_balance.tcl $(FLOW_COMMON),)
+	  flow/eco_commands.tcl flow/clock_balance.tcl $(FLOW_COMMON),)
 
 $(ECO_STAGE_DIR)/eco.odb: $(ECO_STAGE_DIR)/eco.stamp
 	$(call run_stage,eco_function,$(ECO_LAYOUT_ENV) ECO_BASE_DB=$(abspath $(STAGE_DIR)/final.odb) \
@@ -622,3 +622,93 @@ $(ECO_STAGE_DIR)/final.v: $(ECO_STAGE_DIR)/final.odb flow/netlist.tcl
 eco-gds: $(ECO_STAGE_DIR)/final.def
 	$(MAKE) --no-print-directory gds FINAL_DEF=$(ECO_STAGE_DIR)/final.def FINAL_GDS=$(ECO_STAGE_DIR)/final.gds \
 	  GDS_WORK=$(ECO_STAGE_DIR)/gds
+
+# Release 1.3 sources
+# Release 1.2's patched copy with the revision cells of spares/ applied on top
+SPARES_BUILD ?= $(BUILD)/spares
+SPARES_SRC := $(SPARES_BUILD)/src
+SPARES_PATCH_INPUTS := $(ECO_PATCH_INPUTS) $(sort $(wildcard spares/*.patch))
+
+.PHONY: spares-sources spares-test
+spares-sources: $(SPARES_BUILD)/design.json
+
+$(SPARES_BUILD)/sources.stamp: FORCE
+	$(call content_stamp,$(SPARES_PATCH_INPUTS),)
+
+$(SPARES_BUILD)/design.json: $(SPARES_BUILD)/sources.stamp $(ECO_BUILD)/design.json
+	rm -rf $(SPARES_SRC)
+	mkdir -p $(SPARES_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(SPARES_SRC)/
+	for link in tests model tools; do ln -s $(abspath $$link) $(SPARES_SRC)/$$link; done
+	for patch in $(sort $(wildcard spares/*.patch)); do patch -s -p1 -d $(SPARES_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+	  d["bench"]["inc"] = [sys.argv[2] + "/" + f for f in d["bench"]["inc"] + ["tb"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(SPARES_SRC)/design.json $(SPARES_SRC) $@
+
+spares-test: $(SPARES_BUILD)/design.json
+	$(MAKE) -C $(SPARES_SRC) -f $(abspath Makefile) test BUILD=build
+
+# Release 1.3 layout
+# Spare cell islands and the revision cells on the routed layout of release
+# 1.2, with every cell of 1.2 held in place
+SPARES_STAGE_DIR := $(SPARES_BUILD)/$(DESIGN)
+SPARES_RTL_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(SPARES_BUILD)/design.json
+SPARES_LAYOUT_ENV = env BUILD_DIR=$(abspath $(SPARES_STAGE_DIR)) THREADS=$(THREADS) SDC_FILES="$(abspath $(SDC_FILES))" \
+  SHIFT_SDC_FILES="$(abspath $(SHIFT_SDC_FILES))" SYNTH_NETLIST=$(abspath $(SPARES_STAGE_DIR)/synth.v)
+SPARES_FREE := u_regs.gen_revision*
+
+.PHONY: spares-synth spares-changes spares-layout spares-gds
+spares-synth: $(SPARES_STAGE_DIR)/synth.v
+spares-changes: $(SPARES_STAGE_DIR)/changes.tcl
+spares-layout: $(SPARES_STAGE_DIR)/final.def
+
+$(SPARES_STAGE_DIR)/synth.v: $(SPARES_BUILD)/design.json FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(SPARES_BUILD) THREADS=$(THREADS) \
+	  RTL_FILES="$$($(SPARES_RTL_LIST))" RTL_INCLUDE_DIRS=$(SPARES_SRC)/rtl
+
+# The revision ties are free leaves, so that the read path is rebuilt on
+# them rather than on the constant that they hold
+$(SPARES_STAGE_DIR)/changes.stamp: $(SPARES_STAGE_DIR)/synth.v $(ECO_STAGE_DIR)/final.v FORCE
+	$(call content_stamp,$(SPARES_STAGE_DIR)/synth.v $(ECO_STAGE_DIR)/final.v flow/eco_patch.py,$(SPARES_FREE) revision)
+
+$(SPARES_STAGE_DIR)/changes.tcl: $(SPARES_STAGE_DIR)/changes.stamp
+	$(call run_stage,spares_changes,python3 flow/eco_patch.py --patched $(SPARES_STAGE_DIR)/synth.v \
+	  --layout $(ECO_STAGE_DIR)/final.v --liberty $(ECO_LIBERTY) --tcl $@ --report $(SPARES_STAGE_DIR)/changes.txt \
+	  --work $(SPARES_STAGE_DIR)/cones --hold $(FUNC_CONSTANTS) --free '$(SPARES_FREE)' --names revision)
+
+# Island sites: the fewest that bring every standard cell within the cover
+# radius of a centre, two among the cells of each unit named, and room for
+# an island's gates around each. The radius leaves 6 um of the 150 um bound
+# for the island's own extent.
+SPARE_COVER := 144
+SPARE_ROOM := 36 --room-least 20 --window 12 --piece 2.88
+SPARE_UNITS := 'regs=u_regs.' 'spi=u_spi.' 'loop=u_loop.' 'results=u_results.' \
+  $(foreach lane,0 1 2 3,'lane$(lane)_control=gen_lane[$(lane)].u_lane.u_sequencer.,gen_lane[$(lane)].u_lane.u_host.')
+SPARE_SITE_ARGS := --cover $(SPARE_COVER) --room $(SPARE_ROOM) --unit-radius 25 --unit-cells 3 --unit-islands 2 \
+  --units $(SPARE_UNITS)
+
+$(SPARES_STAGE_DIR)/sites.stamp: $(ECO_STAGE_DIR)/final.def FORCE
+	$(call content_stamp,$(ECO_STAGE_DIR)/final.def flow/spare_sites.py,$(SPARE_SITE_ARGS))
+
+$(SPARES_STAGE_DIR)/sites.txt: $(SPARES_STAGE_DIR)/sites.stamp
+	$(call run_stage,spare_sites,python3 flow/spare_sites.py --def $(ECO_STAGE_DIR)/final.def \
+	  --lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SPARE_SITE_ARGS) --out $@)
+
+$(SPARES_STAGE_DIR)/spares.stamp: $(SPARES_STAGE_DIR)/changes.tcl $(SPARES_STAGE_DIR)/sites.txt $(ECO_STAGE_DIR)/final.odb FORCE
+	$(call content_stamp,$(SPARES_STAGE_DIR)/changes.tcl $(SPARES_STAGE_DIR)/sites.txt $(ECO_STAGE_DIR)/final.def \
+	  $(SDC_FILES) flow/spare_cells.tcl flow/spare_settings.tcl flow/eco_commands.tcl flow/clock_balance.tcl $(FLOW_COMMON),)
+
+$(SPARES_STAGE_DIR)/final.odb $(SPARES_STAGE_DIR)/final.def &: $(SPARES_STAGE_DIR)/spares.stamp
+	$(call run_stage,spare_cells,$(SPARES_LAYOUT_ENV) SPARES_BASE_DB=$(abspath $(ECO_STAGE_DIR)/final.odb) \
+	  SPARES_CHANGES=$(abspath $(SPARES_STAGE_DIR)/changes.tcl) SPARES_SITES=$(abspath $(SPARES_STAGE_DIR)/sites.txt) \
+	  $(LAYOUT_TOOL) -exit flow/spare_cells.tcl)
+
+$(SPARES_STAGE_DIR)/final.v: $(SPARES_STAGE_DIR)/final.odb flow/netlist.tcl
+	$(call run_stage,spares_final_netlist,$(SPARES_LAYOUT_ENV) NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) \
+	  $(LAYOUT_TOOL) -exit flow/netlist.tcl)
+
+spares-gds: $(SPARES_STAGE_DIR)/final.def
+	$(MAKE) --no-print-directory gds FINAL_DEF=$(SPARES_STAGE_DIR)/final.def FINAL_GDS=$(SPARES_STAGE_DIR)/final.gds \
+	  GDS_WORK=$(SPARES_STAGE_DIR)/gds

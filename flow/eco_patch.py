@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import hashlib
 import os
 import re
@@ -12,6 +13,15 @@ import sys
 # Cells whose outputs end a cone: registers, latches, clock gates, macros, pads
 LEAF_PATTERN = re.compile(r"^(sg13g2_(s?dfrbp|dlhrq|dllrq|slgcp|lgcp|IOPad)|RM_IHPSG13|bondpad)")
 BUFFER_PATTERN = re.compile(r"^sg13g2_buf_[0-9]+$")
+
+# Instances taken as free leaves, such as the ties of a revision cell, whose
+# value a metal change may set
+FREE_PATTERNS = []
+
+
+def is_leaf(netlist, name):
+    return bool(LEAF_PATTERN.match(netlist.cells[name][0])) or any(
+        fnmatch.fnmatchcase(name, pattern) for pattern in FREE_PATTERNS)
 
 
 def read_directions(liberty_files):
@@ -228,7 +238,7 @@ class Simulation:
             name, pin, bit = driver
             cell_type, pins = self.netlist.cells[name]
             function = self.functions.get(cell_type, {}).get(pin)
-            if LEAF_PATTERN.match(cell_type) or function is None:
+            if is_leaf(self.netlist, name) or function is None:
                 self.memo[current] = self.random(("leaf", name, pin, bit))
                 stack.pop()
                 continue
@@ -264,7 +274,7 @@ def prove_equal(base, patched, pairs, work, liberty):
                 continue
             seen.add(net)
             driver = netlist.drivers.get(net)
-            if driver is None or LEAF_PATTERN.match(netlist.cells[driver[0]][0]):
+            if driver is None or is_leaf(netlist, driver[0]):
                 continue
             cells.add(driver[0])
             for pin in netlist.input_pins(driver[0]):
@@ -278,7 +288,7 @@ def prove_equal(base, patched, pairs, work, liberty):
         name, pin, bit = driver
         if (name, pin, bit) in HELD:
             return "1'b1" if HELD[(name, pin, bit)] else "1'b0"
-        if LEAF_PATTERN.match(netlist.cells[name][0]):
+        if is_leaf(netlist, name):
             return port("i", (name, pin, bit))
         return None
 
@@ -384,7 +394,10 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True, help="folder for the proofs")
     parser.add_argument("--hold", nargs="*", default=[], help="input ports held in functional mode, as PORT=VALUE")
+    parser.add_argument("--free", nargs="*", default=[], help="instances of the patched netlist taken as free leaves")
+    parser.add_argument("--names", default="eco", help="prefix of the new cells and nets")
     args = parser.parse_args()
+    FREE_PATTERNS.extend(args.free)
 
     directions = read_directions(args.liberty)
     functions = read_functions(args.liberty)
@@ -410,7 +423,7 @@ def main():
     changed = []
     to_prove = []
     for name, (cell_type, pins) in sorted(patched.cells.items()):
-        if not LEAF_PATTERN.match(cell_type):
+        if not is_leaf(patched, name):
             continue
         if name not in layout.cells:
             new_leaves.append(name)
@@ -449,7 +462,7 @@ def main():
             if by_value.get(patched_simulation.of(net)) and net not in tried:
                 continue
             driver = patched.drivers.get(net)
-            if driver is None or LEAF_PATTERN.match(patched.cells[driver[0]][0]):
+            if driver is None or is_leaf(patched, driver[0]):
                 continue
             for pin in patched.input_pins(driver[0]):
                 stack.append(patched.cells[driver[0]][1][pin][0])
@@ -487,13 +500,13 @@ def main():
             raise SystemExit(f"eco: patched net {net} has no driver and no match in the layout")
         name, pin, bit = driver
         cell_type, pins = patched.cells[name]
-        if LEAF_PATTERN.match(cell_type):
+        if is_leaf(patched, name):
             if name in layout.cells:
                 return ("existing", name, pin_name(pins, pin, bit))
             return ("new", name, pin_name(pins, pin, bit))
         if name not in new_cells:
             counter[0] += 1
-            new_name = f"eco_cell_{counter[0]}"
+            new_name = f"{args.names}_cell_{counter[0]}"
             new_cells[name] = new_name
             commands.append(f"eco_cell {new_name} {cell_type} ;# {name}")
             for input_pin in patched.input_pins(name):
@@ -505,7 +518,7 @@ def main():
         key = (name, pin)
         if key not in net_names:
             counter[0] += 1
-            net_names[key] = f"eco_net_{counter[0]}"
+            net_names[key] = f"{args.names}_net_{counter[0]}"
             cell = new_cells.get(name, odb_name(name))
             commands.append(f"eco_net {net_names[key]} {{{cell}}} {pin}")
         return net_names[key]
@@ -522,7 +535,10 @@ def main():
 
     for name in new_leaves:
         cell_type = patched.cells[name][0]
-        commands.append(f"eco_register {{{odb_name(name)}}} {cell_type}")
+        if LEAF_PATTERN.match(cell_type):
+            commands.append(f"eco_register {{{odb_name(name)}}} {cell_type}")
+        else:
+            commands.append(f"eco_cell {{{odb_name(name)}}} {cell_type}")
     for name, pin, bit in changed:
         pins = patched.cells[name][1]
         net = pins[pin][bit]
@@ -557,7 +573,7 @@ def main():
             continue
         name = driver[0]
         cell_type, pins = layout.cells[name]
-        if LEAF_PATTERN.match(cell_type) or name in dead or name in reused:
+        if is_leaf(layout, name) or name in dead or name in reused:
             continue
         outputs = [pin_net for pin, nets in pins.items() if layout.direction(cell_type, pin) == "output" for pin_net in nets]
         if any(layout.loads.get(output) for output in outputs if output != net):
