@@ -635,7 +635,8 @@ class SpareMap:
             near[unit] = counts
             among = [numbers[index] for index in np.flatnonzero(counts >= UNIT_CELLS)]
             self.units[unit] = {"cells": len(members), "islands": among}
-            text = f"unit {unit}: {len(among)} islands among its {len(members)} cells"
+            plural = "" if len(among) == 1 else "s"
+            text = f"unit {unit}: {len(among)} island{plural} among its {len(members)} cells"
             if len(among) < UNIT_ISLANDS:
                 self.fault("unit", f"{text}, needs {UNIT_ISLANDS}")
             else:
@@ -720,7 +721,8 @@ class SpareMap:
                 if net is not None and len(self.nets[net]) < 2:
                     net = None
                 if pins.get(pin) != net:
-                    self.fault("netlist", f"{name}/{pin} is on {pins.get(pin)} in the netlist, on {net} in the layout")
+                    self.fault("netlist", f"{name}/{pin} is on {pins.get(pin) or 'no net'} in the netlist, "
+                                          f"on {net or 'no net'} in the layout")
             compared += 1
         step(f"{compared} spare, tie and revision cells compared with the netlist")
 
