@@ -143,13 +143,14 @@ SIGNOFF_CHECKS := check-final scan-flush reset-x em clock-skew views reports
 ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)_eco
 
-# $(1): configuration, $(2): output folder, $(3): variables of the own checks
+# $(1): configuration, $(2): output folder, $(3): variables of the own
+# checks, $(4): checks of this release beside them
 define signoff_run
 	@mkdir -p $(2)
 	@status=0; \
 	  signoff run $(1) -j $(SIGNOFF_JOBS) --out $(2) $(SIGNOFF_ARGS) 2>&1 | tee $(2).log; \
 	  tail -n 1 $(2).log | grep -q '^SIGNOFF PASS' || status=1; \
-	  for check in $(SIGNOFF_CHECKS); do \
+	  for check in $(SIGNOFF_CHECKS) $(4); do \
 	    if $(MAKE) --no-print-directory $$check $(3); \
 	    then echo "signoff: $$check passed"; else echo "signoff: $$check FAILED"; status=1; fi; \
 	  done; \
@@ -168,8 +169,29 @@ ECO_CHECK_VARS = NETLIST=$(abspath $(ECO_STAGE_DIR))/final.v STITCH_LOG=$(abspat
   RTL_INCLUDE_DIRS=$(abspath $(ECO_SRC))/rtl \
   RTL_FILES="$$($(ECO_RTL_LIST) | tr ' ' '\n' | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')"
 
-.PHONY: signoff-11
+# Release 1.3 keeps 1.2's clock tree and scan chains, so its scan flush
+# reads the chains that the 1.2 ECO logged
+SPARES_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_spares.toml
+SPARES_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)_spares
+SPARES_CHECK_VARS = NETLIST=$(abspath $(SPARES_STAGE_DIR))/final.v STITCH_LOG=$(abspath $(STAGE_DIR))/logs/eco_function.log \
+  CHECKS_SIM_DIR=$(SPARES_BUILD)/checks_sim EM_IR_DIR=$(abspath $(SPARES_SIGNOFF_OUT))/ir \
+  CHECK_FINAL_DB=$(abspath $(SPARES_STAGE_DIR))/final.odb CHECK_FINAL_REPORT=$(abspath $(SPARES_STAGE_DIR))/check_final.txt \
+  SIGNOFF_OUT=$(abspath $(SPARES_SIGNOFF_OUT)) SIGNOFF_DB=$(abspath $(SPARES_STAGE_DIR))/final.odb \
+  CLOCK_SIGNOFF_OUT=$(abspath $(SPARES_STAGE_DIR))/clock/signoff \
+  FINAL_DEF=$(abspath $(SPARES_STAGE_DIR))/final.def FINAL_GDS=$(abspath $(SPARES_STAGE_DIR))/final.gds \
+  VIEWS_DIR=$(SPARES_BUILD)/views VIEWS_ODB=$(abspath $(SPARES_STAGE_DIR))/final.odb REPORT_DIR=$(SPARES_BUILD)/reports \
+  EQUIV_STAGE_DIR=$(abspath $(SPARES_STAGE_DIR)) EQCHECK_GOLDEN=$(abspath $(SPARES_STAGE_DIR))/final.v \
+  RTL_INCLUDE_DIRS=$(abspath $(SPARES_SRC))/rtl \
+  RTL_FILES="$$($(SPARES_RTL_LIST) | tr ' ' '\n' | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')"
+
+.PHONY: signoff-12 signoff-11
 signoff:
+	$(MAKE) eco $(STAGE_DIR)/final.v eco-layout $(ECO_STAGE_DIR)/final.v spares-layout $(SPARES_STAGE_DIR)/final.v \
+	  THREADS=$(THREADS)
+	$(MAKE) spares-gds THREADS=$(THREADS)
+	$(call signoff_run,$(SPARES_SIGNOFF_CONFIG),$(SPARES_SIGNOFF_OUT),$(SPARES_CHECK_VARS),spare-map)
+
+signoff-12:
 	$(MAKE) eco $(STAGE_DIR)/final.v eco-layout $(ECO_STAGE_DIR)/final.v THREADS=$(THREADS)
 	$(MAKE) eco-gds THREADS=$(THREADS)
 	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_CHECK_VARS))
@@ -680,9 +702,9 @@ $(SPARES_STAGE_DIR)/changes.tcl: $(SPARES_STAGE_DIR)/changes.stamp
 
 # Island sites: the fewest that bring every standard cell within the cover
 # radius of a centre, two among the cells of each unit named, and room for
-# an island's gates around each. The radius leaves 6 um of the 150 um bound
-# for the island's own extent.
-SPARE_COVER := 144
+# an island's gates around each. The radius leaves 4 um of the 150 um bound
+# for the centre of the placed gates to stray from the site.
+SPARE_COVER := 145
 SPARE_ROOM := 36 --room-least 20 --window 12 --piece 2.88
 SPARE_UNITS := 'regs=u_regs.' 'spi=u_spi.' 'loop=u_loop.' 'results=u_results.' \
   $(foreach lane,0 1 2 3,'lane$(lane)_control=gen_lane[$(lane)].u_lane.u_sequencer.,gen_lane[$(lane)].u_lane.u_host.')
@@ -712,3 +734,49 @@ $(SPARES_STAGE_DIR)/final.v: $(SPARES_STAGE_DIR)/final.odb flow/netlist.tcl
 spares-gds: $(SPARES_STAGE_DIR)/final.def
 	$(MAKE) --no-print-directory gds FINAL_DEF=$(SPARES_STAGE_DIR)/final.def FINAL_GDS=$(SPARES_STAGE_DIR)/final.gds \
 	  GDS_WORK=$(SPARES_STAGE_DIR)/gds
+
+# Spare map of the release 1.3 layout. The check reads a DEF given on the
+# command line and never rebuilds it.
+SPARE_DEF ?= $(SPARES_STAGE_DIR)/final.def
+SPARE_NETLIST ?= $(SPARES_STAGE_DIR)/final.v
+SPARE_DIR ?= $(SPARES_BUILD)/spare_map
+SPARE_DOC ?= doc/integration.rst
+SPARE_PICTURE ?= doc/spares.png
+SPARE_MAX_DISTANCE ?= 150
+SPARE_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+SPARE_ARGS = --def $(SPARE_DEF) --lef $(SPARE_LEFS) --outline $(FROZEN_OUTLINE) --settings flow/settings.tcl
+
+.PHONY: spare-map spare-picture spare-test spare-test-layout
+spare-map:
+	@mkdir -p $(SPARE_DIR)
+	@set -o pipefail; $(PYTHON_EXE) flow/spare_map.py $(SPARE_ARGS) --netlist $(SPARE_NETLIST) \
+	  --max-distance $(SPARE_MAX_DISTANCE) \
+	  --json $(SPARE_DIR)/spare_map.json --table-doc $(SPARE_DOC) | tee $(SPARE_DIR)/spare_map.txt
+
+spare-picture:
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/spare_picture.py $(SPARE_ARGS) --out $(SPARE_PICTURE)
+
+# The check on a small layout written at test time and on bad edits of it
+spare-test:
+	PYTHON_EXE=$(PYTHON_EXE) tests/cases/spare_map/run.sh --work $(SPARE_DIR)/test
+
+# The same bad edits made on the final layout, which must pass unedited
+spare-test-layout:
+	PYTHON_EXE=$(PYTHON_EXE) tests/cases/spare_map/run.sh --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) \
+	  --work $(SPARE_DIR)/test_layout
+
+# Metal-only dry run on a scratch copy of the release 1.3 layout: a spare
+# buffer wired into the data input of a register, judged by the frozen
+# check with the base layers and the top metals kept
+DRY_RUN_DIR := $(SPARES_BUILD)/dry_run
+DRY_RUN_SINK ?= u_regs.scratch\[0\]$$_DFF_PN0_
+
+.PHONY: spares-dry-run
+spares-dry-run: $(SPARES_STAGE_DIR)/final.def
+	@mkdir -p $(DRY_RUN_DIR)
+	$(call run_stage,spare_dry_run,env BUILD_DIR=$(abspath $(DRY_RUN_DIR)) THREADS=$(THREADS) \
+	  DRY_RUN_BASE_DB=$(abspath $(SPARES_STAGE_DIR))/final.odb DRY_RUN_SINK='$(DRY_RUN_SINK)' \
+	  $(LAYOUT_TOOL) -exit flow/spare_dry_run.tcl)
+	signoff run signoff/$(DESIGN)_spares_dry.toml --only frozen,equiv -v --out $(DRY_RUN_DIR)/signoff

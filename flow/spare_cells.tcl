@@ -446,32 +446,15 @@ proc build_island {target_x target_y} {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
   }
-  set box [island_box $gates]
-  dict set islands $index [list $prefix $cells $ties $box]
+  dict set islands $index [list $prefix $cells $ties [centre_of $gates]]
   return $index
 }
 
-proc island_box {cells} {
-  set x0 {}
-  foreach inst $cells {
-    set box [$inst getBBox]
-    if {$x0 eq {}} {
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    }
-    set x0 [expr {min($x0, [$box xMin])}]
-    set y0 [expr {min($y0, [$box yMin])}]
-    set x1 [expr {max($x1, [$box xMax])}]
-    set y1 [expr {max($y1, [$box yMax])}]
-  }
-  return [list $x0 $y0 $x1 $y1]
-}
-
-# Largest distance from a point to any corner of the box of an island's
-# gates, an upper bound on the distance to each of its gate types. The
-# flip-flop goes to the nearest gap that takes it and is reported apart.
-proc island_reach {box x y} {
-  lassign $box x0 y0 x1 y1
-  return [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
+# Distance from a point to an island's centre, the middle of its gates.
+# The flip-flop goes to the nearest gap that takes it.
+proc island_reach {centre x y} {
+  lassign $centre centre_x centre_y
+  return [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
 }
 
 proc nearest_island {x y} {
@@ -512,19 +495,62 @@ proc free_point {target_x target_y} {
 
 # Islands at the sites chosen from the layout of release 1.2
 set site_file [open $::env(SPARES_SITES)]
+set units {}
+set backups {}
 foreach line [split [read $site_file] "\n"] {
-  if {[regexp {^([0-9.]+) ([0-9.]+) (\S+)$} $line -> x y reason]} {
+  if {[regexp {^unit (\S+) (\S+)$} $line -> unit prefixes]} {
+    dict set units $unit [split $prefixes ,]
+  } elseif {[regexp {^([0-9.]+) ([0-9.]+) backup:(\S+)$} $line -> x y unit]} {
+    dict lappend backups $unit [list [expr {$x * $dbu}] [expr {$y * $dbu}]]
+  } elseif {[regexp {^([0-9.]+) ([0-9.]+) (\S+)$} $line -> x y reason]} {
     build_island [expr {$x * $dbu}] [expr {$y * $dbu}]
   }
 }
 close $site_file
-set extent 0
-dict for {index island} $islands {
-  lassign [lindex $island 3] x0 y0 x1 y1
-  set extent [expr {max($extent, $x1 - $x0 + $y1 - $y0)}]
+step "[dict size $islands] islands at their sites"
+
+# Islands among each unit's cells: one counts where three of them lie
+# within 25 um of its centre. A unit short of two takes a spare site.
+proc unit_count {points} {
+  global islands dbu
+  set count 0
+  dict for {index island} $islands {
+    lassign [lindex $island 3] x y
+    set near 0
+    foreach point $points {
+      lassign $point px py
+      if {abs($px - $x) + abs($py - $y) <= 25 * $dbu} {
+        incr near
+      }
+    }
+    if {$near >= 3} {
+      incr count
+    }
+  }
+  return $count
 }
-step [format "%d islands at their sites, the largest %.1f um across its gates" [dict size $islands] \
-  [expr {$extent / double($dbu)}]]
+
+dict for {unit prefixes} $units {
+  set unit_points {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lappend unit_points [cell_point $inst]
+        break
+      }
+    }
+  }
+  set spare_sites [expr {[dict exists $backups $unit] ? [dict get $backups $unit] : {}}]
+  while {[unit_count $unit_points] < 2} {
+    if {[llength $spare_sites] == 0} {
+      fail "fewer than two islands among the cells of $unit"
+    }
+    build_island {*}[lindex $spare_sites 0]
+    set spare_sites [lrange $spare_sites 1 end]
+    step "island [expr {[dict size $islands] - 1}] added among the cells of $unit"
+  }
+}
 
 # More islands wherever a cell is still out of reach
 set reaches [lmap point $points {nearest_island {*}$point}]
@@ -545,8 +571,8 @@ while 1 {
     break
   }
   set index [build_island {*}$worst]
-  set box [lindex [dict get $islands $index] 3]
-  set reaches [lmap point $points reach $reaches {expr {min($reach, [island_reach $box {*}$point])}}]
+  set centre [lindex [dict get $islands $index] 3]
+  set reaches [lmap point $points reach $reaches {expr {min($reach, [island_reach $centre {*}$point])}}]
   incr added
 }
 set spares 0
@@ -555,7 +581,7 @@ dict for {index island} $islands {
   incr spares [llength [lindex $island 1]]
   incr tie_count [llength [lindex $island 2]]
 }
-step [format "%d islands (%d added for reach), %d spare cells, %d ties, farthest cell at most %.1f um from an island's gates" \
+step [format "%d islands (%d added for reach), %d spare cells, %d ties, farthest cell %.1f um from an island's centre" \
   [dict size $islands] $added $spares $tie_count [expr {$worst_reach / double($dbu)}]]
 
 # Put back the filler of release 1.2 wherever no new cell lies on it

@@ -24,6 +24,7 @@ set spare_tie_loads 12
 set spare_snap_max 20.0
 set spare_distance_max 150.0
 
-# Islands that the stage may add where its own estimate of the distance,
-# the far corner of an island's gates, exceeds the bound
-set spare_added_max 0
+# Islands that the stage may add where a cell lies farther from every
+# island centre than the bound
+set spare_added_max 8
+
