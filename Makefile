@@ -704,7 +704,7 @@ $(SPARES_STAGE_DIR)/changes.tcl: $(SPARES_STAGE_DIR)/changes.stamp
 # radius of a centre, two among the cells of each unit named, and room for
 # an island's gates around each. The radius leaves 4 um of the 150 um bound
 # for the centre of the placed gates to stray from the site.
-SPARE_COVER := 145
+SPARE_COVER := 150
 SPARE_ROOM := 36 --room-least 20 --window 12 --piece 2.88
 SPARE_UNITS := 'regs=u_regs.' 'spi=u_spi.' 'loop=u_loop.' 'results=u_results.' \
   $(foreach lane,0 1 2 3,'lane$(lane)_control=gen_lane[$(lane)].u_lane.u_sequencer.,gen_lane[$(lane)].u_lane.u_host.')

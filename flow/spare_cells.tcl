@@ -403,8 +403,19 @@ proc build_island {target_x target_y} {
       place_near $inst $centre_x $centre_y
     }
   }
+  # Aim the gates once more against the side that they strayed to, so that
+  # their middle, which the distance bound reads, lands on the site
+  global free
+  set saved $free
   foreach inst [lsort -command by_width $gates] {
     place_near $inst $centre_x $centre_y
+  }
+  lassign [centre_of $gates] middle_x middle_y
+  if {abs($middle_x - $centre_x) + abs($middle_y - $centre_y) > 3000} {
+    set free $saved
+    foreach inst [lsort -command by_width $gates] {
+      place_near $inst [expr {2 * $centre_x - $middle_x}] [expr {2 * $centre_y - $middle_y}]
+    }
   }
 
   # Tie every input: low, but the reset high
@@ -570,7 +581,35 @@ while 1 {
   if {$added >= $spare_added_max} {
     break
   }
-  set index [build_island {*}$worst]
+
+  # Of points around the farthest cell, take the free one that brings the
+  # most cells back within reach
+  set beyond {}
+  foreach point $points reach $reaches {
+    if {$reach > $distance_max} {
+      lappend beyond $point
+    }
+  }
+  set best {}
+  set best_count -1
+  lassign $worst worst_x worst_y
+  foreach dx {0 -50 50 -100 100} {
+    foreach dy {0 -50 50 -100 100} {
+      lassign [free_point [expr {$worst_x + $dx * $dbu}] [expr {$worst_y + $dy * $dbu}]] x y
+      set count 0
+      foreach point $beyond {
+        lassign $point px py
+        if {abs($px - $x) + abs($py - $y) <= $distance_max - 10 * $dbu} {
+          incr count
+        }
+      }
+      if {$count > $best_count} {
+        set best [list $x $y]
+        set best_count $count
+      }
+    }
+  }
+  set index [build_island {*}$best]
   set centre [lindex [dict get $islands $index] 3]
   set reaches [lmap point $points reach $reaches {expr {min($reach, [island_reach $centre {*}$point])}}]
   incr added
