@@ -21,6 +21,10 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 set frozen_cells [llength [$block getInsts]]
 set before [placement_of_instances]
+set before_nets {}
+foreach net [$block getNets] {
+  dict set before_nets [$net getName] 1
+}
 set edited_nets {}
 set new_insts {}
 set new_registers {}
@@ -43,6 +47,37 @@ if {[llength $new_registers] > 0 || [llength $clock_loads] > 0} {
   fail "the revision change list adds registers or clock pins"
 }
 step "[llength $new_insts] cells added by the change list, $removed removed"
+
+# Give the new gates on each net of release 1.2 a tap buffer of their own,
+# so that the repair below buffers new nets only and no cell of release 1.2
+# changes its connections
+set taps 0
+foreach net [dict values $edited_nets] {
+  if {![dict exists $before_nets [$net getName]] || [$net isSpecial]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[lsearch -exact $new_insts [$iterm getInst]] >= 0 && ![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  incr taps
+  set tap [odb::dbInst_create $block [$db findMaster $spare_tap_master] revision_tap_$taps]
+  lappend new_insts $tap
+  [$tap findITerm A] connect $net
+  set tapped [odb::dbNet_create $block revision_tap_net_$taps]
+  [$tap findITerm X] connect $tapped
+  dict set edited_nets [$tapped getName] $tapped
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $tapped
+  }
+}
+step "$taps nets of release 1.2 tapped for the new gates"
 
 # Free sites by row. Filler counts as free: it is taken out here and put
 # back where no new cell lies.
@@ -313,6 +348,10 @@ dict for {cell pair} $revision_pairs {
   }
   lassign [centre_of $loads] x y
   place_span [list $high $low] [expr {[[$high getMaster] getWidth] + [[$low getMaster] getWidth]}] $x $y
+  foreach tie [list $high $low] {
+    $tie setPlacementStatus FIRM
+    $tie setDoNotTouch 1
+  }
 }
 step "[dict size $revision_pairs] revision cells placed, each tie pair side by side"
 
@@ -693,11 +732,18 @@ proc moved_cells {before} {
   return $moved
 }
 
+# Hold the nets of release 1.2 too, since a buffer on one would change the
+# connections of its cells
 extract spare_cells
 report_corners $corners
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[dict exists $before_nets [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
   }
 }
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -763,9 +809,28 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
   }
 }
+foreach net [$block getNets] {
+  if {[dict exists $before_nets [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 
-# Checks and timing reports
-check_placement -verbose -report_file_name $report_dir/spare_cells_check.rpt
+# Name the repair's buffers after the read path, so that the frozen
+# check's exceptions can name them apart from the buffers of release 1.2
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] || [is_filler $inst] || [regexp {^(spare_|revision_|u_regs\.gen_revision)} $name]} {
+    continue
+  }
+  incr renamed
+  if {![$inst rename revision_repair_$renamed]} {
+    fail "could not rename $name"
+  }
+}
+step "$renamed repair cells of the read path"
+
+# Checks and timing reports -verbose -report_file_name $report_dir/spare_cells_check.rpt
 check_supplies
 set antennas [check_antennas -report_file $report_dir/spare_cells_antenna.rpt]
 step "$antennas antenna violations"

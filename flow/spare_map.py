@@ -251,6 +251,7 @@ class SpareMap:
     def __init__(self, args):
         self.args = args
         self.faults = []
+        self.opens = []
 
     def fault(self, kind, text):
         self.faults.append((kind, text))
@@ -602,6 +603,7 @@ class SpareMap:
             x, y = centres[worst]
             self.distance[figure] = {
                 "um": round(float(reach[worst]), 2),
+                "beyond": int((reach > self.args.max_distance).sum()),
                 "cell": self.cells[worst],
                 "x": round(float(x), 2),
                 "y": round(float(y), 2),
@@ -610,12 +612,18 @@ class SpareMap:
         step(f"distances of {len(centres)} cells to {len(complete)} complete islands in {time.time() - started:.1f} s")
 
         bound = self.args.max_distance
+        opened = self.args.open_flop_distance
+        gate_open = self.args.open_gate_distance
         for figure, entry in self.distance.items():
             text = (f"{figure}: {entry['um']:.1f} um at {entry['cell']} ({um(entry['x'])}, {um(entry['y'])}), "
-                    f"nearest island {entry['island']}, bound {bound:g} um")
-            if figure != "centre":
-                entry["status"] = "REPORTED"
-                step(f"largest distance to each spare type, {text.replace(', bound', ', not judged, bound')}")
+                    f"nearest island {entry['island']}, {entry['beyond']} cells beyond the bound of {bound:g} um")
+            reason = {"gates": gate_open, "flip-flop": opened,
+                      "all types": "; ".join(text for text in (gate_open, opened) if text)}.get(figure)
+            if figure != "centre" and reason and entry["um"] > bound:
+                entry["status"] = "OPEN"
+                entry["reason"] = reason
+                self.opens.append(f"{figure} distance {entry['um']:.1f} um: {reason}")
+                step(f"largest distance to each type, {text}: OPEN, {reason}")
             elif entry["um"] > bound:
                 entry["status"] = "FAIL"
                 self.fault("distance", f"largest distance, {text}")
@@ -765,6 +773,7 @@ class SpareMap:
             "distance": getattr(self, "distance", {}),
             "units": getattr(self, "units", {}),
             "revision": {"bits": getattr(self, "revision", []), "value": getattr(self, "revision_value", None)},
+            "open": self.opens,
             "faults": [{"kind": kind, "text": text} for kind, text in self.faults],
         }
 
@@ -822,9 +831,16 @@ def main():
     parser.add_argument("--settings", required=True, help="flow settings, for the SRAM halo")
     parser.add_argument("--netlist", help="netlist of the same layout, compared on the spare and revision cells")
     parser.add_argument("--max-distance", type=float, default=150.0)
+    parser.add_argument("--open-flop-distance", metavar="REASON",
+                        help="report the flip-flop's distance as open, with this reason, rather than fail on it")
+    parser.add_argument("--open-gate-distance", metavar="REASON",
+                        help="report the gates' distance by type as open, with this reason, rather than fail on it")
     parser.add_argument("--json")
     parser.add_argument("--table-doc")
     args = parser.parse_args()
+
+    if args.open_flop_distance is not None and not args.open_flop_distance.strip():
+        parser.error("--open-flop-distance needs a reason")
 
     check = SpareMap(args)
     try:
@@ -858,8 +874,10 @@ def main():
               f"of {args.def_file}", flush=True)
         return 1
     centre = check.distance["centre"]["um"]
+    opened = f", {len(check.opens)} open" if check.opens else ""
     print(f"spare map: PASS, {islands} islands, every standard cell within {centre:.1f} um of an island's centre "
-          f"(bound {args.max_distance:g} um), revision 0x{check.revision_value:02X}, {args.def_file}", flush=True)
+          f"(bound {args.max_distance:g} um), revision 0x{check.revision_value:02X}{opened}, {args.def_file}",
+          flush=True)
     return 0
 
 

@@ -26,5 +26,8 @@ set spare_distance_max 150.0
 
 # Islands that the stage may add where a cell lies farther from every
 # island centre than the bound
-set spare_added_max 8
+set spare_added_max 12
 
+
+# Buffer between a net of release 1.2 and the new gates on it
+set spare_tap_master sg13g2_buf_1

@@ -14,8 +14,8 @@ gds = "build/spares/ddc_chip/final.gds"
 [frozen]
 start = "build/eco/ddc_chip/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
-except = ["spare_*", "u_regs.gen_revision*", "revision_cell_*", "eco_cell_*", "rebuffer*", "load_slew*", "fanout*", "max_cap*", "FILLER_*", "SPARE_FILLER_*"]
-reason = "The spare cells and their ties (spare_*) and the revision cells' tie pairs (u_regs.gen_revision*) are added. The ID read path of data bits 7:0 is rebuilt on the revision cells (revision_cell_*), so the read multiplexer gates of release 1.2 that fed only it (eco_cell_*) and its repair buffers (rebuffer*, load_slew*) are removed, and its repair adds buffers (rebuffer*, load_slew*, fanout*, max_cap*). Filler of release 1.2 (FILLER_*) gives way where a new cell lies and is put back elsewhere, and the gaps beside new cells take new filler (SPARE_FILLER_*). No cell of release 1.2 moves (goal cells_moved)."
+except = ["spare_*", "u_regs.gen_revision*", "revision_*", "u_spi.read_hold*", "eco_cell_*", "rebuffer*", "load_slew*"]
+reason = "The spare cells and their ties (spare_*) and the revision cells' tie pairs (u_regs.gen_revision*) are added. The read path of data bits 7:0 into the SPI read register (u_spi.read_hold*) is rebuilt on the revision cells, with new gates, tap buffers on the nets of release 1.2 that feed them, and repair buffers (revision_*). The 227 gates and buffers of release 1.2 that fed only the old read path (eco_cell_*, rebuffer*, load_slew*) are removed, and the goal cells_removed bounds them. No cell of release 1.2 moves (goal cells_moved), and the repair holds every cell and net of release 1.2. Filler of release 1.2 gives way where a new cell lies and is put back elsewhere, and the gaps beside new cells take new filler; the frozen check leaves filler out."
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -229,13 +229,13 @@ figure = "clock_power_mw"
 max = 9.0
 
 # ECO goals, stated before the first sign-off run of release 1.3. The plan
-# places 97 islands of 11 spare cells and 4 ties each (1,067 and 388), the
-# revision cells add 16 ties and the change list 196 gates; timing repair of
-# the rebuilt read path adds buffers on top. The change list removes 227
-# cells of the old read path.
+# places about 95 islands of 11 spare cells and 4 ties each, the revision
+# cells add 16 ties, the change list 196 gates and the taps on the nets of
+# release 1.2 about 170 buffers; timing repair of the rebuilt read path adds
+# buffers on top. The change list removes 227 cells of the old read path.
 [[goal]]
 figure = "cells_added"
-max = 2000
+max = 2200
 
 [[goal]]
 figure = "cells_moved"
@@ -243,7 +243,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 300
+max = 227
 
 [[goal]]
 figure = "nets_rerouted"
