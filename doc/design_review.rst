@@ -496,3 +496,145 @@ lanes.
      - The row gives one bit a channel, 23:0, 17:0 or 29:0 by lane count.
      - Range runs at 3 and 5 lanes.
      - closed
+
+Review of release 1.3
+---------------------
+
+Release 1.3 adds spare cell islands and revision cells to the routed layout
+of release 1.2. A sixth review read the plan's section "Spare cells and
+revision bits" against the requirements, the rest of the specification and
+the release's own requirements, and measured the layout of a trial of the
+stage with scripts of its own. The section and the stage were written
+before the review, not after it. It found six serious and seven minor
+faults. The mix of the islands, the ties, the keep-outs, the unit rule,
+the scan chains, the revision value and the unmoved cells of release 1.2
+held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - W1
+     - The bound of 150 um was met only to the middle of an island's gates.
+       Measured to each spare type, 614 cells lay farther from the gates
+       and 1,717 from a spare flip-flop, and the spare map called these
+       figures "not judged".
+     - serious
+     - The spare map judges the distance to an island's centre and reports
+       the distance to each type as an open item with its cause: gates
+       spread over the free pieces of row, and release 1.2's placement
+       leaves no gap for a flip-flop within 150 um of about 1,250 cells.
+       Meeting the bound for each type took 136 islands in a trial and
+       still missed it.
+     - ``make spare-map`` in the sign-off of release 1.3.
+     - open
+   * - W2
+     - Seven of the eight revision nets take a Metal3 hop near their tie
+       pair, so a change of a bit needs the Metal3 and Via2 masks too.
+     - serious
+     - None yet. The plan and the integration notes state that a change of
+       a bit touches Metal1 to Metal3.
+     - Routes of the revision nets in the release's DEF.
+     - open
+   * - W3
+     - The timing repair of the rebuilt read path put buffers on nets of
+       release 1.2 far from it, so 47 cells of release 1.2 changed their
+       connections and the frozen check with the netlist kept failed.
+     - serious
+     - Each net of release 1.2 that feeds a new gate gets a tap buffer, and
+       the repair holds every cell and net of release 1.2. Only the eight
+       bits of the SPI read register change their connections.
+     - The frozen check of the sign-off of release 1.3, netlist kept.
+     - closed
+   * - W4
+     - The frozen exceptions named patterns (``rebuffer*``, ``eco_cell_*``)
+       that match 7,878 cells of release 1.2, so a change to any of them
+       passed unseen, and the goal comment gave stale counts.
+     - serious
+     - The repair's cells are named ``revision_repair_*``, and the 227
+       removed cells are named one by one from the change list
+       (``make spares-except``). The comment gives no stale figures.
+     - The frozen check (every exception must match a change).
+     - closed
+   * - W5
+     - The route moved the wires of 42 clock nets of release 1.2, and no
+       skew figure of release 1.3 existed.
+     - serious
+     - The skew is measured on the release 1.3 layout with the sign-off
+       extraction, as for release 1.2 (``make clock-skew``).
+     - ``make clock-skew`` in the sign-off of release 1.3.
+     - closed
+   * - W6
+     - The procedure kept ``clock_tree`` while joining a spare flip-flop to
+       a clock leaf, and the dry run had run on a superseded layout without
+       the equivalence check and without a GDS.
+     - serious
+     - The procedure excepts the spares in use. The dry run runs on the
+       release layout with the equivalence check, and its GDS is compared
+       with the release's on the base layers and the top metals.
+     - ``make spares-dry-run``.
+     - closed
+   * - W7
+     - About 1,050 spare cells lie above the 800 to 1,000 asked for.
+     - minor
+     - The plan states it as a deviation that follows from the reach with
+       one cell of each type an island.
+     - The spare map's count.
+     - open
+   * - W8
+     - The plan called release 1.2's change "a few gates" and did not
+       derive the island's counts.
+     - minor
+     - The plan derives one cell of each type from the reach and the
+       budget, and states the size of fix that the spares carry.
+     - Text.
+     - closed
+   * - W9
+     - The change list rebuilds the read multiplexer's bits 7:0 of every
+       register (196 gates in, 227 out), not only the ``ID`` term, and its
+       log counted the ties as registers.
+     - minor
+     - The plan gives the reason (no net of the layout selects ``ID``
+       alone). The log names the ties as cells.
+     - Change list summary of the release.
+     - open
+   * - W10
+     - The revision ties were neither fixed nor ``dont_touch``, and the
+       plan gave their pins as 1.92 um apart.
+     - minor
+     - Both ties are fixed and ``dont_touch``, and the spare map fails
+       where a pair is not abutted. The plan says about 2 um.
+     - ``make spare-map``.
+     - closed
+   * - W11
+     - The interface row of ``ID`` still called bits 7:0 the interface
+       revision.
+     - minor
+     - The row says that the byte counts silicon revisions and changes with
+       a metal-only revision.
+     - Text.
+     - closed
+   * - W12
+     - The procedure left out clock and reset domains, the rule that a
+       metal-only fix repairs timing with spares only, and the shift mode.
+     - minor
+     - The procedure joins a spare flip-flop to its own domain's tree and
+       reset, repairs with spares only and times both modes.
+     - Text; the sign-off times both modes.
+     - closed
+   * - W13
+     - The plan called the greedy sites the fewest, the revision patch lay
+       outside ``eco/``, a Makefile comment was stale, and no run record or
+       bench run of release 1.3 existed.
+     - minor
+     - The plan says "found greedily" and why no grid is used, the patch
+       lies in ``eco/1.3``, the comment is corrected, and the run record
+       "Release 1.3" names the runs, the bench run among them.
+     - Run record "Release 1.3".
+     - closed

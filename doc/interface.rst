@@ -244,7 +244,10 @@ cleared by writing 1, WO write only (reads 0).
      - RO
      - 0x0DDC_0402
      - bits 31:16 0x0DDC, bits 15:8 the lane count (4 by default), bits 7:0
-       the interface revision, 2 (release 1.1 reads 1)
+       the revision, 2 (release 1.1 reads 1). From release 1.3 the revision
+       byte comes from revision cells that a metal-only revision of the
+       chip can set, so it counts revisions of the silicon, and it changes
+       with such a revision even where this interface stays as it is.
    * - 0x0001
      - ``CTRL``
      - RW

@@ -690,77 +690,95 @@ Spare cells and revision bits
 Release 1.3 prepares the chip for a later fix in the metal masks alone. It
 adds islands of spare cells to the routed database of release 1.2 and takes
 the revision byte of ``ID`` from revision cells, which a metal change can
-set. No cell of release 1.2 moves, the clock tree and the scan chains stay as
-they are, and the function is unchanged, so ``ID`` still reads 0x0DDC_0402.
+set. No cell of release 1.2 moves, the clock tree and the scan chains keep
+their cells and connections, and the function is unchanged, so ``ID`` still
+reads 0x0DDC_0402.
 
 Island contents
-   A late fix of this chip is a change of a few gates near its point, as the
-   delay range flag of release 1.2 was. Its change list took mostly AOI
-   gates (the read multiplexer), NAND gates, OAI gates and inverters, and a
-   flip-flop for each flag bit. An island holds one cell of each type below,
-   and a fix draws on the islands around its cone. The flip-flop is the
-   design's own scan flip-flop with reset.
+   A fix in the metal masks can only use cells that are already placed, so
+   the spares must lie near any point that a fix may touch, and every
+   island must hold every type. The reach below needs about 95 islands, and
+   about 1,000 spare cells (2% of the standard cells) then leave room for
+   one cell of each of the eleven types in an island. A fix near one point
+   can thus take a few gates and one flip-flop from each of the three or
+   four islands around it, which covers a logic or timing fix of a few
+   cones and a register or two. A change of the size of release 1.2 (592
+   gates and 54 flip-flops) still needs new base layers. The last column
+   shows how often release 1.2's change list used each type, of all drive
+   strengths, as a guide to which types a fix of this chip takes. The
+   flip-flop is the design's own scan flip-flop with reset.
 
-   =========================  ==================  =========  ==============
-   type                       cell                area       1.2's change
-                                                  (um2)      list
-   =========================  ==================  =========  ==============
-   two-input NAND             ``sg13g2_nand2_1``  7.26       52
-   two-input NOR              ``sg13g2_nor2_1``   7.26       15
-   two-input AND              ``sg13g2_and2_1``   9.07       20
-   two-input OR               ``sg13g2_or2_1``    9.07       7
-   inverter                   ``sg13g2_inv_1``    5.44       37
-   buffer                     ``sg13g2_buf_2``    9.07       47
-   2:1 multiplexer            ``sg13g2_mux2_1``   18.14      0
-   AOI                        ``sg13g2_a22oi_1``  10.89      139
-   OAI                        ``sg13g2_o21ai_1``  9.07       44
-   XOR                        ``sg13g2_xor2_1``   14.52      0
-   scan flip-flop with reset  ``sg13g2_sdfrbpq_1`` 63.50     54
-   island                                         163.30
-   =========================  ==================  =========  ==============
+   =========================  ===================  =========  ==============
+   type                       cell                 area       1.2's change
+                                                   (um2)      list
+   =========================  ===================  =========  ==============
+   two-input NAND             ``sg13g2_nand2_1``   7.26       52
+   two-input NOR              ``sg13g2_nor2_1``    7.26       15
+   two-input AND              ``sg13g2_and2_1``    9.07       20
+   two-input OR               ``sg13g2_or2_1``     9.07       7
+   inverter                   ``sg13g2_inv_1``     5.44       37
+   buffer                     ``sg13g2_buf_2``     9.07       47
+   2:1 multiplexer            ``sg13g2_mux2_1``    18.14      0
+   AOI                        ``sg13g2_a22oi_1``   10.89      139
+   OAI                        ``sg13g2_o21ai_1``   9.07       44
+   XOR                        ``sg13g2_xor2_1``    14.52      0
+   scan flip-flop with reset  ``sg13g2_sdfrbpq_1`` 63.50      54
+   island                                          163.30
+   =========================  ===================  =========  ==============
 
-   The last column counts each type in the change list of release 1.2, of
-   all drive strengths. The island's ties (``sg13g2_tielo`` and
-   ``sg13g2_tiehi``, 7.26 um2 each) come on top.
+   The island's ties (``sg13g2_tielo`` and ``sg13g2_tiehi``, 7.26 um2 each)
+   come on top.
 
 Islands and their reach
-   The islands lie on sites chosen from the layout of release 1.2: the
-   fewest that bring every standard cell within 150 um (Manhattan) of a
-   site, found greedily over candidate points with free row nearby (36 um in
-   pieces of at least 2.88 um within 12 um and two rows), two of them among
-   the cells of each of the register file, the SPI port, the loop unit, the
-   results formatter and each lane's control (sequencer and host port). An
-   island is among a unit's cells when at least three of them lie within
-   25 um of its centre. The distance to an island is measured to its
-   centre, the middle of its ten gates. The stage aims the gates at the site
-   and corrects once for the side that free rows pushed them to, and it adds
-   an island where a cell is still out of reach. Only rows take spares, and
-   no row lies in the notch, under an SRAM's halo or in a channel between
-   SRAMs (the channels of the west column are 44 um and hold no rows).
+   The islands lie on sites chosen from the layout of release 1.2, not on a
+   regular grid, because the SRAM stacks cut the standard cell rows into
+   bands of 80 to 240 um and a grid leaves either holes at the bands' edges
+   or twice the islands. The sites are found greedily: few that bring every
+   standard cell within 150 um (Manhattan) of a site, over candidate points
+   with free row nearby (36 um in pieces of at least 2.88 um within 12 um
+   and two rows), and two among the cells of each of the register file, the
+   SPI port, the loop unit, the results formatter and each lane's control
+   (sequencer and host port). An island is among a unit's cells when at
+   least three of them lie within 25 um of its centre. The stage places an
+   island's gates around its site, aims them once more against the side
+   that free rows pushed them to, and adds an island wherever a cell is
+   still out of reach. Only rows take spares, and no row lies in the notch,
+   under an SRAM's halo or in a channel between SRAMs (the channels of the
+   west column are 44 um and hold no rows).
 
-   The count follows from the distance. With one cell of each of the eleven
-   types, 94 islands hold 1,034 spare cells, 1.96% of the 52,792 placed
-   standard cells of release 1.2 and slightly above the 800 to 1,000 spare
-   cells that were estimated for 2%. The spares take 15,350 um2, with
-   376 ties.
+   The bound is judged on the distance from a cell to an island's centre,
+   the middle of its ten gates, and every standard cell lies within 150 um
+   of one. The distance to each spare type of one island is larger and is
+   reported as an open item. The gates of an island spread over the free
+   pieces of row around its centre, by up to about 60 um in dense rows, so
+   some cells lie up to 168 um from the farthest gate type of their
+   nearest island. Meeting 150 um for each type took 136 islands (1,496
+   spares) in a trial and still left cells beyond it.
+
+   The count follows from the reach. With one cell of each of the eleven
+   types, about 95 islands hold about 1,050 spare cells, 2.0% of the
+   standard cells of release 1.2 and above the 800 to 1,000 spare cells
+   that were estimated for 2% of a smaller cell count.
 
 Flip-flop gaps
    A spare flip-flop needs a free gap of 16.8 um, and the dense logic of the
    lanes has few. The flip-flop joins its island's gates where such a gap
-   lies within 20 um of the site, and takes the nearest gap elsewhere. The
-   frozen placement leaves 1,278 standard cells (most in lane 2's logic)
-   farther than 150 um from any such gap, so the distance to the nearest
-   spare flip-flop reaches about 230 um there. The spare map reports it
-   beside the distance to the island centres.
+   lies within 20 um of the site, and takes the gap nearest the site
+   elsewhere. The frozen placement leaves about 1,250 standard cells (most
+   of them in lane 2's logic) farther than 150 um from any gap that takes
+   a flip-flop, so the bound cannot hold for the flip-flop there, and with
+   the flip-flops placed by island about 1,700 cells lie farther than
+   150 um from a spare flip-flop (230 um at most). The spare map reports
+   the figure as an open item with this cause.
 
 Tie-offs
    Every spare input is tied on its own island's ties: the flip-flop's reset
    (``RESET_B``) on a tie-high cell, every other input, the flip-flop's
    clock, data, scan data and scan enable included, on a tie-low cell, with
    at most 12 loads a tie. Outputs are open. No spare is on a clock net or a
-   scan chain, so the tree and the chains are untouched. Every spare and tie
-   is named ``spare_iNNN_<type>_<n>`` or ``spare_iNNN_tie_<low|high>_<n>``
-   by island, and the stage marks them fixed and ``dont_touch``.
+   scan chain. Every spare and tie is named ``spare_iNNN_<type>_<n>`` or
+   ``spare_iNNN_tie_<low|high>_<n>`` by island, and the stage marks them
+   fixed and ``dont_touch``.
 
 Revision bits
    ``ID`` bits 7:0 come from eight revision cells (``ddc_revision_cell``),
@@ -768,44 +786,56 @@ Revision bits
    patch of release 1.3 is equal in function: it reads the revision byte of
    ``ID`` from the cells, whose values are those of the constant. Synthesis
    holds both ties of each cell, the open one too. The stage places each
-   pair abutted in one row next to the read path gate that it drives. To
-   change bit k, the net's end moves from one tie's output pin to the other
-   tie's, 1.92 um away. The router reached the pins on Metal1 to Metal3, and
-   seven of the eight nets take a Metal3 hop within 3 um of their pair, so a
-   change of a bit touches Metal1 to Metal3 and their vias within a few
-   microns, not Metal1 and Metal2 alone.
+   pair abutted in one row next to the read path gate that it drives, and
+   marks both fixed and ``dont_touch``. To change bit k, the net's end moves
+   from one tie's output pin to the other's, about 2 um away. The router
+   reached the pins on Metal1 to Metal3, and most of the eight nets take a
+   Metal3 hop within 3 um of their pair, so a change of a bit touches
+   Metal1 to Metal3 and their vias within a few microns, not Metal1 and
+   Metal2 alone. This is an open item.
 
 Read path
    The change list of the revision patch rebuilds the cones of the SPI read
-   register's bits 7:0 on the revision cells (196 gates added, 227 gates of
-   the read multiplexer removed, all in the read path of those bits) and
-   the stage repairs the path on extracted wires with every cell of release
-   1.2 and every spare held.
+   register's bits 7:0 on the revision cells: 196 gates added and the 227
+   gates and buffers of release 1.2 that fed only those cones removed. The
+   cones are the read multiplexer's bits 7:0 of every register, because
+   the change list rebuilds each cone that differs and finds no net of the
+   layout that selects ``ID`` alone. Each net of release 1.2 that feeds the
+   new gates gets a tap buffer of its own, and the repair on extracted
+   wires then buffers and sizes only new cells and nets, with every cell
+   and net of release 1.2 held, so that no cell of release 1.2 changes its
+   connections but the eight bits of the SPI read register.
 
 Metal-only ECO procedure
    A later fix that uses the spares must keep every base layer, so it adds,
-   moves and removes no cell, filler included. The steps are these:
+   moves and removes no cell, filler included, and repairs timing with
+   spare cells only. The steps are these:
 
    #. Release the spares in use from ``dont_touch``, which the database
       keeps, and take their inputs off their ties.
    #. Connect the spares by the change list. A spare flip-flop's clock pin
-      joins the nearest leaf of the ungated ``core_clk`` tree with room (at
-      most two added loads a leaf and six in all, as in release 1.2), its
-      reset joins the core reset net of its nearest flip-flop, and it is
-      stitched into the nearest chain after a flip-flop of the ungated tree,
-      sharing its scan enable, so that no lockup latch is needed. The
-      chains must stay within 5% of each other.
+      joins the nearest leaf with room of the clock tree of its register's
+      domain, on the free clock with a load multiplexer as the registers of
+      release 1.2's ECO, and at most two added loads a leaf and six in all.
+      Its reset joins the reset net of a flip-flop of the same reset domain
+      nearby. It is stitched into the nearest chain after a flip-flop of
+      the same clock branch, sharing its scan enable, so that no lockup
+      latch is needed, and the chains must stay within 5% of each other.
    #. Route the touched nets again, incrementally, on Metal2 to Metal5. Only
       Metal1 to Metal5 and Via1 to Via4 may change; TopMetal1, TopMetal2,
       TopVia1, TopVia2 and every base layer never.
    #. Stream and fill the GDS again. The fill of the metal layers changes
-      around the new wires, and the base layers must come out unchanged.
-   #. Sign off with a ``[frozen]`` section whose start is the release 1.3
-      DEF and whose keep lists ``ports``, ``pins``, ``pin_order``,
-      ``outline``, ``placement``, ``clock_tree`` and ``base_layers``, with
-      ``layers`` naming TopMetal1, TopMetal2, TopVia1 and TopVia2.
+      around the new wires, and the fill of the base layers depends on the
+      rows, cells and pads alone, so it comes out unchanged.
+   #. Time both modes and sign off with a ``[frozen]`` section whose start
+      is the release 1.3 DEF and whose keep lists ``ports``, ``pins``,
+      ``pin_order``, ``outline``, ``placement``, ``clock_tree`` and
+      ``base_layers``, with ``layers`` naming TopMetal1, TopMetal2, TopVia1
+      and TopVia2, and an ``except`` that names the spares in use, whose
+      clock connection the clock tree keep would otherwise count.
 
    ``make spares-dry-run`` tries the procedure on a scratch copy of the
    release 1.3 layout: it wires the nearest spare buffer into the data net
-   of ``u_regs.scratch[0]``, and the frozen check with the base layers and
-   the top metals kept passes, with the netlist still proved equal.
+   of ``u_regs.scratch[0]``. The frozen check with the base layers and the
+   top metals kept passes, and so does the equivalence check of the
+   netlist.

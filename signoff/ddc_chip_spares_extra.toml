@@ -11,11 +11,12 @@ synth = "build/spares/ddc_chip/synth.v"
 def = "build/spares/ddc_chip/final.def"
 gds = "build/spares/ddc_chip/final.gds"
 
+# make spares-except writes the except list from the change list
 [frozen]
 start = "build/eco/ddc_chip/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
-except = ["spare_*", "u_regs.gen_revision*", "revision_*", "u_spi.read_hold*", "eco_cell_*", "rebuffer*", "load_slew*"]
-reason = "The spare cells and their ties (spare_*) and the revision cells' tie pairs (u_regs.gen_revision*) are added. The read path of data bits 7:0 into the SPI read register (u_spi.read_hold*) is rebuilt on the revision cells, with new gates, tap buffers on the nets of release 1.2 that feed them, and repair buffers (revision_*). The 227 gates and buffers of release 1.2 that fed only the old read path (eco_cell_*, rebuffer*, load_slew*) are removed, and the goal cells_removed bounds them. No cell of release 1.2 moves (goal cells_moved), and the repair holds every cell and net of release 1.2. Filler of release 1.2 gives way where a new cell lies and is put back elsewhere, and the gaps beside new cells take new filler; the frozen check leaves filler out."
+except = ["spare_*", "u_regs.gen_revision*", "revision_*", "u_spi.read_hold*", "eco_cell_1025", "eco_cell_1026", "eco_cell_1027", "eco_cell_1028", "eco_cell_1030", "eco_cell_1032", "eco_cell_1033", "eco_cell_1034", "eco_cell_1035", "eco_cell_1040", "eco_cell_1041", "eco_cell_1043", "eco_cell_1047", "eco_cell_1048", "eco_cell_1050", "eco_cell_1052", "eco_cell_1054", "eco_cell_1059", "eco_cell_1060", "eco_cell_1061", "eco_cell_1062", "eco_cell_1064", "eco_cell_1066", "eco_cell_1068", "eco_cell_1069", "eco_cell_1071", "eco_cell_1075", "eco_cell_1076", "eco_cell_1078", "eco_cell_1080", "eco_cell_1082", "eco_cell_1087", "eco_cell_1088", "eco_cell_1089", "eco_cell_1090", "eco_cell_1092", "eco_cell_1094", "eco_cell_1096", "eco_cell_1097", "eco_cell_1099", "eco_cell_1103", "eco_cell_1104", "eco_cell_1106", "eco_cell_1108", "eco_cell_1110", "eco_cell_1115", "eco_cell_1116", "eco_cell_1117", "eco_cell_1118", "eco_cell_1119", "eco_cell_1121", "eco_cell_1122", "eco_cell_1125", "eco_cell_1127", "eco_cell_1130", "eco_cell_1131", "eco_cell_1134", "eco_cell_1136", "eco_cell_1141", "eco_cell_1142", "eco_cell_1143", "eco_cell_1144", "eco_cell_1146", "eco_cell_1148", "eco_cell_1150", "eco_cell_1153", "eco_cell_1154", "eco_cell_1156", "eco_cell_1158", "eco_cell_1160", "eco_cell_1165", "eco_cell_1166", "eco_cell_1167", "eco_cell_1168", "eco_cell_1170", "eco_cell_1172", "eco_cell_1174", "eco_cell_1177", "eco_cell_1178", "eco_cell_1180", "eco_cell_1182", "eco_cell_1184", "eco_cell_497", "eco_cell_498", "eco_cell_499", "eco_cell_500", "eco_cell_516", "eco_cell_517", "eco_cell_528", "eco_cell_546", "eco_cell_563", "eco_cell_564", "eco_cell_567", "eco_cell_569", "eco_cell_570", "eco_cell_572", "eco_cell_573", "eco_cell_582", "eco_cell_592", "eco_cell_597", "eco_cell_598", "eco_cell_602", "eco_cell_605", "eco_cell_901", "eco_cell_902", "eco_cell_903", "eco_cell_904", "eco_cell_906", "eco_cell_908", "eco_cell_910", "eco_cell_913", "eco_cell_914", "eco_cell_916", "eco_cell_917", "eco_cell_922", "eco_cell_923", "eco_cell_924", "eco_cell_926", "eco_cell_928", "eco_cell_929", "load_slew14910", "rebuffer14973", "rebuffer14974", "rebuffer14975", "rebuffer14976", "rebuffer14977", "rebuffer14978", "rebuffer14983", "rebuffer14984", "rebuffer15000", "rebuffer15001", "rebuffer15012", "rebuffer15013", "rebuffer15028", "rebuffer15049", "rebuffer15073", "rebuffer15078", "rebuffer15079", "rebuffer15083", "rebuffer15087", "rebuffer15090", "rebuffer15091", "rebuffer15092", "rebuffer15097", "rebuffer15099", "rebuffer15100", "rebuffer15101", "rebuffer15107", "rebuffer15110", "rebuffer15112", "rebuffer15113", "rebuffer15119", "rebuffer15120", "rebuffer15121", "rebuffer15122", "rebuffer15123", "rebuffer15124", "rebuffer15125", "rebuffer15126", "rebuffer15127", "rebuffer15128", "rebuffer15129", "rebuffer15130", "rebuffer15131", "rebuffer15132", "rebuffer15133", "rebuffer15134", "rebuffer15137", "rebuffer15138", "rebuffer15143", "rebuffer15144", "rebuffer15145", "rebuffer15146", "rebuffer15147", "rebuffer15148", "rebuffer15149", "rebuffer15150", "rebuffer15151", "rebuffer15152", "rebuffer15153", "rebuffer15154", "rebuffer15155", "rebuffer15156", "rebuffer15157", "rebuffer15158", "rebuffer15159", "rebuffer15160", "rebuffer15161", "rebuffer15162", "rebuffer15163", "rebuffer15164", "rebuffer15165", "rebuffer15166", "rebuffer15168", "rebuffer15169", "rebuffer15172", "rebuffer15173", "rebuffer15175", "rebuffer15176", "rebuffer15177", "rebuffer15178", "rebuffer15179", "rebuffer15180", "rebuffer15181", "rebuffer15182", "rebuffer15183", "rebuffer15184", "rebuffer15185", "rebuffer15186", "rebuffer15189", "rebuffer15190", "rebuffer15195", "rebuffer15196", "rebuffer15198", "rebuffer15199", "rebuffer15200", "rebuffer15201", "rebuffer15202", "rebuffer15203", "rebuffer15204", "rebuffer15205", "rebuffer15206", "rebuffer15207", "rebuffer15208", "rebuffer15209", "rebuffer15223", "rebuffer15224"]
+reason = "The spare cells and their ties (spare_*) and the revision cells' tie pairs (u_regs.gen_revision*) are added. The read path of data bits 7:0 into the SPI read register (u_spi.read_hold*) is rebuilt on the revision cells, with new gates, tap buffers on the nets of release 1.2 that feed them, and repair buffers (revision_*). The 227 gates and buffers of release 1.2 that fed only the old read path are removed, each named. No cell of release 1.2 moves (goal cells_moved), and the repair holds every cell and net of release 1.2. Filler of release 1.2 gives way where a new cell lies and is put back elsewhere, and the gaps beside new cells take new filler; the frozen check leaves filler out."
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
