@@ -240,10 +240,22 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make proof-visit-start` | the proof that mutant 29 of 1.1's draw is equivalent |
 
 `make test` is the test command. Continuous integration runs `.ci/run`:
-the sign-off function checks of release 1.2, the flow to release 1.1's
-routed design, equivalence of that netlist, the floorplan checks, the pad
-list check, the scan flush and the four-state reset check, the ECO of
+`make test` and the patched bench of release 1.2 at four lanes, the
+sign-off command's lock, design and bench checks on the patched sources,
+the flow to release 1.1's routed design with the early sign-off,
+equivalence of the routed netlist, the floorplan checks, the pad list
+check, the scan flush and the four-state reset check, and the ECO of
 release 1.2 with the sign-off command's equivalence and frozen checks and
-the project's floorplan, scan flush and reset checks on it, and `make test`
-beside the patched bench at four lanes. `make signoff` runs outside it and takes about an hour at
-eight threads and four sign-off jobs, the views and reports included.
+the project's floorplan, scan flush and reset checks on it. The
+testbenches and the function checks run beside the flow. CI compiles the
+testbenches at -O0 (`make test OPT_FAST=-O0`), because at the default -Os
+one generated file of each bench takes 10 to 17 minutes to compile. A
+clean run took 467 s at eight threads (run `step3`, commit `9a2d1f5`), and
+the flow with the ECO is its longest path. CI leaves out the sign-off
+command's coverage and mutants checks, which took 260 s and 631 s on four
+cores (run `base`, commit `5acec12`), and `make signoff` runs them with
+the whole sign-off on every release. It also leaves out the patched bench
+at 3 and 5 lanes, which `make eco-test` runs beside the four-lane one, so
+run `make eco-test` when you change `eco/`. `make signoff` runs outside CI
+and takes about an hour at eight threads and four sign-off jobs, the views
+and reports included.
