@@ -646,10 +646,12 @@ eco-gds: $(ECO_STAGE_DIR)/final.def
 	  GDS_WORK=$(ECO_STAGE_DIR)/gds
 
 # Release 1.3 sources
-# Release 1.2's patched copy with the revision cells of spares/ applied on top
+# Release 1.2's patched copy with the revision cells' patches of eco/1.3
+# applied on top
 SPARES_BUILD ?= $(BUILD)/spares
 SPARES_SRC := $(SPARES_BUILD)/src
-SPARES_PATCH_INPUTS := $(ECO_PATCH_INPUTS) $(sort $(wildcard spares/*.patch))
+SPARES_PATCHES := $(sort $(wildcard eco/1.3/*.patch))
+SPARES_PATCH_INPUTS := $(ECO_PATCH_INPUTS) $(SPARES_PATCHES)
 
 .PHONY: spares-sources spares-test
 spares-sources: $(SPARES_BUILD)/design.json
@@ -662,7 +664,7 @@ $(SPARES_BUILD)/design.json: $(SPARES_BUILD)/sources.stamp $(ECO_BUILD)/design.j
 	mkdir -p $(SPARES_SRC)
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/design.json $(SPARES_SRC)/
 	for link in tests model tools; do ln -s $(abspath $$link) $(SPARES_SRC)/$$link; done
-	for patch in $(sort $(wildcard spares/*.patch)); do patch -s -p1 -d $(SPARES_SRC) < $$patch || exit 1; done
+	for patch in $(SPARES_PATCHES); do patch -s -p1 -d $(SPARES_SRC) < $$patch || exit 1; done
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
 	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
 	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
@@ -778,10 +780,26 @@ spare-test-layout:
 DRY_RUN_DIR := $(SPARES_BUILD)/dry_run
 DRY_RUN_SINK ?= u_regs.scratch\[0\]$$_DFF_PN0_
 
+# Layer numbers of Metal1 to Metal5 and Via1 to Via4, which a metal-only
+# change may alter; every other layer of the two GDS files must be equal
+METAL_ONLY_LAYERS := 8 10 19 29 30 49 50 66 67
+
 .PHONY: spares-dry-run
-spares-dry-run: $(SPARES_STAGE_DIR)/final.def
+spares-dry-run: $(SPARES_STAGE_DIR)/final.def $(SPARES_STAGE_DIR)/final.gds
 	@mkdir -p $(DRY_RUN_DIR)
 	$(call run_stage,spare_dry_run,env BUILD_DIR=$(abspath $(DRY_RUN_DIR)) THREADS=$(THREADS) \
 	  DRY_RUN_BASE_DB=$(abspath $(SPARES_STAGE_DIR))/final.odb DRY_RUN_SINK='$(DRY_RUN_SINK)' \
 	  $(LAYOUT_TOOL) -exit flow/spare_dry_run.tcl)
 	signoff run signoff/$(DESIGN)_spares_dry.toml --only frozen,equiv -v --out $(DRY_RUN_DIR)/signoff
+	$(MAKE) --no-print-directory gds FINAL_DEF=$(DRY_RUN_DIR)/final.def FINAL_GDS=$(DRY_RUN_DIR)/final.gds \
+	  GDS_WORK=$(DRY_RUN_DIR)/gds
+	klayout -zz -r flow/gds_compare.py -rd before=$(abspath $(SPARES_STAGE_DIR))/final.gds \
+	  -rd after=$(abspath $(DRY_RUN_DIR))/final.gds -rd changed="$(METAL_ONLY_LAYERS)"
+
+# Frozen exceptions of release 1.3: the patterns of the cells that the stage
+# adds, and each cell of release 1.2 that the change list removes by name
+.PHONY: spares-except
+spares-except: $(SPARES_STAGE_DIR)/changes.tcl
+	python3 flow/spare_except.py --changes $(SPARES_STAGE_DIR)/changes.txt \
+	  --prefixes 'spare_*' 'u_regs.gen_revision*' 'revision_*' 'u_spi.read_hold*' \
+	  --configs signoff/$(DESIGN)_spares.toml signoff/$(DESIGN)_spares_extra.toml

@@ -94,14 +94,23 @@ set frozen_notch [list [expr {$frozen_x + $nx0}] [expr {$frozen_y + $ny0}] [expr
 result notch_box [expr {$built_notch ne {} && [same_box $built_notch $frozen_notch]}] \
   "notch [expr {$built_notch eq {} ? {not found} : [box_text $built_notch]}] um, frozen [box_text $frozen_notch] um"
 
-# utilization over the area left by SRAMs, halos and the notch
+# Utilization over the area left by SRAMs, halos and the notch. Spare cells
+# are reserve for a later metal-only fix and are counted apart.
 set cell_area 0.0
 set cells 0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE" && ![$master isFiller]} {
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    incr cells
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_cells
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+    }
   }
 }
 # A design without signal wires is judged by the area that routing will add
@@ -115,10 +124,12 @@ foreach net [$block getNets] {
 set growth [expr {$routed ? 1.0 : $routing_growth}]
 lassign [free_area $plan] core_area blocked free
 set utilization [expr {$cell_area * $growth / $free}]
+set spare_text [expr {$spare_cells ? [format ", spares apart: %d cells, %.0f um2, %.1f %% with them" \
+  $spare_cells $spare_area [expr {100 * ($cell_area + $spare_area) * $growth / $free}]] : ""}]
 result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f %% of %.0f um2 free (%d cells, %.0f um2%s), target %.0f +- %.0f %%" \
+  [format "%.1f %% of %.0f um2 free (%d cells, %.0f um2%s), target %.0f +- %.0f %%%s" \
     [expr {100 * $utilization}] $free $cells $cell_area [expr {$routed ? "" : [format ", routed %.0f um2" [expr {$cell_area * $growth}]]}] \
-    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}] $spare_text]
 
 # notch free of cells, rows, wires and straps, and blocked on every layer
 set notch [plan_box [dict get $plan notch]]
@@ -338,10 +349,16 @@ set scan_masters {}
 foreach {plain scan} $scan_swaps {
   lappend scan_masters $scan
 }
+# Spare flip-flops stay off the chains until a fix uses them
 set scan_registers {}
+set spare_registers 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] >= 0} {
-    dict set scan_registers [$inst getName] 0
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_registers
+    } else {
+      dict set scan_registers [$inst getName] 0
+    }
   }
 }
 
@@ -438,8 +455,8 @@ foreach length $lengths {
 set mean [expr {$total / double([llength $lengths])}]
 set spread [expr {$mean > 0 ? ($longest - $shortest) / $mean : 1.0}]
 result scan [expr {[llength $lengths] == $scan_chains && $mean > 0 && $spread <= $scan_balance && $unchained == 0 && [llength $chain_faults] == 0}] \
-  [format "%d chains of %s registers, spread %.1f %% (limit %.0f %%), %d registers in no chain, faults: %s" \
-    [llength $lengths] [join $lengths ", "] [expr {100 * $spread}] [expr {100 * $scan_balance}] $unchained \
+  [format "%d chains of %s registers, spread %.1f %% (limit %.0f %%), %d registers in no chain, %d spare flip-flops apart, faults: %s" \
+    [llength $lengths] [join $lengths ", "] [expr {100 * $spread}] [expr {100 * $scan_balance}] $unchained $spare_registers \
     [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "none"}]]
 
 # report

@@ -610,7 +610,9 @@ def main():
         handle.write(f"layout cells left without a load and removed {len(removed)}\n")
         for name in removed:
             handle.write(f"  {layout.cells[name][0]} {name}\n")
-    print(f"eco: {len(new_leaves)} registers added, {len(new_cells)} logic cells added, "
+    registers = sum(1 for name in new_leaves if LEAF_PATTERN.match(patched.cells[name][0]))
+    print(f"eco: {registers} registers and {len(new_leaves) - registers} free leaf cells added, "
+          f"{len(new_cells)} logic cells added, "
           f"{len(removed)} layout cells removed, {len(changed)} leaf inputs rewired")
 
 

@@ -32,6 +32,7 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
 }
 set block [ord::get_db_block]
 set wireless 0
+set open_outputs 0
 set missing {}
 set listing 0
 foreach line [split $text \n] {
@@ -48,8 +49,13 @@ foreach line [split $text \n] {
     continue
   }
   set bterm [$block findBTerm $name]
+  set iterm [$block findITerm $name]
   if {$bterm ne "NULL"} {
     set net [$bterm getNet]
+  } elseif {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+    # An open output, such as a spare cell's, drives no net at all
+    incr open_outputs
+    continue
   } elseif {[llength [set pin [get_pins -quiet $name]]] > 0} {
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
   } else {
@@ -67,8 +73,8 @@ foreach line [split $text \n] {
     lappend missing [$net getName]
   }
 }
-step "$label: $unannotated unannotated drivers, $wireless of them on nets without wires, $partial partly annotated"
-if {[llength $missing] > 0 || $partial > 0 || $wireless != $unannotated} {
+step "$label: $unannotated unannotated drivers, $wireless of them on nets without wires, $open_outputs open outputs, $partial partly annotated"
+if {[llength $missing] > 0 || $partial > 0 || $wireless + $open_outputs != $unannotated} {
   foreach name [lrange $missing 0 9] {
     puts "views: routed net without parasitics: $name"
   }

@@ -35,3 +35,21 @@ ddc_chip_eco,setup_slack_ns,0.270018
 ddc_chip_eco,synth_cells,41866
 ddc_chip_eco,timed_endpoints,47667
 ddc_chip_eco,wire_length_um,3.6461e+06
+ddc_chip_spares,bench_busy_cycles,1680
+ddc_chip_spares,bench_cycles,210475
+ddc_chip_spares,bench_dumps_drained,96
+ddc_chip_spares,bench_switch_idle_cycles,24
+ddc_chip_spares,bench_update_cycles,14
+ddc_chip_spares,cell_area_um2,882208
+ddc_chip_spares,core_area_um2,2.86543e+06
+ddc_chip_spares,die_area_um2,5.913e+06
+ddc_chip_spares,excepted_endpoints,25970
+ddc_chip_spares,exceptions,41
+ddc_chip_spares,hold_slack_ns,0.099138
+ddc_chip_spares,max_delays_ns,251.545
+ddc_chip_spares,period_ns,7.2727
+ddc_chip_spares,power_mw,26.3456
+ddc_chip_spares,setup_slack_ns,0.392093
+ddc_chip_spares,synth_cells,41759
+ddc_chip_spares,timed_endpoints,47667
+ddc_chip_spares,wire_length_um,3.69644e+06
