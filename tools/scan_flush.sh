@@ -282,8 +282,11 @@ with open(out, "w") as lengths:
         print("scan-flush: expected lengths from the stitch log %s" % stitch_log)
     else:
         print("scan-flush: no stitch log at %s, expected lengths from the trace alone" % stitch_log)
-    unowned = len(scan_flops) - sum(1 for name in owner if name in scan_flops)
-    print("scan-flush: %d scan flip-flops in the netlist, %d on no chain" % (len(scan_flops), unowned))
+    # Spare flip-flops stay off the chains until a fix uses them
+    spares = sum(1 for name in scan_flops if name.lstrip("\\").startswith("spare_") and name not in owner)
+    unowned = len(scan_flops) - sum(1 for name in owner if name in scan_flops) - spares
+    print("scan-flush: %d scan flip-flops in the netlist, %d on no chain, %d spare flip-flops apart"
+          % (len(scan_flops), unowned, spares))
     if unowned:
         lengths.write("all 0 %d scan flip-flops on no chain\n" % unowned)
 EOF
