@@ -83,14 +83,14 @@ $(STAGE_DIR)/eco_shift.stamp: $(STAGE_DIR)/eco.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)
 
 # layout picture of the routed design, cut to a few colours to keep it small
-LAYOUT_PICTURE_DEF ?= $(STAGE_DIR)/final.def
+LAYOUT_PICTURE_DEF ?= $(SPARES_STAGE_DIR)/final.def
 picture: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_PICTURE_DEF)) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
 	  PICTURE_RESOLUTION=3 openroad -no_splash -exit flow/picture.tcl
 	convert $(STAGE_DIR)/layout.png -colors 32 doc/layout.png
 
 # floorplan picture: cells and macros with every net hidden, and labels
-PICTURE_DEF ?= $(STAGE_DIR)/final.def
+PICTURE_DEF ?= $(SPARES_STAGE_DIR)/final.def
 PICTURE_WIDTH ?= 1600
 floorplan-picture: $(PICTURE_DEF) flow/floorplan_picture.tcl flow/annotate_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_WIDTH=$(PICTURE_WIDTH) \
@@ -494,7 +494,7 @@ clock-picture:
 # Picture of every clock net by domain, with the die, SRAMs and pads, from a
 # routed DEF (CLOCK_TREE_DEF)
 PYTHON_EXE ?= python3
-CLOCK_TREE_DEF ?= $(STAGE_DIR)/final.def
+CLOCK_TREE_DEF ?= $(SPARES_STAGE_DIR)/final.def
 CLOCK_TREE_PICTURE ?= doc/clock_tree_full.png
 .PHONY: clock-tree-picture
 clock-tree-picture:

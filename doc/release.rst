@@ -1,6 +1,130 @@
 Tarija-DDC releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``RELEASE_COMMIT``, signed off by two runs on clean
+clones of it (run record "Release 1.3 sign-off runs"):
+
+* ``release_make_13``: ``make signoff`` rebuilt releases 1.1 and 1.2 from the
+  RTL, byte-identical to their release runs, then the spare stage of
+  release 1.3 and the filled GDS. The sign-off command ended with SIGNOFF
+  PASS on the 1.3 chip (30 checks, the frozen, goals and record checks
+  included), and the project's own checks, the clock skew check, the spare
+  map, the 14 read-back checks of the hand-off views and the hand-off
+  reports passed.
+* ``release_bar_13``: ``signoff run signoff/ddc_chip_spares.toml --release``
+  ended with SIGNOFF PASS, with nothing open.
+
+Release 1.3 prepares the chip for a fix in the metal masks alone. It adds
+islands of spare cells to the routed layout of release 1.2 and takes the
+revision byte of ``ID`` from revision cells that a metal change can set.
+The function is that of release 1.2, and ``ID`` reads 0x0DDC_0402. No cell
+of release 1.2 moves, and the clock tree and the scan chains keep their
+cells and connections. The RTL change is a patch of its own in
+``eco/1.3/``, which make applies after release 1.2's, and the release has
+its own sign-off configuration, ``signoff/ddc_chip_spares.toml``, with the
+same limits, a ``[frozen]`` table whose start is release 1.2's routed
+layout and which keeps its netlist, and goals of its own.
+
+What changed
+~~~~~~~~~~~~
+
+* The plan's section "Spare cells and revision bits" and its review
+  ("Review of release 1.3", W1 to W13; the open ones are below), the
+  ``ID`` row of the interface, and the integration notes' section "Spare
+  cells and revision bits" with the islands table and the metal-only
+  procedure.
+* ``eco/1.3/rtl.patch``: the revision cell (``ddc_revision_cell``, a
+  tie-high and a tie-low cell) and the revision byte of ``ID`` from eight
+  of them; ``eco/1.3/design.patch`` and ``eco/1.3/tb.patch`` add its file
+  to the design and to the register file bench.
+* Spare stage (``make spares-layout``): the revision patch synthesized with
+  the frozen settings, a change list against release 1.2's netlist with the
+  revision ties as free leaves, tap buffers for the new gates on the nets of
+  1.2, island sites chosen to reach every standard cell, the islands and
+  their ties in free sites, the filler of 1.2 kept where no new cell lies,
+  incremental routing and a repair that holds every cell and net of 1.2
+  (run record "Spare cells and revision bits as an ECO on release 1.2").
+* Spare map check (``make spare-map``), seen to fail on 13 bad inputs
+  (``make spare-test``); the islands picture ``doc/spares.png``.
+* Metal-only dry run (``make spares-dry-run``) with a comparison of the
+  GDS layers that such a change keeps.
+* The floorplan check and the scan flush count spare cells and spare
+  flip-flops apart, and the views' read-back of the parasitics counts a
+  spare's open output as open. CI runs release 1.3, compiles the benches
+  at -O0 and leaves coverage and mutants to ``make signoff``.
+
+Spare figures
+~~~~~~~~~~~~~
+
+From the spare map and the frozen check of run ``release_make_13``, against
+the goals that ``signoff/ddc_chip_spares.toml`` stated before the first
+sign-off run of release 1.3.
+
+====================================  ================  ======================
+figure                                goal              release 1.3
+====================================  ================  ======================
+islands                               -                 96
+spare cells, each type                -                 96 (1,056 in all)
+ties                                  -                 288 low, 96 high
+largest distance to an island centre  150 um            149.5 um
+largest distance to each gate type    150 um            168.3 um (open)
+largest distance to a flip-flop       150 um            230.9 um (open)
+revision byte                         0x02              0x02
+cells added                           2,200 or fewer    1,915
+cells removed                         227 or fewer      227
+cells moved                           none              0
+cells resized                         (not a goal)      0
+nets rerouted                         4,000 or fewer    2,565
+====================================  ================  ======================
+
+The DEF holds 1,923 new cells: the 1,056 spares and their 384 ties, the 16
+revision ties, 196 gates of the rebuilt read path, 171 tap buffers on the
+nets of release 1.2 that feed them and 100 repair cells. The frozen check
+counts 1,915 of them; the difference of eight was not traced (eight is
+also the number of revision ties with an open output). The cells removed are the
+gates and buffers of release 1.2's read multiplexer that fed only bits 7:0
+of the SPI read register.
+
+Targets
+~~~~~~~
+
+The README's table "Release 1.3" gives every target against release 1.2
+and release 1.3, each figure with its run and commit.
+
+Figures recorded
+~~~~~~~~~~~~~~~~
+
+``runs/signoff.csv`` holds the figures of ``ddc_chip_spares`` as run
+``signoff_13`` (commit ``235695b``) recorded them, on the same layout
+(``final.def`` SHA-256 beginning ``a894943f641d6ac8``).
+
+Open items
+~~~~~~~~~~
+
+* The distance to each spare type of an island exceeds 150 um (gates
+  168.3 um, flip-flop 230.9 um). The bound holds to every island's centre.
+  Release 1.2's placement leaves no gap for a spare flip-flop within
+  150 um of about 1,250 cells.
+* Seven of the eight revision nets take a Metal3 hop at their tie pair, so
+  a change of a revision bit touches Metal1 to Metal3.
+* 1,056 spare cells, above the 800 to 1,000 asked for.
+* The tree skew is 0.248 ns against release 1.2's 0.241 ns (goal 0.25 ns).
+* The change list rebuilds the read multiplexer's bits 7:0 of every
+  register rather than the ``ID`` term alone.
+* The dry run used a spare buffer only.
+* The open items of releases 1.2 and 1.1 stay.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+On the sources of release 1.3 the sign-off command's mutants check catches
+29 of 30 mutants and 20 of 20 control mutants, and coverage is 99.8% of the
+lines and 99.5% of the branches, as on those of release 1.2. The survivor
+is mutant 29 of 1.1's draw, proved equivalent (``make proof-visit-start``).
+
 Release 1.2
 -----------
 

@@ -12,17 +12,85 @@ early-minus-late residual back into each channel's model. The core clock is
 64-pad frame with seal ring and fill. Release 1.2 flags each channel whose
 delay leaves the lanes' range of 2 to 500 samples (`CH_RANGE` and
 `IRQ_STATUS` bit 4, interface revision 2), added as an ECO on the routed
-layout of release 1.1.
+layout of release 1.1. Release 1.3 adds islands of spare cells and
+revision cells for the low byte of `ID` to the routed layout of release
+1.2, so that a later fix can change the metal masks alone.
 
 ![Floorplan of the routed chip: pad ring, SRAMs by lane, the spine, the empty northeast notch and the south band, with cells shown and wires hidden](doc/floorplan.png)
 
 The picture shows the floorplan of the routed chip with its wires hidden
 (`make floorplan-picture`); `doc/layout.png` shows the same chip with its
-wires (`make picture`), and `doc/clock_tree_full.png` every clock net by
-domain (`make clock-tree-picture`). All three are drawn from the ECO'd
-layout of release 1.2. The RTL of release 1.1 is frozen at commit `bdfd3d8`
-and stays as it is; release 1.2 changes it only by the patches in `eco/`,
-and the specification (`doc/plan.rst`) gives the outline frozen with it.
+wires (`make picture`), `doc/clock_tree_full.png` every clock net by
+domain (`make clock-tree-picture`) and `doc/spares.png` the spare cell
+islands (`make spare-picture`). All four are drawn from the layout of
+release 1.3. The RTL of release 1.1 is frozen
+at commit `bdfd3d8` and stays as it is; releases 1.2 and 1.3 change it only
+by the patches in `eco/` and `eco/1.3/`, and the specification
+(`doc/plan.rst`) gives the outline frozen with it.
+
+![Spare cell islands of release 1.3 over the floorplan: each island at the centre of its gates, flip-flops that lie away from their gates linked to them, and the revision cells](doc/spares.png)
+
+## Release 1.3
+
+Release 1.3 prepares the chip for a fix in the metal masks alone. It adds
+96 islands of spare cells to the routed layout of release 1.2, each with one
+two-input NAND, NOR, AND and OR, an inverter, a buffer, a 2:1 multiplexer,
+an AOI, an OAI, an XOR and a scan flip-flop with reset, tied on ties of its
+own with outputs open, and it takes `ID` bits 7:0 from eight revision
+cells, each a tie-high and a tie-low cell abutted, of which one drives the
+bit. `ID` still reads 0x0DDC_0402, and no cell of release 1.2 moves. The
+RTL change is a patch of its own in `eco/1.3/`, applied after 1.2's, and
+`signoff/ddc_chip_spares.toml` signs off the chip with the same limits, a
+`[frozen]` table that keeps release 1.2's netlist but for the named spares,
+revision cells and read path, and goals of its own (plan, "Spare cells and
+revision bits"; run record "Spare cells and revision bits as an ECO on
+release 1.2").
+
+Release 1.3 is commit `RELEASE_COMMIT`, signed off by two runs on clean
+clones of it: `make signoff` rebuilt releases 1.1 and 1.2, the 1.3 stage and
+the filled GDS, the sign-off command ended with SIGNOFF PASS, and every own
+check, the spare map, the view read-backs and the reports passed (run
+`release_make_13`, RELEASE_MINUTES minutes on this 15-core machine at eight flow
+threads and four sign-off jobs, beside the other run); `signoff run
+signoff/ddc_chip_spares.toml --release` ended with SIGNOFF PASS with nothing
+open (run `release_bar_13`). `make signoff-12` and `make signoff-11` sign off
+releases 1.2 and 1.1 from the same commit.
+
+Every 1.3 figure below comes from `release_make_13` (commit
+`RELEASE_COMMIT`), every 1.2 figure from `release_make_12` (commit
+`d3cefe2`), unless the row names another run. `runs/signoff.csv` holds the
+figures of release 1.3 as the run `signoff_13` (commit `235695b`, the same
+layout) recorded them.
+
+| target | specification or goal | 1.2 (`release_make_12`, `d3cefe2`) | 1.3 (`release_make_13`, `RELEASE_COMMIT`) | status |
+|---|---|---|---|---|
+| sign-off command, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (frozen with the netlist kept) | met |
+| spare cells | about 2% of the standard cells, 800 to 1,000 | none | 1,056 in 96 islands (96 of each type), 384 ties, 2.0% of 52,792 | 2% met, range exceeded |
+| distance from a standard cell to an island's centre (`make spare-map`) | 150 um or less | - | 149.5 um | met |
+| distance to each spare type of the nearest island | 150 um or less | - | gates 168.3 um (495 cells beyond), flip-flop 230.9 um (1,704 beyond) | open |
+| islands among each unit's cells (register file, SPI port, loop unit, results formatter, each lane's control) | two or more | - | 5, 2, 6, 4 and 3, 2, 2, 4 | met |
+| revision cells: `ID` low byte from tie pairs, changed on Metal1 or Metal2 alone | 0x02, Metal1 and Metal2 | constant | 0x02; 7 of 8 nets take a Metal3 hop at their pair | open |
+| cells added / removed / moved / resized (frozen, against 1.2) | 2,200 / 227 / 0 / - (goals) | 998 / 323 / 0 / 0 (against 1.1) | 1,915 / 227 / 0 / 0 | met |
+| nets rerouted | 4,000 or fewer (goal) | 2,845 (against 1.1) | 2,565 | met |
+| metal-only dry run: spare buffer into a net, base layers and top metals kept (`make spares-dry-run`) | frozen passes, GDS layers kept | - | frozen and equiv pass; 30 kept GDS layers equal | met |
+| power at the workload, typical corner | 38.0 mW or less | 26.32 mW | 26.35 mW | met |
+| clock power at the workload | 9.0 mW or less | 7.08 mW | 7.10 mW | met |
+| clock tree skew, every sink at its active edge, from the pad's core pin, slow corner (`make clock-skew`) | 0.25 ns or less; 1.3 keeps 0.241 ns or better | `core_clk` 0.241, `scan_clk` 0.241 ns | `core_clk` 0.248, `scan_clk` 0.248 ns | 0.25 met, 0.241 missed |
+| core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.358 ns (shift +0.957 ns) | +0.392 ns (shift +0.943 ns) | met |
+| hold at slow and fast corners | 0 or better | +0.099 ns | +0.099 ns | met |
+| results outputs into 10 pF | valid within 12 ns, held 2 ns | setup +2.145 ns, hold +1.236 ns | setup +2.142 ns, hold +1.237 ns | met |
+| real-time drain, records in 40,000 core cycles | 96 or more | 96 | 96 | met |
+| utilization over the area left by SRAMs, halos and notch | 53% +- 2% | 54.5% | 54.6% without the spares, 55.8% with them (floorplan check) | met |
+| static IR drop per rail | 3% | 0.369% VDD, 0.275% VSS | 0.369% VDD, 0.315% VSS | met |
+| DC electromigration at 125 C (estimate) | within limits | worst 46% Metal1 at cell pins | worst 46% Metal1 at cell pins, 10% grid vias | met |
+| router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | met |
+| the kit's extra DRC rules | none | 0 on the release GDS (run `drc_extra_12r`) | DRC_EXTRA_13 | DRC_EXTRA_13_STATUS |
+| scan: four chains within 5%, flushed | 5% | 1,651/1,704/1,650/1,650 | unchanged, all four flush; 96 spare flip-flops off the chains | met |
+| four-state reset, no control output unknown | none unknown | none | none | met |
+| equivalence | proved | ECO'd netlist to the patched synthesis and RTL | 1.3 netlist to its synthesis and RTL (sign-off), views' netlist to the 1.3 netlist | met |
+| hand-off views read back | 14 checks | 14 passed | 14 passed | met |
+| coverage | 90% lines and branches | 99.8% / 99.5% | 99.8% / 99.5% | met |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (survivor mutant 29, proved equivalent) | met |
 
 ## Release 1.2
 
@@ -159,14 +227,42 @@ the skew measures, the size table and the delay range flag), the interface
 at revision 2 (`doc/interface.rst`), the review tables (`doc/design_review.rst`,
 with "Review of release 1.2"), the integration notes with the pad list, the
 board timing, reset, clocks, test mode with each chain's shift length, and
-the hand-off views and reports (`doc/integration.rst`), the reference model
+the hand-off views and reports (`doc/integration.rst`, with the spare
+islands and the metal-only procedure from release 1.3), the reference model
 and its generated cases, the frozen RTL of 1.1 with the patches of 1.2
-(`eco/`), the testbench with the patched runs, constraints by mode, the flow
-from synthesis to the GDS of 1.1, and the ECO stage of 1.2 on its routed
-layout. The release notes (`doc/release.rst`) give each release's contents,
+(`eco/`) and 1.3 (`eco/1.3/`), the testbench with the patched runs,
+constraints by mode, the flow from synthesis to the GDS of 1.1, the ECO
+stage of 1.2 on its routed layout and the spare stage of 1.3 on that of
+1.2. The release notes (`doc/release.rst`) give each release's contents,
 runs, checks left out and open items.
 
-Open:
+Open from release 1.3 (design review, "Review of release 1.3"):
+
+- The distance to each spare type of an island exceeds 150 um: the gates
+  spread over the free pieces of row around the island's centre (168.3 um,
+  495 cells beyond), and release 1.2's placement leaves no 16.8 um gap
+  for a spare flip-flop within 150 um of about 1,250 cells, most in lane
+  2's logic (230.9 um, 1,704 cells beyond). The bound holds to every
+  island's centre (149.5 um). Meeting it for each type took 136 islands
+  (1,496 spares) in a trial and still missed.
+- Seven of the eight revision nets take a Metal3 hop next to their tie
+  pair, so a change of a revision bit touches Metal1 to Metal3. The router
+  cannot bound single nets to Metal1 and Metal2 (run record "Spare cells
+  and revision bits as an ECO on release 1.2").
+- The spares number 1,056, above the 800 to 1,000 asked for; one cell of
+  each of eleven types in each of the 96 islands that the reach needs.
+- The tree skew rose from 0.241 to 0.248 ns (goal 0.25 ns): every
+  `core_clk` sink arrives 3 to 40 ps later, since the incremental route
+  moved wires of 42 clock nets beside the new ones. The release asked for
+  0.241 ns or better; no fix was tried.
+- The change list rebuilds the read multiplexer's bits 7:0 of every
+  register (196 gates in, 227 out), not only the `ID` term, because no net
+  of the layout selects `ID` alone; the gates behind it take tap buffers so
+  that no other cell of release 1.2 changes its connections.
+- The dry run used a spare buffer only; a spare flip-flop's clock, reset
+  and scan connection were not tried.
+
+Open from release 1.2:
 
 - The ECO's setup slack is +0.358 ns against +0.374 ns in 1.1, from the
   capture's block number through the register file's commit check into the
@@ -234,28 +330,38 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make power-breakdown` | power by unit and register group from a sign-off run's per-instance power and activity |
 | `make proof-spine-block` | the proof that mutant 22 of 1.0's draw is equivalent (about 25 minutes on one thread) |
 | `make early` | early sign-off of the constraints on the placed design |
-| `make signoff` | release 1.1's layout, the ECO of 1.2 and its GDS from a clean checkout, the sign-off command on the ECO'd chip, then the checks above |
+| `make signoff` | release 1.1's layout, the ECO of 1.2, the spare stage of 1.3 and its GDS from a clean checkout, the sign-off command on the 1.3 chip, then the checks above and the spare map |
 | `make signoff-11` | the same for release 1.1 alone |
 | `make clock-tree-picture` | every clock net by domain, `doc/clock_tree_full.png` |
 | `make proof-visit-start` | the proof that mutant 29 of 1.1's draw is equivalent |
+| `make spares-sources`, `make spares-test` | the RTL and bench of release 1.3 in `build/spares/src`, and its bench at 4, 3 and 5 lanes |
+| `make spares-layout`, `make spares-gds` | the spare cells and revision cells of release 1.3 on release 1.2's routed layout, and its GDS |
+| `make spare-map`, `make spare-picture` | the spare map check of the 1.3 layout with the islands table of the integration notes, and `doc/spares.png` |
+| `make spare-test`, `make spare-test-layout` | the spare map's bad inputs on a small layout written at test time, or on the 1.3 layout |
+| `make spares-dry-run` | a metal-only change on a copy of the 1.3 layout, judged by the frozen check and a comparison of the kept GDS layers |
+| `make spares-except` | writes the frozen exceptions of release 1.3 from its change list |
+| `make signoff-12` | the sign-off of release 1.2 alone |
 
 `make test` is the test command. Continuous integration runs `.ci/run`:
-`make test` and the patched bench of release 1.2 at four lanes, the
-sign-off command's lock, design and bench checks on the patched sources,
-the flow to release 1.1's routed design with the early sign-off,
+`make test` and the patched bench of release 1.3 at four lanes, the
+sign-off command's lock, design and bench checks on the patched sources of
+1.3, the flow to release 1.1's routed design with the early sign-off,
 equivalence of the routed netlist, the floorplan checks, the pad list
-check, the scan flush and the four-state reset check, and the ECO of
-release 1.2 with the sign-off command's equivalence and frozen checks and
-the project's floorplan, scan flush and reset checks on it. The
-testbenches and the function checks run beside the flow. CI compiles the
-testbenches at -O0 (`make test OPT_FAST=-O0`), because at the default -Os
-one generated file of each bench takes 10 to 17 minutes to compile. A
-clean run took 467 s at eight threads (run `step3`, commit `9a2d1f5`), and
-the flow with the ECO is its longest path. CI leaves out the sign-off
-command's coverage and mutants checks, which took 260 s and 631 s on four
-cores (run `base`, commit `5acec12`), and `make signoff` runs them with
-the whole sign-off on every release. It also leaves out the patched bench
-at 3 and 5 lanes, which `make eco-test` runs beside the four-lane one, so
-run `make eco-test` when you change `eco/`. `make signoff` runs outside CI
-and takes about an hour at eight threads and four sign-off jobs, the views
-and reports included.
+check, the scan flush and the four-state reset check, the ECO of release
+1.2 and the spare stage of release 1.3, each with the sign-off command's
+equivalence and frozen checks and the project's floorplan, scan flush and
+reset checks on it, the spare map of 1.3 against the committed islands
+table and the spare map's bad inputs. The testbenches and the function
+checks run beside the flow. CI compiles the testbenches at -O0 (`make test
+OPT_FAST=-O0`), because at the default -Os one generated file of each bench
+takes 10 to 17 minutes to compile. A clean run took CI_SECONDS s at eight
+threads (run `ci_13`, commit `CI_COMMIT`), and the flow with the two ECO
+stages is its longest path. CI leaves out the sign-off command's coverage
+and mutants checks, which took 260 s and 631 s on four cores (run
+`ci_base`, commit `5acec12`), and `make signoff` runs them with the whole
+sign-off on every release. It also leaves out the patched benches at 3 and
+5 lanes, which `make eco-test` and `make spares-test` run, so run them when
+you change `eco/`. `make signoff` runs outside CI; the clean-clone run of
+release 1.3 took RELEASE_MINUTES minutes at eight flow threads and four
+sign-off jobs on this 15-core machine, beside a second sign-off run, the
+views and reports included.
