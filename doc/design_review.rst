@@ -635,6 +635,6 @@ held.
      - minor
      - The plan says "found greedily" and why no grid is used, the patch
        lies in ``eco/1.3``, the comment is corrected, and the run record
-       "Release 1.3" names the runs, the bench run among them.
-     - Run record "Release 1.3".
+       "Release 1.3 sign-off runs" names the runs, the bench run among them.
+     - Run record "Release 1.3 sign-off runs".
      - closed

@@ -4,7 +4,7 @@ Tarija-DDC releases
 Release 1.3
 -----------
 
-Release 1.3 is commit ``RELEASE_COMMIT``, signed off by two runs on clean
+Release 1.3 is commit ``1aaee7a``, signed off by two runs on clean
 clones of it (run record "Release 1.3 sign-off runs"):
 
 * ``release_make_13``: ``make signoff`` rebuilt releases 1.1 and 1.2 from the

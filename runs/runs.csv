@@ -49,3 +49,20 @@ signoff_12,2026-12-25,e47a129,signed off,+0.270,0,+0.099,19,0,861463,52787,"rele
 leaf_spread,2026-12-25,01166b4,ECO + parasitics,+0.282,,+0.102,19,,,,"new flip-flops spread over the clock leaves (at most two a leaf, six loads): tree skew 0.241 ns with sign-off's extraction against 0.250; a choice of leaves by their arrival in the ECO session gave 0.302 ns and was dropped"
 release_make_12,2026-12-25,d3cefe2,signed off,+0.358,0,+0.099,19,0,,52792,"release 1.2: make signoff on a clean clone: 1.1 layout byte-identical to signoff_11, ECO'd final.def 70a11ed91dcc2ff3; SIGNOFF PASS (30 passed, frozen, goals and record included; cells added 998, removed 323, moved 0, resized 0, nets rerouted 2,845), own checks, tree skew 0.241 ns, 14 view read-backs, reports; power 26.32 mW, clock 7.08 mW"
 release_bar_12,2026-12-25,d3cefe2,signed off,+0.358,0,+0.099,19,0,,52792,"release 1.2: signoff run signoff/ddc_chip_eco.toml --release on a second clean clone after the flow: SIGNOFF PASS (30 passed), nothing open; same ECO'd DEF"
+drc_extra_12r,2026-12-25,d3cefe2,sign-off DRC,,,,,0,,,"kit's extra DRC rules on the GDS of release_make_12's clean clone (final.gds 939cbca2dddfb1a3): signoff/ddc_chip_eco_extra.toml --only drc: PASS, 3 of 3 items, 0 counted markers (851 inside black boxes where a bond pad meets its I/O cell), 2,880 s"
+spares_grid,2026-12-25,1c20b50,spare stage,,,,,,,,"islands on a 120 um checkerboard: up to 316 um across, since each flip-flop took the nearest 16.8 um gap; 134 islands, 1,876 spares; 1,278 cells of release 1.2 lie farther than 150 um from any such gap (1,227 in lane 2)"
+spares_sites,2026-12-25,41220e3,spare stage,+0.313,,+0.102,,0,,,"sites by greedy cover at 150 um, gates aimed against their stray: 87 sites and 7 added, 94 islands, 1,034 spares, cells within 149.7 um of an island centre; repair buffered nets of release 1.2"
+spares_frozen47,2026-12-25,d0e0b1f,sign-off frozen,,,,,,,,"signoff --only frozen,equiv,design on the stage of the working tree before d0e0b1f: equiv and design pass, frozen FAIL: 47 netlist changes of release 1.2 cells behind repair buffers, and two filler patterns in except that match no change"
+spares_type_reach,2026-12-25,235695b,spare stage,-3.860,,+0.102,,,,,"trial in the working tree: bound judged on each gate type (cover 140 um): 136 islands, 1,496 spares, still a cell 151.1 um from its farthest gate type; with every net of release 1.2 held the repair stopped at -3.860 ns; both dropped"
+spares_taps,2026-12-25,235695b,spare stage,+0.418,,+0.102,,0,,,"tap buffers for the new gates on the 171 nets of release 1.2 that feed them, repair holding every cell and net of 1.2 (-1.351 ns before it): frozen with the netlist kept PASS (cells added 1,915, removed 227, moved 0, nets rerouted 2,565); 96 islands, 1,056 spares"
+revision_m12,2026-12-25,235695b,spare stage (trial),,,,,,,,"the eight revision nets routed again with the router bounded to Metal1 and Metal2: the bound holds for the whole design, 2,084,295 violations, stopped; revision nets stay on Metal1 to Metal3"
+spares_dry_run,2026-12-25,235695b,metal-only dry run,,,,,0,,,"spare_i033_buf_0 wired into the data net of u_regs.scratch[0] on a copy of the 1.3 layout: frozen (base layers, TopMetal1/2, TopVia1/2 kept) and equiv PASS, nets rerouted 3; filled GDS against the release's: 30 kept layers equal; 1.2 against 1.3 fails on 5 base layers"
+signoff_13,2026-12-25,235695b,signed off,+0.392,0,+0.099,,0,882208,54488,"release 1.3 candidate: make signoff --record: SIGNOFF PASS (30 passed, frozen and goals included), rows ddc_chip_spares written; own checks: check-final failed (utilization with spares 55.8%, spare flip-flops off the chains), scan-flush failed (spare flip-flops off the chains), views failed (open spare outputs), fixed in c77158f and 0ed7527; tree skew 0.248 ns; spare map PASS"
+drc_extra_13,2026-12-25,235695b,sign-off DRC,,,,,0,,,"kit's extra DRC rules on the 1.3 GDS of signoff_13 (final.gds ce2bd7c84ba0ecb5, final.def a894943f641d6ac8): signoff/ddc_chip_spares_extra.toml --only drc: PASS, 3 of 3 items, 0 counted markers, 2,236 s"
+ci_base,2026-12-25,5acec12,CI,,,,,,,,".ci/run on a clean clone at 8 threads: 1,496 s; make test 416 to 1,496 s, bench builds 631 to 1,027 s at -Os; function checks bench 265 s, coverage 260 s, mutants 631 s"
+ci_step3,2026-12-25,9a2d1f5,CI,,,,,,,,".ci/run without coverage and mutants, benches at -O0 beside the flow: 467 s under outside load"
+ci_final,2026-12-25,c630b5a,CI,,,,,,,,".ci/run as ci_step3 with the README paragraph: 421 s"
+spares_test_13,2026-12-25,c77158f,bench,,,,,,,,"make spares-test OPT_FAST=-O0: the patched bench of release 1.3 at 4, 3 and 5 lanes, 23 runs passed, 0 failed, model self-tests 34 passed; before eco/1.3/tb.patch the register file bench failed to build at every lane count (no ddc_revision_cell)"
+release_make_13,2026-12-25,1aaee7a,signed off,+0.392,0,+0.099,,0,882208,54488,"release 1.3: make signoff on a clean clone, 4,657 s at 8 flow threads and 4 sign-off jobs beside release_bar_13: 1.1, 1.2 and 1.3 final.def byte-identical to signoff_11, release_make_12 and signoff_13 (a894943f641d6ac8); SIGNOFF PASS (30 passed, frozen, goals and record included; cells added 1,915, removed 227, moved 0, nets rerouted 2,565), own checks, tree skew 0.248 ns, spare map, 14 view read-backs, reports; power 26.35 mW, clock 7.10 mW"
+release_bar_13,2026-12-25,1aaee7a,signed off,+0.392,0,+0.099,,0,,54488,"release 1.3: signoff run signoff/ddc_chip_spares.toml --release on a second clean clone after the flow: SIGNOFF PASS (30 passed), nothing open, 2,074 s in all; same 1.3 DEF"
+ci_13,2026-12-25,1aaee7a,CI,,,,,,,,".ci/run on a clean clone of the release commit with HOME unset, 8 threads, beside the end of release_make_13: 408 s, exit 0; release 1.3 stage, checks and spare map at 264 to 359 s"

@@ -46,23 +46,23 @@ revision cells and read path, and goals of its own (plan, "Spare cells and
 revision bits"; run record "Spare cells and revision bits as an ECO on
 release 1.2").
 
-Release 1.3 is commit `RELEASE_COMMIT`, signed off by two runs on clean
+Release 1.3 is commit `1aaee7a`, signed off by two runs on clean
 clones of it: `make signoff` rebuilt releases 1.1 and 1.2, the 1.3 stage and
 the filled GDS, the sign-off command ended with SIGNOFF PASS, and every own
 check, the spare map, the view read-backs and the reports passed (run
-`release_make_13`, RELEASE_MINUTES minutes on this 15-core machine at eight flow
+`release_make_13`, 78 minutes on this 15-core machine at eight flow
 threads and four sign-off jobs, beside the other run); `signoff run
 signoff/ddc_chip_spares.toml --release` ended with SIGNOFF PASS with nothing
 open (run `release_bar_13`). `make signoff-12` and `make signoff-11` sign off
 releases 1.2 and 1.1 from the same commit.
 
 Every 1.3 figure below comes from `release_make_13` (commit
-`RELEASE_COMMIT`), every 1.2 figure from `release_make_12` (commit
+`1aaee7a`), every 1.2 figure from `release_make_12` (commit
 `d3cefe2`), unless the row names another run. `runs/signoff.csv` holds the
 figures of release 1.3 as the run `signoff_13` (commit `235695b`, the same
 layout) recorded them.
 
-| target | specification or goal | 1.2 (`release_make_12`, `d3cefe2`) | 1.3 (`release_make_13`, `RELEASE_COMMIT`) | status |
+| target | specification or goal | 1.2 (`release_make_12`, `d3cefe2`) | 1.3 (`release_make_13`, `1aaee7a`) | status |
 |---|---|---|---|---|
 | sign-off command, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks (frozen with the netlist kept) | met |
 | spare cells | about 2% of the standard cells, 800 to 1,000 | none | 1,056 in 96 islands (96 of each type), 384 ties, 2.0% of 52,792 | 2% met, range exceeded |
@@ -84,7 +84,7 @@ layout) recorded them.
 | static IR drop per rail | 3% | 0.369% VDD, 0.275% VSS | 0.369% VDD, 0.315% VSS | met |
 | DC electromigration at 125 C (estimate) | within limits | worst 46% Metal1 at cell pins | worst 46% Metal1 at cell pins, 10% grid vias | met |
 | router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | met |
-| the kit's extra DRC rules | none | 0 on the release GDS (run `drc_extra_12r`) | DRC_EXTRA_13 | DRC_EXTRA_13_STATUS |
+| the kit's extra DRC rules | none | 0 on the release GDS (run `drc_extra_12r`) | 0 (run `drc_extra_13`, on the GDS of `signoff_13`, whose 57 layers equal the release's) | met |
 | scan: four chains within 5%, flushed | 5% | 1,651/1,704/1,650/1,650 | unchanged, all four flush; 96 spare flip-flops off the chains | met |
 | four-state reset, no control output unknown | none unknown | none | none | met |
 | equivalence | proved | ECO'd netlist to the patched synthesis and RTL | 1.3 netlist to its synthesis and RTL (sign-off), views' netlist to the 1.3 netlist | met |
@@ -354,14 +354,14 @@ reset checks on it, the spare map of 1.3 against the committed islands
 table and the spare map's bad inputs. The testbenches and the function
 checks run beside the flow. CI compiles the testbenches at -O0 (`make test
 OPT_FAST=-O0`), because at the default -Os one generated file of each bench
-takes 10 to 17 minutes to compile. A clean run took CI_SECONDS s at eight
-threads (run `ci_13`, commit `CI_COMMIT`), and the flow with the two ECO
+takes 10 to 17 minutes to compile. A clean run took 408 s at eight
+threads (run `ci_13`, commit `1aaee7a`), and the flow with the two ECO
 stages is its longest path. CI leaves out the sign-off command's coverage
 and mutants checks, which took 260 s and 631 s on four cores (run
 `ci_base`, commit `5acec12`), and `make signoff` runs them with the whole
 sign-off on every release. It also leaves out the patched benches at 3 and
 5 lanes, which `make eco-test` and `make spares-test` run, so run them when
 you change `eco/`. `make signoff` runs outside CI; the clean-clone run of
-release 1.3 took RELEASE_MINUTES minutes at eight flow threads and four
+release 1.3 took 78 minutes at eight flow threads and four
 sign-off jobs on this 15-core machine, beside a second sign-off run, the
 views and reports included.
