@@ -803,3 +803,32 @@ spares-except: $(SPARES_STAGE_DIR)/changes.tcl
 	python3 flow/spare_except.py --changes $(SPARES_STAGE_DIR)/changes.txt \
 	  --prefixes 'spare_*' 'u_regs.gen_revision*' 'revision_*' 'u_spi.read_hold*' \
 	  --configs signoff/$(DESIGN)_spares.toml signoff/$(DESIGN)_spares_extra.toml
+
+# Release 1.4 sources
+# Release 1.3's patched copy with the active-low interrupt option and
+# silicon revision 3 of eco/1.4 applied on top
+METAL_BUILD ?= $(BUILD)/metal
+METAL_SRC := $(METAL_BUILD)/src
+METAL_PATCHES := $(sort $(wildcard eco/1.4/*.patch))
+METAL_PATCH_INPUTS := $(SPARES_PATCH_INPUTS) $(METAL_PATCHES)
+
+.PHONY: metal-sources metal-test
+metal-sources: $(METAL_BUILD)/design.json
+
+$(METAL_BUILD)/sources.stamp: FORCE
+	$(call content_stamp,$(METAL_PATCH_INPUTS),)
+
+$(METAL_BUILD)/design.json: $(METAL_BUILD)/sources.stamp $(SPARES_BUILD)/design.json
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)
+	cp -r $(SPARES_SRC)/rtl $(SPARES_SRC)/tb $(SPARES_SRC)/design.json $(METAL_SRC)/
+	for link in tests model tools; do ln -s $(abspath $$link) $(METAL_SRC)/$$link; done
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+	  d["bench"]["inc"] = [sys.argv[2] + "/" + f for f in d["bench"]["inc"] + ["tb"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(METAL_SRC)/design.json $(METAL_SRC) $@
+
+metal-test: $(METAL_BUILD)/design.json
+	$(MAKE) -C $(METAL_SRC) -f $(abspath Makefile) test BUILD=build

@@ -35,7 +35,8 @@ its own pin, in functional mode.
    * - ``irq``
      - out
      - south
-     - interrupt, active high level
+     - interrupt, a level that is active high after reset and active low
+       while ``IRQ_ENABLE`` bit 7 is set
    * - ``lock``
      - out
      - south
@@ -242,9 +243,9 @@ cleared by writing 1, WO write only (reads 0).
    * - 0x0000
      - ``ID``
      - RO
-     - 0x0DDC_0402
+     - 0x0DDC_0403
      - bits 31:16 0x0DDC, bits 15:8 the lane count (4 by default), bits 7:0
-       the revision, 2 (release 1.1 reads 1). From release 1.3 the revision
+       the revision, 3 (release 1.1 reads 1, releases 1.2 and 1.3 read 2). From release 1.3 the revision
        byte comes from revision cells that a metal-only revision of the
        chip can set, so it counts revisions of the silicon, and it changes
        with such a revision even where this interface stays as it is.
@@ -268,7 +269,9 @@ cleared by writing 1, WO write only (reads 0).
      - ``STATUS``
      - RO
      - 0
-     - bit 0 the ``lock`` pin, bit 1 lanes running, bit 2 the ``irq`` pin
+     - bit 0 the ``lock`` pin, bit 1 lanes running, bit 2 the level of the
+       ``irq`` pin, so with ``IRQ_ENABLE`` bit 7 set it reads 0 while an
+       interrupt is asserted
    * - 0x0005
      - ``BLOCK``
      - RO
@@ -353,7 +356,8 @@ cleared by writing 1, WO write only (reads 0).
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - bits 4:0 enable the matching ``IRQ_STATUS`` bits onto ``irq``
+     - bits 4:0 enable the matching ``IRQ_STATUS`` bits onto ``irq``, bit 7
+       makes ``irq`` active low; bits 6:5 read 0
    * - 0x0015
      - ``CH_RANGE``
      - W1C
@@ -373,8 +377,7 @@ cleared by writing 1, WO write only (reads 0).
      - none
      - half h of word a (0 to 63) of lane k's state SRAM
 
-A channel number c is lane x 6 + the channel within the lane. ``irq`` is high
-while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both set. ``REFUSED``
+A channel number c is lane x 6 + the channel within the lane. ``REFUSED``
 counters saturate at 65,535; ``DUMPS`` and ``DROPS`` wrap.
 
 ``BUSY_MAX`` counts from the first sample of a round's first visit to the end
@@ -383,6 +386,33 @@ the last sample of a visit to the first sample of the next visit in the same
 round. ``UPDATE_MAX`` counts the cycles from the one in which a lane registers
 a dump to the one in which the loop unit's update is written to that lane's
 state SRAM, both included.
+
+Interrupt pin
+-------------
+
+An interrupt is asserted while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+are both set. ``irq`` is then high, or low when ``IRQ_ENABLE`` bit 7 is set,
+and idles at the other level. The pin is driven by a register on
+``core_clk``: it takes the level that the status, the enables and bit 7 had
+in the cycle before, and so changes only at a rising edge of ``core_clk``
+and never pulses between edges. A write of bit 7 inverts the pin in the
+cycle after it takes effect, whether an interrupt is asserted or not. An
+event that sets a status bit in the same cycle as such a write is seen on
+the pin one cycle later, at the new polarity.
+
+A reset by ``rst_n`` clears bit 7 with the rest of the register file, and
+``irq`` goes low as soon as ``rst_n`` falls. It stays low until the write
+that sets bit 7 again, which a board with an active-low input reads as an
+interrupt. The least such span is the reset itself (100 ns), the core
+domain's synchronizer (two ``core_clk`` cycles) and one SPI write frame (56
+bits, 5.6 us at 10 MHz). You should mask the interrupt input on the board
+side while you reset the chip, make a write of ``IRQ_ENABLE`` with bit 7 set
+your first access after the reset, and unmask the input only after that
+write. The register resets in ``CTRL`` leave bit 7 and the pin as they are.
+
+Releases 1.1 to 1.3 ignore bit 7. Software written for them that writes
+all ones to ``IRQ_ENABLE`` selects the active-low pin from release 1.4, so
+write 0 to bits 31:5 unless you want that.
 
 Channel models
 --------------
@@ -618,7 +648,8 @@ Resets
        leave reset through their own two-stage synchronizers; the SPI frame
        logic stays in reset until ``spi_cs_n`` has been high
      - ``res_valid``, ``res_start``, ``res_data``, ``spi_miso``, ``irq`` and
-       ``lock`` are 0; samples and SPI frames are ignored
+       ``lock`` are 0, ``irq`` also after ``IRQ_ENABLE`` bit 7 was set
+       (see "Interrupt pin"); samples and SPI frames are ignored
    * - ``CTRL`` bit 0 (capture)
      - 1 us
      - packing and transfer of sample words, the sample counter, the block
