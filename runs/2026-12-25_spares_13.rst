@@ -108,3 +108,67 @@ which the database keeps.
 
 Not checked here: a dry run with a spare flip-flop (clock leaf, reset and
 scan stitch) or with two inverters.
+
+Eight new cells outside cells_added (run ``frozen13``, commit ``18a08c6``)
+--------------------------------------------------------------------------
+
+The 1.3 layout (``final.def`` SHA-256 beginning ``a894943f641d6ac8``) holds
+1,923 component names, filler aside, that release 1.2's layout
+(``70a11ed91dcc2ff3``) lacks, while the frozen check counted 1,915 cells
+added. The sign-off folder of the main build names these two DEFs in its
+``report.json`` and in the logs of its frozen and layout steps. Run
+``frozen13`` repeated the frozen check alone on the same two files and gave
+the same figures.
+
+The eight are the idle ties of the revision cells. Each revision cell holds
+a tiehi and a tielo side by side so that a metal-only change can set its
+bit, and only the tie of the bit's present value drives a net. In the
+netlist that the frozen check writes from each layout, the idle tie
+therefore has no connected pin::
+
+    sg13g2_tiehi \u_regs.gen_revision[0].u_revision.u_high  ();
+    sg13g2_tielo \u_regs.gen_revision[0].u_revision.u_low  (.L_LO(revision_net_69));
+    sg13g2_tiehi \u_regs.gen_revision[1].u_revision.u_high  (.L_HI(revision_net_196));
+    sg13g2_tielo \u_regs.gen_revision[1].u_revision.u_low  ();
+
+The check's source (signoff 1.6d) counts as a cell only an instance with a
+connected signal pin whose kind is not physical, which is also how filler,
+the I/O supply pads and the corners drop out. Seven idle tiehi cells (bits 0
+and 2 to 7) and one idle tielo (bit 1) of revision 0x02 are left out in
+this way. They are placed and listed among the components of the 1.3 DEF,
+and they appear in none of its nets. There is no other difference. Every
+name of release 1.2 that remains keeps its master and place, and the 227
+removed names are exactly cells_removed.
+
+===============================================  ==========  ===========
+new cells of release 1.3                         in the DEF  cells_added
+===============================================  ==========  ===========
+spare cells and island ties (``spare_*``)        1,440       1,440
+read path gates, taps, repair (``revision_*``)   467         467
+revision ties in use                             8           8
+revision ties idle                               8           0
+total                                            1,923       1,915
+===============================================  ==========  ===========
+
+The comparison of the check's instance lists and netlists in ``frozen13``,
+and the check itself::
+
+    new names, filler aside: 1923 {'spare_*': 1440, 'revision_*': 467, 'u_regs.gen_revision*': 16}
+    removed names, filler aside: 227
+    new names with no signal pin: 8
+    counted: 1915
+    kept names with another master or place: 0
+    PASS  frozen       8 of 8 items passed, 60 s
+    figures: cells_added=1915 cells_removed=227 cells_resized=0 cells_moved=0 nets_rerouted=2565
+
+The figure of 1,915 is therefore right for what the check measures, and
+release 1.3 needs no change. The goal of at most 2,200 added cells holds on
+either count.
+
+Note that the same rule counts a revision bit that a metal-only change
+moves to its other tie as one cell added and one removed, although no cell
+is placed or taken out, because the tie that takes the bit gains a pin and
+its partner loses its last one. Revision 3 moves bit 0 from its tielo to its
+tiehi, so a frozen check of that layout against release 1.3 would read
+cells_added=1 and cells_removed=1. This follows from the rule and was not
+run.
