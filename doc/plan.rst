@@ -839,3 +839,132 @@ Metal-only ECO procedure
    of ``u_regs.scratch[0]``. The frozen check with the base layers and the
    top metals kept passes, and so does the equivalence check of the
    netlist.
+
+Metal-only revision 3
+---------------------
+
+Release 1.4 is the chip's first revision in the metal masks alone. It adds
+the active-low option of ``irq`` (``IRQ_ENABLE`` bit 7, see "Interrupt
+pin" in the interface specification) and sets the silicon revision to 3.
+It takes five spare cells of island ``spare_i001`` (centre 1,259 um by
+405 um), which lies between the SPI port's core side and the register
+file, and moves one revision bit to its other tie. No cell is added,
+removed, moved or resized, and every base layer, TopMetal1, TopMetal2,
+TopVia1 and TopVia2 stay as release 1.3 has them.
+
+The change as gates
+   The patch of release 1.4 adds one register and three gates of logic.
+   Each maps to a spare of the island, and the nets that the change cuts
+   or joins are those of the release 1.3 layout:
+
+   ==============================  ======================  ==============================================
+   function                        spare                   connections
+   ==============================  ======================  ==============================================
+   polarity register               ``spare_i001_dff_0``    D from the multiplexer, Q is the new net
+                                   (``sdfrbpq_1``)         ``irq_active_low``
+   load multiplexer                ``spare_i001_mux2_0``   A0 on ``_0270_`` (``bus_write_data[7]``), A1
+                                                           on ``irq_active_low``, S on ``eco_net_461``
+                                                           (low in a write of ``IRQ_ENABLE``, the select
+                                                           of ``irq_enable[4]``'s multiplexer)
+   pin polarity                    ``spare_i001_xor2_0``   A on ``eco_net_470``, which is cut from
+                                                           ``u_regs.irq_pin``'s D; B on
+                                                           ``irq_active_low``; X drives ``irq_pin``'s D
+   read term                       ``spare_i001_and2_0``   A on ``revision_net_21`` (the ``IRQ_ENABLE``
+                                                           decode that gates bits 4:0 of the read
+                                                           multiplexer), B on ``irq_active_low``
+   read merge                      ``spare_i001_or2_0``    A on ``net15285``, which is cut from
+                                                           ``revision_cell_375``'s A1 (local terms of
+                                                           read bit 7); B on the AND; X drives A1
+   ==============================  ======================  ==============================================
+
+   ``revision_cell_375`` is an OAI21 whose B1 is the local read select,
+   so bit 7 of the read register takes ``irq_active_low`` at address
+   0x0014 and nothing at any other address. The pin flip-flop's D becomes
+   the request XOR the polarity, and ``STATUS`` bit 2 keeps reading the
+   pin, as the specification states.
+
+The polarity flip-flop
+   ``spare_i001_dff_0`` stands at 1,247 um by 370 um.
+
+   ============  ===========================================================
+   pin           joins
+   ============  ===========================================================
+   ``CLK``       ``clknet_leaf_56__0505_``, a leaf of the free ``core_clk``
+                 branch 36 um away, whose three sinks (``u_regs.host_valid[2]``,
+                 ``u_regs.max_pending``, ``u_spi.bus_request``) arrive at
+                 2.426 ns at the slow corner in release 1.3, inside the
+                 tree's spread of 2.274 to 2.522 ns; one load added, four in
+                 all
+   ``RESET_B``   ``net5476``, the core reset as buffered for
+                 ``u_regs.max_pending`` and five more registers of the
+                 register file, six loads before and seven after
+   ``SCE``       ``net1388``, the scan enable of both neighbours in the
+                 chain, seven loads before and eight after, within the
+                 fanout limit of 8
+   ``SCD``       ``_0447_``, the Q of ``u_spi.bus_request``
+   ``Q``         ``irq_active_low``, which also drives the SCD of
+                 ``u_regs.max_pending`` in place of ``_0447_``
+   ============  ===========================================================
+
+   The flip-flop thus enters chain 1 between ``u_spi.bus_request`` (its
+   749th register) and ``u_regs.max_pending``, all three on the same
+   leaf, so no lockup latch is needed. Chain 1 grows from 1,704 to 1,705
+   registers and the chains stay 3.3% apart (1,650 to 1,705).
+
+Timing of the new paths
+   The estimates take release 1.3's arrival times at the slow corner, the
+   wire from each driver to the island (Manhattan, 22 to 324 um) at about
+   0.2 fF/um, and the gate delays of the Liberty tables at those loads.
+   Clock skew is left out, because every path but the pin's stays on
+   leaves of 2.41 to 2.43 ns.
+
+   ==========================================  =========  =========  =========
+   path (functional mode, slow corner)         wire (um)  arrival    slack
+                                                          (ns)       (ns)
+   ==========================================  =========  =========  =========
+   ``bus_write_data[7]`` to the polarity D      105        1.2        5.4
+   write select to the polarity D               193        2.6        4.0
+   polarity to ``irq_pin`` through the XOR      90, 324    0.9        5.7
+   request to ``irq_pin`` through the XOR       265, 324   1.5        5.1
+   local read terms to ``read_hold[7]``         98, 156    4.9        1.8
+   polarity to ``read_hold[7]``                 22, 156    1.7        4.9
+   ==========================================  =========  =========  =========
+
+   Release 1.3 has 2.23 ns of slack through ``revision_cell_375``'s A1,
+   which the OR and its wires cut by about 0.45 ns. In shift mode the
+   scan data paths run from ``bus_request`` to the new flip-flop and from
+   it to ``max_pending``, 33 and 24 um on one leaf, with the 40 ns period
+   for setup, and the same hold margin as the link that they replace. The
+   stage times both modes at all three corners on extracted wires.
+
+Revision bit
+   Revision 2 becomes 3, so bit 0 alone moves. ``revision_cell_62``'s B2
+   leaves the tie-low ``u_regs.gen_revision[0].u_revision.u_low`` for the
+   tie-high beside it, ``u_high``, about 2 um away: the net
+   ``revision_net_69`` keeps its name and load and changes driver.
+
+Masks
+   The new wires and vias lie on Metal1 to Metal5 and Via1 to Via4, and
+   the fill of those layers is drawn again around them. Which of the nine
+   change depends on the router and is measured on the GDS. TopMetal1,
+   TopMetal2, TopVia1, TopVia2 and every base layer must be equal to the
+   release 1.3 GDS.
+
+Nets and goals
+   The stage rewires 19 nets: the 15 above (the leaf, the reset, the scan
+   enable, ``_0447_``, ``irq_active_low``, the multiplexer's output,
+   ``_0270_``, ``eco_net_461``, ``eco_net_470``, the XOR's output,
+   ``revision_net_21``, the AND's output, ``net15285``, the OR's output
+   and ``revision_net_69``) and the island's four ties, which lose the
+   inputs now in use. The ties ``spare_i001_tie_low_2`` and
+   ``spare_i001_tie_high_0`` then drive no input, and keep their nets so
+   that no cell loses every connection. Every other net keeps its wires,
+   and the clock tree keeps every cell and wire but the one leaf. The
+   ECO's goals are: no cell added, removed, moved or resized, at most 19
+   nets rerouted, and the power goals of release 1.1. The frozen check
+   reads ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+   ``base_layers``, ``clock_tree`` and ``netlist``, with ``except`` naming
+   the five spares in use, their island's ties, the cells whose inputs
+   move (``u_regs.irq_pin``, ``u_regs.max_pending``,
+   ``revision_cell_375``, ``revision_cell_62``) and the revision bit's two
+   ties. The tree skew must stay at or below release 1.3's 0.248 ns.
