@@ -968,3 +968,10 @@ Nets and goals
    move (``u_regs.irq_pin``, ``u_regs.max_pending``,
    ``revision_cell_375``, ``revision_cell_62``) and the revision bit's two
    ties. The tree skew must stay at or below release 1.3's 0.248 ns.
+
+   The frozen check counts a cell only while one of its signal pins is
+   connected (release 1.3's run record traces its count of added cells to
+   that rule), so it will count the tie-high of bit 0 as added and the
+   tie-low as removed, although neither instance changes in the DEF. The
+   goals stay at 0, and a miss of them is listed as a fault of the check,
+   with a comparison of the two DEFs' components standing in.
