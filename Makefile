@@ -22,6 +22,9 @@ FROZEN_OUTLINE := flow/outline_frozen.tcl
 CLOCK_PORTS := core_clk smp_clk res_clk spi_sclk
 FUNC_CONSTANTS := scan_en=0 test_mode=0
 
+# the pads' Liberty at the slow corner
+PAD_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
 # the routed layout that check-final holds to the floorplan
 CHECK_FINAL_DB ?= $(STAGE_DIR)/final.odb
 CHECK_FINAL_REPORT ?= $(STAGE_DIR)/check_final.txt
@@ -165,7 +168,7 @@ ECO_CHECK_VARS = NETLIST=$(abspath $(ECO_STAGE_DIR))/final.v STITCH_LOG=$(abspat
   CLOCK_SIGNOFF_OUT=$(abspath $(ECO_STAGE_DIR))/clock/signoff \
   FINAL_DEF=$(abspath $(ECO_STAGE_DIR))/final.def FINAL_GDS=$(abspath $(ECO_STAGE_DIR))/final.gds \
   VIEWS_DIR=$(ECO_BUILD)/views VIEWS_ODB=$(abspath $(ECO_STAGE_DIR))/final.odb REPORT_DIR=$(ECO_BUILD)/reports \
-  EQUIV_STAGE_DIR=$(abspath $(ECO_STAGE_DIR)) EQCHECK_GOLDEN=$(abspath $(ECO_STAGE_DIR))/final.v \
+  EQUIV_STAGE_DIR=$(abspath $(ECO_STAGE_DIR)) EQUIV_GOLDEN=$(abspath $(ECO_STAGE_DIR))/final.v \
   RTL_INCLUDE_DIRS=$(abspath $(ECO_SRC))/rtl \
   RTL_FILES="$$($(ECO_RTL_LIST) | tr ' ' '\n' | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')"
 
@@ -180,7 +183,7 @@ SPARES_CHECK_VARS = NETLIST=$(abspath $(SPARES_STAGE_DIR))/final.v STITCH_LOG=$(
   CLOCK_SIGNOFF_OUT=$(abspath $(SPARES_STAGE_DIR))/clock/signoff \
   FINAL_DEF=$(abspath $(SPARES_STAGE_DIR))/final.def FINAL_GDS=$(abspath $(SPARES_STAGE_DIR))/final.gds \
   VIEWS_DIR=$(SPARES_BUILD)/views VIEWS_ODB=$(abspath $(SPARES_STAGE_DIR))/final.odb REPORT_DIR=$(SPARES_BUILD)/reports \
-  EQUIV_STAGE_DIR=$(abspath $(SPARES_STAGE_DIR)) EQCHECK_GOLDEN=$(abspath $(SPARES_STAGE_DIR))/final.v \
+  EQUIV_STAGE_DIR=$(abspath $(SPARES_STAGE_DIR)) EQUIV_GOLDEN=$(abspath $(SPARES_STAGE_DIR))/final.v \
   RTL_INCLUDE_DIRS=$(abspath $(SPARES_SRC))/rtl \
   RTL_FILES="$$($(SPARES_RTL_LIST) | tr ' ' '\n' | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')"
 
@@ -597,7 +600,7 @@ eco-test: $(ECO_BUILD)/design.json
 # above rebuild byte for byte, and keeps its own stages in build/eco.
 ECO_STAGE_DIR := $(ECO_BUILD)/$(DESIGN)
 ECO_RTL_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/design.json
-ECO_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(EQCHECK_PAD_LIB) \
+ECO_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PAD_LIBERTY) \
   $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(master)_slow_1p08V_125C.lib)
 ECO_LAYOUT_ENV = env BUILD_DIR=$(abspath $(ECO_STAGE_DIR)) THREADS=$(THREADS) SDC_FILES="$(abspath $(SDC_FILES))" \
   SHIFT_SDC_FILES="$(abspath $(SHIFT_SDC_FILES))" SYNTH_NETLIST=$(abspath $(ECO_STAGE_DIR)/synth.v)
