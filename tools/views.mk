@@ -18,5 +18,5 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS
 $(VIEWS_CHECKS)/equiv.txt: $(VIEWS_DIR)/$(DESIGN).v
 	$(call views_check,equiv,bash -c '$(MAKE) --no-print-directory equiv \
 	  EQCHECK_NETLIST=$(abspath $(VIEWS_DIR))/$(DESIGN).v THREADS=$(VIEWS_THREADS) \
-	  && echo "views: equiv passed: $(DESIGN).v proved equal to $(if $(EQCHECK_GOLDEN),the netlist $(EQCHECK_GOLDEN),the RTL)" \
-	  || { echo "views: equiv FAILED: $(DESIGN).v not proved equal to $(if $(EQCHECK_GOLDEN),the netlist $(EQCHECK_GOLDEN),the RTL)"; exit 1; }')
+	  && echo "views: equiv passed: $(DESIGN).v proved equal to $(if $(EQUIV_GOLDEN),the netlist $(EQUIV_GOLDEN),the RTL)" \
+	  || { echo "views: equiv FAILED: $(DESIGN).v not proved equal to $(if $(EQUIV_GOLDEN),the netlist $(EQUIV_GOLDEN),the RTL)"; exit 1; }')
