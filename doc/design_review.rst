@@ -638,3 +638,100 @@ held.
        "Release 1.3 sign-off runs" names the runs, the bench run among them.
      - Run record "Release 1.3 sign-off runs".
      - closed
+
+Review of release 1.4
+---------------------
+
+Release 1.4 is the first revision in the metal masks alone. A seventh
+review read the plan's section "Metal-only revision 3" against the
+requirements, the rest of the specification and the release's own
+requirements, and worked the change through the layout of release 1.3 with
+scripts of its own: each mapped gate against the RTL patch, the named nets,
+the fanout, the clock leaf, the reset, the scan enable, the chain and the
+timing. The section and this review were committed before the stage's
+script. It found four serious and two minor faults. The gate mapping (the
+write select over all its inputs, the read decode over all 65,536
+addresses, the read of bit 7 and the interrupt request), ``ID`` at
+0x0DDC_0403, the clock leaf, the reset and scan enable nets, the chain
+lengths and the list of edited nets held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M1
+     - The frozen check counts a cell only while one of its pins is
+       connected. Bit 0's tie-high has no connection in release 1.3, so
+       moving the bit to it reads as one cell added, and the tie-low left
+       open as one cell removed, against goals of 0.
+     - serious
+     - The tie-low keeps a net without a load, so no cell is counted
+       removed. The bit moves to its own pair's tie-high, as the revision
+       cells were built for and the release asks, so the check counts one
+       cell added. The goal stays at 0 and the miss is listed as a fault
+       of the check, with ``make metal-wires`` comparing every component
+       of the two DEFs standing in. Taking the high level from bit 1's
+       tie-high, which the check counts already, would meet the goal by
+       giving up the pair of bit 0, and was not done.
+     - ``make metal-wires``; the frozen check's figures in the sign-off
+       run.
+     - open
+   * - M2
+     - The ``except`` list named the island's four ties, which have no
+       input and change no connection, so the check fails on names that
+       match nothing. It left out ``revision_cell_62``, whose input
+       changes driver.
+     - serious
+     - The list names the five spares in use, ``u_regs.irq_pin``,
+       ``u_regs.max_pending``, ``revision_cell_375`` and
+       ``revision_cell_62``, and the tie-high of bit 0 if the check asks
+       for it.
+     - The frozen check.
+     - closed
+   * - M3
+     - The configuration had an empty ``except`` and allowed 40 rerouted
+       nets against the plan's 19, so other nets, clock nets among them,
+       could move unseen, as 1.3's route moved 42 clock nets.
+     - serious
+     - The goal is at most 20 rerouted nets (the revision bit's new net
+       included), and ``make metal-wires`` fails on any net outside the
+       change list whose wires differ from release 1.3's.
+     - ``make metal-wires`` in ``make signoff``; the goal.
+     - closed
+   * - M4
+     - The goals left out the scan flush at the new chain lengths, the
+       spare map with the spares in use counted apart, the GDS comparison
+       as a check, and a skew check at 0.248 ns (``make clock-skew``
+       allowed 0.25 ns). The integration notes gave 1,704 shift cycles.
+     - serious
+     - The plan lists every goal. The stage logs the chains as the stitch
+       step does, with chain 1 at 1,705, for the scan flush. ``make
+       spare-map`` takes the spares in use and the revision value, ``make
+       metal-gds-compare`` compares the GDS files and writes the mask
+       table, and the 1.4 sign-off sets the skew limit to 0.248 ns. The
+       integration notes give 1,705 cycles.
+     - ``make signoff``: scan-flush, spare-map, metal-gds-compare,
+       clock-skew.
+     - closed
+   * - M5
+     - The timing table understated the pin path (about 2.4 ns arrival and
+       4.1 ns of slack, not 1.5 and 5.1), left out clock skew that exists
+       (leaves at 2.33 ns), and omitted three paths of release 1.3 that the
+       new loads slow.
+     - minor
+     - The table counts each path's leaves and gives the slowed paths.
+       Every path keeps positive slack.
+     - The stage's timing of the new paths; the sign-off timing.
+     - closed
+   * - M6
+     - The chain position counted six lockup latches as registers.
+     - minor
+     - The plan says ``u_spi.bus_request`` is chain 1's 743rd flip-flop.
+     - Text; the scan flush.
+     - closed

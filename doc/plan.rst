@@ -907,16 +907,17 @@ The polarity flip-flop
    ============  ===========================================================
 
    The flip-flop thus enters chain 1 between ``u_spi.bus_request`` (its
-   749th register) and ``u_regs.max_pending``, all three on the same
+   743rd flip-flop) and ``u_regs.max_pending``, all three on the same
    leaf, so no lockup latch is needed. Chain 1 grows from 1,704 to 1,705
    registers and the chains stay 3.3% apart (1,650 to 1,705).
 
 Timing of the new paths
-   The estimates take release 1.3's arrival times at the slow corner, the
-   wire from each driver to the island (Manhattan, 22 to 324 um) at about
-   0.2 fF/um, and the gate delays of the Liberty tables at those loads.
-   Clock skew is left out, because every path but the pin's stays on
-   leaves of 2.41 to 2.43 ns.
+   The estimates take release 1.3's arrival times and clock arrivals at
+   the slow corner from its sign-off parasitics, the wire from each driver
+   to the island (Manhattan, 22 to 324 um) at about 0.2 fF/um, and the
+   gate delays of the Liberty tables at those loads. The leaves at the
+   paths' ends arrive at 2.33 to 2.43 ns, and each slack below counts the
+   difference of its launch and capture leaves.
 
    ==========================================  =========  =========  =========
    path (functional mode, slow corner)         wire (um)  arrival    slack
@@ -924,24 +925,32 @@ Timing of the new paths
    ==========================================  =========  =========  =========
    ``bus_write_data[7]`` to the polarity D      105        1.2        5.4
    write select to the polarity D               193        2.6        4.0
-   polarity to ``irq_pin`` through the XOR      90, 324    0.9        5.7
-   request to ``irq_pin`` through the XOR       265, 324   1.5        5.1
-   local read terms to ``read_hold[7]``         98, 156    4.9        1.8
-   polarity to ``read_hold[7]``                 22, 156    1.7        4.9
+   polarity to ``irq_pin`` through the XOR      90, 324    1.3        5.3
+   request to ``irq_pin`` through the XOR       265, 324   2.4        4.1
+   local read terms to ``read_hold[7]``         98, 156    4.9        1.7
+   polarity to ``read_hold[7]``                 22, 156    1.7        4.8
    ==========================================  =========  =========  =========
 
-   Release 1.3 has 2.23 ns of slack through ``revision_cell_375``'s A1,
-   which the OR and its wires cut by about 0.45 ns. In shift mode the
+   Release 1.3 has 2.15 ns of slack through ``revision_cell_375``'s A1,
+   which the OR and its wires cut by about 0.45 ns. The new loads also
+   slow three paths of release 1.3: ``refused_commits[15]`` through
+   ``_0270_`` (1.91 ns of slack, about 0.1 ns less), ``irq_enable[4]``
+   through ``eco_net_461``, whose NAND2 then drives 60 fF rather than
+   17 fF (3.85 ns, about 0.3 ns less), and ``read_hold[1]`` through
+   ``revision_net_21`` (1.95 ns, a few picoseconds less). In shift mode the
    scan data paths run from ``bus_request`` to the new flip-flop and from
    it to ``max_pending``, 33 and 24 um on one leaf, with the 40 ns period
    for setup, and the same hold margin as the link that they replace. The
-   stage times both modes at all three corners on extracted wires.
+   stage times the functional mode at the slow and fast corners on its own
+   extraction, and the sign-off run times both modes at all three.
 
 Revision bit
    Revision 2 becomes 3, so bit 0 alone moves. ``revision_cell_62``'s B2
-   leaves the tie-low ``u_regs.gen_revision[0].u_revision.u_low`` for the
-   tie-high beside it, ``u_high``, about 2 um away: the net
-   ``revision_net_69`` keeps its name and load and changes driver.
+   leaves ``revision_net_69`` of the tie-low
+   ``u_regs.gen_revision[0].u_revision.u_low`` for a new net
+   ``revision_bit_0`` of the tie-high beside it, ``u_high``, about 2 um
+   away. The tie-low keeps its net without a load, as the island's emptied
+   ties do, so that it keeps a connection.
 
 Masks
    The new wires and vias lie on Metal1 to Metal5 and Via1 to Via4, and
@@ -951,27 +960,43 @@ Masks
    release 1.3 GDS.
 
 Nets and goals
-   The stage rewires 19 nets: the 15 above (the leaf, the reset, the scan
+   The stage rewires 20 nets: the 16 above (the leaf, the reset, the scan
    enable, ``_0447_``, ``irq_active_low``, the multiplexer's output,
    ``_0270_``, ``eco_net_461``, ``eco_net_470``, the XOR's output,
-   ``revision_net_21``, the AND's output, ``net15285``, the OR's output
-   and ``revision_net_69``) and the island's four ties, which lose the
-   inputs now in use. The ties ``spare_i001_tie_low_2`` and
+   ``revision_net_21``, the AND's output, ``net15285``, the OR's output,
+   ``revision_net_69`` and ``revision_bit_0``) and the island's four ties,
+   which lose the inputs now in use. The ties ``spare_i001_tie_low_2`` and
    ``spare_i001_tie_high_0`` then drive no input, and keep their nets so
-   that no cell loses every connection. Every other net keeps its wires,
-   and the clock tree keeps every cell and wire but the one leaf. The
-   ECO's goals are: no cell added, removed, moved or resized, at most 19
-   nets rerouted, and the power goals of release 1.1. The frozen check
-   reads ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
-   ``base_layers``, ``clock_tree`` and ``netlist``, with ``except`` naming
-   the five spares in use, their island's ties, the cells whose inputs
-   move (``u_regs.irq_pin``, ``u_regs.max_pending``,
-   ``revision_cell_375``, ``revision_cell_62``) and the revision bit's two
-   ties. The tree skew must stay at or below release 1.3's 0.248 ns.
+   that no cell loses every connection. The router takes only these nets
+   again, and a comparison of the two DEFs net by net (``make
+   metal-wires``) fails on any other net whose wires differ, the clock
+   tree's included. The ECO's goals, checked by the sign-off command or by
+   the project's own checks in ``make signoff``, are these:
+
+   * no cell added, removed, moved or resized, and at most 20 nets
+     rerouted, with every other net's wires equal to release 1.3's;
+   * the power goals of release 1.1;
+   * the tree skew of every clock at or below release 1.3's 0.248 ns;
+   * the scan flush of the chains at 1,651, 1,705, 1,650 and 1,650
+     flip-flops;
+   * the spare map with the five spares in use counted apart and the other
+     1,051 still tied;
+   * the GDS of release 1.4 equal to release 1.3's on every layer but
+     Metal1 to Metal5 and Via1 to Via4, with a table of those that differ.
+
+   The frozen check reads ``ports``, ``pins``, ``pin_order``, ``outline``,
+   ``placement``, ``base_layers``, ``clock_tree`` and ``netlist``, with
+   ``except`` naming the five spares in use and the cells whose inputs
+   change driver (``u_regs.irq_pin``, ``u_regs.max_pending``,
+   ``revision_cell_375``, ``revision_cell_62``).
 
    The frozen check counts a cell only while one of its signal pins is
    connected (release 1.3's run record traces its count of added cells to
-   that rule), so it will count the tie-high of bit 0 as added and the
-   tie-low as removed, although neither instance changes in the DEF. The
-   goals stay at 0, and a miss of them is listed as a fault of the check,
-   with a comparison of the two DEFs' components standing in.
+   that rule). The tie-high of bit 0 has no connection in release 1.3, so
+   the check will count it as added, although the instance is the same in
+   both DEFs and its placement and base layer items see no cell added. A
+   revision bit that moves to its own pair's other tie, as the revision
+   cells were built for, always reads so. The goal stays at 0, and the miss
+   is listed as a fault of the check, with the DEF comparison of ``make
+   metal-wires``, which also compares every component's master, place and
+   orientation, standing in.
