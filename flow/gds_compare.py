@@ -53,5 +53,24 @@ for number, datatype in kept:
         step(f"layer {number}/{datatype}: {count} shapes differ")
 step(f"{len(kept)} kept layers compared, {len(differing)} differ; "
      f"left out: {' '.join(str(number) for number in sorted(changed))}")
+
+# Table of the layers that may change and whether they did
+METAL_NAMES = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5",
+               19: "Via1", 29: "Via2", 49: "Via3", 66: "Via4"}
+rows = []
+for number, datatype in sorted(layer for layer in layers if layer[0] in changed):
+    difference = region(before, before_top, number, datatype) ^ region(after, after_top, number, datatype)
+    rows.append((METAL_NAMES.get(number, str(number)), f"{number}/{datatype}", difference.count()))
+step("layers that a metal-only change may alter:")
+print(f"  {'layer':<8}  {'GDS':<7}  shapes that differ")
+for name, number, count in rows:
+    print(f"  {name:<8}  {number:<7}  {count}")
+table_path = globals().get("table", "")
+if table_path:
+    with open(table_path, "w") as table:
+        table.write("layer\tgds\tshapes_differing\n")
+        for name, number, count in rows:
+            table.write(f"{name}\t{number}\t{count}\n")
+    step(f"table written to {table_path}")
 if differing:
     fail("the kept layers differ")

@@ -252,6 +252,7 @@ class SpareMap:
         self.args = args
         self.faults = []
         self.opens = []
+        self.in_use = set(args.in_use or [])
 
     def fault(self, kind, text):
         self.faults.append((kind, text))
@@ -359,6 +360,10 @@ class SpareMap:
         for name in self.island_of:
             if name not in self.boxes:
                 raise SpareMapError(f"spare cell {name} has no placement")
+        for name in sorted(self.in_use):
+            number = self.island_of.get(name)
+            if number is None or name not in self.islands[number]["spares"]:
+                self.fault("in use", f"{name} is named in use but is no spare cell of the layout")
 
         # Centres of the islands from their gates, since the flip-flop may
         # lie at the nearest gap that takes it, away from them
@@ -370,9 +375,13 @@ class SpareMap:
             boxes = np.array([self.boxes[name] for name in members])
             island["box"] = (float(boxes[:, 0].min()), float(boxes[:, 1].min()),
                              float(boxes[:, 2].max()), float(boxes[:, 3].max()))
-            island["types"] = {kind: sorted(name for name, spare in island["spares"].items() if spare == kind)
+            island["types"] = {kind: sorted(name for name, spare in island["spares"].items()
+                                            if spare == kind and name not in self.in_use)
                                for kind in SPARE_MASTERS}
-            island["complete"] = all(island["types"].values())
+            island["all types"] = {kind: sorted(name for name, spare in island["spares"].items() if spare == kind)
+                                   for kind in SPARE_MASTERS}
+            island["in use"] = sorted(name for name in island["spares"] if name in self.in_use)
+            island["complete"] = all(island["all types"].values())
         step(f"{len(self.islands)} islands, {len(self.island_of)} spare and tie cells, "
              f"{len(self.cells)} standard cells to cover, {len(self.srams)} SRAMs")
 
@@ -381,22 +390,29 @@ class SpareMap:
     def report_islands(self):
         counts = {kind: sum(len(island["types"][kind]) for island in self.islands.values())
                   for kind in SPARE_MASTERS}
+        used = {kind: sum(1 for island in self.islands.values() for name in island["in use"]
+                          if island["spares"][name] == kind) for kind in SPARE_MASTERS}
         per_island = {kind: sorted({len(island["types"][kind]) for island in self.islands.values()})
                       for kind in SPARE_MASTERS}
         step("spare cells by type:")
-        print(f"  {'type':<6}  {'master':<17}  {'cells':>5}  per island")
+        print(f"  {'type':<6}  {'master':<17}  {'cells':>5}  {'in use':>6}  per island")
         for kind, master in SPARE_MASTERS.items():
             spread = "-".join(str(value) for value in (per_island[kind][0], per_island[kind][-1])) \
                 if per_island[kind][0] != per_island[kind][-1] else str(per_island[kind][0])
-            print(f"  {kind:<6}  {master:<17}  {counts[kind]:>5}  {spread}")
+            print(f"  {kind:<6}  {master:<17}  {counts[kind]:>5}  {used[kind]:>6}  {spread}")
         ties = {kind: sum(list(island["ties"].values()).count(kind) for island in self.islands.values())
                 for kind in TIES}
-        print(f"  {'total':<6}  {'':<17}  {sum(counts.values()):>5}")
+        print(f"  {'total':<6}  {'':<17}  {sum(counts.values()):>5}  {sum(used.values()):>6}")
         step(f"ties: {ties['low']} low, {ties['high']} high")
         self.type_counts = counts
+        self.used_counts = used
+        for number, island in sorted(self.islands.items()):
+            if island["in use"]:
+                step(f"island {number}: {', '.join(island['in use'])} in use")
         self.tie_counts = ties
         for number, island in sorted(self.islands.items()):
-            missing = [kind for kind, names in island["types"].items() if not names]
+            missing = [kind for kind, names in island["types"].items()
+                       if not names and not any(island["spares"][name] == kind for name in island["in use"])]
             if missing:
                 self.fault("missing type", f"island {number} has no {', '.join(missing)}")
             if "low" not in island["ties"].values() or "high" not in island["ties"].values():
@@ -416,6 +432,8 @@ class SpareMap:
             macro = self.macros[self.masters[name]]
             if name in island["ties"]:
                 self.check_tie(name, number, island)
+                continue
+            if name in self.in_use:
                 continue
             kind = island["spares"][name]
             for pin, info in macro["pins"].items():
@@ -507,7 +525,7 @@ class SpareMap:
     def check_clocks(self):
         clocks = self.clock_nets()
         step(f"{len(clocks)} clock nets")
-        for name in sorted(self.island_of):
+        for name in sorted(set(self.island_of) - self.in_use):
             for pin in self.macros[self.masters[name]]["pins"]:
                 net = self.pin_net.get((name, pin))
                 if net in clocks:
@@ -555,14 +573,15 @@ class SpareMap:
         centres = np.array([self.centre(name) for name in self.cells])
 
         # Cell centres of each type and slot, one column per island, with
-        # islands that hold fewer cells of a type repeating their last.
+        # islands that hold fewer cells of a type repeating their last. The
+        # spares in use keep their place in their island here.
         def slots(kind):
-            most = max(len(self.islands[number]["types"][kind]) for number in complete)
+            most = max(len(self.islands[number]["all types"][kind]) for number in complete)
             result = []
             for slot in range(most):
                 points = []
                 for number in complete:
-                    names = self.islands[number]["types"][kind]
+                    names = self.islands[number]["all types"][kind]
                     points.append(self.centre(names[min(slot, len(names) - 1)]))
                 result.append(np.array(points))
             return result
@@ -610,6 +629,25 @@ class SpareMap:
                 "island": complete[island[worst]],
             }
         step(f"distances of {len(centres)} cells to {len(complete)} complete islands in {time.time() - started:.1f} s")
+
+        # Distance to the nearest free spare of each type, any island
+        self.free_distance = {}
+        for kind in SPARE_MASTERS:
+            names = [name for island in self.islands.values() for name in island["types"][kind]]
+            points = np.array([self.centre(name) for name in names])
+            nearest = np.empty(len(centres))
+            for start in range(0, len(centres), chunk):
+                x = centres[start:start + chunk, 0:1]
+                y = centres[start:start + chunk, 1:2]
+                nearest[start:start + chunk] = (np.abs(x - points[:, 0]) + np.abs(y - points[:, 1])).min(axis=1)
+            worst = int(nearest.argmax())
+            self.free_distance[kind] = {"um": round(float(nearest[worst]), 2), "cell": self.cells[worst],
+                                        "free": len(names),
+                                        "beyond": int((nearest > self.args.max_distance).sum())}
+        step("distance to the nearest free spare of each type, any island:")
+        print(f"  {'type':<6}  {'free':>5}  {'largest (um)':>12}  {'cells beyond':>12}  cell")
+        for kind, entry in self.free_distance.items():
+            print(f"  {kind:<6}  {entry['free']:>5}  {entry['um']:>12.1f}  {entry['beyond']:>12}  {entry['cell']}")
 
         bound = self.args.max_distance
         opened = self.args.open_flop_distance
@@ -709,8 +747,8 @@ class SpareMap:
         for entry in self.revision:
             row = entry.get("high row") or "-"
             print(f"  {entry['bit']:>3}  {row:<14}  {'-' if entry.get('value') is None else entry['value']}")
-        if readable and value != REVISION_VALUE:
-            self.fault("revision", f"the ID register's low byte reads 0x{value:02X}, not 0x{REVISION_VALUE:02X}")
+        if readable and value != self.args.revision:
+            self.fault("revision", f"the ID register's low byte reads 0x{value:02X}, not 0x{self.args.revision:02X}")
         elif readable:
             step(f"the ID register's low byte reads 0x{value:02X}")
 
@@ -733,7 +771,7 @@ class SpareMap:
                 if info["use"] in ("POWER", "GROUND"):
                     continue
                 net = self.pin_net.get((name, pin))
-                if net is not None and len(self.nets[net]) < 2:
+                if net is not None and len(self.nets[net]) < 2 and pins.get(pin) is None:
                     net = None
                 if pins.get(pin) != net:
                     self.fault("netlist", f"{name}/{pin} is on {pins.get(pin) or 'no net'} in the netlist, "
@@ -767,6 +805,8 @@ class SpareMap:
                 "nearest_unit": island.get("nearest unit", "-"),
             } for number, island in sorted(self.islands.items())],
             "spare_cells": self.type_counts,
+            "in_use": getattr(self, "used_counts", {}),
+            "free_distance": getattr(self, "free_distance", {}),
             "ties": self.tie_counts,
             "standard_cells": len(self.cells),
             "max_distance_um": self.args.max_distance,
@@ -835,6 +875,10 @@ def main():
                         help="report the flip-flop's distance as open, with this reason, rather than fail on it")
     parser.add_argument("--open-gate-distance", metavar="REASON",
                         help="report the gates' distance by type as open, with this reason, rather than fail on it")
+    parser.add_argument("--revision", type=lambda text: int(text, 0), default=REVISION_VALUE,
+                        help="value of the revision cells, the ID register's low byte")
+    parser.add_argument("--in-use", nargs="+", metavar="SPARE",
+                        help="spare cells that a revision uses, counted apart and left out of the tie checks")
     parser.add_argument("--json")
     parser.add_argument("--table-doc")
     args = parser.parse_args()

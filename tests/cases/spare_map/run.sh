@@ -99,6 +99,8 @@ for entry in untied:untied output:output clock:clock clock_root:clock scan:"scan
   rm -f "$work/$case.def"
 done
 run_case distance "$good" distance --max-distance 10
+run_case revision_value "$good" revision --revision 0x55
+run_case in_use "$good" "in use" --in-use spare_i000_tie_low_0 no_such_cell
 
 # Edit the netlist of the good layout
 if [ -n "$netlist" ]; then
