@@ -86,14 +86,14 @@ $(STAGE_DIR)/eco_shift.stamp: $(STAGE_DIR)/eco.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)
 
 # layout picture of the routed design, cut to a few colours to keep it small
-LAYOUT_PICTURE_DEF ?= $(SPARES_STAGE_DIR)/final.def
+LAYOUT_PICTURE_DEF ?= $(METAL_STAGE_DIR)/final.def
 picture: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_PICTURE_DEF)) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
 	  PICTURE_RESOLUTION=3 openroad -no_splash -exit flow/picture.tcl
 	convert $(STAGE_DIR)/layout.png -colors 32 doc/layout.png
 
 # floorplan picture: cells and macros with every net hidden, and labels
-PICTURE_DEF ?= $(SPARES_STAGE_DIR)/final.def
+PICTURE_DEF ?= $(METAL_STAGE_DIR)/final.def
 PICTURE_WIDTH ?= 1600
 floorplan-picture: $(PICTURE_DEF) flow/floorplan_picture.tcl flow/annotate_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_WIDTH=$(PICTURE_WIDTH) \
@@ -187,8 +187,33 @@ SPARES_CHECK_VARS = NETLIST=$(abspath $(SPARES_STAGE_DIR))/final.v STITCH_LOG=$(
   RTL_INCLUDE_DIRS=$(abspath $(SPARES_SRC))/rtl \
   RTL_FILES="$$($(SPARES_RTL_LIST) | tr ' ' '\n' | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')"
 
-.PHONY: signoff-12 signoff-11
+# Release 1.4 keeps the chains of release 1.2 with one flip-flop added, which
+# the stage logs in the stitch step's form. The spare map counts the spares
+# in use apart, and the clock tree may not be worse than release 1.3's.
+METAL_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_metal.toml
+METAL_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)_metal
+METAL_IN_USE := $(shell sed -n 's/^metal_spare \([^ ]*\)$$/\1/p' flow/metal_changes.tcl)
+METAL_CHECK_VARS = NETLIST=$(abspath $(METAL_STAGE_DIR))/final.v STITCH_LOG=$(abspath $(STAGE_DIR))/logs/metal_revision.log \
+  CHECKS_SIM_DIR=$(METAL_BUILD)/checks_sim EM_IR_DIR=$(abspath $(METAL_SIGNOFF_OUT))/ir \
+  CHECK_FINAL_DB=$(abspath $(METAL_STAGE_DIR))/final.odb CHECK_FINAL_REPORT=$(abspath $(METAL_STAGE_DIR))/check_final.txt \
+  SIGNOFF_OUT=$(abspath $(METAL_SIGNOFF_OUT)) SIGNOFF_DB=$(abspath $(METAL_STAGE_DIR))/final.odb \
+  CLOCK_SIGNOFF_OUT=$(abspath $(METAL_STAGE_DIR))/clock/signoff CLOCK_SKEW_MAX=0.248 \
+  FINAL_DEF=$(abspath $(METAL_STAGE_DIR))/final.def FINAL_GDS=$(abspath $(METAL_STAGE_DIR))/final.gds \
+  VIEWS_DIR=$(METAL_BUILD)/views VIEWS_ODB=$(abspath $(METAL_STAGE_DIR))/final.odb REPORT_DIR=$(METAL_BUILD)/reports \
+  EQUIV_STAGE_DIR=$(abspath $(METAL_STAGE_DIR)) EQUIV_GOLDEN=$(abspath $(METAL_STAGE_DIR))/final.v \
+  RTL_INCLUDE_DIRS=$(abspath $(METAL_SRC))/rtl \
+  RTL_FILES="$$($(METAL_RTL_LIST) | tr ' ' '\n' | sed 's|^|$(CURDIR)/|' | tr '\n' ' ')" \
+  SPARE_DEF=$(METAL_STAGE_DIR)/final.def SPARE_NETLIST=$(METAL_STAGE_DIR)/final.v SPARE_DIR=$(METAL_BUILD)/spare_map \
+  SPARE_REVISION=0x03 SPARE_IN_USE="$(METAL_IN_USE)"
+
+.PHONY: signoff-13 signoff-12 signoff-11
 signoff:
+	$(MAKE) eco $(STAGE_DIR)/final.v eco-layout $(ECO_STAGE_DIR)/final.v spares-layout $(SPARES_STAGE_DIR)/final.v \
+	  metal-layout $(METAL_STAGE_DIR)/final.v metal-synth THREADS=$(THREADS)
+	$(MAKE) spares-gds metal-gds THREADS=$(THREADS)
+	$(call signoff_run,$(METAL_SIGNOFF_CONFIG),$(METAL_SIGNOFF_OUT),$(METAL_CHECK_VARS),spare-map metal-wires metal-gds-compare)
+
+signoff-13:
 	$(MAKE) eco $(STAGE_DIR)/final.v eco-layout $(ECO_STAGE_DIR)/final.v spares-layout $(SPARES_STAGE_DIR)/final.v \
 	  THREADS=$(THREADS)
 	$(MAKE) spares-gds THREADS=$(THREADS)
@@ -497,7 +522,7 @@ clock-picture:
 # Picture of every clock net by domain, with the die, SRAMs and pads, from a
 # routed DEF (CLOCK_TREE_DEF)
 PYTHON_EXE ?= python3
-CLOCK_TREE_DEF ?= $(SPARES_STAGE_DIR)/final.def
+CLOCK_TREE_DEF ?= $(METAL_STAGE_DIR)/final.def
 CLOCK_TREE_PICTURE ?= doc/clock_tree_full.png
 .PHONY: clock-tree-picture
 clock-tree-picture:
@@ -750,6 +775,8 @@ SPARE_DIR ?= $(SPARES_BUILD)/spare_map
 SPARE_DOC ?= doc/integration.rst
 SPARE_PICTURE ?= doc/spares.png
 SPARE_MAX_DISTANCE ?= 150
+SPARE_REVISION ?= 0x02
+SPARE_IN_USE ?=
 SPARE_FLOP_OPEN ?= release 1.2's placement leaves no free gap for a 16.8 um flip-flop within 150 um of some cells
 SPARE_GATE_OPEN ?= an island's gates spread over the free pieces around its centre, and more islands would exceed the spare count
 SPARE_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
@@ -762,7 +789,7 @@ spare-map:
 	@mkdir -p $(SPARE_DIR)
 	@set -o pipefail; $(PYTHON_EXE) flow/spare_map.py $(SPARE_ARGS) --netlist $(SPARE_NETLIST) \
 	  --max-distance $(SPARE_MAX_DISTANCE) --open-flop-distance "$(SPARE_FLOP_OPEN)" \
-	  --open-gate-distance "$(SPARE_GATE_OPEN)" \
+	  --open-gate-distance "$(SPARE_GATE_OPEN)" --revision $(SPARE_REVISION) $(if $(SPARE_IN_USE),--in-use $(SPARE_IN_USE)) \
 	  --json $(SPARE_DIR)/spare_map.json --table-doc $(SPARE_DOC) | tee $(SPARE_DIR)/spare_map.txt
 
 spare-picture:
@@ -835,3 +862,55 @@ $(METAL_BUILD)/design.json: $(METAL_BUILD)/sources.stamp $(SPARES_BUILD)/design.
 
 metal-test: $(METAL_BUILD)/design.json
 	$(MAKE) -C $(METAL_SRC) -f $(abspath Makefile) test BUILD=build
+
+# Release 1.4 layout
+# The change list of flow/metal_changes.tcl on release 1.3's routed layout:
+# spares rewired, no cell added, moved or removed, and only the edited nets
+# routed again
+METAL_STAGE_DIR := $(METAL_BUILD)/$(DESIGN)
+METAL_RTL_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_BUILD)/design.json
+METAL_LAYOUT_ENV = env BUILD_DIR=$(abspath $(METAL_STAGE_DIR)) THREADS=$(THREADS) SDC_FILES="$(abspath $(SDC_FILES))" \
+  SHIFT_SDC_FILES="$(abspath $(SHIFT_SDC_FILES))" SYNTH_NETLIST=$(abspath $(METAL_STAGE_DIR)/synth.v)
+
+.PHONY: metal-synth metal-layout metal-gds metal-wires metal-gds-compare metal-wires-test
+metal-synth: $(METAL_STAGE_DIR)/synth.v
+metal-layout: $(METAL_STAGE_DIR)/final.def
+
+$(METAL_STAGE_DIR)/synth.v: $(METAL_BUILD)/design.json FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(METAL_BUILD) THREADS=$(THREADS) \
+	  RTL_FILES="$$($(METAL_RTL_LIST))" RTL_INCLUDE_DIRS=$(METAL_SRC)/rtl
+
+$(METAL_STAGE_DIR)/metal.stamp: $(SPARES_STAGE_DIR)/final.odb FORCE
+	$(call content_stamp,$(SPARES_STAGE_DIR)/final.def flow/metal_changes.tcl flow/metal_revision.tcl \
+	  flow/eco_commands.tcl $(SDC_FILES) $(FLOW_COMMON),)
+
+$(METAL_STAGE_DIR)/final.odb $(METAL_STAGE_DIR)/final.def &: $(METAL_STAGE_DIR)/metal.stamp
+	$(call run_stage,metal_revision,$(METAL_LAYOUT_ENV) METAL_BASE_DB=$(abspath $(SPARES_STAGE_DIR))/final.odb \
+	  METAL_CHANGES=$(abspath flow/metal_changes.tcl) METAL_STITCH_LOG=$(abspath $(STAGE_DIR))/logs/eco_function.log \
+	  $(LAYOUT_TOOL) -exit flow/metal_revision.tcl)
+
+$(METAL_STAGE_DIR)/final.v: $(METAL_STAGE_DIR)/final.odb flow/netlist.tcl
+	$(call run_stage,metal_final_netlist,$(METAL_LAYOUT_ENV) NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) \
+	  $(LAYOUT_TOOL) -exit flow/netlist.tcl)
+
+metal-gds: $(METAL_STAGE_DIR)/final.def
+	$(MAKE) --no-print-directory gds FINAL_DEF=$(METAL_STAGE_DIR)/final.def FINAL_GDS=$(METAL_STAGE_DIR)/final.gds \
+	  GDS_WORK=$(METAL_STAGE_DIR)/gds
+
+# The GDS of release 1.4 against release 1.3's: every layer but Metal1 to
+# Metal5 and Via1 to Via4 equal, and a table of those that changed
+metal-gds-compare: $(METAL_STAGE_DIR)/final.gds $(SPARES_STAGE_DIR)/final.gds
+	klayout -zz -r flow/gds_compare.py -rd before=$(abspath $(SPARES_STAGE_DIR))/final.gds \
+	  -rd after=$(abspath $(METAL_STAGE_DIR))/final.gds -rd changed="$(METAL_ONLY_LAYERS)" \
+	  -rd table=$(abspath $(METAL_STAGE_DIR))/masks.tsv
+
+# Every net that the change list did not edit keeps release 1.3's wires
+metal-wires: $(METAL_STAGE_DIR)/final.def
+	python3 flow/metal_wires.py --before $(SPARES_STAGE_DIR)/final.def --after $(METAL_STAGE_DIR)/final.def \
+	  --edited $(METAL_STAGE_DIR)/edited_nets.txt --report $(METAL_STAGE_DIR)/wires.txt
+
+# The comparison on a net missing from the change list and on release
+# 1.2's layout, both of which must fail
+metal-wires-test: $(METAL_STAGE_DIR)/final.def
+	tests/cases/metal_wires/run.sh $(SPARES_STAGE_DIR)/final.def $(METAL_STAGE_DIR)/final.def \
+	  $(METAL_STAGE_DIR)/edited_nets.txt $(ECO_STAGE_DIR)/final.def $(METAL_BUILD)/metal_wires_test
