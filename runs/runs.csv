@@ -66,3 +66,4 @@ spares_test_13,2026-12-25,c77158f,bench,,,,,,,,"make spares-test OPT_FAST=-O0: t
 release_make_13,2026-12-25,1aaee7a,signed off,+0.392,0,+0.099,,0,882208,54488,"release 1.3: make signoff on a clean clone, 4,657 s at 8 flow threads and 4 sign-off jobs beside release_bar_13: 1.1, 1.2 and 1.3 final.def byte-identical to signoff_11, release_make_12 and signoff_13 (a894943f641d6ac8); SIGNOFF PASS (30 passed, frozen, goals and record included; cells added 1,915, removed 227, moved 0, nets rerouted 2,565), own checks, tree skew 0.248 ns, spare map, 14 view read-backs, reports; power 26.35 mW, clock 7.10 mW"
 release_bar_13,2026-12-25,1aaee7a,signed off,+0.392,0,+0.099,,0,,54488,"release 1.3: signoff run signoff/ddc_chip_spares.toml --release on a second clean clone after the flow: SIGNOFF PASS (30 passed), nothing open, 2,074 s in all; same 1.3 DEF"
 ci_13,2026-12-25,1aaee7a,CI,,,,,,,,".ci/run on a clean clone of the release commit with HOME unset, 8 threads, beside the end of release_make_13: 408 s, exit 0; release 1.3 stage, checks and spare map at 264 to 359 s"
+ci_mutants,2026-12-25,7bae812,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, under outside load: 410 s, exit 0; lock, design, bench, coverage and mutants of signoff/ddc_chip_spares.toml at -j 4 beside the flow: bench 181 s, coverage 183 s, mutants 403 s, ended at 404 s; flow through the release 1.3 stage and spare map ended at 361 s (place 31 s, clock tree and route 110 s, 1.2 ECO 97 s, 1.3 stage 87 s); the same script at 18a08c6 without coverage and mutants took 374 s (flow ended at 328 s); alone, coverage and mutants took 117 s and 371 s at -j 4, 150 s and 534 s at -j 2"

@@ -342,26 +342,32 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make spares-except` | writes the frozen exceptions of release 1.3 from its change list |
 | `make signoff-12` | the sign-off of release 1.2 alone |
 
-`make test` is the test command. Continuous integration runs `.ci/run`:
-`make test` and the patched bench of release 1.3 at four lanes, the
-sign-off command's lock, design and bench checks on the patched sources of
-1.3, the flow to release 1.1's routed design with the early sign-off,
-equivalence of the routed netlist, the floorplan checks, the pad list
-check, the scan flush and the four-state reset check, the ECO of release
-1.2 and the spare stage of release 1.3, each with the sign-off command's
-equivalence and frozen checks and the project's floorplan, scan flush and
-reset checks on it, the spare map of 1.3 against the committed islands
-table and the spare map's bad inputs. The testbenches and the function
-checks run beside the flow. CI compiles the testbenches at -O0 (`make test
-OPT_FAST=-O0`), because at the default -Os one generated file of each bench
-takes 10 to 17 minutes to compile. A clean run took 408 s at eight
-threads (run `ci_13`, commit `1aaee7a`), and the flow with the two ECO
-stages is its longest path. CI leaves out the sign-off command's coverage
-and mutants checks, which took 260 s and 631 s on four cores (run
-`ci_base`, commit `5acec12`), and `make signoff` runs them with the whole
-sign-off on every release. It also leaves out the patched benches at 3 and
-5 lanes, which `make eco-test` and `make spares-test` run, so run them when
-you change `eco/`. `make signoff` runs outside CI; the clean-clone run of
-release 1.3 took 78 minutes at eight flow threads and four
-sign-off jobs on this 15-core machine, beside a second sign-off run, the
-views and reports included.
+`make test` is the test command. Continuous integration runs `.ci/run` on
+every landing. It runs `make test`, the patched bench of release 1.3 at four
+lanes, and the sign-off command's lock, design, bench, coverage and mutants
+checks on the sources of the newest release's configuration
+(`signoff/ddc_chip_spares.toml`, named once at the top of `.ci/run`). It
+also runs the flow to release 1.1's routed design with the early sign-off,
+equivalence of the routed netlist, the floorplan checks, the pad list check,
+the scan flush and the four-state reset check, the ECO of release 1.2 and
+the spare stage of release 1.3, each with the sign-off command's equivalence
+and frozen checks and the project's floorplan, scan flush and reset checks
+on it, and the spare map of 1.3 against the committed islands table with the
+spare map's bad inputs. The testbenches and the function checks run beside
+the flow, the function checks at four sign-off jobs. CI compiles the
+testbenches at -O0 (`make test OPT_FAST=-O0`), because at the default -Os
+one generated file of each bench takes 10 to 17 minutes to compile. The
+sign-off command builds its own benches at -O1, in about a minute each. A
+clean run took 410 s at eight threads with HOME unset, while other jobs
+loaded the machine (run `ci_mutants`, commit `7bae812`). Coverage took 183 s
+and mutants 403 s, and the flow with the two ECO stages ended at 361 s.
+Without coverage and mutants the run took 374 s (commit `18a08c6`). CI
+leaves out the rest of the sign-off (gate-level simulation, timing, power,
+the layout checks, DRC and LVS), the GDS, the clock skew check, the hand-off
+views and the reports, which `make signoff` runs on every release. The
+clean-clone run of release 1.3 took 78 minutes (run `release_make_13`,
+commit `1aaee7a`) at eight flow threads and four sign-off jobs on this
+15-core machine, beside a second sign-off run. CI also leaves out the
+patched benches at 3 and 5 lanes, which `make eco-test` and `make
+spares-test` run, so run them when you change `eco/`. Release 1.4's sources
+and metal-only stage are not part of CI yet.
