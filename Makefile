@@ -872,7 +872,7 @@ METAL_RTL_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys
 METAL_LAYOUT_ENV = env BUILD_DIR=$(abspath $(METAL_STAGE_DIR)) THREADS=$(THREADS) SDC_FILES="$(abspath $(SDC_FILES))" \
   SHIFT_SDC_FILES="$(abspath $(SHIFT_SDC_FILES))" SYNTH_NETLIST=$(abspath $(METAL_STAGE_DIR)/synth.v)
 
-.PHONY: metal-synth metal-layout metal-gds metal-wires metal-gds-compare metal-wires-test
+.PHONY: metal-synth metal-layout metal-gds metal-wires metal-gds-compare metal-wires-test metal-spare-map
 metal-synth: $(METAL_STAGE_DIR)/synth.v
 metal-layout: $(METAL_STAGE_DIR)/final.def
 
@@ -914,3 +914,8 @@ metal-wires: $(METAL_STAGE_DIR)/final.def
 metal-wires-test: $(METAL_STAGE_DIR)/final.def
 	tests/cases/metal_wires/run.sh $(SPARES_STAGE_DIR)/final.def $(METAL_STAGE_DIR)/final.def \
 	  $(METAL_STAGE_DIR)/edited_nets.txt $(ECO_STAGE_DIR)/final.def $(METAL_BUILD)/metal_wires_test
+
+# Spare map of the release 1.4 layout, with the spares in use apart
+metal-spare-map:
+	$(MAKE) --no-print-directory spare-map SPARE_DEF=$(METAL_STAGE_DIR)/final.def SPARE_NETLIST=$(METAL_STAGE_DIR)/final.v \
+	  SPARE_DIR=$(METAL_BUILD)/spare_map SPARE_REVISION=0x03 SPARE_IN_USE="$(METAL_IN_USE)" SPARE_DOC=$(SPARE_DOC)

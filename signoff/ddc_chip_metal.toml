@@ -16,8 +16,8 @@ gds = "build/metal/ddc_chip/final.gds"
 start = "build/spares/ddc_chip/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["spare_i001_dff_0", "spare_i001_mux2_0", "spare_i001_xor2_0", "spare_i001_and2_0", "spare_i001_or2_0", "u_regs.irq_pin*", "u_regs.max_pending*", "revision_cell_375", "revision_cell_62"]
-reason = "The change list of flow/metal_changes.tcl takes five spares of island spare_i001: dff_0 is the polarity register, which joins the clock leaf clknet_leaf_56__0505_, the core reset and scan chain 1, mux2_0 its load multiplexer, xor2_0 the pin polarity, and and2_0 with or2_0 the read term of IRQ_ENABLE bit 7. u_regs.irq_pin takes the XOR on D, u_regs.max_pending takes the polarity register on SCD as its successor in the chain, revision_cell_375 takes the OR on A1, and revision_cell_62 takes revision bit 0 from the tie-high of its pair rather than the tie-low."
+except = ["spare_i001_dff_0", "spare_i001_mux2_0", "spare_i001_xor2_0", "spare_i001_and2_0", "spare_i001_or2_0", "u_regs.irq_pin*", "u_regs.max_pending*", "revision_cell_375", "revision_cell_62", "u_regs.gen_revision[0].u_revision.u_high"]
+reason = "The change list of flow/metal_changes.tcl takes five spares of island spare_i001: dff_0 is the polarity register, which joins the clock leaf clknet_leaf_56__0505_, the core reset and scan chain 1, mux2_0 its load multiplexer, xor2_0 the pin polarity, and and2_0 with or2_0 the read term of IRQ_ENABLE bit 7. u_regs.irq_pin takes the XOR on D, u_regs.max_pending takes the polarity register on SCD as its successor in the chain, revision_cell_375 takes the OR on A1, and revision_cell_62 takes revision bit 0 from the tie-high of its pair rather than the tie-low. That tie-high, u_regs.gen_revision[0].u_revision.u_high, is placed in release 1.3 with no connection, so the check sees it as added; the tie-low keeps its net without a load."
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
