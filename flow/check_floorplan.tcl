@@ -349,15 +349,32 @@ set scan_masters {}
 foreach {plain scan} $scan_swaps {
   lappend scan_masters $scan
 }
-# Spare flip-flops stay off the chains until a fix uses them
+# Spare flip-flops stay off the chains until a fix uses them, and one in
+# use has its scan data off its tie
+proc on_tie {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [regexp {^sg13g2_tie(lo|hi)$} [[[$other getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set scan_registers {}
 set spare_registers 0
+set spares_in_use 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] >= 0} {
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && [on_tie [$inst findITerm SCD]]} {
       incr spare_registers
     } else {
       dict set scan_registers [$inst getName] 0
+      if {[string match spare_* [$inst getName]]} {
+        incr spares_in_use
+      }
     }
   }
 }
@@ -455,8 +472,8 @@ foreach length $lengths {
 set mean [expr {$total / double([llength $lengths])}]
 set spread [expr {$mean > 0 ? ($longest - $shortest) / $mean : 1.0}]
 result scan [expr {[llength $lengths] == $scan_chains && $mean > 0 && $spread <= $scan_balance && $unchained == 0 && [llength $chain_faults] == 0}] \
-  [format "%d chains of %s registers, spread %.1f %% (limit %.0f %%), %d registers in no chain, %d spare flip-flops apart, faults: %s" \
-    [llength $lengths] [join $lengths ", "] [expr {100 * $spread}] [expr {100 * $scan_balance}] $unchained $spare_registers \
+  [format "%d chains of %s registers, spread %.1f %% (limit %.0f %%), %d registers in no chain, %d spare flip-flops apart, %d in use, faults: %s" \
+    [llength $lengths] [join $lengths ", "] [expr {100 * $spread}] [expr {100 * $scan_balance}] $unchained $spare_registers $spares_in_use \
     [expr {[llength $chain_faults] ? [join $chain_faults "; "] : "none"}]]
 
 # report
