@@ -405,6 +405,68 @@ def test_scenario_range_clear_guard():
     expect_raises(ddc.TimingError, range_scenario, 0, 0, 9, clear)
 
 
+# Interrupt pin and ID
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def test_chip_id():
+    assert [ddc.chip_id(lanes) for lanes in (3, 4, 5)] == [0x0DDC_0303, 0x0DDC_0403, 0x0DDC_0503]
+
+
+def test_irq_level_polarity():
+    # Idle and asserted levels in both polarities, and in reset
+    assert ddc.irq_level(0, 0x1F) == 0 and ddc.irq_level(0x10, 0x10) == 1
+    assert ddc.irq_level(0, 0x9F) == 1 and ddc.irq_level(0x01, 0x81) == 0
+    assert ddc.irq_level(0x1F, 0x80) == 1 and ddc.irq_level(0x1F, 0x00) == 0
+    assert ddc.irq_level(0x01, 0x81, in_reset=True) == 0 and ddc.irq_level(0, 0x80, in_reset=True) == 0
+
+
+def test_irq_level_each_source():
+    for bit in range(5):
+        status = 1 << bit
+        others = ddc.IRQ_BITS & ~status
+        assert ddc.irq_level(status, status) == 1
+        assert ddc.irq_level(status, status | ddc.IRQ_ACTIVE_LOW) == 0
+        assert ddc.irq_level(status, others) == 0
+        assert ddc.irq_level(status, others | ddc.IRQ_ACTIVE_LOW) == 1
+
+
+def test_irq_enable_unused_bits():
+    # Bits 6:5 and 31:8 neither read back nor change the pin
+    assert ddc.irq_level(0x1F, 0x60) == 0 and ddc.irq_level(0, 0xE0) == 1
+    table = ddc.irq_level_table()
+    for written in range(256):
+        assert table[written] >> 32 == written & 0x9F
+        assert table[written] & ddc.MASK32 == table[written & 0x9F] & ddc.MASK32
+
+
+def test_scenario_irq_enable():
+    # A write of all ones keeps bits 4:0 and 7, CTRL writes keep them, and a refused commit
+    # asserts the interrupt at the low level
+    extra = [(950, ddc.REG_IRQ_ENABLE, 0xFFFF_FFFF), (1050, ddc.REG_CTRL, 0x1F03),
+             (1150, ddc.REG_CTRL, 0)]
+    _, result = one_channel_scenario(9, extra)
+    assert result.irq_enable == 0x9F and result.irq_status == 0
+    assert result.irq_level == 1 and result.status_irq == ddc.STATUS_IRQ
+    refused = extra + [(1250, ddc.REG_COMMIT, 1 << 31 | 10 << 24 | 6)]
+    _, result = one_channel_scenario(9, refused)
+    assert result.irq_status == 4 and result.irq_level == 0 and result.status_irq == 0
+    cleared = refused + [(1350, ddc.REG_IRQ_ENABLE, 0x1B)]
+    _, result = one_channel_scenario(9, cleared)
+    assert result.irq_enable == 0x1B and result.irq_level == 0
+
+
+def test_irq_tables_committed():
+    # The testbench reads these tables, so they must match the model
+    for name, values, digits in (("levels.hex", ddc.irq_level_table(), 10),
+                                 ("id.hex", [ddc.chip_id(lanes) for lanes in (3, 4, 5)], 8)):
+        lines = (CASES / "irq_polarity" / name).read_text().splitlines()
+        assert lines[0].startswith("//")
+        assert [int(line, 16) for line in lines[1:]] == values, name
+        assert all(len(line) == digits for line in lines[1:])
+
+
 def main():
     tests = [(name, value) for name, value in globals().items()
              if name.startswith("test_") and callable(value)]
