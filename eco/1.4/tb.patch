@@ -1,7 +1,7 @@
 diff -ruN a/tb/ddc_regs_irq_tb.sv b/tb/ddc_regs_irq_tb.sv
 --- /dev/null
 +++ b/tb/ddc_regs_irq_tb.sv
-@@ -0,0 +1,470 @@
+@@ -0,0 +1,478 @@
 +// Register file interrupt pin testbench
 +
 +`timescale 1ns/1ps
@@ -264,6 +264,8 @@ diff -ruN a/tb/ddc_regs_irq_tb.sv b/tb/ddc_regs_irq_tb.sv
 +
 +  logic [15:0] readable [4] = '{REG_ID, REG_STATUS, REG_IRQ_STATUS, REG_IRQ_ENABLE};
 +  int changes_before;
++  int pin_from_cycle = -1;
++  int same_cycle_changes = 0;
 +  int polarity_pending = 0;
 +  int polarity_idle = 0;
 +  int resets = 0;
@@ -337,9 +339,14 @@ diff -ruN a/tb/ddc_regs_irq_tb.sv b/tb/ddc_regs_irq_tb.sv
 +                         pending ? "one" : "none", pin_trace[0], pin_trace[1], pin_trace[2]));
 +        if (pin_changes - changes_before != 1)
 +          fail($sformatf("irq changed %0d times after one write of bit 7", pin_changes - changes_before));
++        foreach (pin_trace[cycle])
++          if (pin_trace[cycle] !== level_before) begin
++            if (cycle > pin_from_cycle) pin_from_cycle = cycle;
++            break;
++          end
 +      end
 +    end
-+    $display("FIGURE irq_polarity_pin_from_cycle 2");
++    $display("FIGURE irq_polarity_pin_from_cycle %0d", pin_from_cycle);
 +
 +    // An event in the cycle of the write is seen one cycle later at the new polarity, so the
 +    // pin goes from the old idle level to the new asserted one, which is the same level
@@ -358,6 +365,7 @@ diff -ruN a/tb/ddc_regs_irq_tb.sv b/tb/ddc_regs_irq_tb.sv
 +          c.drop = (cycle == offset);
 +          run_cycle(c);
 +        end
++        if (offset == 0) same_cycle_changes += pin_changes - changes_before;
 +        if (offset == 0 && pin_changes != changes_before)
 +          fail($sformatf("irq changed %0d times for a drop in the cycle of the bit 7 write, from %0s",
 +                         pin_changes - changes_before, polarity ? "active low" : "active high"));
@@ -368,7 +376,7 @@ diff -ruN a/tb/ddc_regs_irq_tb.sv b/tb/ddc_regs_irq_tb.sv
 +          fail("irq not at the asserted level of the new polarity after the drop");
 +      end
 +    end
-+    $display("FIGURE irq_same_cycle_event_changes 0");
++    $display("FIGURE irq_same_cycle_event_changes %0d", same_cycle_changes);
 +
 +    // rst_n falls mid-cycle with bit 7 set: irq falls at once and stays low until a write
 +    // of bit 7, which the register file takes in the cycle in which rst_n rises
