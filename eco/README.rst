@@ -231,3 +231,188 @@ What is not checked
   change, and no pin shows its cycle.
 - The assertion runs in the RTL simulation alone, as the netlist carries no
   assertions.
+
+Release 1.4 sources
+===================
+
+Release 1.4 adds the active-low interrupt option and silicon revision 3 to
+release 1.3. ``IRQ_ENABLE`` bit 7 makes ``irq`` active low, ``STATUS`` bit 2
+reads the pin's level, and ``ID`` reads revision 3. The patches lie in
+``eco/1.4`` and apply after those of releases 1.2 and 1.3:
+
+=================  ============================================================
+patch              content
+=================  ============================================================
+``rtl.patch``      bit 7 of ``IRQ_ENABLE``, its read back and its reset, the
+                   inversion in front of the pin register, and the ``ID``
+                   revision (``ddc_regs.sv``)
+``tb.patch``       the new file ``tb/ddc_tb_irq.svh`` with the
+                   ``irq_polarity`` run and two pin monitors, the register
+                   file testbench ``tb/ddc_regs_irq_tb.sv``, revision 3 in
+                   ``tb/ddc_tb.sv`` and ``tb/ddc_regs_range_tb.sv``, a bit 7
+                   section at the end of the ``registers`` run, and both new
+                   runs in ``tb/run_bench.sh``
+=================  ============================================================
+
+The reference model gives the register's bits, the pin's level and ``ID`` at
+each lane count. It writes the tables that both new testbenches compare with
+their own expectations, ``levels.hex`` and ``id.hex`` in
+``tests/cases/irq_polarity``::
+
+   python3 model/ddc_model.py tests/cases/irq_polarity
+
+Its self-tests fail when the committed tables differ from the model.
+
+Building and running
+--------------------
+
+``make metal-sources`` copies release 1.3's patched copy
+(``build/spares/src``) to ``build/metal/src`` and applies the patches of
+``eco/1.4`` in name order. You run every check of release 1.4 with::
+
+   make metal-test OPT_FAST=-O0 BENCH_JOBS=1
+
+This runs the model's self-tests and the case check, then the patched bench
+at 4, 3 and 5 lanes side by side, each followed by the register file
+testbenches ``regs_range`` and ``regs_irq`` at the same lane count. The
+three builds then take one thread each. A single run is started in the copy,
+for example::
+
+   cd build/metal/src && LANES=3 tb/run_bench.sh "+test=irq_polarity"
+
+Changes to the existing runs
+----------------------------
+
+``ID`` must read ``0x0DDC_0403`` at 4 lanes, ``0x0DDC_0303`` at 3 and
+``0x0DDC_0503`` at 5, wherever the bench reads it. The ``registers`` run ends
+with a write of all ones to ``IRQ_ENABLE``, which must read back as
+``0x9F`` and set ``irq`` high. A refused commit then pulls ``irq`` low and a
+clear lets it rise again. ``rst_n`` must pull it low at once and leave
+``IRQ_ENABLE`` at 0. This is the one check of bit 7 among the runs that the
+sign-off command repeats, since its bench holds twelve runs at most and
+``design.json`` already lists twelve.
+
+Two monitors watch ``irq`` in every run of the chip bench. Each change of the
+pin must fall on a rising edge of ``core_clk`` or on the fall of ``rst_n``,
+and never twice in one time step. ``irq`` must be low 10 ps after
+``rst_n`` falls.
+
+New runs
+--------
+
+================  =====  ===============================================================
+run               LANES  checks
+================  =====  ===============================================================
+``irq_polarity``  4 3 5  at the pins: reset values and ``ID``, read back of
+                         ``IRQ_ENABLE`` for nine patterns (bits 6:5 and 31:8 read 0),
+                         the ``CTRL`` resets with and without an interrupt asserted,
+                         each ``IRQ_STATUS`` source in both polarities with
+                         ``STATUS`` bit 2, polarity changes with and without an
+                         interrupt pending, and ``rst_n`` twice in mid-traffic with
+                         bit 7 set
+``regs_irq``      4 3 5  the register file alone, cycle by cycle: every ``IRQ_STATUS``
+                         value against every low byte of ``IRQ_ENABLE``, the cycle of
+                         a bit 7 write, an event in that cycle, ``rst_n`` mid-cycle
+                         and 60,000 cycles of random traffic
+================  =====  ===============================================================
+
+``irq_polarity`` raises the sources as a host or the chip would: a ``MODEL``
+write to a lane held in reset (bit 1), a commit with a target off a multiple
+of 4 (bit 2), a ``pps`` pulse (bit 3), the results path held in reset over
+the dumps of a round (bit 0), and a channel far out of range (bit 4). For
+each source the pin must take the asserted level of the high polarity, drop
+when bit 7 is written, rise when the source is cleared and drop again when it
+is raised at the low polarity, each with exactly one change. With bit 4 the
+clear and the next raise are placed between the visits of the far channel,
+as in ``range_timing``.
+
+After every write that is meant to move the pin, the run samples ``irq`` at
+the falling edge of ``core_clk`` for 24 cycles from the frame's last bit.
+The level must step once at most, and the monitor must count the same
+number of changes, so that a glitch cycle fails the run. A write of bit 7
+together with the enable of a pending interrupt must not move the pin at all.
+The interface gives no cycle count from an SPI write to the pin, so the run
+only requires that the ten writes that move the pin (polarity changes with
+and without a pending interrupt, enables, a clear) do so within one cycle of
+each other, because they pass the same register. They took 5 to 6 cycles
+from the last bit at every lane count.
+
+The two resets are placed while records flow, the first during a record
+with bit 4 pending at the low polarity and ``spi_cs_n`` high. The first frame
+after it starts 5 to 45 ns after ``rst_n`` rises and writes bit 7, which must
+raise the pin. The second falls 300 ns into a write of ``IRQ_ENABLE`` with
+bit 7 set and rises inside it. ``irq`` must fall with ``rst_n``, the cut
+write must not take effect, the next frame must read ``ID``, and the pin must
+stay low through a write of ``0x1F`` until a write with bit 7 set.
+
+``regs_irq`` drives the ports of ``ddc_regs`` directly. A bus write or an
+event in cycle c shows in the registers from cycle c + 1, and the bench
+requires ``irq`` in cycle c + 1 to take the level that ``IRQ_STATUS``,
+``IRQ_ENABLE`` and bit 7 had in cycle c, in every cycle of the run. Every
+fetch of ``IRQ_STATUS``, ``IRQ_ENABLE``, ``ID`` and ``STATUS`` bit 2 is
+compared as well. It prints these figures:
+
+========================================  ===============  ========================================
+figure                                    value (3, 4, 5)  meaning
+========================================  ===============  ========================================
+``irq_polarity_pin_from_cycle``           2, 2, 2          a write of bit 7 in cycle 0 moves the
+                                                           pin from cycle 2, with and without a
+                                                           pending interrupt
+``irq_same_cycle_event_changes``          0, 0, 0          pin changes when a drop falls in the
+                                                           cycle of a bit 7 write, from either
+                                                           polarity
+``irq_random_polarity_changes_pending``   3,403, 3,422,    polarity changes in the random traffic
+                                          3,434            with an interrupt asserted
+``irq_random_polarity_changes_idle``      1,993, 2,021,    polarity changes in the random traffic
+                                          2,031            with none
+``irq_random_resets``                     69, 67, 71       resets in the random traffic
+========================================  ===============  ========================================
+
+The random traffic leaves out a clear of ``IRQ_STATUS`` bits 0 to 3 in the
+cycle of their event, where the interface names no winner. Bit 4 takes part,
+and its set wins. ``MODEL`` writes go only to lanes held in reset and
+commits only with a target off a multiple of 4, because the testbench has no
+lanes to answer them.
+
+Bad inputs
+----------
+
+Each new check was seen to fail on a copy of the patched RTL with one change
+in ``ddc_regs.sv``. ``regs_irq`` ran at 4 lanes on all of them, and
+``irq_polarity`` and ``registers`` at 4 lanes on eight:
+
+================================================  =============================  ==============================
+bad input                                         ``regs_irq``                   ``irq_polarity``, ``registers``
+================================================  =============================  ==============================
+bit 7 not applied to the pin                      pin and ``STATUS`` bit 2       both fail
+bit 7 applied behind the pin register             pin a cycle early              both fail (``STATUS`` bit 2,
+                                                                                 a glitch cycle, writes 4 to 6
+                                                                                 cycles to the pin)
+pin not registered                                pin a cycle early              both pass
+bit 7 not read back                               read back                      not run
+bits 6:5 read back as 1                           read back                      not run
+bit 7 taken from bit 6                            read back and pin              not run
+bit 7 kept over ``rst_n``                         read back and pin after        both fail
+                                                  ``rst_n``
+a ``CTRL`` write clears bit 7                     pin after a ``CTRL`` write     ``irq_polarity`` fails,
+                                                                                 ``registers`` passes
+pin register without its asynchronous reset       pin just after ``rst_n``       both fail
+``STATUS`` bit 2 inverted at the low polarity     ``STATUS`` bit 2               both fail
+``STATUS`` bit 2 a cycle ahead of the pin         ``STATUS`` bit 2 in random     not run
+                                                  traffic
+revision 2                                        ``ID``                         both fail
+================================================  =============================  ==============================
+
+What is not checked
+-------------------
+
+- The cycle from a write or an event to the pin is checked in ``regs_irq``
+  alone. At the pins the run compares writes with each other, so a pin that
+  follows its register inputs a cycle early passes ``irq_polarity``.
+- The pins are checked in the RTL simulation, with no delay in the pad
+  models. A glitch of the pad itself, or one that a netlist's delays would
+  show, lies beyond the monitor.
+- ``irq_polarity`` and ``regs_irq`` run in ``make metal-test`` alone, not in
+  the sign-off command's bench, whose list is full. No netlist has run them,
+  and the sign-off command's gate-level runs take only the section added to
+  ``registers``.
