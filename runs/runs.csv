@@ -67,3 +67,6 @@ release_make_13,2026-12-25,1aaee7a,signed off,+0.392,0,+0.099,,0,882208,54488,"r
 release_bar_13,2026-12-25,1aaee7a,signed off,+0.392,0,+0.099,,0,,54488,"release 1.3: signoff run signoff/ddc_chip_spares.toml --release on a second clean clone after the flow: SIGNOFF PASS (30 passed), nothing open, 2,074 s in all; same 1.3 DEF"
 ci_13,2026-12-25,1aaee7a,CI,,,,,,,,".ci/run on a clean clone of the release commit with HOME unset, 8 threads, beside the end of release_make_13: 408 s, exit 0; release 1.3 stage, checks and spare map at 264 to 359 s"
 ci_mutants,2026-12-25,7bae812,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, under outside load: 410 s, exit 0; lock, design, bench, coverage and mutants of signoff/ddc_chip_spares.toml at -j 4 beside the flow: bench 181 s, coverage 183 s, mutants 403 s, ended at 404 s; flow through the release 1.3 stage and spare map ended at 361 s (place 31 s, clock tree and route 110 s, 1.2 ECO 97 s, 1.3 stage 87 s); the same script at 18a08c6 without coverage and mutants took 374 s (flow ended at 328 s); alone, coverage and mutants took 117 s and 371 s at -j 4, 150 s and 534 s at -j 2"
+metal_stage1,2026-12-25,574bac0,metal-only ECO,,,,,,,,"release 1.4 stage as first planned: 5 spares of island spare_i001 rewired, 19 nets routed again, 6 s; equiv of the netlist to the resynthesized 1.4 RTL passed (6 of 6, 20 s); the review then changed the revision bit's nets"
+metal_stage2,2026-12-25,0c873e4,metal-only ECO,+1.788,0,+0.307,0,0,,,"release 1.4 stage after the review: 20 nets routed again, every component and every other net equal to 1.3's DEF (make metal-wires), final.def ee84c3d2fa80f995 in two builds; new paths' worst slack on the stage's extraction"
+metal_partial,2026-12-25,0c873e4,sign-off,+0.392,0,+0.099,,0,882210,,"signoff run signoff/ddc_chip_metal.toml --only logic,layout,decks,timing,goals: 22 passed, DRC and LVS clean; frozen failed on bit 0's tie-high counted as added (now excepted), goals on cells_added 1 and the unmeasured bench figures; nets rerouted 20, cells removed, moved, resized 0; power 26.35 mW, clock 7.11 mW; GDS: 30 kept layers equal, Via1 to Via4 and Metal2 to Metal5 changed"
