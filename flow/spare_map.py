@@ -252,7 +252,7 @@ class SpareMap:
         self.args = args
         self.faults = []
         self.opens = []
-        self.in_use = set(args.in_use or [])
+        self.in_use = set(getattr(args, "in_use", None) or [])
 
     def fault(self, kind, text):
         self.faults.append((kind, text))
@@ -747,8 +747,9 @@ class SpareMap:
         for entry in self.revision:
             row = entry.get("high row") or "-"
             print(f"  {entry['bit']:>3}  {row:<14}  {'-' if entry.get('value') is None else entry['value']}")
-        if readable and value != self.args.revision:
-            self.fault("revision", f"the ID register's low byte reads 0x{value:02X}, not 0x{self.args.revision:02X}")
+        expected = getattr(self.args, "revision", REVISION_VALUE)
+        if readable and value != expected:
+            self.fault("revision", f"the ID register's low byte reads 0x{value:02X}, not 0x{expected:02X}")
         elif readable:
             step(f"the ID register's low byte reads 0x{value:02X}")
 
