@@ -1,6 +1,92 @@
 Tarija-DDC releases
 ===================
 
+Release 1.4
+-----------
+
+Release 1.4 is the chip's first revision in the metal masks alone. It adds
+the active-low option of ``irq``: ``IRQ_ENABLE`` bit 7, reset 0, makes the
+pin active low, ``STATUS`` bit 2 reads the pin's level, and a reset by
+``rst_n`` clears the bit, so the pin is low until the host sets it again
+(interface, "Interrupt pin"). ``ID`` reads 0x0DDC_0403, silicon revision 3.
+The RTL, bench and design changes are patches in ``eco/1.4/``, applied after
+release 1.3's, and ``signoff/ddc_chip_metal.toml`` signs off the chip with
+the same limits, a ``[frozen]`` table whose start is release 1.3's routed
+layout, and goals of its own.
+
+What changed
+~~~~~~~~~~~~
+
+* The interface's register rows and its section "Interrupt pin", the
+  integration notes' power-up steps, ``irq`` timing and chain 1's shift
+  length (1,705 cycles), and the reference model's ``IRQ_ENABLE``, pin level
+  and ``ID``.
+* The plan's section "Metal-only revision 3" and its review ("Review of
+  release 1.4", M1 to M6), both committed before the stage's script.
+* ``eco/1.4/rtl.patch``: the polarity register, the pin's XOR, the read of
+  bit 7 and revision 3. ``eco/1.4/tb.patch``: the runs ``irq_polarity``
+  and ``regs_irq`` at 4, 3 and 5 lanes, pin monitors in every run and
+  revision 3 in the existing runs. ``eco/1.4/design.patch``: the sign-off
+  bench runs ``irq_polarity`` in place of one of its two ``reset_all``
+  seeds.
+* Metal-only stage (``make metal-layout``): the change list
+  ``flow/metal_changes.tcl`` on release 1.3's routed database. It takes
+  five spares of island ``spare_i001``, joins the flip-flop to
+  ``clknet_leaf_56__0505_``, the core reset and chain 1 after
+  ``u_spi.bus_request``, moves revision bit 0 to its tie-high, and routes
+  the 20 edited nets again with every other net's wires held.
+* Own checks: ``make metal-wires`` (every component and net against 1.3's
+  DEF), ``make metal-gds-compare`` (every GDS layer but Metal1 to Metal5
+  and Via1 to Via4 equal, and a table of those that differ), the spare map
+  with the spares in use counted apart, the floorplan check with a spare
+  flip-flop in use on a chain, and a skew limit of 0.248 ns for 1.4.
+* ``make signoff`` signs off release 1.4; ``make signoff-13`` signs off
+  release 1.3. CI runs the sign-off command's coverage and mutants checks
+  again, on release 1.4's configuration, and the 1.4 stage.
+
+Spares and masks
+~~~~~~~~~~~~~~~~
+
+==========================  ======================  ===========================
+function                    spare                   connections
+==========================  ======================  ===========================
+polarity register           ``spare_i001_dff_0``    leaf ``clknet_leaf_56__0505_``,
+                                                    reset ``net5476``, chain 1
+load multiplexer            ``spare_i001_mux2_0``   write data bit 7, select of
+                                                    ``IRQ_ENABLE`` writes
+pin polarity                ``spare_i001_xor2_0``   into ``u_regs.irq_pin``'s D
+read term of bit 7          ``spare_i001_and2_0``   ``IRQ_ENABLE`` decode
+read merge                  ``spare_i001_or2_0``    into ``revision_cell_375``'s A1
+==========================  ======================  ===========================
+
+The other 1,051 spares stay tied. The masks that change are Via1, Metal2,
+Via2, Metal3, Via3, Metal4, Via4 and Metal5 (drawn shapes and their fill);
+Metal1, every base layer, TopMetal1, TopMetal2, TopVia1 and TopVia2 are
+equal to release 1.3's GDS.
+
+Targets
+~~~~~~~
+
+The README's table "Release 1.4" gives every target against release 1.3
+and release 1.4, each figure with its run and commit.
+
+Open items
+~~~~~~~~~~
+
+* The frozen check counts revision bit 0's tie-high as an added cell,
+  since it has no connection in release 1.3 (1 against the goal of 0). It
+  stands in ``tb/pending`` as a fault of the check; ``make metal-wires``
+  shows every component unchanged. The sign-off command therefore ends with
+  SIGNOFF OPEN on release 1.4, not SIGNOFF PASS.
+* The register file's cells lie up to 195.4 um from a free AND (184.5 to
+  191.8 um from a free OR, multiplexer or XOR) with island ``spare_i001``'s
+  gates in use.
+* Revision bit 0's change took Via1, Metal2, Via2 and Metal3.
+* The cycle from a write of bit 7 to the pin is checked exactly in the
+  register file bench alone, which the sign-off command does not run.
+* The open items of releases 1.3, 1.2 and 1.1 stay, but for the dry run's
+  untried spare flip-flop, which release 1.4 used.
+
 Release 1.3
 -----------
 
@@ -83,8 +169,10 @@ nets rerouted                         4,000 or fewer    2,565
 The DEF holds 1,923 new cells: the 1,056 spares and their 384 ties, the 16
 revision ties, 196 gates of the rebuilt read path, 171 tap buffers on the
 nets of release 1.2 that feed them and 100 repair cells. The frozen check
-counts 1,915 of them; the difference of eight was not traced (eight is
-also the number of revision ties with an open output). The cells removed are the
+counts 1,915 of them. The eight that it leaves out are the revision cells'
+idle ties, which have no connection, and the check counts a cell only
+while one of its signal pins is connected (run record "Spare cells and
+revision bits as an ECO on release 1.2"). The cells removed are the
 gates and buffers of release 1.2's read multiplexer that fed only bits 7:0
 of the SPI read register.
 

@@ -70,3 +70,4 @@ ci_mutants,2026-12-25,7bae812,CI,,,,,,,,".ci/run on a clean clone with HOME unse
 metal_stage1,2026-12-25,574bac0,metal-only ECO,,,,,,,,"release 1.4 stage as first planned: 5 spares of island spare_i001 rewired, 19 nets routed again, 6 s; equiv of the netlist to the resynthesized 1.4 RTL passed (6 of 6, 20 s); the review then changed the revision bit's nets"
 metal_stage2,2026-12-25,0c873e4,metal-only ECO,+1.788,0,+0.307,0,0,,,"release 1.4 stage after the review: 20 nets routed again, every component and every other net equal to 1.3's DEF (make metal-wires), final.def ee84c3d2fa80f995 in two builds; new paths' worst slack on the stage's extraction"
 metal_partial,2026-12-25,0c873e4,sign-off,+0.392,0,+0.099,,0,882210,,"signoff run signoff/ddc_chip_metal.toml --only logic,layout,decks,timing,goals: 22 passed, DRC and LVS clean; frozen failed on bit 0's tie-high counted as added (now excepted), goals on cells_added 1 and the unmeasured bench figures; nets rerouted 20, cells removed, moved, resized 0; power 26.35 mW, clock 7.11 mW; GDS: 30 kept layers equal, Via1 to Via4 and Metal2 to Metal5 changed"
+ci_14a,2026-12-25,6fc8e83,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, beside a sign-off run at four jobs: 558 s, exit 0; lock, design, bench, coverage and mutants of signoff/ddc_chip_metal.toml (bench 308 s, coverage 312 s, mutants 556 s: 29 of 30, 20 of 20, coverage 99.8/99.5%), 1.4 patched bench at four lanes 15 passed; flow through the release 1.4 stage and its checks ended at 428 s; 1.4 final.def ee84c3d2fa80f995 as in the main build"

@@ -14,7 +14,11 @@ delay leaves the lanes' range of 2 to 500 samples (`CH_RANGE` and
 `IRQ_STATUS` bit 4, interface revision 2), added as an ECO on the routed
 layout of release 1.1. Release 1.3 adds islands of spare cells and
 revision cells for the low byte of `ID` to the routed layout of release
-1.2, so that a later fix can change the metal masks alone.
+1.2, so that a later fix can change the metal masks alone. Release 1.4 is
+the first such revision: it adds an active-low option for `irq`
+(`IRQ_ENABLE` bit 7) and sets the silicon revision to 3 by rewiring five
+spare cells and one revision bit of release 1.3, with every base layer and
+both top metals unchanged.
 
 ![Floorplan of the routed chip: pad ring, SRAMs by lane, the spine, the empty northeast notch and the south band, with cells shown and wires hidden](doc/floorplan.png)
 
@@ -23,12 +27,78 @@ The picture shows the floorplan of the routed chip with its wires hidden
 wires (`make picture`), `doc/clock_tree_full.png` every clock net by
 domain (`make clock-tree-picture`) and `doc/spares.png` the spare cell
 islands (`make spare-picture`). All four are drawn from the layout of
-release 1.3. The RTL of release 1.1 is frozen
-at commit `bdfd3d8` and stays as it is; releases 1.2 and 1.3 change it only
-by the patches in `eco/` and `eco/1.3/`, and the specification
+release 1.4. The RTL of release 1.1 is frozen
+at commit `bdfd3d8` and stays as it is; releases 1.2, 1.3 and 1.4 change it
+only by the patches in `eco/`, `eco/1.3/` and `eco/1.4/`, and the specification
 (`doc/plan.rst`) gives the outline frozen with it.
 
-![Spare cell islands of release 1.3 over the floorplan: each island at the centre of its gates, flip-flops that lie away from their gates linked to them, and the revision cells](doc/spares.png)
+![Spare cell islands over the floorplan: each island at the centre of its gates, flip-flops that lie away from their gates linked to them, and the revision cells](doc/spares.png)
+
+## Release 1.4
+
+Release 1.4 is the chip's first revision in the metal masks alone. A board
+whose interrupt input is active low can now set `IRQ_ENABLE` bit 7, which
+makes `irq` active low, and `ID` reads 0x0DDC_0403 (silicon revision 3).
+`irq` stays a registered output, `STATUS` bit 2 reads its level, and a
+reset by `rst_n` returns the bit to 0, so the pin is low until the host
+sets it again (interface, "Interrupt pin"). The change uses five spare
+cells of island `spare_i001` (the scan flip-flop, the multiplexer, the XOR,
+the AND and the OR), which `flow/metal_changes.tcl` rewires on the routed
+database of release 1.3, and moves revision bit 0 to its tie-high. No cell
+is added, removed, moved or resized; 20 nets are routed again and every
+other net keeps its wires, the clock tree's included. The new wires and
+vias lie on Via1 to Via4 and Metal2 to Metal5, and Metal1, every base layer,
+TopMetal1, TopMetal2, TopVia1 and TopVia2 are equal to release 1.3's GDS.
+The RTL and bench changes are patches in `eco/1.4/`, and
+`signoff/ddc_chip_metal.toml` signs off the chip with the same limits, a
+`[frozen]` table against release 1.3's layout that keeps its netlist,
+placement, base layers, clock tree and top metals, and goals of its own
+(plan, "Metal-only revision 3"; run record "Metal-only revision 3 on
+release 1.3").
+
+The sign-off command does not give SIGNOFF PASS on release 1.4. Every
+check passes but the goals, where the frozen check counts one added cell
+against the goal of none: revision bit 0's tie-high has no connection in
+release 1.3, and the check counts a cell only while one of its pins is
+connected, although its own placement and base layer items see no cell
+added. The miss stands in `tb/pending` as a fault of the check, and `make
+metal-wires`, which compares every component and net of the two DEFs,
+stands in for it.
+
+Every 1.4 figure below comes from the runs `metal_partial` (layout checks,
+timing, DRC, LVS, power and IR, commit `0c873e4`) and `metal_function`
+(function checks, commit `3479b82`) and the project's own checks on the
+same layout (`final.def` SHA-256 beginning `ee84c3d2fa80f995`), every 1.3
+figure from `release_make_13` (commit `1aaee7a`).
+
+| target | specification or goal | 1.3 (`release_make_13`, `1aaee7a`) | 1.4 | status |
+|---|---|---|---|---|
+| sign-off command, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks | every check passes but the goals: cells added 1 (fault of the check, `tb/pending`) | open |
+| active-low `irq`, silicon revision 3 | as specified | not present; `ID` 0x0DDC_0402 | `irq_polarity` and `regs_irq` pass at 4, 3 and 5 lanes; `ID` 0x0DDC_0403 | met |
+| cells added / removed / moved / resized against 1.3 | 0 / 0 / 0 / 0 (goals) | - | frozen check 1 / 0 / 0 / 0; DEF comparison 0 / 0 / 0 / 0 | open (tool) |
+| nets rerouted, every other net's wires kept | 20 or fewer (goal), `make metal-wires` | - | 20, every other net and component equal | met |
+| masks changed | Metal1 to Metal5 and Via1 to Via4 only | - | Via1 to Via4 and Metal2 to Metal5; the other 30 GDS layers equal (`make metal-gds-compare`) | met |
+| spares | - | 1,056 tied | 5 in use (island `spare_i001`), 1,051 tied (`make metal-spare-map`) | reported |
+| distance from a standard cell to an island's centre | 150 um or less | 149.5 um | 149.5 um | met |
+| distance to the nearest free spare of each type | 150 um or less | gates 155.2 to 163.9 um, flip-flop 230.9 um | AND 195.4, OR 191.8, multiplexer 191.8, XOR 184.5, other gates 155.2 to 163.9, flip-flop 230.9 um | open |
+| layers of a revision bit's change | Metal1 and Metal2 | 7 of 8 nets take a Metal3 hop | bit 0: Via1, Metal2, Via2, Metal3 | open |
+| polarity register: leaf, reset, chain | free `core_clk` leaf, core reset, chain within 5% | - | `clknet_leaf_56__0505_` (4 sinks), core reset, chain 1 after `u_spi.bus_request` | met |
+| power at the workload, typical corner | 38.0 mW or less | 26.35 mW | 26.35 mW | met |
+| clock power at the workload | 9.0 mW or less | 7.10 mW | 7.11 mW | met |
+| clock tree skew, slow corner (`make clock-skew`) | 0.25 ns and 1.3's 0.248 ns or less | `core_clk` 0.248, `scan_clk` 0.248 ns | `core_clk` 0.248, `scan_clk` 0.248 ns; the new flip-flop's leaf 14.6 ps later, other sinks within 2 ps | met |
+| core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.392 ns (shift +0.943 ns) | +0.392 ns (shift +0.942 ns); new paths +1.79 ns | met |
+| hold at slow and fast corners | 0 or better | +0.099 ns | +0.099 ns | met |
+| results outputs into 10 pF | valid within 12 ns, held 2 ns | setup +2.142 ns, hold +1.237 ns | setup +2.141 ns, hold +1.237 ns | met |
+| real-time drain, records in 40,000 core cycles | 96 or more | 96 | 96 | met |
+| static IR drop per rail | 3% | 0.369% VDD, 0.315% VSS | 0.369% VDD, 0.315% VSS | met |
+| DC electromigration at 125 C (estimate) | within limits | worst 46% Metal1 at cell pins | worst 46% Metal1 at cell pins | met |
+| router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | met |
+| scan: four chains within 5%, flushed | 5% | 1,651/1,704/1,650/1,650 | 1,651/1,705/1,650/1,650 (3.3%), all four flush; 95 spare flip-flops off the chains | met |
+| four-state reset, no control output unknown | none unknown | none | none; seen to fail with the polarity register unreset | met |
+| equivalence | proved | 1.3 netlist to its synthesis and RTL | 1.4 netlist to the resynthesized 1.4 RTL (6 of 6 items) and the RTL | met |
+| hand-off views read back | 14 checks | 14 passed | 14 passed | met |
+| coverage | 90% lines and branches | 99.8% / 99.5% | 99.8% / 99.5% | met |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (survivor mutant 29, proved equivalent) | met |
 
 ## Release 1.3
 
@@ -224,17 +294,40 @@ still rebuilds the release's routed layout byte-identical (run
 
 Closed: the specification (`doc/plan.rst`, with the clock tree derivation,
 the skew measures, the size table and the delay range flag), the interface
-at revision 2 (`doc/interface.rst`), the review tables (`doc/design_review.rst`,
-with "Review of release 1.2"), the integration notes with the pad list, the
+with the active-low `irq` option (`doc/interface.rst`), the review tables
+(`doc/design_review.rst`, with the reviews of each release), the integration notes with the pad list, the
 board timing, reset, clocks, test mode with each chain's shift length, and
 the hand-off views and reports (`doc/integration.rst`, with the spare
 islands and the metal-only procedure from release 1.3), the reference model
 and its generated cases, the frozen RTL of 1.1 with the patches of 1.2
-(`eco/`) and 1.3 (`eco/1.3/`), the testbench with the patched runs,
-constraints by mode, the flow from synthesis to the GDS of 1.1, the ECO
-stage of 1.2 on its routed layout and the spare stage of 1.3 on that of
-1.2. The release notes (`doc/release.rst`) give each release's contents,
+(`eco/`), 1.3 (`eco/1.3/`) and 1.4 (`eco/1.4/`), the testbench with the
+patched runs, constraints by mode, the flow from synthesis to the GDS of
+1.1, the ECO stage of 1.2 on its routed layout, the spare stage of 1.3 on
+that of 1.2 and the metal-only stage of 1.4 on that of 1.3. The release notes (`doc/release.rst`) give each release's contents,
 runs, checks left out and open items.
+
+Open from release 1.4 (design review, "Review of release 1.4"):
+
+- The frozen check counts revision bit 0's tie-high as an added cell (1
+  against the goal of 0), because it has no connection in release 1.3 and
+  the check counts a cell only while one of its pins is connected. Every
+  revision bit that moves to its own pair's other tie will read so. The
+  row stands in `tb/pending`, and `make metal-wires` shows every component
+  unchanged. Taking the high level from a tie that the check counts
+  already (bit 1's, 8 um away) would meet the goal at the cost of bit 0's
+  pair, and was not done.
+- With five spares of island `spare_i001` in use, the register file's
+  cells lie up to 195.4 um from a free AND, 191.8 um from a free OR or
+  multiplexer and 184.5 um from a free XOR (156 to 164 um before); the
+  flip-flop stays at 230.9 um.
+- The change of revision bit 0 took Via1, Metal2, Via2 and Metal3, as
+  expected from the Metal3 hop at its pair (release 1.3, open item below).
+- The bench checks the cycle from a write of bit 7 to the pin exactly only
+  in the register file bench (`regs_irq`), which the sign-off command does
+  not run; at chip level the runs compare the ten writes with each other
+  (5 to 6 cycles). A clear of `IRQ_STATUS` bits 0 to 3 in the cycle of
+  their event is not generated, since the interface names no winner for
+  them.
 
 Open from release 1.3 (design review, "Review of release 1.3"):
 
@@ -254,13 +347,13 @@ Open from release 1.3 (design review, "Review of release 1.3"):
 - The tree skew rose from 0.241 to 0.248 ns (goal 0.25 ns): every
   `core_clk` sink arrives 3 to 40 ps later, since the incremental route
   moved wires of 42 clock nets beside the new ones. The release asked for
-  0.241 ns or better; no fix was tried.
+  0.241 ns or better; no fix was tried. Release 1.4 keeps 0.248 ns.
 - The change list rebuilds the read multiplexer's bits 7:0 of every
   register (196 gates in, 227 out), not only the `ID` term, because no net
   of the layout selects `ID` alone; the gates behind it take tap buffers so
   that no other cell of release 1.2 changes its connections.
-- The dry run used a spare buffer only; a spare flip-flop's clock, reset
-  and scan connection were not tried.
+- The dry run used a spare buffer only; release 1.4 then joined a spare
+  flip-flop to a clock leaf, the core reset and a chain.
 
 Open from release 1.2:
 
@@ -330,7 +423,7 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make power-breakdown` | power by unit and register group from a sign-off run's per-instance power and activity |
 | `make proof-spine-block` | the proof that mutant 22 of 1.0's draw is equivalent (about 25 minutes on one thread) |
 | `make early` | early sign-off of the constraints on the placed design |
-| `make signoff` | release 1.1's layout, the ECO of 1.2, the spare stage of 1.3 and its GDS from a clean checkout, the sign-off command on the 1.3 chip, then the checks above and the spare map |
+| `make signoff` | release 1.1's layout, the ECO of 1.2, the spare stage of 1.3, the metal-only stage of 1.4 and the GDS of 1.3 and 1.4 from a clean checkout, the sign-off command on the 1.4 chip, then the checks above, the spare map and the comparisons with 1.3 |
 | `make signoff-11` | the same for release 1.1 alone |
 | `make clock-tree-picture` | every clock net by domain, `doc/clock_tree_full.png` |
 | `make proof-visit-start` | the proof that mutant 29 of 1.1's draw is equivalent |
@@ -340,34 +433,41 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make spare-test`, `make spare-test-layout` | the spare map's bad inputs on a small layout written at test time, or on the 1.3 layout |
 | `make spares-dry-run` | a metal-only change on a copy of the 1.3 layout, judged by the frozen check and a comparison of the kept GDS layers |
 | `make spares-except` | writes the frozen exceptions of release 1.3 from its change list |
-| `make signoff-12` | the sign-off of release 1.2 alone |
+| `make signoff-13`, `make signoff-12` | the sign-off of release 1.3 or 1.2 alone |
+| `make metal-sources`, `make metal-test` | the RTL and bench of release 1.4 in `build/metal/src`, and its bench at 4, 3 and 5 lanes |
+| `make metal-layout`, `make metal-gds` | the metal-only revision of release 1.4 on release 1.3's routed layout, and its GDS |
+| `make metal-wires`, `make metal-wires-test` | every component and net of the 1.4 DEF against release 1.3's, and that comparison's bad inputs |
+| `make metal-gds-compare`, `make metal-spare-map` | the 1.4 GDS against 1.3's with the table of changed masks, and the spare map with the spares in use |
 
 `make test` is the test command. Continuous integration runs `.ci/run` on
-every landing. It runs `make test`, the patched bench of release 1.3 at four
+every landing. It runs `make test`, the patched bench of release 1.4 at four
 lanes, and the sign-off command's lock, design, bench, coverage and mutants
 checks on the sources of the newest release's configuration
-(`signoff/ddc_chip_spares.toml`, named once at the top of `.ci/run`). It
+(`signoff/ddc_chip_metal.toml`, named once at the top of `.ci/run`). It
 also runs the flow to release 1.1's routed design with the early sign-off,
 equivalence of the routed netlist, the floorplan checks, the pad list check,
-the scan flush and the four-state reset check, the ECO of release 1.2 and
-the spare stage of release 1.3, each with the sign-off command's equivalence
-and frozen checks and the project's floorplan, scan flush and reset checks
-on it, and the spare map of 1.3 against the committed islands table with the
-spare map's bad inputs. The testbenches and the function checks run beside
-the flow, the function checks at four sign-off jobs. CI compiles the
-testbenches at -O0 (`make test OPT_FAST=-O0`), because at the default -Os
-one generated file of each bench takes 10 to 17 minutes to compile. The
-sign-off command builds its own benches at -O1, in about a minute each. A
-clean run took 410 s at eight threads with HOME unset, while other jobs
-loaded the machine (run `ci_mutants`, commit `7bae812`). Coverage took 183 s
-and mutants 403 s, and the flow with the two ECO stages ended at 361 s.
-Without coverage and mutants the run took 374 s (commit `18a08c6`). CI
-leaves out the rest of the sign-off (gate-level simulation, timing, power,
-the layout checks, DRC and LVS), the GDS, the clock skew check, the hand-off
+the scan flush and the four-state reset check, then the ECO of release 1.2,
+the spare stage of release 1.3 and the metal-only stage of release 1.4, each
+with the sign-off command's equivalence check (and, for 1.2 and 1.3, its
+frozen check) and the project's floorplan, scan flush and reset checks on
+it. For 1.4 it also compares every component and net with release 1.3's
+DEF, with that comparison's bad inputs, and runs the spare map with the
+spares in use; the spare maps of 1.3 and 1.4 must reproduce the committed
+islands table, and the spare map's bad inputs run too. The testbenches and
+the function checks run beside the flow, the function checks at four
+sign-off jobs. CI compiles the testbenches at -O0 (`make test
+OPT_FAST=-O0`), because at the default -Os one generated file of each bench
+takes 10 to 17 minutes to compile. The sign-off command builds its own
+benches at -O1, in about a minute each. A clean run took 558 s at eight
+threads with HOME unset (run `ci_14a`, commit `6fc8e83`): the flow with the
+three later stages and their checks ended at 428 s, and the function checks
+(mutants 556 s) at 557 s. CI leaves out the rest of the sign-off
+(gate-level simulation, timing, power, the layout checks, DRC and LVS), the
+GDS files and so the frozen check of 1.4, whose base layer and top metal
+items read them, the GDS comparison, the clock skew check, the hand-off
 views and the reports, which `make signoff` runs on every release. The
 clean-clone run of release 1.3 took 78 minutes (run `release_make_13`,
 commit `1aaee7a`) at eight flow threads and four sign-off jobs on this
 15-core machine, beside a second sign-off run. CI also leaves out the
-patched benches at 3 and 5 lanes, which `make eco-test` and `make
-spares-test` run, so run them when you change `eco/`. Release 1.4's sources
-and metal-only stage are not part of CI yet.
+patched benches at 3 and 5 lanes, which `make eco-test`, `make spares-test`
+and `make metal-test` run, so run them when you change `eco/`.
