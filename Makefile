@@ -86,21 +86,23 @@ $(STAGE_DIR)/eco_shift.stamp: $(STAGE_DIR)/eco.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)
 
 # layout picture of the routed design, cut to a few colours to keep it small
-LAYOUT_PICTURE_DEF ?= $(METAL_STAGE_DIR)/final.def
+PICTURE_DIR ?= doc
+LAYOUT_PICTURE_DEF ?= $(BUILD)/metal/$(DESIGN)/final.def
 picture: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_PICTURE_DEF)) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
 	  PICTURE_RESOLUTION=3 openroad -no_splash -exit flow/picture.tcl
-	convert $(STAGE_DIR)/layout.png -colors 32 doc/layout.png
+	@mkdir -p $(PICTURE_DIR)
+	convert $(STAGE_DIR)/layout.png -colors 32 $(PICTURE_DIR)/layout.png
 
 # floorplan picture: cells and macros with every net hidden, and labels
-PICTURE_DEF ?= $(METAL_STAGE_DIR)/final.def
+PICTURE_DEF ?= $(BUILD)/metal/$(DESIGN)/final.def
 PICTURE_WIDTH ?= 1600
 floorplan-picture: $(PICTURE_DEF) flow/floorplan_picture.tcl flow/annotate_picture.py
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  PICTURE_PNG=$(abspath $(STAGE_DIR)/floorplan.png) PICTURE_LABELS=$(abspath $(STAGE_DIR)/floorplan_labels.txt) \
 	  openroad -no_splash -exit flow/floorplan_picture.tcl
 	python3 flow/annotate_picture.py --image $(STAGE_DIR)/floorplan.png --labels $(STAGE_DIR)/floorplan_labels.txt \
-	  --out doc/floorplan.png
+	  --out $(PICTURE_DIR)/floorplan.png
 
 # constraints and floorplan of the placed design before routing
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -206,12 +208,18 @@ METAL_CHECK_VARS = NETLIST=$(abspath $(METAL_STAGE_DIR))/final.v STITCH_LOG=$(ab
   SPARE_DEF=$(METAL_STAGE_DIR)/final.def SPARE_NETLIST=$(METAL_STAGE_DIR)/final.v SPARE_DIR=$(METAL_BUILD)/spare_map \
   SPARE_REVISION=0x03 SPARE_IN_USE="$(METAL_IN_USE)"
 
-.PHONY: signoff-13 signoff-12 signoff-11
+# The pictures of the signed-off layout, drawn into the build folder; make
+# picture and the others draw them into doc/
+pictures:
+	@mkdir -p $(PICTURE_DIR)
+	$(MAKE) --no-print-directory picture floorplan-picture clock-tree-picture spare-picture PICTURE_DIR=$(PICTURE_DIR)
+
+.PHONY: signoff-13 signoff-12 signoff-11 pictures
 signoff:
 	$(MAKE) eco $(STAGE_DIR)/final.v eco-layout $(ECO_STAGE_DIR)/final.v spares-layout $(SPARES_STAGE_DIR)/final.v \
 	  metal-layout $(METAL_STAGE_DIR)/final.v metal-synth THREADS=$(THREADS)
 	$(MAKE) spares-gds metal-gds THREADS=$(THREADS)
-	$(call signoff_run,$(METAL_SIGNOFF_CONFIG),$(METAL_SIGNOFF_OUT),$(METAL_CHECK_VARS),spare-map metal-wires metal-gds-compare)
+	$(call signoff_run,$(METAL_SIGNOFF_CONFIG),$(METAL_SIGNOFF_OUT),$(METAL_CHECK_VARS) PICTURE_DIR=$(METAL_BUILD)/pictures,spare-map metal-wires metal-gds-compare pictures)
 
 signoff-13:
 	$(MAKE) eco $(STAGE_DIR)/final.v eco-layout $(ECO_STAGE_DIR)/final.v spares-layout $(SPARES_STAGE_DIR)/final.v \
@@ -523,7 +531,7 @@ clock-picture:
 # routed DEF (CLOCK_TREE_DEF)
 PYTHON_EXE ?= python3
 CLOCK_TREE_DEF ?= $(METAL_STAGE_DIR)/final.def
-CLOCK_TREE_PICTURE ?= doc/clock_tree_full.png
+CLOCK_TREE_PICTURE ?= $(PICTURE_DIR)/clock_tree_full.png
 .PHONY: clock-tree-picture
 clock-tree-picture:
 	@test -f $(CLOCK_TREE_DEF) || { echo "clock-tree-picture: no routed DEF $(CLOCK_TREE_DEF)"; exit 1; }
@@ -773,7 +781,7 @@ SPARE_DEF ?= $(SPARES_STAGE_DIR)/final.def
 SPARE_NETLIST ?= $(SPARES_STAGE_DIR)/final.v
 SPARE_DIR ?= $(SPARES_BUILD)/spare_map
 SPARE_DOC ?= doc/integration.rst
-SPARE_PICTURE ?= doc/spares.png
+SPARE_PICTURE ?= $(PICTURE_DIR)/spares.png
 SPARE_MAX_DISTANCE ?= 150
 SPARE_REVISION ?= 0x02
 SPARE_IN_USE ?=
