@@ -71,3 +71,4 @@ metal_stage1,2026-12-25,574bac0,metal-only ECO,,,,,,,,"release 1.4 stage as firs
 metal_stage2,2026-12-25,0c873e4,metal-only ECO,+1.788,0,+0.307,0,0,,,"release 1.4 stage after the review: 20 nets routed again, every component and every other net equal to 1.3's DEF (make metal-wires), final.def ee84c3d2fa80f995 in two builds; new paths' worst slack on the stage's extraction"
 metal_partial,2026-12-25,0c873e4,sign-off,+0.392,0,+0.099,,0,882210,,"signoff run signoff/ddc_chip_metal.toml --only logic,layout,decks,timing,goals: 22 passed, DRC and LVS clean; frozen failed on bit 0's tie-high counted as added (now excepted), goals on cells_added 1 and the unmeasured bench figures; nets rerouted 20, cells removed, moved, resized 0; power 26.35 mW, clock 7.11 mW; GDS: 30 kept layers equal, Via1 to Via4 and Metal2 to Metal5 changed"
 ci_14a,2026-12-25,6fc8e83,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, beside a sign-off run at four jobs: 558 s, exit 0; lock, design, bench, coverage and mutants of signoff/ddc_chip_metal.toml (bench 308 s, coverage 312 s, mutants 556 s: 29 of 30, 20 of 20, coverage 99.8/99.5%), 1.4 patched bench at four lanes 15 passed; flow through the release 1.4 stage and its checks ended at 428 s; 1.4 final.def ee84c3d2fa80f995 as in the main build"
+signoff_14,2026-12-25,13f0e95,sign-off,+0.392,0,+0.099,,0,882210,54488,"signoff run signoff/ddc_chip_metal.toml --record, 5 jobs, 2,395 s: SIGNOFF OPEN, 29 passed (lock, frozen, gatesim 24 of 24, mutants 29 of 30 and 20 of 20, coverage 99.8/99.5%, DRC, LVS), goals open on cells_added 1 (tb/pending); nets rerouted 20; power 26.35 mW; wrote the ddc_chip_metal rows of runs/signoff.csv"

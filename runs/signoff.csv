@@ -35,6 +35,26 @@ ddc_chip_eco,setup_slack_ns,0.270018
 ddc_chip_eco,synth_cells,41866
 ddc_chip_eco,timed_endpoints,47667
 ddc_chip_eco,wire_length_um,3.6461e+06
+ddc_chip_metal,bench_busy_cycles,1680
+ddc_chip_metal,bench_cycles,210475
+ddc_chip_metal,bench_dumps_drained,96
+ddc_chip_metal,bench_irq_write_to_pin_max_cycles,6
+ddc_chip_metal,bench_irq_write_to_pin_min_cycles,5
+ddc_chip_metal,bench_switch_idle_cycles,24
+ddc_chip_metal,bench_update_cycles,14
+ddc_chip_metal,cell_area_um2,882208
+ddc_chip_metal,core_area_um2,2.86543e+06
+ddc_chip_metal,die_area_um2,5.913e+06
+ddc_chip_metal,excepted_endpoints,25974
+ddc_chip_metal,exceptions,41
+ddc_chip_metal,hold_slack_ns,0.099138
+ddc_chip_metal,max_delays_ns,251.545
+ddc_chip_metal,period_ns,7.2727
+ddc_chip_metal,power_mw,26.3527
+ddc_chip_metal,setup_slack_ns,0.392107
+ddc_chip_metal,synth_cells,41846
+ddc_chip_metal,timed_endpoints,47674
+ddc_chip_metal,wire_length_um,3.69743e+06
 ddc_chip_spares,bench_busy_cycles,1680
 ddc_chip_spares,bench_cycles,210475
 ddc_chip_spares,bench_dumps_drained,96

@@ -65,11 +65,12 @@ added. The miss stands in `tb/pending` as a fault of the check, and `make
 metal-wires`, which compares every component and net of the two DEFs,
 stands in for it.
 
-Every 1.4 figure below comes from the runs `metal_partial` (layout checks,
-timing, DRC, LVS, power and IR, commit `0c873e4`) and `metal_function`
-(function checks, commit `3479b82`) and the project's own checks on the
-same layout (`final.def` SHA-256 beginning `ee84c3d2fa80f995`), every 1.3
-figure from `release_make_13` (commit `1aaee7a`).
+Every 1.4 figure below comes from the sign-off run `signoff_14` (commit
+`13f0e95`, SIGNOFF OPEN with 29 checks passed and the goals open) and the
+project's own checks on the same layout (`final.def` SHA-256 beginning
+`ee84c3d2fa80f995`), every 1.3 figure from `release_make_13` (commit
+`1aaee7a`). `runs/signoff.csv` holds the figures of release 1.4 as
+`signoff_14` recorded them.
 
 | target | specification or goal | 1.3 (`release_make_13`, `1aaee7a`) | 1.4 | status |
 |---|---|---|---|---|
