@@ -88,7 +88,8 @@ $(STAGE_DIR)/eco_shift.stamp: $(STAGE_DIR)/eco.odb FORCE
 # layout picture of the routed design, cut to a few colours to keep it small
 PICTURE_DIR ?= doc
 LAYOUT_PICTURE_DEF ?= $(BUILD)/metal/$(DESIGN)/final.def
-picture: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
+picture:
+	@test -f $(LAYOUT_PICTURE_DEF) || { echo "picture: no routed DEF $(LAYOUT_PICTURE_DEF)"; exit 1; }
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(LAYOUT_PICTURE_DEF)) PICTURE_PNG=$(abspath $(STAGE_DIR)/layout.png) \
 	  PICTURE_RESOLUTION=3 openroad -no_splash -exit flow/picture.tcl
 	@mkdir -p $(PICTURE_DIR)
@@ -97,7 +98,8 @@ picture: $(LAYOUT_PICTURE_DEF) flow/picture.tcl
 # floorplan picture: cells and macros with every net hidden, and labels
 PICTURE_DEF ?= $(BUILD)/metal/$(DESIGN)/final.def
 PICTURE_WIDTH ?= 1600
-floorplan-picture: $(PICTURE_DEF) flow/floorplan_picture.tcl flow/annotate_picture.py
+floorplan-picture:
+	@test -f $(PICTURE_DEF) || { echo "floorplan-picture: no routed DEF $(PICTURE_DEF)"; exit 1; }
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  PICTURE_PNG=$(abspath $(STAGE_DIR)/floorplan.png) PICTURE_LABELS=$(abspath $(STAGE_DIR)/floorplan_labels.txt) \
 	  openroad -no_splash -exit flow/floorplan_picture.tcl
@@ -907,19 +909,26 @@ metal-gds: $(METAL_STAGE_DIR)/final.def
 
 # The GDS of release 1.4 against release 1.3's: every layer but Metal1 to
 # Metal5 and Via1 to Via4 equal, and a table of those that changed
-metal-gds-compare: $(METAL_STAGE_DIR)/final.gds $(SPARES_STAGE_DIR)/final.gds
+metal-gds-compare:
+	@for gds in $(METAL_STAGE_DIR)/final.gds $(SPARES_STAGE_DIR)/final.gds; do \
+	  test -f $$gds || { echo "metal-gds-compare: no $$gds"; exit 1; }; done
 	klayout -zz -r flow/gds_compare.py -rd before=$(abspath $(SPARES_STAGE_DIR))/final.gds \
 	  -rd after=$(abspath $(METAL_STAGE_DIR))/final.gds -rd changed="$(METAL_ONLY_LAYERS)" \
 	  -rd table=$(abspath $(METAL_STAGE_DIR))/masks.tsv
 
-# Every net that the change list did not edit keeps release 1.3's wires
-metal-wires: $(METAL_STAGE_DIR)/final.def
+# Every net that the change list did not edit keeps release 1.3's wires.
+# These checks read the layouts and never rebuild them, since make signoff
+# calls them with the RTL list of release 1.4 on its command line, which
+# would reach the synthesis of the earlier releases.
+metal-wires:
+	@test -f $(METAL_STAGE_DIR)/final.def || { echo "metal-wires: no $(METAL_STAGE_DIR)/final.def"; exit 1; }
 	python3 flow/metal_wires.py --before $(SPARES_STAGE_DIR)/final.def --after $(METAL_STAGE_DIR)/final.def \
 	  --edited $(METAL_STAGE_DIR)/edited_nets.txt --report $(METAL_STAGE_DIR)/wires.txt
 
 # The comparison on a net missing from the change list and on release
 # 1.2's layout, both of which must fail
-metal-wires-test: $(METAL_STAGE_DIR)/final.def
+metal-wires-test:
+	@test -f $(METAL_STAGE_DIR)/final.def || { echo "metal-wires-test: no $(METAL_STAGE_DIR)/final.def"; exit 1; }
 	tests/cases/metal_wires/run.sh $(SPARES_STAGE_DIR)/final.def $(METAL_STAGE_DIR)/final.def \
 	  $(METAL_STAGE_DIR)/edited_nets.txt $(ECO_STAGE_DIR)/final.def $(METAL_BUILD)/metal_wires_test
 
