@@ -4,6 +4,24 @@ Tarija-DDC releases
 Release 1.4
 -----------
 
+Release 1.4 is commit ``0ed8d28``. It is not signed off: two runs on clean
+clones of it, each beside a copy of the locked files (run record "Release
+1.4 sign-off runs"), gave these verdicts.
+
+* ``release_make_14``: ``make signoff`` rebuilt releases 1.1 to 1.4 from the
+  RTL, byte-identical to their release runs, and filled the GDS of 1.3 and
+  1.4. The sign-off command ended with SIGNOFF OPEN on the 1.4 chip (30
+  checks passed, the lock, frozen, goals and record checks run, the goals
+  open), and the project's own checks, the clock skew check at 0.248 ns,
+  the spare map, the component, wire and GDS comparisons with release 1.3,
+  the 14 read-back checks of the hand-off views, the hand-off reports and
+  the pictures passed. It took 72 minutes.
+* ``release_bar_14``: ``signoff run signoff/ddc_chip_metal.toml --release``
+  ended with SIGNOFF FAIL on the same goal, 30 checks passed.
+
+The goal that fails is the frozen check's count of added cells, 1 against
+none (see "Open items").
+
 Release 1.4 is the chip's first revision in the metal masks alone. It adds
 the active-low option of ``irq``: ``IRQ_ENABLE`` bit 7, reset 0, makes the
 pin active low, ``STATUS`` bit 2 reads the pin's level, and a reset by

@@ -72,3 +72,7 @@ metal_stage2,2026-12-25,0c873e4,metal-only ECO,+1.788,0,+0.307,0,0,,,"release 1.
 metal_partial,2026-12-25,0c873e4,sign-off,+0.392,0,+0.099,,0,882210,,"signoff run signoff/ddc_chip_metal.toml --only logic,layout,decks,timing,goals: 22 passed, DRC and LVS clean; frozen failed on bit 0's tie-high counted as added (now excepted), goals on cells_added 1 and the unmeasured bench figures; nets rerouted 20, cells removed, moved, resized 0; power 26.35 mW, clock 7.11 mW; GDS: 30 kept layers equal, Via1 to Via4 and Metal2 to Metal5 changed"
 ci_14a,2026-12-25,6fc8e83,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, beside a sign-off run at four jobs: 558 s, exit 0; lock, design, bench, coverage and mutants of signoff/ddc_chip_metal.toml (bench 308 s, coverage 312 s, mutants 556 s: 29 of 30, 20 of 20, coverage 99.8/99.5%), 1.4 patched bench at four lanes 15 passed; flow through the release 1.4 stage and its checks ended at 428 s; 1.4 final.def ee84c3d2fa80f995 as in the main build"
 signoff_14,2026-12-25,13f0e95,sign-off,+0.392,0,+0.099,,0,882210,54488,"signoff run signoff/ddc_chip_metal.toml --record, 5 jobs, 2,395 s: SIGNOFF OPEN, 29 passed (lock, frozen, gatesim 24 of 24, mutants 29 of 30 and 20 of 20, coverage 99.8/99.5%, DRC, LVS), goals open on cells_added 1 (tb/pending); nets rerouted 20; power 26.35 mW; wrote the ddc_chip_metal rows of runs/signoff.csv"
+release_make_14a,2026-12-25,dcb306f,sign-off,+0.392,0,+0.099,,0,882210,54488,"first attempt of release 1.4's make signoff on a clean clone beside the lock copy: SIGNOFF OPEN (30 passed, lock compared, goals open on cells_added 1); metal-wires and pictures failed because their prerequisites rebuilt release 1.2's synthesis under the checks' 1.4 RTL list; fixed in 0ed8d28 and repeated"
+release_bar_14a,2026-12-25,dcb306f,sign-off,+0.392,0,+0.099,,0,,54488,"first attempt of release 1.4's --release run: SIGNOFF FAIL, 30 passed, goals failed on cells_added 1 (open rows count as failures with --release); repeated on 0ed8d28"
+release_make_14,2026-12-25,0ed8d28,sign-off,+0.392,0,+0.099,,0,882210,54488,"release 1.4: make signoff on a clean clone beside a copy of the lock folder, 4,325 s at 8 flow threads and 4 sign-off jobs beside release_bar_14; 1.1 to 1.4 final.def byte-identical to their release runs (1.4 ee84c3d2fa80f995); SIGNOFF OPEN (30 passed, lock compared, frozen 13 of 13, gatesim 24 of 24, record 22 of 22), goals open on cells_added 1 (tb/pending); every own check passed: floorplan and scan, scan flush, reset, EM, tree skew 0.248 ns at a 0.248 ns limit, 14 view read-backs, reports, spare map (5 in use), metal-wires, GDS comparison (30 layers equal), pictures"
+release_bar_14,2026-12-25,0ed8d28,sign-off,+0.392,0,+0.099,,0,,54488,"release 1.4: signoff run signoff/ddc_chip_metal.toml --release on a second clean clone beside a copy of the lock folder after its flow (696 s at 6 threads), 2,700 s: SIGNOFF FAIL, 30 passed, goals failed on cells_added 1, the only open row; 3,396 s in all"

@@ -56,38 +56,47 @@ placement, base layers, clock tree and top metals, and goals of its own
 (plan, "Metal-only revision 3"; run record "Metal-only revision 3 on
 release 1.3").
 
-The sign-off command does not give SIGNOFF PASS on release 1.4. Every
-check passes but the goals, where the frozen check counts one added cell
-against the goal of none: revision bit 0's tie-high has no connection in
+Release 1.4 is commit `0ed8d28`, and it is not signed off. Two runs on
+clean clones of it, each beside a copy of the locked files so that the lock
+check compares, gave these verdicts (run record "Release 1.4 sign-off
+runs"): `make signoff` rebuilt releases 1.1 to 1.4 byte-identical to their
+release runs, the sign-off command ended with SIGNOFF OPEN (30 checks
+passed, the lock among them, the goals open), and every own check, the
+spare map, the comparisons with release 1.3, the view read-backs, the
+reports and the pictures passed (run `release_make_14`, 72 minutes at eight
+flow threads and four sign-off jobs, beside the other run); `signoff run
+signoff/ddc_chip_metal.toml --release` ended with SIGNOFF FAIL on the same
+goal (run `release_bar_14`). The goal is the frozen check's count of added
+cells, 1 against none: revision bit 0's tie-high has no connection in
 release 1.3, and the check counts a cell only while one of its pins is
 connected, although its own placement and base layer items see no cell
 added. The miss stands in `tb/pending` as a fault of the check, and `make
 metal-wires`, which compares every component and net of the two DEFs,
-stands in for it.
+stands in for it. `make signoff-13`, `make signoff-12` and `make
+signoff-11` sign off the earlier releases from the same commit.
 
-Every 1.4 figure below comes from the sign-off run `signoff_14` (commit
-`13f0e95`, SIGNOFF OPEN with 29 checks passed and the goals open) and the
-project's own checks on the same layout (`final.def` SHA-256 beginning
-`ee84c3d2fa80f995`), every 1.3 figure from `release_make_13` (commit
-`1aaee7a`). `runs/signoff.csv` holds the figures of release 1.4 as
-`signoff_14` recorded them.
+Every 1.4 figure below comes from `release_make_14` (commit `0ed8d28`),
+every 1.3 figure from `release_make_13` (commit `1aaee7a`), unless the row
+names another run. `runs/signoff.csv` holds the figures of release 1.4 as
+the run `signoff_14` (commit `13f0e95`, the same layout, `final.def`
+SHA-256 beginning `ee84c3d2fa80f995`) recorded them.
 
-| target | specification or goal | 1.3 (`release_make_13`, `1aaee7a`) | 1.4 | status |
+| target | specification or goal | 1.3 (`release_make_13`, `1aaee7a`) | 1.4 (`release_make_14`, `0ed8d28`) | status |
 |---|---|---|---|---|
-| sign-off command, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks | every check passes but the goals: cells added 1 (fault of the check, `tb/pending`) | open |
+| sign-off command, both modes, three corners | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF OPEN, 30 checks passed, the goals open on cells added 1 (fault of the check, `tb/pending`); SIGNOFF FAIL with `--release` (`release_bar_14`) | open |
 | active-low `irq`, silicon revision 3 | as specified | not present; `ID` 0x0DDC_0402 | `irq_polarity` and `regs_irq` pass at 4, 3 and 5 lanes; `ID` 0x0DDC_0403 | met |
 | cells added / removed / moved / resized against 1.3 | 0 / 0 / 0 / 0 (goals) | - | frozen check 1 / 0 / 0 / 0; DEF comparison 0 / 0 / 0 / 0 | open (tool) |
 | nets rerouted, every other net's wires kept | 20 or fewer (goal), `make metal-wires` | - | 20, every other net and component equal | met |
 | masks changed | Metal1 to Metal5 and Via1 to Via4 only | - | Via1 to Via4 and Metal2 to Metal5; the other 30 GDS layers equal (`make metal-gds-compare`) | met |
 | spares | - | 1,056 tied | 5 in use (island `spare_i001`), 1,051 tied (`make metal-spare-map`) | reported |
 | distance from a standard cell to an island's centre | 150 um or less | 149.5 um | 149.5 um | met |
-| distance to the nearest free spare of each type | 150 um or less | gates 155.2 to 163.9 um, flip-flop 230.9 um | AND 195.4, OR 191.8, multiplexer 191.8, XOR 184.5, other gates 155.2 to 163.9, flip-flop 230.9 um | open |
+| distance to the nearest free spare of each type (`make metal-spare-map`, run record "Metal-only revision 3 on release 1.3") | 150 um or less | gates 155.2 to 163.9 um, flip-flop 230.9 um | AND 195.4, OR 191.8, multiplexer 191.8, XOR 184.5, other gates 155.2 to 163.9, flip-flop 230.9 um | open |
 | layers of a revision bit's change | Metal1 and Metal2 | 7 of 8 nets take a Metal3 hop | bit 0: Via1, Metal2, Via2, Metal3 | open |
 | polarity register: leaf, reset, chain | free `core_clk` leaf, core reset, chain within 5% | - | `clknet_leaf_56__0505_` (4 sinks), core reset, chain 1 after `u_spi.bus_request` | met |
 | power at the workload, typical corner | 38.0 mW or less | 26.35 mW | 26.35 mW | met |
 | clock power at the workload | 9.0 mW or less | 7.10 mW | 7.11 mW | met |
-| clock tree skew, slow corner (`make clock-skew`) | 0.25 ns and 1.3's 0.248 ns or less | `core_clk` 0.248, `scan_clk` 0.248 ns | `core_clk` 0.248, `scan_clk` 0.248 ns; the new flip-flop's leaf 14.6 ps later, other sinks within 2 ps | met |
-| core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.392 ns (shift +0.943 ns) | +0.392 ns (shift +0.942 ns); new paths +1.79 ns | met |
+| clock tree skew, slow corner (`make clock-skew`) | 0.25 ns and 1.3's 0.248 ns or less | `core_clk` 0.248, `scan_clk` 0.248 ns | `core_clk` 0.248, `scan_clk` 0.248 ns; the new flip-flop's leaf 14.6 ps later, other sinks within 2 ps (run `metal_partial`) | met |
+| core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.392 ns (shift +0.943 ns) | +0.392 ns (shift +0.942 ns); new paths +1.79 ns (stage, run `metal_stage2`) | met |
 | hold at slow and fast corners | 0 or better | +0.099 ns | +0.099 ns | met |
 | results outputs into 10 pF | valid within 12 ns, held 2 ns | setup +2.142 ns, hold +1.237 ns | setup +2.141 ns, hold +1.237 ns | met |
 | real-time drain, records in 40,000 core cycles | 96 or more | 96 | 96 | met |
