@@ -76,3 +76,4 @@ release_make_14a,2026-12-25,dcb306f,sign-off,+0.392,0,+0.099,,0,882210,54488,"fi
 release_bar_14a,2026-12-25,dcb306f,sign-off,+0.392,0,+0.099,,0,,54488,"first attempt of release 1.4's --release run: SIGNOFF FAIL, 30 passed, goals failed on cells_added 1 (open rows count as failures with --release); repeated on 0ed8d28"
 release_make_14,2026-12-25,0ed8d28,sign-off,+0.392,0,+0.099,,0,882210,54488,"release 1.4: make signoff on a clean clone beside a copy of the lock folder, 4,325 s at 8 flow threads and 4 sign-off jobs beside release_bar_14; 1.1 to 1.4 final.def byte-identical to their release runs (1.4 ee84c3d2fa80f995); SIGNOFF OPEN (30 passed, lock compared, frozen 13 of 13, gatesim 24 of 24, record 22 of 22), goals open on cells_added 1 (tb/pending); every own check passed: floorplan and scan, scan flush, reset, EM, tree skew 0.248 ns at a 0.248 ns limit, 14 view read-backs, reports, spare map (5 in use), metal-wires, GDS comparison (30 layers equal), pictures"
 release_bar_14,2026-12-25,0ed8d28,sign-off,+0.392,0,+0.099,,0,,54488,"release 1.4: signoff run signoff/ddc_chip_metal.toml --release on a second clean clone beside a copy of the lock folder after its flow (696 s at 6 threads), 2,700 s: SIGNOFF FAIL, 30 passed, goals failed on cells_added 1, the only open row; 3,396 s in all"
+ci_14,2026-12-25,0ed8d28,CI,,,,,,,,".ci/run on a clean clone of the release 1.4 commit with HOME unset, 8 threads: 486 s, exit 0; function checks of signoff/ddc_chip_metal.toml (bench 250 s, coverage 256 s, mutants 485 s) ended at 486 s, the flow through the 1.4 stage and its checks at 330 s"

@@ -468,10 +468,11 @@ the function checks run beside the flow, the function checks at four
 sign-off jobs. CI compiles the testbenches at -O0 (`make test
 OPT_FAST=-O0`), because at the default -Os one generated file of each bench
 takes 10 to 17 minutes to compile. The sign-off command builds its own
-benches at -O1, in about a minute each. A clean run took 558 s at eight
-threads with HOME unset (run `ci_14a`, commit `6fc8e83`): the flow with the
-three later stages and their checks ended at 428 s, and the function checks
-(mutants 556 s) at 557 s. CI leaves out the rest of the sign-off
+benches at -O1, in about a minute each. A clean run of the release 1.4
+commit took 486 s at eight threads with HOME unset (run `ci_14`, commit
+`0ed8d28`): the flow with the three later stages and their checks ended at
+330 s, and the function checks (mutants 485 s) at 486 s. An earlier run
+beside a sign-off run took 558 s (run `ci_14a`, commit `6fc8e83`). CI leaves out the rest of the sign-off
 (gate-level simulation, timing, power, the layout checks, DRC and LVS), the
 GDS files and so the frozen check of 1.4, whose base layer and top metal
 items read them, the GDS comparison, the clock skew check, the hand-off
