@@ -5,8 +5,13 @@ SHELL := /bin/bash
 
 DESIGN := ddc_chip
 BUILD ?= build
-STAGE_DIR := $(BUILD)/$(DESIGN)
 THREADS ?= 8
+
+# The block of the flow: ddc_chip, the four-lane chip, or ddc_chip_l5, the
+# five-lane derivative, whose own files in flow/ddc_chip_l5 set its sources,
+# outline and settings on the same stage scripts and rules
+BLOCK ?= ddc_chip
+STAGE_DIR := $(BUILD)/$(BLOCK)
 
 # design inputs
 RTL_PACKAGES ?= rtl/ddc_pkg.sv
@@ -17,6 +22,13 @@ SDC_FILES ?= constraints/ddc_chip_func.sdc
 SHIFT_SDC_FILES ?= constraints/ddc_chip_shift.sdc
 FLOW_COMMON := flow/settings.tcl flow/setup.tcl flow/geometry.tcl
 FROZEN_OUTLINE := flow/outline_frozen.tcl
+BLOCK_FILES :=
+L5_BUILD ?= $(BUILD)/l5
+L5_SRC := $(L5_BUILD)/src
+ifneq ($(BLOCK),ddc_chip)
+include flow/$(BLOCK)/block.mk
+endif
+FLOW_COMMON += $(BLOCK_FILES)
 
 # clock ports, and the test pins held in functional mode
 CLOCK_PORTS := core_clk smp_clk res_clk spi_sclk
@@ -56,7 +68,7 @@ check-final: $(CHECK_FINAL_REPORT)
 
 # stamps: each holds the hash of what its stage reads
 $(STAGE_DIR)/synth.stamp: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/settings.tcl,$(RTL_PARAMETERS) $(SYNTH_EFFORT))
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) flow/settings.tcl $(BLOCK_FILES),$(RTL_PARAMETERS) $(SYNTH_EFFORT))
 
 $(STAGE_DIR)/outline.stamp: $(STAGE_DIR)/synth.v FORCE
 	$(call content_stamp,$(STAGE_DIR)/synth.v flow/outline.tcl $(FLOW_COMMON),)
@@ -936,3 +948,34 @@ metal-wires-test:
 metal-spare-map:
 	$(MAKE) --no-print-directory spare-map SPARE_DEF=$(METAL_STAGE_DIR)/final.def SPARE_NETLIST=$(METAL_STAGE_DIR)/final.v \
 	  SPARE_DIR=$(METAL_BUILD)/spare_map SPARE_REVISION=0x03 SPARE_IN_USE="$(METAL_IN_USE)" SPARE_DOC=$(SPARE_DOC)
+
+# Release 1.5 sources
+# The five-lane derivative: release 1.4's patched copy with the lane count
+# and the bench of eco/1.5 applied on top
+L5_PATCHES := $(sort $(wildcard eco/1.5/*.patch))
+L5_PATCH_INPUTS := $(METAL_PATCH_INPUTS) $(L5_PATCHES)
+
+.PHONY: l5-sources l5-test
+l5-sources: $(L5_BUILD)/design.json
+
+$(L5_BUILD)/sources.stamp: FORCE
+	$(call content_stamp,$(L5_PATCH_INPUTS),)
+
+$(L5_BUILD)/design.json: $(L5_BUILD)/sources.stamp $(METAL_BUILD)/design.json
+	rm -rf $(L5_SRC)
+	mkdir -p $(L5_SRC)
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/design.json $(L5_SRC)/
+	for link in tests model tools; do ln -s $(abspath $$link) $(L5_SRC)/$$link; done
+	for patch in $(L5_PATCHES); do patch -s -p1 -d $(L5_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["files"] = [sys.argv[2] + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [sys.argv[2] + "/" + f for f in d["bench"]["files"]]; \
+	  d["bench"]["inc"] = [sys.argv[2] + "/" + f for f in d["bench"]["inc"] + ["tb"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(L5_SRC)/design.json $(L5_SRC) $@
+
+# The derivative's RTL list, for the flow of BLOCK=ddc_chip_l5
+$(L5_BUILD)/sources.mk: $(L5_BUILD)/design.json
+	python3 -c 'import json, sys; print("L5_RTL_FILES := " + " ".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
+
+l5-test: $(L5_BUILD)/design.json
+	$(MAKE) -C $(L5_SRC) -f $(abspath Makefile) test BUILD=build
