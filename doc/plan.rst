@@ -1000,3 +1000,204 @@ Nets and goals
    is listed as a fault of the check, with the DEF comparison of ``make
    metal-wires``, which also compares every component's master, place and
    orientation, standing in.
+
+Five-lane derivative
+--------------------
+
+Release 1.5 is a second die, ``ddc_chip_l5``: ``ddc_chip`` with ``LANES``
+= 5. Its sources are the locked RTL of release 1.1 with the patches of
+releases 1.2, 1.3 and 1.4, and their only change sets the default of
+``LANES`` to 5 (``make l5-sources``). Five lanes of six channels track 30
+direct and reflected channels, with eleven SRAMs: five 256x64 windows, five
+64x64 state SRAMs and the two-port 256x32 FIFO. The lane arithmetic, the
+loop unit, the slot table, the record and the register set are those of
+``ddc_chip``, at five lanes. So are the 64-lead package, the pads and their
+order on every side, the clocks, the modes, the port budgets, the corners
+and the timing targets. ``ID`` reads 0x0DDC_0503, whose bits 15:8 give the
+lane count. The board, the payload FPGA and the host software carry over,
+and the host sees 30 channels, the new ``ID`` and a higher supply current.
+
+Channels and registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Channel c is served by lane floor(c / 6) in slot c mod 6, as on
+``ddc_chip``, so lanes 0 to 3 keep channels 0 to 23 and lane 4 takes
+channels 24 to 29. The channel number is 5 bits wide on the dump and update
+buses, in ``COMMIT`` and in W0, and a ``STATE`` address carries the lane in
+bits 10:8, so no field widens at five lanes. The registers and fields that
+follow the lane count are these (the interface's section "Registers" gives
+their content):
+
+==============================  ===================  =============  =============
+register or field               address              four lanes     five lanes
+==============================  ===================  =============  =============
+``ID``                          0x0000               0x0DDC_0403    0x0DDC_0503
+``CTRL`` lane resets            0x0001               bits 11:8      bits 12:8
+``CH_ENABLED`` to ``CH_LOCK``   0x0007 to 0x000A     bits 23:0      bits 29:0
+``COMMIT`` channel              0x000B, bits 28:24   0 to 23        0 to 29
+``CH_RANGE``                    0x0015               bits 23:0      bits 29:0
+``MODEL``                       0x1000 + 8c +        0x1000 to      0x1000 to
+                                2w + h               0x10BD         0x10ED
+``STATE``                       0x2000 + 256k +      0x2000 to      0x2000 to
+                                2a + h               0x237F         0x247F
+W0 channel                      record, bits 31:27   0 to 23        0 to 29
+==============================  ===================  =============  =============
+
+Channel bits above the last channel read 0. A commit or a ``MODEL`` write
+that names channel 30 or 31 reaches no lane and is ignored without being
+counted in ``REFUSED``, as channels 24 to 31 are on ``ddc_chip``, and a
+``STATE`` address of lanes 5 to 7 reads 0. ``IRQ_STATUS`` bit 4 and the
+``lock`` pin take all 30 channels.
+
+Schedule at five lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Lane k begins its round k x floor(280 / 5) = 56 k cycles after it sees the
+block tick, so lane 4 begins at cycle 224. A round is the 24-cycle lead-in
+and six visits of exactly 280 cycles, so lane 4 ends at cycle
+224 + 24 + 1,680 = 1,928 of the 2,150-cycle block. That leaves 222 cycles
+before the next tick, against 236 at four lanes, where lane 3 ends at
+cycle 1,914.
+
+A lane registers a dump at cycle 268 of a dump visit, and its visits begin
+24 + 280 v cycles after its round does. Lane k's dumps therefore fall
+56 k + 292 + 280 v cycles after the tick, at 12, 68, 124, 180 and 236
+modulo 280 for lanes 0 to 4. Five lanes divide the 280-cycle visit
+exactly, so the 30 dumps of a dump block are registered exactly 56 cycles
+apart, from cycle 292 to cycle 1,916, and reach the loop unit two cycles
+later with the same spacing. No two dumps meet there, since the loop unit
+is busy for 8 cycles a dump, and its assertion on the spacing checks
+floor(280 / L) = 56. At four lanes the dumps are 70 cycles apart.
+
+Update latency at five lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot table of "Loop unit" does not depend on the lane count. The lane
+registers the dump at cycle 268 of a visit, and the update is written in
+the reserved slot at cycle 1 of the next visit, 14 cycles with both ends
+counted, against the bound of 16. Every step is a fixed number of register
+stages without a handshake, so the count stays 14 at any distance between a
+lane and the loop unit. For the same reason the bound holds only if every
+stage meets the period, since a stage that misses it corrupts the update
+rather than delaying it. Each stage is timed as a single-cycle path, with no
+multicycle exception, and the sign-off timing of each stage at the farthest
+lane is the evidence that the bound holds at five lanes.
+
+Names in the lane are below ``gen_lane[k].u_lane`` of the farthest lane k:
+
+==========  ==================  ===============================  ===============================  =====================
+cycle       stage               from                             to                               slack at the slow
+                                                                                                  corner
+==========  ==================  ===============================  ===============================  =====================
+268         dump registered     the sequencer's dump strobe      ``dump_valid``, ``dump_first``   from the sign-off run
+            at the lane
+269         lane to spine       ``dump_valid``, ``dump_first``   ``dump_valid_spine``,            from the sign-off run
+                                and the held fields              ``dump_fields_spine``, the
+                                (``u_correlator`` sums,          enable of ``u_dump_gate``
+                                ``u_window_reader.delay_next``,
+                                ``u_code.code_rate``,
+                                ``u_sequencer.block``)
+270         spine to loop unit  ``dump_valid_spine``,            ``u_loop.step``,                 from the sign-off run
+                                ``dump_fields_spine``            ``u_loop.square_i``,
+                                                                 ``u_loop.square_q``, and at
+                                                                 cycle 278 ``u_loop.update_*``
+271 to 278  discriminator,      ``u_loop.step``, ``square_*``,   ``u_loop.update_valid``,         from the sign-off run
+            division, loop      ``pair_*``, ``partial``,         ``update_channel``,
+            filter              ``quotient``, ``discriminator``  ``update_delay``,
+                                                                 ``update_rate``
+279         loop unit to spine  ``u_loop.update_valid``,         ``update_valid_spine``,          from the sign-off run
+                                ``update_channel``,              ``update_fields_spine``, the
+                                ``update_delay``,                enable of ``u_update_gate``
+                                ``update_rate``
+280         spine to lane       ``update_valid_spine``,          ``u_state_port.update_entry_*``  from the sign-off run
+                                ``update_fields_spine``          and the enable of
+                                                                 ``u_state_port.u_update_gate``
+281         SRAM write          ``u_state_port.update_entry_*``  address, data, mask and write    from the sign-off run
+                                                                 enable of ``u_state_sram``
+==========  ==================  ===============================  ===============================  =====================
+
+Only the stages of cycles 269 and 280 cross the distance from a lane to the
+spine. The others lie in the spine, the loop unit or the lane.
+
+Results rate and FIFO headroom
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A block of 256 samples lasts 15.64 us at 16.368 Msps, 63,937.5 blocks a
+second, and every channel dumps once in four blocks, in the block with
+B mod 4 = 3. At 30 channels the chip therefore sends 30 records in every
+fourth block, 479,531 records a second (383,625 at 24 channels). A record
+is five words, 20 bytes, so a dump block brings 600 bytes, 9.59 MB/s on
+average, 19% of the results port's 50 MB/s at one byte a ``res_clk``
+cycle (7.67 MB/s and 15% at 24 channels).
+
+In a dump block the records come one a dump, 56 cycles (407 ns) apart. The
+byte sender sends the bytes of consecutive records without a gap, 20 bytes
+in 400 ns, so with ``res_ready`` high the port has sent each record before
+the next one arrives. The 30 records take 12.0 us of the 15.6 us
+block at 50 MHz (24 records, 9.6 us, at four lanes).
+
+The FIFO's 256 words hold 51 records, so it takes the 30 records (150
+words) of a whole dump block with 21 records (105 words) to spare, against
+27 at 24 channels. The FPGA can therefore hold ``res_ready`` low through a
+dump block without a drop, provided it has taken the block's records before
+the next dump block begins, four blocks (62.6 us) after the first.
+
+Size at five lanes
+~~~~~~~~~~~~~~~~~~
+
+The derivative's first synthesis (commit ``2c14199``, ``build/ddc_chip_l5``)
+gives 50,244 standard cells and 793,910 um2. Beside it are the figures of
+release 1.4's sources at four lanes, as synthesized for release 1.4's
+equivalence check (``build/metal/ddc_chip``), 41,806 cells and 660,456 um2.
+Neither counts the 64 pad cells or the SRAMs.
+
+==========================  ===========  ===========  ===========  ===========
+unit                        cells,       area (um2),  cells,       area (um2),
+                            four lanes   four lanes   five lanes   five lanes
+==========================  ===========  ===========  ===========  ===========
+lane 0                      8,475        131,090      8,413        130,762
+lane 1                      8,596        132,015      8,485        131,505
+lane 2                      8,555        131,826      8,496        131,779
+lane 3                      8,579        132,203      8,517        131,595
+lane 4                      -            -            8,495        131,627
+loop unit                   3,575        46,083       3,434        45,744
+register file               1,995        28,738       2,196        30,746
+results path                730          14,619       727          14,634
+capture                     346          13,893       345          13,897
+SPI port                    367          9,313        367          9,320
+clocks, resets and spine    37           923          39           936
+top level                   551          19,752       730          21,366
+total                       41,806       660,456      50,244       793,910
+==========================  ===========  ===========  ===========  ===========
+
+The fifth lane adds 8,495 cells, and the five lanes hold 42,406 cells, 84%
+of the count (34,205 and 82% at four lanes). The register file grows by 201
+cells, with six more bits in ``CH_RANGE`` and in the read of every channel
+register and a fifth lane's host port and status. The top level grows by
+179, about as many as the 184 bits of the dump bus, whose OR takes a fifth
+lane. Lanes 0 to 3 come out 59 to 111 cells smaller than at four lanes, with
+only their stagger changed, and the loop unit 141 smaller although it holds
+six more lock counters. Differences of that size also lie between the identical lanes of
+one run (8,475 to 8,596 at four lanes).
+
+The locked ``cells`` of the derivative is 76,000, twice its estimate of
+about 38,000, as the four-lane chip's 62,000 is twice its first estimate of
+about 31,000. The synthesis holds 66% of the figure, and the size check
+lets the netlist hold 1.5 times it, 114,000 cells with buffers and ties
+left out. Against the estimate the count is 32% over, as the four-lane
+chip's 41,351 cells at release 1.1 were 33% over theirs, for the reasons
+given under "Size": the load multiplexers of the kit's flip-flops and the
+reference model's widths in every lane.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 draws 26.35 mW at the typical corner under the workload, of
+which 7.11 mW is clock power (run ``release_make_14``, commit ``0ed8d28``).
+Scaled by lane count, five to four, the derivative's estimate is 32.9 mW
+and 8.9 mW of clock power. The scale overstates the units whose work does
+not grow with the lanes, such as the capture, the SPI port and the pads.
+These figures are an estimate until the derivative's sign-off run gives
+its own. The goals are the four-lane goals of 38.0 mW and 9.0 mW scaled the
+same way, 47.5 mW and 11.25 mW, which leave 14.6 mW and 2.4 mW above the
+estimate.
