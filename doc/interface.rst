@@ -351,7 +351,9 @@ cleared by writing 1, WO write only (reads 0).
      - W1C
      - 0
      - bit 0 record dropped, bit 1 shadow write refused, bit 2 commit refused,
-       bit 3 ``pps`` edge seen, bit 4 a channel's delay out of range
+       bit 3 ``pps`` edge seen, bit 4 a channel's delay out of range; a
+       write of 1 does not clear a bit whose event sets it in the same
+       cycle (see "Where requests meet")
    * - 0x0014
      - ``IRQ_ENABLE``
      - RW
@@ -622,9 +624,17 @@ Where requests meet
      - refused and counted; the first stands
    * - dump while the FIFO has fewer than five free words
      - the record is dropped whole and counted
+   * - write of 1 to an ``IRQ_STATUS`` bit that takes effect in the core
+       cycle at whose end the bit's event sets it (for bit 4, cycle 1 of a
+       visit that starts out of range)
+     - the event wins and the bit is set after that cycle, whether it was
+       set before or not, so with its ``IRQ_ENABLE`` bit set ``irq`` stays
+       or becomes asserted; a write that takes effect in any other cycle
+       clears the bit until its event sets it again. Bits 1 and 2 are set
+       only by the host's own refused accesses and never meet such a write
    * - write of 1 to a ``CH_RANGE`` bit that takes effect in cycle 1 of a
        visit that starts out of range (the cycle at whose end the bit is
-       set), and the same for ``IRQ_STATUS`` bit 4
+       set)
      - the set wins and the bit stays set; a write that takes effect in an
        earlier cycle clears the bit and the set then takes it again, and a
        write in cycle 2 or later clears it until the next visit out of range
