@@ -688,3 +688,57 @@ next frame is served.
 After a capture reset the block number restarts at 0, the lanes resume at
 block 4, and each channel resumes from its stored state. A commit whose target
 the restarted count has not reached stays pending; a lane reset clears it.
+
+Five-lane derivative
+--------------------
+
+The five-lane derivative (``ddc_chip_l5``, release 1.5) is this chip with
+five lanes of six channels. Everything in this document holds for it with
+L = 5: the pins, their pads and their order on every side, the clocks and
+modes, the pin timing, the sample and results ports, the SPI protocol, the
+record, the registers and their behaviour, the schedule and the resets.
+The host and the board see these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four lanes
+     - five lanes
+   * - channels
+     - 24, in lanes 0 to 3
+     - 30, in lanes 0 to 4; lane 4 serves channels 24 to 29
+   * - ``ID``
+     - 0x0DDC_0403
+     - 0x0DDC_0503
+   * - ``CTRL`` lane resets
+     - bits 11:8 (bit 12 reads 0)
+     - bits 12:8
+   * - ``CH_ENABLED``, ``CH_PENDING``, ``CH_BANK``, ``CH_LOCK`` and
+       ``CH_RANGE``
+     - bits 23:0
+     - bits 29:0
+   * - channel in ``COMMIT`` bits 28:24 and in W0 bits 31:27
+     - 0 to 23
+     - 0 to 29
+   * - ``MODEL`` addresses
+     - 0x1000 to 0x10BD
+     - 0x1000 to 0x10ED
+   * - ``STATE`` addresses
+     - 0x2000 to 0x237F
+     - 0x2000 to 0x247F
+   * - start of lane k's round after the tick, floor(280 / L) k
+     - 70 k cycles
+     - 56 k cycles
+   * - records in a block with B mod 4 = 3
+     - 24
+     - 30
+   * - power at the workload, typical corner, and its current at 1.2 V
+     - 26.35 mW, 22 mA (sign-off of release 1.4)
+     - about 33 mW and 27 mA, an estimate scaled by lane until the
+       derivative's own sign-off
+
+Channel bits above the last channel read 0. A commit or a ``MODEL`` write
+that names a channel above the last (24 to 31 with four lanes, 30 and 31
+with five) is ignored and not counted in ``REFUSED``, and a ``STATE``
+address of a lane above the last reads 0.
