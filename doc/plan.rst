@@ -1102,9 +1102,9 @@ cycle       stage               from                             to             
                                                                  ``u_loop.square_q``, and at
                                                                  cycle 278 ``u_loop.update_*``
 271 to 278  discriminator,      ``u_loop.step``, ``square_*``,   ``u_loop.update_valid``,         from the sign-off run
-            division, loop      ``pair_*``, ``partial``,         ``update_channel``,
-            filter              ``quotient``, ``discriminator``  ``update_delay``,
-                                                                 ``update_rate``
+            division, loop      ``pair_*``, ``power_sum``,       ``update_channel``,
+            filter              ``partial``, ``quotient``,       ``update_delay``,
+                                ``discriminator``                ``update_rate``
 279         loop unit to spine  ``u_loop.update_valid``,         ``update_valid_spine``,          from the sign-off run
                                 ``update_channel``,              ``update_fields_spine``, the
                                 ``update_delay``,                enable of ``u_update_gate``
@@ -1159,7 +1159,7 @@ lane 0                      8,475        131,090      8,413        130,762
 lane 1                      8,596        132,015      8,485        131,505
 lane 2                      8,555        131,826      8,496        131,779
 lane 3                      8,579        132,203      8,517        131,595
-lane 4                      -            -            8,495        131,627
+lane 4                      none         none         8,495        131,627
 loop unit                   3,575        46,083       3,434        45,744
 register file               1,995        28,738       2,196        30,746
 results path                730          14,619       727          14,634
