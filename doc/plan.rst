@@ -1063,8 +1063,8 @@ A lane registers a dump at cycle 268 of a dump visit, and its visits begin
 24 + 280 v cycles after its round does. Lane k's dumps therefore fall
 56 k + 292 + 280 v cycles after the tick, at 12, 68, 124, 180 and 236
 modulo 280 for lanes 0 to 4. Five lanes divide the 280-cycle visit
-exactly, so the 30 dumps of a dump block are registered exactly 56 cycles
-apart, from cycle 292 to cycle 1,916, and reach the loop unit two cycles
+evenly, so the 30 dumps of a dump block are registered 56 cycles apart,
+from cycle 292 to cycle 1,916, and reach the loop unit two cycles
 later with the same spacing. No two dumps meet there, since the loop unit
 is busy for 8 cycles a dump, and its assertion on the spacing checks
 floor(280 / L) = 56. At four lanes the dumps are 70 cycles apart.
