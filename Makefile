@@ -56,6 +56,18 @@ outline: $(STAGE_DIR)/outline.tcl
 # freeze-outline writes them again from a new derivation.
 freeze-outline: $(STAGE_DIR)/outline.tcl
 	cp $< $(FROZEN_OUTLINE)
+# The outline step with the FIFO under the notch, the four-lane chip's
+# arrangement, which must fail its fit check at five lanes
+.PHONY: outline-fit-test
+outline-fit-test: $(STAGE_DIR)/synth.v
+	@mkdir -p $(STAGE_DIR)/fit_test
+	@if $(LAYOUT_ENV) BUILD_DIR=$(abspath $(STAGE_DIR))/fit_test OUTLINE_FIFO_COLUMN=east \
+	  $(LAYOUT_TOOL) -exit flow/outline.tcl > $(STAGE_DIR)/fit_test/outline.log 2>&1; then \
+	  echo "outline-fit-test: the FIFO under the notch passed the fit check"; exit 1; fi
+	@grep '^flow: fit: ' $(STAGE_DIR)/fit_test/outline.log
+	@grep -q '^flow: ERROR: the floorplan does not fit' $(STAGE_DIR)/fit_test/outline.log || \
+	  { echo "outline-fit-test: the outline step failed on something other than its fit check"; exit 1; }
+	@echo "outline-fit-test: the FIFO under the notch fails the fit check"
 floorplan: $(STAGE_DIR)/floorplan.odb
 pdn: $(STAGE_DIR)/pdn.odb
 place: $(STAGE_DIR)/place.def

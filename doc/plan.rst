@@ -1201,3 +1201,186 @@ These figures are an estimate until the derivative's sign-off run gives
 its own. The goals are the four-lane goals of 38.0 mW and 9.0 mW scaled the
 same way, 47.5 mW and 11.25 mW, which leave 14.6 mW and 2.4 mW above the
 estimate.
+
+Floorplan at five lanes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the four-lane chip's width, two SRAM columns of
+784.48 um with the 400 um spine between them, so its area goes into height.
+At five lanes the eleven SRAMs with their 20 um halos block about
+1,174,000 um2, and the east column below the notch is about 1,175 um high.
+That column cannot hold two lane stacks, the FIFO and their halos, so the
+FIFO moves to the north end of the west column:
+
+* The west column holds the FIFO at its north edge and lanes 0 to 2 below
+  it, each lane's window SRAM above its band and its state SRAM below, as on
+  ``ddc_chip``. The FIFO's pins face south into a 40 um channel above
+  lane 0's window, which opens east into the spine.
+* The east column holds lane 3 at the bottom and lane 4 above it, up to the
+  notch. Each stack is the state SRAM, the band and the window SRAM, and the
+  two bands share the column's free height by their lanes' areas.
+* The spine carries the capture at its north end, next to the sample pads
+  of the west and north sides, and the loop unit at the centre of the five
+  state SRAMs. The south band is 80 um high, as on ``ddc_chip``, and holds
+  the clock root, the resets, the SPI port and the register file.
+* The results logic has no region. Its write side runs on ``core_clk``
+  beside the FIFO and its read side on the 20 ns ``res_clk``, so the
+  distance from the FIFO to the east pads costs little against the 12 ns
+  output budget.
+
+For the first global placement each lane's cells are held to its band (west
+lanes also to the west 40% of the spine beside their stack), the loop unit
+to a box of the spine's east 60% centred on the mean height of the five
+state SRAMs, the capture to the spine's north 110 um, and the south units
+to the south band. The regions are released before the second placement,
+so that the buses can pull cells across their edges.
+
+The spine is the only vertical path across the core. On ``ddc_chip`` it
+carried about 350 wires, and the fifth lane adds about 320: its dump bus,
+host request and response and status. With vertical routing on Metal2 and
+Metal4 at 0.48 um pitch, 400 um give 833 tracks a layer, and the router's
+adjustments (Metal2 0.4, Metal4 0.15) leave about 1,208, so the 670 wires
+use about 55% of them, against 29% on ``ddc_chip``, whose first global
+route at 400 um ended with 24 tracks of overflow. The spine therefore
+stays at 400 um, and the global route of the first placement shows the
+overflow at the spine's cut before detailed routing starts.
+
+Outline
+~~~~~~~
+
+The outline step sizes the core as for ``ddc_chip``: the synthesized cell
+area with scan flip-flops, the growth factors of 5.7% for placement repair
+and 5.3% for the tree, hold padding and diodes, and 53% utilization of the
+area left by the SRAMs, halos and notch. Its fit check then fails the
+outline if an SRAM lies outside the core, an SRAM or its halo lies in the
+notch, an SRAM lies in another's halo, a lane band is under ten rows, or a
+lane region is filled beyond 70% by its lane's expected routed area (the
+four-lane regions were filled to 64% to 65%). On the four-lane arrangement,
+with the FIFO under the notch, the check fails at five lanes (window 4's
+halo reaches into the notch), which ``make outline-fit-test`` runs.
+
+From the derivative's first synthesis (50,244 cells, 909,655 um2 with scan
+flip-flops) the step gives:
+
+==================================  ====================  ====================
+item                                ``ddc_chip``          ``ddc_chip_l5``
+                                    (release 1.1)         (first synthesis)
+==================================  ====================  ====================
+routed cell area expected           835,491 um2           1,012,465 um2
+core                                1,968.96 x            1,968.96 x
+                                    1,455.30 um           1,765.26 um
+notch                               656.64 x 487.62 um    656.64 x 589.68 um
+L-shaped core                       2,545,237 um2         3,088,519 um2
+SRAMs                               670,945 um2           814,615 um2
+halos outside the SRAMs             292,941 um2           359,391 um2
+area left for cells                 1,581,350 um2         1,914,513 um2
+utilization, expected               52.8%                 52.9%
+die                                 2,700 x 2,190 um      2,700 x 2,500 um
+                                    (5,913,000 um2)       (6,750,000 um2)
+==================================  ====================  ====================
+
+The lane bands are 287.18 um (lanes 0 and 1), 268.28 um (lane 2) and
+321.20 um (lanes 3 and 4), and the lane regions are filled to 55.3%, 55.6%,
+59.3%, 66.4% and 66.4%. The outline is frozen once the first placement
+confirms the growth factors, and its die area, 6,750,000 um2, becomes the
+derivative's outline goal in its sign-off configuration.
+
+Buses across the core
+~~~~~~~~~~~~~~~~~~~~~
+
+The longest wires are the window write bus from the capture to five
+windows and the dump and update buses between the loop unit and five
+lanes. With the capture at about (1,064, 1,710) um and the loop unit at
+about (1,064, 545) um in core coordinates, the Manhattan lengths to each
+lane's pins or band entry are:
+
+=====  ======================  =====================  ======================
+lane   window pins from the    band entry from the    estimate of the longer
+       capture                 loop unit              path, slow corner
+=====  ======================  =====================  ======================
+0      about 920 um            about 1,000 um         2.1 ns
+1      about 1,430 um          about 490 um           2.6 ns
+2      about 1,950 um          about 420 um           3.2 ns
+3      about 1,730 um          about 340 um           3.0 ns
+4      about 1,190 um          about 450 um           2.3 ns
+=====  ======================  =====================  ======================
+
+The estimate takes 0.12 ns per 100 um of buffered wire on Metal3 and
+Metal4, 0.5 ns of clock-to-output and launch, and 0.5 ns for setup and the
+220 ps uncertainty, against the 7.27 ns period. It is an estimate only. The
+slot table fixes the update's cycle count, so the evidence that the
+16-cycle bound holds at the farthest lane is the sign-off timing of each
+stage, which the run record of the derivative's sign-off quotes.
+
+Pad ring
+~~~~~~~~
+
+The pads, their order on every side and the package are those of
+``ddc_chip``. The die is 310 um taller, so every pad of the west and east
+sides and every pad of the north side moves, while the lead order stays.
+The south side keeps its positions. The pad list of the derivative gives
+the new bond positions, from which the package's bond diagram is drawn
+again, and the pad list check holds them to the derivative's layout.
+
+Power grid
+~~~~~~~~~~
+
+The grid is ``ddc_chip``'s: a TopMetal2 and TopMetal1 mesh over the L with a
+core ring fed by the six VDD and six VSS pads, Metal1 rails and Metal5
+straps over each SRAM's Metal4 supply pins. At five lanes the core draws
+about 25% more current over a 21% taller core. Release 1.4 dropped 0.369%
+on VDD, so a drop of about 0.6% per rail is expected, against the 3%
+limit. Sign-off's static IR analysis gives the figure, and the EM check
+of the grid and pad connections runs on its currents.
+
+Clock tree
+~~~~~~~~~~
+
+Each clock domain gets its own tree as on ``ddc_chip``, with the root of
+``core_clk`` at its south pad and a trunk up the spine. Every lane keeps
+its clock gates, and each SRAM its own gate. The tree is built to a skew
+of 0.15 ns and balanced again on the extracted wires ahead of the timing
+ECO, and the project's skew check holds every clock to 0.25 ns at the slow
+corner in both modes.
+
+Scan
+~~~~
+
+The four chains are stitched by location after the first global placement
+and balanced by flip-flop count to within 5%. The derivative has 7,958
+flip-flops after synthesis, so each chain holds about 1,990 and the
+tester's shift is about 2,000 cycles at 25 MHz. The scan flush runs every
+chain at its stitched length.
+
+Spare cells and revision bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``ddc_chip`` the spares were added to a routed database, so each island's
+gates spread over whatever gaps lay near its centre, and 136 islands still
+left some types beyond 150 um of some cells. The derivative places them
+before global placement, so that each island is one compact block:
+
+* An island holds one cell of each of the eleven spare types of
+  ``ddc_chip`` (nand2, nor2, and2, or2, inv, buf, mux2, aoi22, oai21, xor2
+  and a scan flip-flop) and its three ties, 49 um of cells in two abutting
+  rows about 26 um wide. Each gate then lies within about 15 um of its
+  island's centre.
+* The island sites cover the placement rows rather than the cells: every
+  point of a row lies within 135 um of some island's centre, so every
+  standard cell that placement puts on a row lies within 150 um of every
+  spare type. The sites come from a greedy cover of the rows, sampled every
+  10 um, which the floorplan check repeats on the placed design.
+* The islands are fixed before global placement, so placement and the
+  timing repair work around them, their inputs are tied low (the
+  flip-flop's reset high) and they are kept from repair. The count of
+  islands follows from the cover, about 100, or about 1,200 cells with
+  their ties, 2% of the roughly 58,000 placed cells.
+
+The revision byte of ``ID`` comes from the eight revision cells of release
+1.3. After global placement, each bit's two ties are placed side by side
+against the one gate that reads the bit, and both are fixed before
+detailed placement, so that the bit's net is a few micrometres long. A
+change of the bit moves that short net from one tie to the other on
+Metal1, Via1 and Metal2 alone. A trial change of every bit on a copy of
+the routed layout, routed again, shows which layers each bit's net uses
+before and after.

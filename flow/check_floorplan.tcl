@@ -11,7 +11,7 @@ if {[string match *.def $design]} {
 } else {
   read_db $design
 }
-set frozen_outline [expr {[info exists ::env(FROZEN_OUTLINE)] ? $::env(FROZEN_OUTLINE) : "$flow_dir/outline_frozen.tcl"}]
+set frozen_outline [expr {[info exists ::env(FROZEN_OUTLINE)] ? $::env(FROZEN_OUTLINE) : $frozen_outline}]
 source $frozen_outline
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -70,7 +70,7 @@ proc place_at {inst point} {
 
 # The clock root: the core side of the core_clk pad, where its core pin
 # meets the core
-source $flow_dir/outline_frozen.tcl
+source $frozen_outline
 lassign [dict get $plan origin] core_x core_y
 set root_net [pad_core_net core_clk]
 set pad_iterm {}

@@ -7,7 +7,7 @@ link_design $design_top
 
 # Read the outline frozen with the RTL. Its figures stay fixed however the
 # netlist changes, so that a new synthesis or an ECO cannot move the die.
-source $flow_dir/outline_frozen.tcl
+source $frozen_outline
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -20,7 +20,7 @@ proc snap_up {value step} {
 # shares the free height of its column by the lane's cell area.
 proc plan_floorplan {core_height lane_areas} {
   global sram_size window_master state_master fifo_master lanes spine_lane_share
-  global site_width row_height sram_halo sram_stack_gap south_band spine_width
+  global site_width row_height sram_halo sram_stack_gap south_band spine_width fifo_column
   global io_sealring_offset io_bondpad_size io_pad_depth io_pad_width core_to_pads
 
   lassign [dict get $sram_size $window_master] sram_width window_height
@@ -38,15 +38,23 @@ proc plan_floorplan {core_height lane_areas} {
   dict set plan notch [list $notch_x $notch_y $width $height]
   set east_x [expr {$width - $sram_width}]
 
-  # west column, lanes 0 to 2 from the top down
+  # west column, lanes 0 to 2 from the top down, below the FIFO where it
+  # stands at the column's north end
   set west_lanes [expr {min($lanes, 3)}]
   set base [expr {$south_band + $sram_halo}]
-  set west_free [expr {$height - $base - $west_lanes * $lane_height - ($west_lanes - 1) * $sram_stack_gap}]
+  set west_top $height
+  if {$fifo_column eq "west"} {
+    set fifo_y [snap_down [expr {$height - $fifo_height}] $row_height]
+    dict set plan sram fifo [list 0.0 $fifo_y N]
+    set west_top [expr {$fifo_y - $sram_stack_gap}]
+    dict set plan results [list 0.0 $west_top $fifo_width $fifo_y]
+  }
+  set west_free [expr {$west_top - $base - $west_lanes * $lane_height - ($west_lanes - 1) * $sram_stack_gap}]
   set west_area 0.0
   for {set lane 0} {$lane < $west_lanes} {incr lane} {
     set west_area [expr {$west_area + [lindex $lane_areas $lane]}]
   }
-  set top $height
+  set top $west_top
   for {set lane 0} {$lane < $west_lanes} {incr lane} {
     set band [expr {$west_free * [lindex $lane_areas $lane] / $west_area}]
     set window_y [snap_down [expr {$top - $window_height}] $row_height]
@@ -61,9 +69,11 @@ proc plan_floorplan {core_height lane_areas} {
     set top [expr {$state_y - $sram_stack_gap}]
   }
 
-  # east column, the fourth lane at the bottom and the FIFO under the notch.
+  # East column, the fourth lane at the bottom and the FIFO under the notch.
   # An east lane has no share of the spine, so its band is made taller to give
-  # it the area of a west lane's region, spine share included.
+  # it the area of a west lane's region, spine share included. With the FIFO
+  # in the west column, the east lanes share the column's height up to the
+  # notch by their areas instead.
   set band_sum 0.0
   for {set lane 0} {$lane < $west_lanes} {incr lane} {
     set box [dict get $plan band $lane]
@@ -74,9 +84,23 @@ proc plan_floorplan {core_height lane_areas} {
   set region_mean [expr {$band_mean + $spine_share * ($band_mean + $lane_height) / $sram_width}]
   set state_y [snap_up $base $row_height]
   set stack_top $state_y
+  set east_lanes [expr {$lanes - $west_lanes}]
+  set east_area 0.0
   for {set lane $west_lanes} {$lane < $lanes} {incr lane} {
-    set band [expr {$region_mean * [lindex $lane_areas $lane] * $west_lanes / $west_area}]
-    set window_y [snap_up [expr {$state_y + $state_height + $band}] $row_height]
+    set east_area [expr {$east_area + [lindex $lane_areas $lane]}]
+  }
+  set east_free [expr {$notch_y - $sram_halo - $state_y - $east_lanes * $lane_height - ($east_lanes - 1) * $sram_stack_gap}]
+  for {set lane $west_lanes} {$lane < $lanes} {incr lane} {
+    if {$fifo_column eq "west"} {
+      set band [expr {$east_free * [lindex $lane_areas $lane] / $east_area}]
+    } else {
+      set band [expr {$region_mean * [lindex $lane_areas $lane] * $west_lanes / $west_area}]
+    }
+    if {$fifo_column eq "west"} {
+      set window_y [snap_down [expr {$state_y + $state_height + $band}] $row_height]
+    } else {
+      set window_y [snap_up [expr {$state_y + $state_height + $band}] $row_height]
+    }
     dict set plan sram "state $lane" [list $east_x $state_y FS]
     dict set plan sram "window $lane" [list $east_x $window_y N]
     dict set plan band $lane [list $east_x [expr {$state_y + $state_height}] $width $window_y]
@@ -84,9 +108,11 @@ proc plan_floorplan {core_height lane_areas} {
     set stack_top [expr {$window_y + $window_height}]
     set state_y [snap_up [expr {$stack_top + $sram_stack_gap}] $row_height]
   }
-  set fifo_y [snap_down [expr {$notch_y - $sram_halo - $fifo_height}] $row_height]
-  dict set plan sram fifo [list $east_x $fifo_y N]
-  dict set plan results [list $east_x [expr {$stack_top + $sram_halo}] $width [expr {$fifo_y - $sram_halo}]]
+  if {$fifo_column eq "east"} {
+    set fifo_y [snap_down [expr {$notch_y - $sram_halo - $fifo_height}] $row_height]
+    dict set plan sram fifo [list $east_x $fifo_y N]
+    dict set plan results [list $east_x [expr {$stack_top + $sram_halo}] $width [expr {$fifo_y - $sram_halo}]]
+  }
   dict set plan south [list 0.0 0.0 $width $south_band]
 
   # Lane regions: each west band with the west part of the spine beside its
@@ -102,6 +128,20 @@ proc plan_floorplan {core_height lane_areas} {
       lappend boxes [list $spine_x0 $y0 $spine_mid $y1]
     }
     dict set plan region "lane $lane" $boxes
+  }
+
+  # Loop unit at the mean height of the state SRAMs and capture at the
+  # north end, both in the spine's east part, where the FIFO has left the
+  # east column
+  if {$fifo_column eq "west"} {
+    global loop_region_height capture_region_height
+    set state_sum 0.0
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+      set state_sum [expr {$state_sum + [lindex [dict get $plan sram "state $lane"] 1] + $state_height / 2.0}]
+    }
+    set loop_y [snap_down [expr {$state_sum / $lanes - $loop_region_height / 2.0}] $row_height]
+    dict set plan region loop [list [list $spine_mid $loop_y $spine_x1 [expr {$loop_y + $loop_region_height}]]]
+    dict set plan region capture [list [list $spine_mid [expr {$height - $capture_region_height}] $spine_x1 $height]]
   }
 
   # clock root, resets, SPI and registers along the south pads
@@ -193,4 +233,64 @@ proc free_area {plan} {
   set covered [union_area [concat $blocked [list [dict get $plan notch]]] $clip]
   set notch_area [expr {($nx1 - $nx0) * ($ny1 - $ny0)}]
   return [list $core_area [expr {$covered - $notch_area}] [expr {$width * $height - $covered}]]
+}
+
+# Overlap of two boxes, zero where they only touch
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
+  set dy [expr {min($ay1, $by1) - max($ay0, $by0)}]
+  return [expr {$dx > 0.001 && $dy > 0.001 ? $dx * $dy : 0.0}]
+}
+
+# Faults of a plan: an SRAM outside the core, an SRAM or halo in the notch,
+# an SRAM in another's halo, a lane band without height, and a lane region
+# filled beyond region_fill_max by the lane's routed cell area
+proc plan_faults {plan lane_areas growth} {
+  global lanes region_fill_max row_height
+  set faults {}
+  set width [dict get $plan width]
+  set height [dict get $plan height]
+  set notch [dict get $plan notch]
+  set boxes [sram_boxes $plan]
+  foreach entry $boxes {
+    lassign $entry role master box halo
+    lassign $box x0 y0 x1 y1
+    if {$x0 < -0.001 || $y0 < -0.001 || $x1 > $width + 0.001 || $y1 > $height + 0.001} {
+      lappend faults "$role lies outside the core"
+    }
+    if {[overlap $halo $notch] > 0} {
+      lappend faults "$role or its halo lies in the notch"
+    }
+    foreach other $boxes {
+      if {[lindex $other 0] ne $role && [overlap $box [lindex $other 3]] > 0} {
+        lappend faults "$role overlaps the halo of [lindex $other 0]"
+      }
+    }
+  }
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    lassign [dict get $plan band $lane] x0 y0 x1 y1
+    if {$y1 - $y0 < 10 * $row_height} {
+      lappend faults [format "lane %d band is %.1f um high" $lane [expr {$y1 - $y0}]]
+      continue
+    }
+    set region_area [union_area [dict get $plan region "lane $lane"] [list 0.0 0.0 $width $height]]
+    set fill [expr {[lindex $lane_areas $lane] * $growth / $region_area}]
+    if {$fill > $region_fill_max} {
+      lappend faults [format "lane %d region filled to %.1f%%, more than %.0f%%" $lane [expr {100.0 * $fill}] [expr {100.0 * $region_fill_max}]]
+    }
+  }
+  return $faults
+}
+
+# Fill of each lane region, in percent
+proc region_fills {plan lane_areas growth} {
+  global lanes
+  set fills {}
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set region_area [union_area [dict get $plan region "lane $lane"] [list 0.0 0.0 [dict get $plan width] [dict get $plan height]]]
+    lappend fills [expr {100.0 * [lindex $lane_areas $lane] * $growth / $region_area}]
+  }
+  return $fills
 }

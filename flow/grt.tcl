@@ -18,7 +18,7 @@ step "global route"
 global_route -allow_congestion -verbose -congestion_report_file $report_dir/grt_congestion.rpt
 
 # congestion inside the spine between the SRAM columns
-source $flow_dir/outline_frozen.tcl
+source $frozen_outline
 lassign [dict get $plan origin] core_x core_y
 set spine_x0 [expr {$core_x + [lindex [dict get $sram_size $window_master] 0]}]
 set spine_x1 [expr {$core_x + [lindex [dict get [dict get $plan sram] "window 3"] 0]}]

@@ -1,6 +1,11 @@
 # Core outline from the synthesized area
 
 source [file join [file dirname [info script]] setup.tcl]
+
+# The fit check's bad input: another column for the FIFO
+if {[info exists ::env(OUTLINE_FIFO_COLUMN)]} {
+  set fifo_column $::env(OUTLINE_FIFO_COLUMN)
+}
 read_views
 read_verilog $::env(SYNTH_NETLIST)
 link_design $design_top
@@ -72,6 +77,16 @@ while {$high - $low > $row_height / 2.0} {
 }
 set plan [plan_floorplan $high $lane_areas]
 lassign [free_area $plan] core_area blocked free
+
+# fit of the SRAMs, notch and lane regions at that height
+set faults [plan_faults $plan $lane_areas [expr {$placement_growth * $routing_growth}]]
+foreach fault $faults {
+  step "fit: $fault"
+}
+if {[llength $faults] > 0} {
+  fail "the floorplan does not fit at [format %.2f $high] um: [llength $faults] faults"
+}
+step "fit: no overlap, notch clear, every lane region within [format %.0f [expr {100 * $region_fill_max}]]%"
 set core_height [dict get $plan height]
 set core_width [dict get $plan width]
 set macro_area 0.0
@@ -154,9 +169,10 @@ puts $note [format "%-44s %12.0f um2" "halo area outside the SRAMs" $halo_area]
 puts $note [format "%-44s %12.0f um2" "free area" $free]
 puts $note [format "%-44s %12.1f %%" "utilization" [expr {100.0 * $placed_area / $free}]]
 puts $note [format "%-44s %12.0f x %.0f um" "die" $die_width $die_height]
+set fills [region_fills $plan $lane_areas [expr {$placement_growth * $routing_growth}]]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   lassign [dict get $plan band $lane] x0 y0 x1 y1
-  puts $note [format "%-44s %12.2f um" "lane $lane band height" [expr {$y1 - $y0}]]
+  puts $note [format "%-44s %12.2f um, region %.1f %% filled" "lane $lane band height" [expr {$y1 - $y0}] [lindex $fills $lane]]
 }
 close $note
 puts [exec cat $build_dir/outline.txt]

@@ -89,6 +89,8 @@ set sram_stack_gap 40.0
 set south_band 80.0
 set spine_width 400.0
 set spine_lane_share 0.4
+set fifo_column east
+set region_fill_max 0.70
 set utilization_target 0.53
 set utilization_tolerance 0.02
 # Cell area grows from the scan netlist by placement repair, and then by the

@@ -4,6 +4,14 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/geometry.tcl
 
+# the block's own settings and frozen outline, for a block other than ddc_chip
+set flow_block [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "ddc_chip"}]
+set frozen_outline $flow_dir/outline_frozen.tcl
+if {$flow_block ne "ddc_chip"} {
+  source $flow_dir/$flow_block/settings.tcl
+  set frozen_outline $flow_dir/$flow_block/outline_frozen.tcl
+}
+
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 file mkdir $report_dir
