@@ -92,7 +92,7 @@ $(STAGE_DIR)/pdn.stamp: $(STAGE_DIR)/floorplan.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/place.stamp: $(STAGE_DIR)/pdn.odb FORCE
-	$(call content_stamp,$(STAGE_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$(STAGE_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/spare_islands.tcl flow/spare_settings.tcl flow/revision_ties.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/cts.stamp: $(STAGE_DIR)/place.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/place.odb $(SDC_FILES) flow/cts.tcl flow/clock_balance.tcl $(FLOW_COMMON),)

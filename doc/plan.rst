@@ -1362,24 +1362,29 @@ before global placement, so that each island is one compact block:
 
 * An island holds one cell of each of the eleven spare types of
   ``ddc_chip`` (nand2, nor2, and2, or2, inv, buf, mux2, aoi22, oai21, xor2
-  and a scan flip-flop) and its three ties, 49 um of cells in two abutting
-  rows about 26 um wide. Each gate then lies within about 15 um of its
-  island's centre.
+  and a scan flip-flop) and its four ties, in two abutting rows 29.76 um
+  wide. Each gate's centre then lies within 15 um of its island's centre.
 * The island sites cover the placement rows rather than the cells: every
-  point of a row lies within 135 um of some island's centre, so every
+  point of a row lies within 128 um of some island's centre, so every
   standard cell that placement puts on a row lies within 150 um of every
-  spare type. The sites come from a greedy cover of the rows, sampled every
-  10 um, which the floorplan check repeats on the placed design.
+  spare type (128 um, 5 um to the nearest sample and 15 um within the
+  island). The sites come from a sweep of bands 181 um high from the south,
+  in which the westmost row point still out of reach takes an island half a
+  band east of it, and the rows are sampled every 10 um. The spare map
+  measures every cell's distance to every type on the routed design.
 * The islands are fixed before global placement, so placement and the
   timing repair work around them, their inputs are tied low (the
   flip-flop's reset high) and they are kept from repair. The count of
-  islands follows from the cover, about 100, or about 1,200 cells with
-  their ties, 2% of the roughly 58,000 placed cells.
+  islands follows from the cover. On the four-lane floorplan the same sweep
+  needs 71 islands; the derivative's 21% larger free area needs about 86,
+  about 1,300 cells with their ties, 2.2% of the roughly 58,000 placed
+  cells.
 
 The revision byte of ``ID`` comes from the eight revision cells of release
-1.3. After global placement, each bit's two ties are placed side by side
-against the one gate that reads the bit, and both are fixed before
-detailed placement, so that the bit's net is a few micrometres long. A
+1.3. After global placement, each bit's tie in use is placed against the west
+side of the one gate that reads the bit and the other tie against its east
+side, and both are fixed once detailed placement has made them legal, so
+that the bit's net is a few micrometres long. A
 change of the bit moves that short net from one tie to the other on
 Metal1, Via1 and Metal2 alone. A trial change of every bit on a copy of
 the routed layout, routed again, shows which layers each bit's net uses

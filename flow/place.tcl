@@ -12,6 +12,11 @@ check_supplies
 check_constrained */SCD
 set block [ord::get_db_block]
 
+# spare islands, fixed ahead of placement
+if {$spare_islands} {
+  source $flow_dir/spare_islands.tcl
+}
+
 # first global placement inside the lane regions
 step "global placement in lane regions"
 global_placement -timing_driven -density $place_density
@@ -40,9 +45,21 @@ repair_design
 step "setup repair"
 repair_timing -setup -skip_pin_swap
 
+# revision ties against the gates that read them
+if {$revision_ties} {
+  source $flow_dir/revision_ties.tcl
+}
+
 # legal rows
 step "detailed placement"
 detailed_placement
+if {$revision_ties} {
+  foreach inst [$block getInsts] {
+    if {[string match *u_revision.u_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
 check_placement -verbose -report_file_name $report_dir/place_check.rpt
 global_connect
 

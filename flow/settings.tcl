@@ -120,6 +120,8 @@ set grid_sram_strap_pitch 20.0
 
 # placement
 set signal_layers Metal2-Metal5
+set spare_islands 0
+set revision_ties 0
 set place_density 0.62
 set scan_chains 4
 set scan_balance 0.05

@@ -9,3 +9,10 @@ set fifo_column west
 set loop_region_height 360.0
 set capture_region_height 110.0
 set region_units {south {u_clkrst u_spi u_regs} loop {u_loop} capture {u_capture}}
+
+# Spare islands from placement: every row point within the cover radius of
+# an island centre, so that every cell lies within 150 um of every type
+set spare_islands 1
+set spare_cover_radius 128.0
+set spare_sample_step 10.0
+set revision_ties 1
