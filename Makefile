@@ -131,13 +131,13 @@ floorplan-picture:
 	  --out $(PICTURE_DIR)/floorplan.png
 
 # constraints and floorplan of the placed design before routing
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(BLOCK).toml
 early: $(STAGE_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(STAGE_DIR)/place.def --out $(BUILD)/ci/early
 
 # Flow timer on a routed database against a sign-off run of it
 CORRELATE_DB ?= $(STAGE_DIR)/final.odb
-CORRELATE_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+CORRELATE_SIGNOFF ?= $(BUILD)/signoff/$(BLOCK)
 CORRELATE_DIR ?= $(BUILD)/correlate
 correlate:
 	@mkdir -p $(CORRELATE_DIR)
@@ -167,12 +167,12 @@ $(FINAL_GDS): $(FINAL_DEF) $(GDS_SCRIPTS)
 # and the ECO'd GDS, runs the sign-off command on the ECO'd chip and then the
 # project's own checks of it; each check runs and reports even when one
 # before it failed. make signoff-11 does the same for release 1.1 alone.
-SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(BLOCK)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-final scan-flush reset-x em clock-skew views reports
 ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_eco.toml
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)_eco
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/$(BLOCK)_eco
 
 # $(1): configuration, $(2): output folder, $(3): variables of the own
 # checks, $(4): checks of this release beside them
@@ -203,7 +203,7 @@ ECO_CHECK_VARS = NETLIST=$(abspath $(ECO_STAGE_DIR))/final.v STITCH_LOG=$(abspat
 # Release 1.3 keeps 1.2's clock tree and scan chains, so its scan flush
 # reads the chains that the 1.2 ECO logged
 SPARES_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_spares.toml
-SPARES_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)_spares
+SPARES_SIGNOFF_OUT ?= $(BUILD)/signoff/$(BLOCK)_spares
 SPARES_CHECK_VARS = NETLIST=$(abspath $(SPARES_STAGE_DIR))/final.v STITCH_LOG=$(abspath $(STAGE_DIR))/logs/eco_function.log \
   CHECKS_SIM_DIR=$(SPARES_BUILD)/checks_sim EM_IR_DIR=$(abspath $(SPARES_SIGNOFF_OUT))/ir \
   CHECK_FINAL_DB=$(abspath $(SPARES_STAGE_DIR))/final.odb CHECK_FINAL_REPORT=$(abspath $(SPARES_STAGE_DIR))/check_final.txt \
@@ -219,7 +219,7 @@ SPARES_CHECK_VARS = NETLIST=$(abspath $(SPARES_STAGE_DIR))/final.v STITCH_LOG=$(
 # the stage logs in the stitch step's form. The spare map counts the spares
 # in use apart, and the clock tree may not be worse than release 1.3's.
 METAL_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_metal.toml
-METAL_SIGNOFF_OUT ?= $(BUILD)/signoff/$(DESIGN)_metal
+METAL_SIGNOFF_OUT ?= $(BUILD)/signoff/$(BLOCK)_metal
 METAL_IN_USE := $(shell sed -n 's/^metal_spare \([^ ]*\)$$/\1/p' flow/metal_changes.tcl)
 METAL_CHECK_VARS = NETLIST=$(abspath $(METAL_STAGE_DIR))/final.v STITCH_LOG=$(abspath $(STAGE_DIR))/logs/metal_revision.log \
   CHECKS_SIM_DIR=$(METAL_BUILD)/checks_sim EM_IR_DIR=$(abspath $(METAL_SIGNOFF_OUT))/ir \
@@ -240,8 +240,8 @@ pictures:
 	@mkdir -p $(PICTURE_DIR)
 	$(MAKE) --no-print-directory picture floorplan-picture clock-tree-picture spare-picture PICTURE_DIR=$(PICTURE_DIR)
 
-.PHONY: signoff-13 signoff-12 signoff-11 pictures
-signoff:
+.PHONY: signoff-14 signoff-13 signoff-12 signoff-11 l5-signoff pictures
+signoff-14:
 	$(MAKE) eco $(STAGE_DIR)/final.v eco-layout $(ECO_STAGE_DIR)/final.v spares-layout $(SPARES_STAGE_DIR)/final.v \
 	  metal-layout $(METAL_STAGE_DIR)/final.v metal-synth THREADS=$(THREADS)
 	$(MAKE) spares-gds metal-gds THREADS=$(THREADS)
@@ -296,7 +296,7 @@ proof-visit-start:
 
 # DC electromigration of the supply grid and pad connections, from the
 # sign-off run's static IR results
-EM_IR_DIR ?= $(BUILD)/signoff/$(DESIGN)/ir
+EM_IR_DIR ?= $(BUILD)/signoff/$(BLOCK)/ir
 EM_LAYOUT ?= $(EM_IR_DIR)/../layout/final.odb
 EM_TECH_LEF ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 EM_TEST_DIR ?= $(BUILD)/em_work/test
@@ -575,7 +575,7 @@ REPORT_DEF ?= $(FINAL_DEF)
 REPORT_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
 REPORT_SPEF_DIR ?= $(REPORT_SIGNOFF_DIR)/parasitics
 REPORT_SPEF_NAME ?= CORNER.spef
-REPORT_LIMITS ?= signoff/$(DESIGN).limits.toml
+REPORT_LIMITS ?= signoff/$(BLOCK).limits.toml
 REPORT_MODES := func shift
 REPORT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 REPORT_SDC_func = $(SDC_FILES)
@@ -991,3 +991,41 @@ $(L5_BUILD)/sources.mk: $(L5_BUILD)/design.json
 
 l5-test: $(L5_BUILD)/design.json
 	$(MAKE) -C $(L5_SRC) -f $(abspath Makefile) test BUILD=build
+
+# Release 1.5 sign-off
+# make signoff builds the five-lane derivative from RTL to filled GDS and
+# signs it off with the project's own checks on its layout
+L5_CHECK_VARS = CHECKS_SIM_DIR=$(L5_BUILD)/checks_sim VIEWS_DIR=$(L5_BUILD)/views REPORT_DIR=$(L5_BUILD)/reports \
+  SPARE_DEF=$(STAGE_DIR)/final.def SPARE_NETLIST=$(STAGE_DIR)/final.v SPARE_DIR=$(L5_BUILD)/spare_map \
+  SPARE_REVISION=0x03 SPARE_DOC=doc/ddc_chip_l5.rst PICTURE_DIR=$(L5_BUILD)/pictures \
+  LAYOUT_PICTURE_DEF=$(STAGE_DIR)/final.def PICTURE_DEF=$(STAGE_DIR)/final.def CLOCK_TREE_DEF=$(STAGE_DIR)/final.def \
+  PADS_DEF=$(STAGE_DIR)/final.def PADS_CSV=doc/pad_list_l5.csv PADS_DOC=doc/ddc_chip_l5.rst
+
+signoff:
+	$(MAKE) --no-print-directory BLOCK=ddc_chip_l5 l5-signoff THREADS=$(THREADS)
+
+l5-signoff:
+	@test "$(BLOCK)" = ddc_chip_l5 || { echo "l5-signoff: run it with BLOCK=ddc_chip_l5"; exit 1; }
+	$(MAKE) eco $(STAGE_DIR)/final.v THREADS=$(THREADS)
+	$(MAKE) gds THREADS=$(THREADS)
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(L5_CHECK_VARS),spare-map check-pads revision-trial pictures)
+
+# Trial change of every revision bit on a copy of the routed layout: each
+# bit's net stays on Metal1, Via1 and Metal2 before and after the change.
+# revision-trial-test holds the same nets to Metal1 and Via1, which must fail.
+TRIAL_DIR ?= $(L5_BUILD)/revision_trial
+.PHONY: revision-trial revision-trial-test
+revision-trial:
+	@test -f $(STAGE_DIR)/final.odb || { echo "revision-trial: no routed layout $(STAGE_DIR)/final.odb"; exit 1; }
+	@mkdir -p $(TRIAL_DIR)
+	$(call run_stage,revision_trial,$(LAYOUT_ENV) BUILD_DIR=$(abspath $(TRIAL_DIR)) \
+	  TRIAL_DB=$(abspath $(STAGE_DIR))/final.odb $(LAYOUT_TOOL) -exit flow/revision_trial.tcl)
+	python3 flow/revision_layers.py --before $(STAGE_DIR)/final.def --after $(TRIAL_DIR)/trial.def \
+	  --nets $(TRIAL_DIR)/trial_nets.txt
+
+revision-trial-test:
+	@test -f $(TRIAL_DIR)/trial.def || { echo "revision-trial-test: run make revision-trial first"; exit 1; }
+	@if python3 flow/revision_layers.py --before $(STAGE_DIR)/final.def --after $(TRIAL_DIR)/trial.def \
+	  --nets $(TRIAL_DIR)/trial_nets.txt --allowed Metal1 Via1; then \
+	  echo "revision-trial-test: Metal2 wires passed a Metal1 and Via1 bound"; exit 1; fi
+	@echo "revision-trial-test: the bound without Metal2 fails, as it must"

@@ -735,3 +735,176 @@ lengths and the list of edited nets held.
      - The plan says ``u_spi.bus_request`` is chain 1's 743rd flip-flop.
      - Text; the scan flush.
      - closed
+
+Review of the five-lane derivative
+----------------------------------
+
+The derivative ``ddc_chip_l5`` is a new layout of release 1.4's function at
+five lanes. The architecture's own review of its plan found the faults D1
+to D8, and the plan took them in. An eighth review then read the plan's
+section "Five-lane derivative" against the requirements, the architecture,
+the rest of the specification and the four-lane layout's run records,
+recomputed the outline, the spine, the buses, the spare cover and the
+schedule with scripts of its own, and found four serious and six minor
+faults (F1 to F10). The section and this review were committed before the
+derivative's first layout run. The outline arithmetic, the east column's
+fill, the schedule and dump spacing, the update slot table, the results
+rate and FIFO headroom, the size table, the bus lengths, the pad moves, the
+IR estimate and the chain lengths held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - At five lanes the east column below the notch (about 1,170 um)
+       cannot hold lanes 3 and 4 and the FIFO at 53%, and the outline
+       search tested free area only.
+     - serious
+     - The FIFO moves to the north end of the west column, lanes 3 and 4
+       fill the east column, and the outline step checks the fit.
+     - ``make outline-fit-test`` (fails on the FIFO under the notch); the
+       floorplan check on the placed derivative.
+     - closed
+   * - D2
+     - The locked ``cells`` comment called 76,000 a ceiling.
+     - serious as reported
+     - Not a change of the figure. The plan's section "Size at five
+       lanes" gives the measured size by unit (50,244 cells).
+     - The derivative's first synthesis against that section.
+     - closed
+   * - D3
+     - CI ran only the derivative's function checks.
+     - serious
+     - CI runs the derivative's placement, early sign-off, equivalence
+       and floorplan check beside the four-lane stages.
+     - A clean-clone CI run with its time in the run table.
+     - open
+   * - D4
+     - The last lane ends by cycle 1,928, not 1,904.
+     - minor
+     - Figure corrected, 222 cycles left before the tick.
+     - The workload's ``busy_cycles`` and the dump spacing assertion at
+       five lanes.
+     - open
+   * - D5
+     - ``update_cycles`` cannot show distance.
+     - minor
+     - The sign-off timing of each dump and update bus stage at the
+       farthest lane is the evidence.
+     - Sign-off timing of those stages in the derivative's run record.
+     - open
+   * - D6
+     - Every bond position of the west, north and east sides moves.
+     - minor
+     - The derivative's pad list gives the new positions.
+     - ``make check-pads`` on the derivative's layout.
+     - open
+   * - D7
+     - The four-lane layout missed the per-type 150 um spare bound, and
+       the router's layer bound for revision nets applied to the whole
+       design.
+     - minor
+     - Compact islands fixed before placement on a cover of the rows,
+       and revision ties placed side by side at their load.
+     - The spare map and ``make revision-trial`` on the derivative.
+     - open
+   * - D8
+     - The outline goal belongs in the locked limits at RTL freeze.
+     - minor
+     - The outline is frozen in the specification, and the derivative's
+       own configuration holds ``die_area_um2`` until the next review.
+     - The goals check.
+     - open
+   * - F1
+     - The islands are created before scan stitching, which took the
+       spare flip-flops into the chains: their clock is tied low, so
+       every chain would break, and about 150 lockup latches would follow.
+     - serious
+     - The stitch step leaves out every ``spare_*`` flip-flop, which keeps
+       its inputs tied.
+     - The scan flush and the floorplan check's count of spare
+       flip-flops apart.
+     - open
+   * - F2
+     - The 40 um gap between the FIFO and lane 0's window left no row
+       between the halos, so the FIFO's read data pins (up to 741 um from a
+       row) would break their 0.064 pF limit, and its ties and clock gates
+       would land 360 um away.
+     - serious
+     - The FIFO stands against the spine, over an 80 um channel that
+       holds ten rows.
+     - Sign-off's capacitance and slew check; the placed picture.
+     - open
+   * - F3
+     - The cover used straight-line distance, while the spare map judges
+       the bound in Manhattan distance: 78 islands left points 195 um from
+       some type.
+     - serious
+     - The cover works in Manhattan distance (128 um, 17 um inside the
+       island, 5 um of sampling), on the lattice of Manhattan circles.
+       The count then follows from the bound, about 140 islands, 2.7% of
+       the placed cells in gates and 3.6% with ties, against the 2% that
+       the architecture expected, and the plan says so.
+     - The spare map on the derivative.
+     - open
+   * - F4
+     - The revision ties were put on opposite sides of the gate and fixed
+       only after legalization, so the spare map's abutted pair check
+       would fail on every bit.
+     - serious
+     - The two ties go side by side into the free gap nearest the gate's
+       pin after detailed placement, fixed and kept from repair. The layer
+       claim is measured by a trial change of every bit.
+     - The spare map; ``make revision-trial``.
+     - open
+   * - F5
+     - The fit check missed an SRAM inside a band, which is D1's case.
+     - minor
+     - The check fails an SRAM that lies in any region, and the fit test
+       now fails on the FIFO inside lane 4's band as well.
+     - ``make outline-fit-test``.
+     - closed
+   * - F6
+     - The spine count left out the record path to the FIFO, its read data
+       and the results status, about 720 wires at lane 0's cut, and no
+       measured case supports 60% use.
+     - minor
+     - The plan counts them, and the spine widens before the outline is
+       frozen if the first global route overflows at its cut.
+     - The first global route's overflow and congestion map.
+     - open
+   * - F7
+     - The island figures disagreed with the code (four ties, 15 cells,
+       29.76 um, radius).
+     - minor
+     - Figures taken from the settings and the cover's run.
+     - The placement log's island count.
+     - closed
+   * - F8
+     - The dump bus has no register at the band's entry, so lane 0's dump
+       stage runs about 1,840 um, 3.5 ns by the plan's estimate.
+     - minor
+     - Table corrected to the band's far end.
+     - Sign-off timing of the dump stage from lane 0.
+     - open
+   * - F9
+     - The byte sender has not sent a record when the next arrives; the
+       backlog still never grows.
+     - minor
+     - Text corrected: last byte about 550 ns after the dump, at most two
+       records in the FIFO.
+     - The workload's drained records.
+     - closed
+   * - F10
+     - The 0.25 ns skew goal named no measure.
+     - minor
+     - The goal is the tree skew as the project's skew check measures it.
+     - ``make clock-skew`` on the derivative.
+     - open

@@ -1132,8 +1132,11 @@ cycle (7.67 MB/s and 15% at 24 channels).
 
 In a dump block the records come one a dump, 56 cycles (407 ns) apart. The
 byte sender sends the bytes of consecutive records without a gap, 20 bytes
-in 400 ns, so with ``res_ready`` high the port has sent each record before
-the next one arrives. The 30 records take 12.0 us of the 15.6 us
+in 400 ns. A record's first byte leaves about 150 ns after its dump, once
+the words have crossed the FIFO's Gray-coded pointers and the fetch and
+staging pipeline, and its last byte about 550 ns after it. With
+``res_ready`` high the backlog therefore never grows, and at most two
+records stand in the FIFO. The 30 records take 12.0 us of the 15.6 us
 block at 50 MHz (24 records, 9.6 us, at four lanes).
 
 The FIFO's 256 words hold 51 records, so it takes the 30 records (150
@@ -1214,8 +1217,10 @@ FIFO moves to the north end of the west column:
 
 * The west column holds the FIFO at its north edge and lanes 0 to 2 below
   it, each lane's window SRAM above its band and its state SRAM below, as on
-  ``ddc_chip``. The FIFO's pins face south into a 40 um channel above
-  lane 0's window, which opens east into the spine.
+  ``ddc_chip``. The FIFO stands against the spine, and its pins face south
+  into an 80 um channel above lane 0's window that holds ten rows between
+  the halos for its buffers, ties and clock gates and opens east into the
+  spine. Its farthest pin lies about 700 um from the spine.
 * The east column holds lane 3 at the bottom and lane 4 above it, up to the
   notch. Each stack is the state SRAM, the band and the window SRAM, and the
   two bands share the column's free height by their lanes' areas.
@@ -1237,13 +1242,17 @@ so that the buses can pull cells across their edges.
 
 The spine is the only vertical path across the core. On ``ddc_chip`` it
 carried about 350 wires, and the fifth lane adds about 320: its dump bus,
-host request and response and status. With vertical routing on Metal2 and
+host request and response and status. With the FIFO at the north end, the
+record path up to the FIFO, the FIFO's read data down to the byte sender
+and the results status to the register file cross the spine's cut at
+lane 0 too, about 720 wires there. With vertical routing on Metal2 and
 Metal4 at 0.48 um pitch, 400 um give 833 tracks a layer, and the router's
-adjustments (Metal2 0.4, Metal4 0.15) leave about 1,208, so the 670 wires
-use about 55% of them, against 29% on ``ddc_chip``, whose first global
-route at 400 um ended with 24 tracks of overflow. The spine therefore
-stays at 400 um, and the global route of the first placement shows the
-overflow at the spine's cut before detailed routing starts.
+adjustments (Metal2 0.4, Metal4 0.15) leave about 1,208, so the wires use
+about 60% of them, against 29% on ``ddc_chip``, whose first global route at
+400 um ended with 24 tracks of overflow. No measured case supports that
+use, so the spine stays at 400 um only if the global route of the first
+placement shows no overflow at the spine's cut. Otherwise it widens
+before the outline is frozen.
 
 Outline
 ~~~~~~~
@@ -1253,11 +1262,12 @@ area with scan flip-flops, the growth factors of 5.7% for placement repair
 and 5.3% for the tree, hold padding and diodes, and 53% utilization of the
 area left by the SRAMs, halos and notch. Its fit check then fails the
 outline if an SRAM lies outside the core, an SRAM or its halo lies in the
-notch, an SRAM lies in another's halo, a lane band is under ten rows, or a
-lane region is filled beyond 70% by its lane's expected routed area (the
-four-lane regions were filled to 64% to 65%). On the four-lane arrangement,
-with the FIFO under the notch, the check fails at five lanes (window 4's
-halo reaches into the notch), which ``make outline-fit-test`` runs.
+notch, an SRAM lies in another's halo, a lane band is under ten rows, an
+SRAM lies in a region, or a lane region is filled beyond 70% by its lane's
+expected routed area (the four-lane regions were filled to 64% to 65%). On
+the four-lane arrangement, with the FIFO under the notch, the check fails
+at five lanes on two faults (window 4's halo reaches into the notch, and
+the FIFO lies in lane 4's band), which ``make outline-fit-test`` runs.
 
 From the derivative's first synthesis (50,244 cells, 909,655 um2 with scan
 flip-flops) the step gives:
@@ -1272,16 +1282,16 @@ core                                1,968.96 x            1,968.96 x
 notch                               656.64 x 487.62 um    656.64 x 589.68 um
 L-shaped core                       2,545,237 um2         3,088,519 um2
 SRAMs                               670,945 um2           814,615 um2
-halos outside the SRAMs             292,941 um2           359,391 um2
-area left for cells                 1,581,350 um2         1,914,513 um2
-utilization, expected               52.8%                 52.9%
+halos outside the SRAMs             292,941 um2           362,588 um2
+area left for cells                 1,581,350 um2         1,911,316 um2
+utilization, expected               52.8%                 53.0%
 die                                 2,700 x 2,190 um      2,700 x 2,500 um
                                     (5,913,000 um2)       (6,750,000 um2)
 ==================================  ====================  ====================
 
-The lane bands are 287.18 um (lanes 0 and 1), 268.28 um (lane 2) and
-321.20 um (lanes 3 and 4), and the lane regions are filled to 55.3%, 55.6%,
-59.3%, 66.4% and 66.4%. The outline is frozen once the first placement
+The lane bands are 272.06 um (lanes 0 and 1), 256.94 um (lane 2) and
+321.20 um (lanes 3 and 4), and the lane regions are filled to 58.1%, 58.4%,
+61.6%, 66.4% and 66.4%. The outline is frozen once the first placement
 confirms the growth factors, and its die area, 6,750,000 um2, becomes the
 derivative's outline goal in its sign-off configuration.
 
@@ -1295,19 +1305,23 @@ about (1,064, 545) um in core coordinates, the Manhattan lengths to each
 lane's pins or band entry are:
 
 =====  ======================  =====================  ======================
-lane   window pins from the    band entry from the    estimate of the longer
-       capture                 loop unit              path, slow corner
+lane   window pins from the    dump bus from the      estimate of the longer
+       capture                 band's far end         path, slow corner
 =====  ======================  =====================  ======================
-0      about 920 um            about 1,000 um         2.1 ns
-1      about 1,430 um          about 490 um           2.6 ns
-2      about 1,950 um          about 420 um           3.2 ns
-3      about 1,730 um          about 340 um           3.0 ns
-4      about 1,190 um          about 450 um           2.3 ns
+0      about 920 um            about 1,840 um         3.5 ns
+1      about 1,430 um          about 1,330 um         2.7 ns
+2      about 1,950 um          about 1,260 um         3.3 ns
+3      about 1,730 um          about 1,120 um         3.1 ns
+4      about 1,190 um          about 1,230 um         2.5 ns
 =====  ======================  =====================  ======================
 
-The estimate takes 0.12 ns per 100 um of buffered wire on Metal3 and
-Metal4, 0.5 ns of clock-to-output and launch, and 0.5 ns for setup and the
-220 ps uncertainty, against the 7.27 ns period. It is an estimate only. The
+The dump bus has no register at the band's entry: a lane's dump leaves
+its correlator, window reader, code and sequencer registers through the
+top level's five-way OR into the spine's register, so the stage runs from
+the band's far end. The update bus is registered at both ends and is
+shorter. The estimate takes 0.12 ns per 100 um of buffered wire on Metal3
+and Metal4, 0.5 ns of clock-to-output and launch, and 0.5 ns for setup and
+the 220 ps uncertainty, against the 7.27 ns period. It is an estimate only. The
 slot table fixes the update's cycle count, so the evidence that the
 16-cycle bound holds at the farthest lane is the sign-off timing of each
 stage, which the run record of the derivative's sign-off quotes.
@@ -1340,8 +1354,12 @@ Each clock domain gets its own tree as on ``ddc_chip``, with the root of
 ``core_clk`` at its south pad and a trunk up the spine. Every lane keeps
 its clock gates, and each SRAM its own gate. The tree is built to a skew
 of 0.15 ns and balanced again on the extracted wires ahead of the timing
-ECO, and the project's skew check holds every clock to 0.25 ns at the slow
-corner in both modes.
+ECO. The goal is a tree skew of 0.25 ns for every clock at the slow corner
+in both modes, as the project's skew check measures it on the metal
+revisions: every sink at its active edge, from the clock pad's core pin,
+which leaves out the pad's own difference between its rising and falling
+delay (release 1.3 read 0.248 ns). Sign-off's own clock skew figure is
+reported beside it.
 
 Scan
 ~~~~
@@ -1362,29 +1380,39 @@ before global placement, so that each island is one compact block:
 
 * An island holds one cell of each of the eleven spare types of
   ``ddc_chip`` (nand2, nor2, and2, or2, inv, buf, mux2, aoi22, oai21, xor2
-  and a scan flip-flop) and its four ties, in two abutting rows 29.76 um
-  wide. Each gate's centre then lies within 15 um of its island's centre.
+  and a scan flip-flop) and four ties (26 inputs low at 12 loads a tie, and
+  the flip-flop's reset high), 15 cells in two abutting rows 29.76 um wide.
+  Each gate's centre then lies within 17 um of its island's centre, in the
+  spare map's Manhattan measure.
 * The island sites cover the placement rows rather than the cells: every
-  point of a row lies within 128 um of some island's centre, so every
-  standard cell that placement puts on a row lies within 150 um of every
-  spare type (128 um, 5 um to the nearest sample and 15 um within the
-  island). The sites come from a sweep of bands 181 um high from the south,
-  in which the westmost row point still out of reach takes an island half a
-  band east of it, and the rows are sampled every 10 um. The spare map
-  measures every cell's distance to every type on the routed design.
+  point of a row lies within 128 um of some island's centre in Manhattan
+  distance, so every standard cell that placement puts on a row lies within
+  150 um of every spare type (128 um, 5 um to the nearest sample and 17 um
+  within the island). The rows are sampled every 10 um. The sites lie on
+  the lattice that tiles the plane with Manhattan circles, rows 128 um apart
+  and centres 256 um apart in a row, shifted by 128 um from row to row, each
+  moved to the nearest site that holds an island and kept where it reaches
+  rows that no island before it reaches. The row points still out of reach
+  beside the SRAMs and the core edges then take one island each, the
+  lowest first. The spare map measures every cell's distance to every type
+  on the routed design.
 * The islands are fixed before global placement, so placement and the
   timing repair work around them, their inputs are tied low (the
-  flip-flop's reset high) and they are kept from repair. The count of
-  islands follows from the cover. On the four-lane floorplan the same sweep
-  needs 71 islands; the derivative's 21% larger free area needs about 86,
-  about 1,300 cells with their ties, 2.2% of the roughly 58,000 placed
-  cells.
+  flip-flop's reset high), and the gates and ties are kept from repair.
+  The flip-flop stays off the scan chains and off every clock net.
+
+The 150 um bound in the Manhattan measure sets the count, not the share.
+On the four-lane floorplan the cover needs 116 islands, and the
+derivative's 21% larger free area needs about 140, 1,540 gates and 560
+ties, 2.7% of the roughly 58,000 placed cells in gates and 3.6% with the
+ties. A cover at 2% reaches only about 180 um, as the four-lane layout's
+spare map found for its spread islands.
 
 The revision byte of ``ID`` comes from the eight revision cells of release
-1.3. After global placement, each bit's tie in use is placed against the west
-side of the one gate that reads the bit and the other tie against its east
-side, and both are fixed once detailed placement has made them legal, so
-that the bit's net is a few micrometres long. A
+1.3. After detailed placement, each bit's two ties are placed side by side in
+the free gap nearest the pin of the one gate that reads the bit, the tie in
+use nearer it, and both are fixed and kept from repair, so that the bit's
+net is a few micrometres long. A
 change of the bit moves that short net from one tie to the other on
 Metal1, Via1 and Metal2 alone. A trial change of every bit on a copy of
 the routed layout, routed again, shows which layers each bit's net uses

@@ -20,7 +20,7 @@ proc snap_up {value step} {
 # shares the free height of its column by the lane's cell area.
 proc plan_floorplan {core_height lane_areas} {
   global sram_size window_master state_master fifo_master lanes spine_lane_share
-  global site_width row_height sram_halo sram_stack_gap south_band spine_width fifo_column
+  global site_width row_height sram_halo sram_stack_gap south_band spine_width fifo_column fifo_channel
   global io_sealring_offset io_bondpad_size io_pad_depth io_pad_width core_to_pads
 
   lassign [dict get $sram_size $window_master] sram_width window_height
@@ -43,11 +43,14 @@ proc plan_floorplan {core_height lane_areas} {
   set west_lanes [expr {min($lanes, 3)}]
   set base [expr {$south_band + $sram_halo}]
   set west_top $height
+  # The FIFO stands against the spine, with rows between its pins and
+  # lane 0's window for its buffers, ties and clock gates.
   if {$fifo_column eq "west"} {
+    set fifo_x [snap_down [expr {$sram_width - $fifo_width}] $site_width]
     set fifo_y [snap_down [expr {$height - $fifo_height}] $row_height]
-    dict set plan sram fifo [list 0.0 $fifo_y N]
-    set west_top [expr {$fifo_y - $sram_stack_gap}]
-    dict set plan results [list 0.0 $west_top $fifo_width $fifo_y]
+    dict set plan sram fifo [list $fifo_x $fifo_y N]
+    set west_top [snap_down [expr {$fifo_y - $fifo_channel}] $row_height]
+    dict set plan results [list $fifo_x [expr {$west_top + $sram_halo}] [expr {$fifo_x + $fifo_width}] [expr {$fifo_y - $sram_halo}]]
   }
   set west_free [expr {$west_top - $base - $west_lanes * $lane_height - ($west_lanes - 1) * $sram_stack_gap}]
   set west_area 0.0
@@ -245,8 +248,8 @@ proc overlap {a b} {
 }
 
 # Faults of a plan: an SRAM outside the core, an SRAM or halo in the notch,
-# an SRAM in another's halo, a lane band without height, and a lane region
-# filled beyond region_fill_max by the lane's routed cell area
+# an SRAM in another's halo or in a region, a lane band without height, and
+# a lane region filled beyond region_fill_max by the lane's routed cell area
 proc plan_faults {plan lane_areas growth} {
   global lanes region_fill_max row_height
   set faults {}
@@ -266,6 +269,14 @@ proc plan_faults {plan lane_areas growth} {
     foreach other $boxes {
       if {[lindex $other 0] ne $role && [overlap $box [lindex $other 3]] > 0} {
         lappend faults "$role overlaps the halo of [lindex $other 0]"
+      }
+    }
+    dict for {name region} [dict get $plan region] {
+      foreach region_box $region {
+        if {[overlap $box $region_box] > 0} {
+          lappend faults "$role lies in the region of $name"
+          break
+        }
       }
     }
   }

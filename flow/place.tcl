@@ -45,20 +45,13 @@ repair_design
 step "setup repair"
 repair_timing -setup -skip_pin_swap
 
-# revision ties against the gates that read them
-if {$revision_ties} {
-  source $flow_dir/revision_ties.tcl
-}
-
 # legal rows
 step "detailed placement"
 detailed_placement
+
+# revision ties beside the gates that read them
 if {$revision_ties} {
-  foreach inst [$block getInsts] {
-    if {[string match *u_revision.u_* [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-    }
-  }
+  source $flow_dir/revision_ties.tcl
 }
 check_placement -verbose -report_file_name $report_dir/place_check.rpt
 global_connect

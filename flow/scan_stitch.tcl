@@ -111,11 +111,12 @@ proc bypass_pin {scan_in out_net} {
   return {}
 }
 
-# registers with place and clock branch
+# Registers with place and clock branch. Spare flip-flops keep their
+# inputs tied and stay out of the chains.
 set branches {}
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0} {
+  if {[lsearch -exact $scan_masters [[$inst getMaster] getName]] < 0 || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

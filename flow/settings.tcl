@@ -90,6 +90,7 @@ set south_band 80.0
 set spine_width 400.0
 set spine_lane_share 0.4
 set fifo_column east
+set fifo_channel 80.0
 set region_fill_max 0.70
 set utilization_target 0.53
 set utilization_tolerance 0.02

@@ -226,61 +226,88 @@ proc build_island {box} {
   return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
 }
 
-# Sweep bands of the core from the south: in each band, the westmost row
-# point still uncovered takes an island centred half a band east of it, or
-# at the point itself where the rows there cannot hold one
-proc cover {centre} {
+# Row points within reach of a centre (die um), in Manhattan distance
+proc reached {centre} {
   global uncovered spare_cover_radius core_x0 core_y0
   lassign $centre cx cy
   set cx [expr {$cx - $core_x0}]
   set cy [expr {$cy - $core_y0}]
-  set limit [expr {$spare_cover_radius * $spare_cover_radius}]
+  set keys {}
   dict for {key point} $uncovered {
     lassign $point x y
-    if {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy) <= $limit} {
+    if {abs($x - $cx) + abs($y - $cy) <= $spare_cover_radius} {
+      lappend keys $key
+    }
+  }
+  return $keys
+}
+
+proc box_centre {box} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+# Islands on the lattice that tiles the plane with Manhattan circles: rows
+# one radius apart, centres two radii apart in a row and shifted by one
+# radius from row to row. Each goes to the nearest site, and is kept where
+# it reaches row points that no island before it reaches.
+set centres {}
+set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
+set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
+set r $spare_cover_radius
+for {set k 0} {$k * $r <= $core_height + $r} {incr k} {
+  for {set x [expr {($k % 2) * $r}]} {$x <= $core_width + $r} {set x [expr {$x + 2 * $r}]} {
+    set box [island_site [expr {min($x, $core_width)}] [expr {min($k * $r, $core_height)}]]
+    if {$box eq {}} {
+      continue
+    }
+    set keys [reached [box_centre $box]]
+    if {[llength $keys] < $spare_min_reach} {
+      continue
+    }
+    lappend centres [build_island $box]
+    foreach key $keys {
       dict unset uncovered $key
     }
   }
 }
+step "[llength $centres] islands on the lattice, [dict size $uncovered] row points still out of reach"
 
-set band [expr {$spare_cover_radius * sqrt(2.0)}]
-set centres {}
-set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-for {set band_y 0.0} {$band_y < $core_height} {set band_y [expr {$band_y + $band}]} {
-  while 1 {
-    set first {}
-    dict for {key point} $uncovered {
-      lassign $point x y
-      if {$y >= $band_y && $y < $band_y + $band && ($first eq {} || $x < [lindex $first 1 0])} {
-        set first [list $key $point]
+# One more island for the lowest row point still out of reach, at the site
+# near it that reaches it and the most other such points
+while {[dict size $uncovered] > 0} {
+  set first {}
+  dict for {key point} $uncovered {
+    if {$first eq {} || [lindex $point 1] < [lindex $first 1 1] ||
+        ([lindex $point 1] == [lindex $first 1 1] && [lindex $point 0] < [lindex $first 1 0])} {
+      set first [list $key $point]
+    }
+  }
+  lassign $first key point
+  lassign $point x y
+  set best {}
+  set best_keys {}
+  foreach dx [list 0.0 [expr {$r / 2.0}] [expr {-$r / 2.0}]] {
+    foreach dy [list 0.0 [expr {$r / 2.0}]] {
+      set box [island_site [expr {$x + $dx}] [expr {$y + $dy}]]
+      if {$box eq {}} {
+        continue
+      }
+      set keys [reached [box_centre $box]]
+      if {[lsearch -exact $keys $key] >= 0 && [llength $keys] > [llength $best_keys]} {
+        set best $box
+        set best_keys $keys
       }
     }
-    if {$first eq {}} {
-      break
-    }
-    lassign $first key point
-    lassign $point x y
-    set box [island_site [expr {$x + $band / 2.0}] [expr {$band_y + $band / 2.0}]]
-    set centre {}
-    if {$box ne {}} {
-      set centre [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
-      lassign $centre cx cy
-      if {hypot($cx - $core_x0 - $x, $cy - $core_y0 - $y) > $spare_cover_radius} {
-        set box {}
-      }
-    }
-    if {$box eq {}} {
-      set box [island_site $x $y]
-    }
-    if {$box eq {}} {
-      fail [format "no island site within reach of row point %.1f %.1f" $x $y]
-    }
-    set centre [build_island $box]
-    lappend centres $centre
-    cover $centre
-    if {[dict exists $uncovered $key]} {
-      fail [format "the island at %.1f %.1f does not reach row point %.1f %.1f" {*}$centre $x $y]
-    }
+  }
+  if {$best eq {}} {
+    fail [format "no island site reaches row point %.1f %.1f" $x $y]
+  }
+  set box $best
+  set keys $best_keys
+  lappend centres [build_island $box]
+  foreach key $keys {
+    dict unset uncovered $key
   }
 }
 
@@ -294,5 +321,5 @@ foreach centre $centres {
 }
 close $table
 set spare_cells [expr {[llength $centres] * ([llength $upper] + [llength $lower])}]
-step [format "%d islands, %d spare cells with their ties, every row point within %.0f um of an island centre" \
+step [format "%d islands, %d spare cells with their ties, every row point within %.0f um of an island centre in Manhattan distance" \
   [llength $centres] $spare_cells $spare_cover_radius]

@@ -14,5 +14,6 @@ set region_units {south {u_clkrst u_spi u_regs} loop {u_loop} capture {u_capture
 # an island centre, so that every cell lies within 150 um of every type
 set spare_islands 1
 set spare_cover_radius 128.0
+set spare_min_reach 40
 set spare_sample_step 10.0
 set revision_ties 1
