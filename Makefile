@@ -124,7 +124,7 @@ PICTURE_DEF ?= $(BUILD)/metal/$(DESIGN)/final.def
 PICTURE_WIDTH ?= 1600
 floorplan-picture:
 	@test -f $(PICTURE_DEF) || { echo "floorplan-picture: no routed DEF $(PICTURE_DEF)"; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen FLOW_BLOCK=$(BLOCK) PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  PICTURE_PNG=$(abspath $(STAGE_DIR)/floorplan.png) PICTURE_LABELS=$(abspath $(STAGE_DIR)/floorplan_labels.txt) \
 	  openroad -no_splash -exit flow/floorplan_picture.tcl
 	python3 flow/annotate_picture.py --image $(STAGE_DIR)/floorplan.png --labels $(STAGE_DIR)/floorplan_labels.txt \

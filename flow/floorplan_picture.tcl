@@ -1,8 +1,17 @@
 # Floorplan picture
 
-source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] geometry.tcl]
-source [file join [file dirname [info script]] outline_frozen.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/geometry.tcl
+
+# the block's own settings and frozen outline
+set flow_block [expr {[info exists ::env(FLOW_BLOCK)] ? $::env(FLOW_BLOCK) : "ddc_chip"}]
+set frozen_outline $flow_dir/outline_frozen.tcl
+if {$flow_block ne "ddc_chip"} {
+  source $flow_dir/$flow_block/settings.tcl
+  set frozen_outline $flow_dir/$flow_block/outline_frozen.tcl
+}
+source $frozen_outline
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -50,6 +59,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   lassign [dict get $plan band $lane] x0 y0 x1 y1
   lassign [pixel [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] px py
   puts $out [list label $px $py "lane $lane logic"]
+}
+foreach {name text} {loop "loop unit" capture "capture"} {
+  if {[dict exists $plan region $name]} {
+    lassign [lindex [dict get $plan region $name] 0] x0 y0 x1 y1
+    lassign [pixel [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] px py
+    puts $out [list label $px $py $text]
+  }
 }
 lassign [dict get $plan notch] x0 y0 x1 y1
 lassign [pixel [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] px py

@@ -17,6 +17,21 @@ if {$spare_islands} {
   source $flow_dir/spare_islands.tcl
 }
 
+# Keep the revision ties and their nets from repair, which would otherwise
+# replace a tie in use by one of its own beside the load
+if {$revision_ties} {
+  foreach inst [$block getInsts] {
+    if {[string match *u_revision.u_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+
 # first global placement inside the lane regions
 step "global placement in lane regions"
 global_placement -timing_driven -density $place_density

@@ -213,10 +213,11 @@ proc build_island {box} {
     foreach iterm [lrange [dict get $pins $level] $first [expr {$first + $spare_tie_loads - 1}]] {
       $iterm connect $net
     }
+    $net setDoNotTouch 1
   }
 
-  # Keep the gates and ties from repair. The flip-flop stays free, since
-  # the clock tree builder stops on a flip-flop that is kept.
+  # Keep the gates, ties and tie nets from repair. The flip-flop stays
+  # free, since the clock tree builder stops on a flip-flop that is kept.
   foreach inst [concat $cells $ties] {
     if {![string match *_dff_* [$inst getName]]} {
       $inst setDoNotTouch 1
