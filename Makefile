@@ -101,7 +101,7 @@ $(STAGE_DIR)/grt.stamp: $(STAGE_DIR)/cts.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/cts.odb $(SDC_FILES) flow/grt.tcl $(FROZEN_OUTLINE) $(FLOW_COMMON),)
 
 $(STAGE_DIR)/route.stamp: $(STAGE_DIR)/grt.odb FORCE
-	$(call content_stamp,$(STAGE_DIR)/grt.odb $(SDC_FILES) flow/route.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$(STAGE_DIR)/grt.odb $(SDC_FILES) flow/route.tcl tools/hooks/net_routing.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/route.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/clock_balance.tcl $(FLOW_COMMON),)
@@ -811,6 +811,7 @@ SPARE_PICTURE ?= $(PICTURE_DIR)/spares.png
 SPARE_MAX_DISTANCE ?= 150
 SPARE_REVISION ?= 0x02
 SPARE_IN_USE ?=
+SPARE_UNIT_ISLANDS ?= 2
 SPARE_FLOP_OPEN ?= release 1.2's placement leaves no free gap for a 16.8 um flip-flop within 150 um of some cells
 SPARE_GATE_OPEN ?= an island's gates spread over the free pieces around its centre, and more islands would exceed the spare count
 SPARE_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
@@ -822,8 +823,9 @@ SPARE_ARGS = --def $(SPARE_DEF) --lef $(SPARE_LEFS) --outline $(FROZEN_OUTLINE) 
 spare-map:
 	@mkdir -p $(SPARE_DIR)
 	@set -o pipefail; $(PYTHON_EXE) flow/spare_map.py $(SPARE_ARGS) --netlist $(SPARE_NETLIST) \
-	  --max-distance $(SPARE_MAX_DISTANCE) --open-flop-distance "$(SPARE_FLOP_OPEN)" \
-	  --open-gate-distance "$(SPARE_GATE_OPEN)" --revision $(SPARE_REVISION) $(if $(SPARE_IN_USE),--in-use $(SPARE_IN_USE)) \
+	  --max-distance $(SPARE_MAX_DISTANCE) $(if $(SPARE_FLOP_OPEN),--open-flop-distance "$(SPARE_FLOP_OPEN)") \
+	  $(if $(SPARE_GATE_OPEN),--open-gate-distance "$(SPARE_GATE_OPEN)") --revision $(SPARE_REVISION) $(if $(SPARE_IN_USE),--in-use $(SPARE_IN_USE)) \
+	  --unit-islands $(SPARE_UNIT_ISLANDS) \
 	  --json $(SPARE_DIR)/spare_map.json --table-doc $(SPARE_DOC) | tee $(SPARE_DIR)/spare_map.txt
 
 spare-picture:
@@ -997,7 +999,8 @@ l5-test: $(L5_BUILD)/design.json
 # signs it off with the project's own checks on its layout
 L5_CHECK_VARS = CHECKS_SIM_DIR=$(L5_BUILD)/checks_sim VIEWS_DIR=$(L5_BUILD)/views REPORT_DIR=$(L5_BUILD)/reports \
   SPARE_DEF=$(STAGE_DIR)/final.def SPARE_NETLIST=$(STAGE_DIR)/final.v SPARE_DIR=$(L5_BUILD)/spare_map \
-  SPARE_REVISION=0x03 SPARE_DOC=doc/ddc_chip_l5.rst PICTURE_DIR=$(L5_BUILD)/pictures \
+  SPARE_REVISION=0x03 SPARE_UNIT_ISLANDS=0 SPARE_FLOP_OPEN= SPARE_GATE_OPEN= SPARE_DOC=doc/ddc_chip_l5.rst \
+  PICTURE_DIR=$(L5_BUILD)/pictures \
   LAYOUT_PICTURE_DEF=$(STAGE_DIR)/final.def PICTURE_DEF=$(STAGE_DIR)/final.def CLOCK_TREE_DEF=$(STAGE_DIR)/final.def \
   PADS_DEF=$(STAGE_DIR)/final.def PADS_CSV=doc/pad_list_l5.csv PADS_DOC=doc/ddc_chip_l5.rst
 

@@ -1225,8 +1225,9 @@ FIFO moves to the north end of the west column:
   notch. Each stack is the state SRAM, the band and the window SRAM, and the
   two bands share the column's free height by their lanes' areas.
 * The spine carries the capture at its north end, next to the sample pads
-  of the west and north sides, and the loop unit at the centre of the five
-  state SRAMs. The south band is 80 um high, as on ``ddc_chip``, and holds
+  of the west and north sides, and the loop unit in its east part between
+  the heights of the five state SRAMs, where its connections to the five
+  lanes put it. The south band is 80 um high, as on ``ddc_chip``, and holds
   the clock root, the resets, the SPI port and the register file.
 * The results logic has no region. Its write side runs on ``core_clk``
   beside the FIFO and its read side on the 20 ns ``res_clk``, so the
@@ -1234,10 +1235,15 @@ FIFO moves to the north end of the west column:
   output budget.
 
 For the first global placement each lane's cells are held to its band (west
-lanes also to the west 40% of the spine beside their stack), the loop unit
-to a box of the spine's east 60% centred on the mean height of the five
-state SRAMs, the capture to the spine's north 110 um, and the south units
-to the south band. The regions are released before the second placement,
+lanes also to the west 40% of the spine beside their stack), the capture to
+the spine's north 110 um, and the south units to the south band. The loop
+unit has no region. A first trial held it to a 360 um box of the spine's
+east part centred on the state SRAMs' mean height, and global routing
+overflowed the spine there by 1,258 tracks, because the box packed the
+loop unit across the height at which every vertical bus to lanes 2 and 3
+passes. Placed by its connections, it spreads over the spine's east part
+from about 240 um to 1,160 um (centre at 1,054 um by 879 um), and the
+overflow falls to 56 tracks. The regions are released before the second placement,
 so that the buses can pull cells across their edges.
 
 The spine is the only vertical path across the core. On ``ddc_chip`` it
@@ -1402,10 +1408,9 @@ before global placement, so that each island is one compact block:
   The flip-flop stays off the scan chains and off every clock net.
 
 The 150 um bound in the Manhattan measure sets the count, not the share.
-On the four-lane floorplan the cover needs 116 islands, and the
-derivative's 21% larger free area needs about 140, 1,540 gates and 560
-ties, 2.7% of the roughly 58,000 placed cells in gates and 3.6% with the
-ties. A cover at 2% reaches only about 180 um, as the four-lane layout's
+On the four-lane floorplan the cover needs 116 islands. The derivative's
+placement takes 138, 1,518 gates and 552 ties, 2.6% of its 58,368 placed
+cells in gates and 3.5% with the ties. A cover at 2% reaches only about 180 um, as the four-lane layout's
 spare map found for its spread islands.
 
 The revision byte of ``ID`` comes from the eight revision cells of release

@@ -60,7 +60,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   lassign [pixel [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] px py
   puts $out [list label $px $py "lane $lane logic"]
 }
-foreach {name text} {loop "loop unit" capture "capture"} {
+foreach {name text} {capture "capture"} {
   if {[dict exists $plan region $name]} {
     lassign [lindex [dict get $plan region $name] 0] x0 y0 x1 y1
     lassign [pixel [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] px py

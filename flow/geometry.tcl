@@ -133,17 +133,10 @@ proc plan_floorplan {core_height lane_areas} {
     dict set plan region "lane $lane" $boxes
   }
 
-  # Loop unit at the mean height of the state SRAMs and capture at the
-  # north end, both in the spine's east part, where the FIFO has left the
-  # east column
+  # Capture at the spine's north end, in its east part, where the FIFO has
+  # left the east column
   if {$fifo_column eq "west"} {
-    global loop_region_height capture_region_height
-    set state_sum 0.0
-    for {set lane 0} {$lane < $lanes} {incr lane} {
-      set state_sum [expr {$state_sum + [lindex [dict get $plan sram "state $lane"] 1] + $state_height / 2.0}]
-    }
-    set loop_y [snap_down [expr {$state_sum / $lanes - $loop_region_height / 2.0}] $row_height]
-    dict set plan region loop [list [list $spine_mid $loop_y $spine_x1 [expr {$loop_y + $loop_region_height}]]]
+    global capture_region_height
     dict set plan region capture [list [list $spine_mid [expr {$height - $capture_region_height}] $spine_x1 $height]]
   }
 

@@ -29,10 +29,21 @@ foreach inst [$block getInsts] {
   } else {
     fail "revision bit $bit has no tie in use"
   }
-  set new [odb::dbNet_create $block revision_trial_$bit]
-  [$spare findITerm $spare_pin] connect $new
+  foreach inst [list $used $spare] {
+    $inst setDoNotTouch 0
+  }
+  $old setDoNotTouch 0
+
+  # the other tie's own net, or a new one where it has none
+  set new [[$spare findITerm $spare_pin] getNet]
+  if {$new eq "NULL"} {
+    set new [odb::dbNet_create $block revision_trial_$bit]
+    [$spare findITerm $spare_pin] connect $new
+  }
+  $new setDoNotTouch 0
   foreach iterm [$old getITerms] {
     if {[$iterm getInst] ne $used} {
+      [$iterm getInst] setDoNotTouch 0
       $iterm disconnect
       $iterm connect $new
       step "bit $bit: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$used getName] to [$spare getName]"
@@ -49,7 +60,8 @@ if {$bits != 8} {
   fail "$bits revision bits found, 8 expected"
 }
 
-# Route the changed nets only
+# Route the changed nets only, on the layers that the block gives them
+run_hook net_routing
 global_route -end_incremental -allow_congestion
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc $report_dir/revision_trial_drc.rpt -or_seed $route_seed \

@@ -22,6 +22,7 @@ step "global route"
 dict for {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+run_hook net_routing
 global_route -allow_congestion -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners $corners

@@ -21,6 +21,33 @@ proc step {text} {
   puts "flow: $text"
 }
 
+# Source a hook of the layout tool, where its make include names a folder
+# of them and the folder holds one of that name
+proc run_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
+}
+
+# Nets of the revision ties, where the block places them beside their loads
+proc revision_nets {} {
+  if {!$::revision_ties} {
+    return {}
+  }
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *u_revision.u_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 proc fail {text} {
   puts "flow: ERROR: $text"
   exit 1

@@ -139,7 +139,7 @@ proc island_site {target_x target_y} {
       set x [expr {$die_x - $island_width / 2.0}]
       set x [expr {max($x, $span_x0)}]
       set x [expr {min($x, $span_x1 - $island_width)}]
-      set x [expr {$span_x0 + round(($x - $span_x0) / $site_width) * $site_width}]
+      set x [expr {$span_x0 + floor(($x - $span_x0) / $site_width + 1e-6) * $site_width}]
       if {$x < $span_x0 - 1e-6 || $x + $island_width > $span_x1 + 1e-6} {
         continue
       }

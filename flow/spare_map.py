@@ -43,8 +43,6 @@ REVISION_VALUE = 0x02
 REVISION_NAME = "u_regs.gen_revision[{}].u_revision.u_{}"
 
 UNITS = [("regs", ["u_regs."]), ("spi", ["u_spi."]), ("loop", ["u_loop."]), ("results", ["u_results."])]
-UNITS += [(f"lane{lane}_control", [f"gen_lane[{lane}].u_lane.u_sequencer.", f"gen_lane[{lane}].u_lane.u_host."])
-          for lane in range(4)]
 UNIT_RADIUS = 25.0
 UNIT_CELLS = 3
 UNIT_ISLANDS = 2
@@ -253,6 +251,7 @@ class SpareMap:
         self.faults = []
         self.opens = []
         self.in_use = set(getattr(args, "in_use", None) or [])
+        self.unit_islands = getattr(args, "unit_islands", UNIT_ISLANDS)
 
     def fault(self, kind, text):
         self.faults.append((kind, text))
@@ -676,7 +675,11 @@ class SpareMap:
         island_centres = np.array([self.islands[number]["centre"] for number in numbers])
         near = {}
         self.units = {}
-        for unit, prefixes in UNITS:
+        lanes = sorted({int(match.group(1)) for name in self.cells
+                        for match in [re.match(r"gen_lane\[(\d+)\]\.", name)] if match})
+        units = UNITS + [(f"lane{lane}_control", [f"gen_lane[{lane}].u_lane.u_sequencer.",
+                                                  f"gen_lane[{lane}].u_lane.u_host."]) for lane in lanes]
+        for unit, prefixes in units:
             members = [name for name in self.cells if any(name.startswith(prefix) for prefix in prefixes)]
             if not members:
                 self.fault("unit", f"unit {unit} has no cells named {' or '.join(prefixes)}")
@@ -690,8 +693,8 @@ class SpareMap:
             self.units[unit] = {"cells": len(members), "islands": among}
             plural = "" if len(among) == 1 else "s"
             text = f"unit {unit}: {len(among)} island{plural} among its {len(members)} cells"
-            if len(among) < UNIT_ISLANDS:
-                self.fault("unit", f"{text}, needs {UNIT_ISLANDS}")
+            if len(among) < self.unit_islands:
+                self.fault("unit", f"{text}, needs {self.unit_islands}")
             else:
                 step(f"{text} ({', '.join(among)})")
         for index, number in enumerate(numbers):
@@ -880,6 +883,8 @@ def main():
                         help="value of the revision cells, the ID register's low byte")
     parser.add_argument("--in-use", nargs="+", metavar="SPARE",
                         help="spare cells that a revision uses, counted apart and left out of the tie checks")
+    parser.add_argument("--unit-islands", type=int, default=UNIT_ISLANDS,
+                        help="islands that each unit needs among its cells; 0 reports them only")
     parser.add_argument("--json")
     parser.add_argument("--table-doc")
     args = parser.parse_args()

@@ -13,15 +13,15 @@ dict set plan width 1968.96
 dict set plan height 1765.26
 dict set plan notch {1312.32 1175.58 1968.96 1765.26}
 dict set plan south {0.0 0.0 1968.96 80.0}
-dict set plan results {81.6 1562.24 784.43 1605.4}
+dict set plan results {81.6 1543.34 784.43 1605.4}
 
 # sram boxes
 dict set plan sram fifo {81.6 1625.4 N}
-dict set plan sram {window 0} {0.0 1421.28 N}
-dict set plan sram {state 0} {0.0 1084.86 FS}
-dict set plan sram {window 1} {0.0 922.32 N}
-dict set plan sram {state 1} {0.0 585.9 FS}
-dict set plan sram {window 2} {0.0 423.36 N}
+dict set plan sram {window 0} {0.0 1402.38 N}
+dict set plan sram {state 0} {0.0 1073.52 FS}
+dict set plan sram {window 1} {0.0 910.98 N}
+dict set plan sram {state 1} {0.0 578.34 FS}
+dict set plan sram {window 2} {0.0 415.8 N}
 dict set plan sram {state 2} {0.0 102.06 FS}
 dict set plan sram {state 3} {1184.48 102.06 FS}
 dict set plan sram {window 3} {1184.48 487.62 N}
@@ -29,25 +29,24 @@ dict set plan sram {state 4} {1184.48 650.16 FS}
 dict set plan sram {window 4} {1184.48 1035.72 N}
 
 # band boxes
-dict set plan band 0 {0.0 1149.22 784.48 1421.28}
-dict set plan band 1 {0.0 650.26 784.48 922.32}
-dict set plan band 2 {0.0 166.42 784.48 423.36}
+dict set plan band 0 {0.0 1137.88 784.48 1402.38}
+dict set plan band 1 {0.0 642.7 784.48 910.98}
+dict set plan band 2 {0.0 166.42 784.48 415.8}
 dict set plan band 3 {1184.48 166.42 1968.96 487.62}
 dict set plan band 4 {1184.48 714.52 1968.96 1035.72}
 
 # stack boxes
-dict set plan stack 0 {0.0 1084.86 784.48 1540.06}
-dict set plan stack 1 {0.0 585.9 784.48 1041.1}
-dict set plan stack 2 {0.0 102.06 784.48 542.14}
+dict set plan stack 0 {0.0 1073.52 784.48 1521.16}
+dict set plan stack 1 {0.0 578.34 784.48 1029.76}
+dict set plan stack 2 {0.0 102.06 784.48 534.58}
 dict set plan stack 3 {1184.48 102.06 1968.96 606.4}
 dict set plan stack 4 {1184.48 650.16 1968.96 1154.5}
 
 # region boxes
-dict set plan region {lane 0} {{0.0 1149.22 784.48 1421.28} {784.48 1084.86 944.16 1540.06}}
-dict set plan region {lane 1} {{0.0 650.26 784.48 922.32} {784.48 585.9 944.16 1041.1}}
-dict set plan region {lane 2} {{0.0 166.42 784.48 423.36} {784.48 102.06 944.16 542.14}}
+dict set plan region {lane 0} {{0.0 1137.88 784.48 1402.38} {784.48 1073.52 944.16 1521.16}}
+dict set plan region {lane 1} {{0.0 642.7 784.48 910.98} {784.48 578.34 944.16 1029.76}}
+dict set plan region {lane 2} {{0.0 166.42 784.48 415.8} {784.48 102.06 944.16 534.58}}
 dict set plan region {lane 3} {{1184.48 166.42 1968.96 487.62}}
 dict set plan region {lane 4} {{1184.48 714.52 1968.96 1035.72}}
-dict set plan region loop {{944.16 355.32 1184.48 715.32}}
 dict set plan region capture {{944.16 1655.26 1184.48 1765.26}}
 dict set plan region south {{0.0 0.0 1968.96 80.0}}
