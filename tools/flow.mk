@@ -37,7 +37,7 @@ $(STAGE_DIR)/synth.v: $(STAGE_DIR)/synth.stamp
 	  SYNTH_EFFORT=$(SYNTH_EFFORT) FLOW_DIR=$(abspath flow) $(SYNTH_TOOL) $(SYNTH_SCRIPT))
 
 # layout stages, each an OpenROAD script
-LAYOUT_ENV = env BUILD_DIR=$(abspath $(STAGE_DIR)) THREADS=$(THREADS) FLOW_BLOCK=$(BLOCK) SDC_FILES="$(abspath $(SDC_FILES))" \
+LAYOUT_ENV = env BUILD_DIR=$(abspath $(STAGE_DIR)) THREADS=$(THREADS) FLOW_BLOCK=$(BLOCK) FLOW_HOOKS=$(abspath tools/hooks) SDC_FILES="$(abspath $(SDC_FILES))" \
   SHIFT_SDC_FILES="$(abspath $(SHIFT_SDC_FILES))" \
   SYNTH_NETLIST=$(abspath $(STAGE_DIR)/synth.v)
 
