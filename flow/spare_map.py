@@ -236,8 +236,11 @@ def box_gaps(box, other):
     return dx, dy
 
 
-def overlaps(box, other):
-    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+# Boxes in um from database units carry rounding, so boxes that only touch
+# are kept apart by a nanometre's tolerance
+def overlaps(box, other, tolerance=1e-3):
+    return (box[0] < other[2] - tolerance and other[0] < box[2] - tolerance
+            and box[1] < other[3] - tolerance and other[1] < box[3] - tolerance)
 
 
 def um(value):

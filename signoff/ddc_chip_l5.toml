@@ -221,3 +221,9 @@ max = 47.5
 [[goal]]
 figure = "clock_power_mw"
 max = 11.25
+
+# Outline frozen in the plan's section "Five-lane derivative": die
+# 2,700 x 2,500 um around the L-shaped core at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6750000
