@@ -838,8 +838,8 @@ IR estimate and the chain lengths held.
        row) would break their 0.064 pF limit, and its ties and clock gates
        would land 360 um away.
      - serious
-     - The FIFO stands against the spine, over an 80 um channel that
-       holds ten rows.
+     - The FIFO stands against the spine, over a 100 um channel that
+       holds 15 rows.
      - Sign-off's capacitance and slew check; the placed picture.
      - open
    * - F3

@@ -1218,9 +1218,10 @@ FIFO moves to the north end of the west column:
 * The west column holds the FIFO at its north edge and lanes 0 to 2 below
   it, each lane's window SRAM above its band and its state SRAM below, as on
   ``ddc_chip``. The FIFO stands against the spine, and its pins face south
-  into an 80 um channel above lane 0's window that holds ten rows between
+  into a 100 um channel above lane 0's window that holds 15 rows between
   the halos for its buffers, ties and clock gates and opens east into the
-  spine. Its farthest pin lies about 700 um from the spine.
+  spine. At 100 um the channel is no narrower than the spare map allows
+  for islands between SRAMs, so islands there reach the FIFO's cells. Its farthest pin lies about 700 um from the spine.
 * The east column holds lane 3 at the bottom and lane 4 above it, up to the
   notch. Each stack is the state SRAM, the band and the window SRAM, and the
   two bands share the column's free height by their lanes' areas.
@@ -1295,11 +1296,16 @@ die                                 2,700 x 2,190 um      2,700 x 2,500 um
                                     (5,913,000 um2)       (6,750,000 um2)
 ==================================  ====================  ====================
 
-The lane bands are 272.06 um (lanes 0 and 1), 256.94 um (lane 2) and
-321.20 um (lanes 3 and 4), and the lane regions are filled to 58.1%, 58.4%,
-61.6%, 66.4% and 66.4%. The outline is frozen once the first placement
-confirms the growth factors, and its die area, 6,750,000 um2, becomes the
-derivative's outline goal in its sign-off configuration.
+The lane bands are 264.50 um (lane 0), 268.28 um (lane 1), 249.38 um
+(lane 2) and 321.20 um (lanes 3 and 4), and the lane regions are filled to
+59.6%, 59.1%, 63.3%, 66.4% and 66.4%. The first placement confirmed the growth factors: its cells
+came to 971,179 um2 (1% over the 961,500 um2 that the step expects after
+placement repair), and the routed layout fills 54.3% of the free area, inside
+the floorplan check's band of 53% +- 2 points. The outline is frozen with
+these figures (``flow/ddc_chip_l5/outline_frozen.tcl``, commit ``d073b72``,
+with the 100 um FIFO channel), and its die area, 6,750,000 um2, is the
+derivative's outline goal in its sign-off configuration. The run record
+"First layout of the five-lane derivative" gives the runs.
 
 Buses across the core
 ~~~~~~~~~~~~~~~~~~~~~

@@ -77,3 +77,7 @@ release_bar_14a,2026-12-25,dcb306f,sign-off,+0.392,0,+0.099,,0,,54488,"first att
 release_make_14,2026-12-25,0ed8d28,sign-off,+0.392,0,+0.099,,0,882210,54488,"release 1.4: make signoff on a clean clone beside a copy of the lock folder, 4,325 s at 8 flow threads and 4 sign-off jobs beside release_bar_14; 1.1 to 1.4 final.def byte-identical to their release runs (1.4 ee84c3d2fa80f995); SIGNOFF OPEN (30 passed, lock compared, frozen 13 of 13, gatesim 24 of 24, record 22 of 22), goals open on cells_added 1 (tb/pending); every own check passed: floorplan and scan, scan flush, reset, EM, tree skew 0.248 ns at a 0.248 ns limit, 14 view read-backs, reports, spare map (5 in use), metal-wires, GDS comparison (30 layers equal), pictures"
 release_bar_14,2026-12-25,0ed8d28,sign-off,+0.392,0,+0.099,,0,,54488,"release 1.4: signoff run signoff/ddc_chip_metal.toml --release on a second clean clone beside a copy of the lock folder after its flow (696 s at 6 threads), 2,700 s: SIGNOFF FAIL, 30 passed, goals failed on cells_added 1, the only open row; 3,396 s in all"
 ci_14,2026-12-25,0ed8d28,CI,,,,,,,,".ci/run on a clean clone of the release 1.4 commit with HOME unset, 8 threads: 486 s, exit 0; function checks of signoff/ddc_chip_metal.toml (bench 250 s, coverage 256 s, mutants 485 s) ended at 486 s, the flow through the 1.4 stage and its checks at 330 s"
+l5_outline,2026-12-26,5814f68,outline,,,,,,909655,50244,"derivative's outline step: core 1968.96 x 1765.26 um, die 2700 x 2500 um, 52.9% expected; fit check passes, and fails on the FIFO under the notch (make outline-fit-test)"
+l5_place_loop_region,2026-12-26,8211a69,global route,+0.126,0,+0.165,1258,,,58368,"derivative with the loop unit held to a 360 um box at the state SRAMs' mean height: 1,052 tracks of overflow in the spine, 1,185 between 400 and 700 um of core height"
+l5_place_free_loop,2026-12-26,8211a69,global route,+0.229,0,+0.087,56,,,,"same without the loop unit's region: 51 congested gcells, 47 tracks of overflow in the spine; region dropped from the plan"
+l5_route_1,2026-12-26,d073b72,final,+0.243,0,+0.060,40,0,1038497,63856,"derivative routed: 0 DRC, 0 antenna, setup and hold by the flow's extraction, shift hold +0.060 ns; 54.3% routed utilization with 2,025 spare cells apart; revision trial on Metal1/Via1/Metal2; spare map 135 islands, 140.0 um worst by type"
