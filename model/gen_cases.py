@@ -189,8 +189,7 @@ class Case:
     range_file: bool = False
 
 
-def case_workload():
-    lanes = 4
+def case_workload(lanes=4, name="workload"):
     rng = random.Random(1)
     channels = range(lanes * ddc.CHANNELS_PER_LANE)
     signals = {c: random_signal(rng, prn=c + 1, front_end=c % 4) for c in channels}
@@ -199,22 +198,21 @@ def case_workload():
     last = max(targets)
     blocks = last + 25
     samples = make_samples(list(signals.values()), blocks * ddc.BLOCK_SAMPLES, seed=101)
-    case = Case("workload", lanes, samples, schedule.writes, window_start=(last + 5) * ddc.BLOCK_SAMPLES)
+    case = Case(name, lanes, samples, schedule.writes, window_start=(last + 5) * ddc.BLOCK_SAMPLES)
 
     def check(result):
         window_end = case.window_start + WINDOW_CYCLES / ddc.CYCLES_PER_SAMPLE
         inside = [r for r in result.records if case.window_start <= r.time < window_end]
-        require(result.ch_enabled == (1 << 24) - 1, "every channel enabled")
-        require(len(inside) >= 96, f"{len(inside)} dumps in the measured window")
+        require(result.ch_enabled == (1 << len(channels)) - 1, "every channel enabled")
+        require(len(inside) >= 4 * len(channels), f"{len(inside)} dumps in the measured window")
         require(tracking(signals, result), "every channel tracking its signal")
         require(all(r.time < len(samples) for r in result.records), "every dump inside the stream")
     return case, check
 
 
-def case_commit_phases():
-    lanes = 4
+def case_commit_phases(lanes=4, name="commit_phases"):
     rng = random.Random(2)
-    used = (0, 7, 14, 21)
+    used = tuple(7 * lane for lane in range(lanes))
     signals = {c: random_signal(rng, prn=3 * c % 31 + 1, front_end=c % 4) for c in used}
     schedule = Schedule()
     for c in used:
@@ -224,7 +222,7 @@ def case_commit_phases():
     phases = {0, 1, 2, 3}
     second = {}
     for c in used:
-        start = schedule.slot(after=6, phases=tuple(sorted(phases)))
+        start = schedule.slot(after=6, phases=tuple(sorted(phases)) or (0, 1, 2, 3))
         phase = ((start + ddc.FRAME_SAMPLES) // ddc.BLOCK_SAMPLES) % 4
         phases.discard(phase)
         target = schedule.earliest_target(start)
@@ -248,7 +246,7 @@ def case_commit_phases():
 
     blocks = max(41, max(second.values()) + 17)
     samples = make_samples(list(signals.values()), blocks * ddc.BLOCK_SAMPLES, seed=102)
-    case = Case("commit_phases", lanes, samples, schedule.writes)
+    case = Case(name, lanes, samples, schedule.writes)
 
     def check(result):
         require(result.refused == (3 << 16 | 1), f"REFUSED {result.refused:08x}")
@@ -391,6 +389,8 @@ CASES = {
     "lanes5": lambda: case_lanes(5, (1, 6, 15, 23, 24), 0x52, 5),
     "disabled_load": case_disabled_load,
     "range_limits": case_range_limits,
+    "workload_l5": lambda: case_workload(5, "workload_l5"),
+    "commit_phases_l5": lambda: case_commit_phases(5, "commit_phases_l5"),
 }
 
 
