@@ -323,8 +323,7 @@ def case_disabled_load():
     return case, check
 
 
-def case_range_limits(seed=RANGE_SEED):
-    lanes = 4
+def case_range_limits(seed=RANGE_SEED, lanes=4, name="range_limits"):
     rng = random.Random(11 + seed)
 
     # Start delay and delay rate of each channel. Channels 14 and 21 start on the limits and
@@ -365,7 +364,7 @@ def case_range_limits(seed=RANGE_SEED):
 
     blocks = target + 13
     samples = make_samples(list(signals.values()), blocks * ddc.BLOCK_SAMPLES, seed=111 + seed)
-    case = Case("range_limits", lanes, samples, schedule.writes, range_file=True)
+    case = Case(name, lanes, samples, schedule.writes, range_file=True)
 
     def check(result):
         flagged = sum(1 << c for c in out_at_start + (17,))
@@ -391,6 +390,7 @@ CASES = {
     "range_limits": case_range_limits,
     "workload_l5": lambda: case_workload(5, "workload_l5"),
     "commit_phases_l5": lambda: case_commit_phases(5, "commit_phases_l5"),
+    "range_limits_l5": lambda: case_range_limits(lanes=5, name="range_limits_l5"),
 }
 
 

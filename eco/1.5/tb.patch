@@ -96,7 +96,7 @@ diff -ruN a/tb/ddc_regs_irq_tb.sv b/tb/ddc_regs_irq_tb.sv
          resets++;
 diff -ruN a/tb/ddc_tb.sv b/tb/ddc_tb.sv
 --- a/tb/ddc_tb.sv	2026-12-26 00:38:46.098008069 +0000
-+++ b/tb/ddc_tb.sv	2026-12-26 00:39:06.371963236 +0000
++++ b/tb/ddc_tb.sv	2026-12-26 01:14:04.808737444 +0000
 @@ -215,6 +215,15 @@
      return 1;
    endfunction
@@ -123,7 +123,50 @@ diff -ruN a/tb/ddc_tb.sv b/tb/ddc_tb.sv
      if (busy > BUSY_CYCLES) fail($sformatf("BUSY_MAX %0d over %0d", busy, BUSY_CYCLES));
      if (switch_idle > SWITCH_IDLE_CYCLES) fail($sformatf("SWITCH_IDLE_MAX %0d over %0d", switch_idle, SWITCH_IDLE_CYCLES));
      if (update > 16) fail($sformatf("UPDATE_MAX %0d over 16", update));
-@@ -835,6 +845,7 @@
+@@ -790,12 +800,29 @@
+                      update, BUSY_CYCLES, UPDATE_CYCLES));
+   endtask
+ 
++  // Between rounds of dumps CH_LOCK follows the records received so far, and the
++  // workload commits every channel once, so no restart hides a count
++  int lock_checks = 0;
++
++  task automatic check_case_lock();
++    logic [31:0] data;
++    logic [31:0] locked;
++    locked = '0;
++    for (int c = 0; c < CHANNELS; c++) locked[c] = case_lock_count[c] == 3;
++    read(REG_CH_LOCK, data);
++    lock_checks++;
++    if (data !== locked)
++      fail($sformatf("CH_LOCK 0x%08h in block %0d, the records so far give 0x%08h", data, bench_block(), locked));
++  endtask
++
+   // Host operations in order, each at its sample time or after the last frame
+   task automatic host_process();
+     int op;
++    int lock_block;
+     logic [31:0] banks;
+     bit banks_known;
+     op = 0;
++    lock_block = -1;
+     banks_known = 0;
+     while (op < case_operations || (workload_mode && !window_done)) begin
+       if (op < case_operations && samples.sample_time >= int'(case_host[3 * op])) begin
+@@ -803,6 +830,12 @@
+         op++;
+         continue;
+       end
++      if (workload_mode && bench_block() % 4 == 2 && bench_block() != lock_block &&
++          (op >= case_operations || int'(case_host[3 * op]) - samples.sample_time > 250)) begin
++        lock_block = bench_block();
++        check_case_lock();
++        continue;
++      end
+       if (workload_mode && window_open_time >= 0.0 && !banks_known) begin
+         read(REG_CH_BANK, banks);
+         banks_known = 1;
+@@ -835,6 +868,7 @@
  
    task automatic run_case(string name, bit workload, output bit ok);
      logic [31:0] data;
@@ -131,6 +174,17 @@ diff -ruN a/tb/ddc_tb.sv b/tb/ddc_tb.sv
      load_case(name, ok);
      if (!ok) return;
      load_case_range(name);
+@@ -897,8 +931,8 @@
+     check_case_range();
+     if (case_beyond > 0)
+       note($sformatf("%0d records after the end of the case were not checked", case_beyond));
+-    note($sformatf("case %s: %0d matched, %0d mismatched, %0d dropped, %0d shadow writes",
+-                   name, case_matched, case_mismatches, case_gaps, extra_writes));
++    note($sformatf("case %s: %0d matched, %0d mismatched, %0d dropped, %0d shadow writes, %0d reads of CH_LOCK",
++                   name, case_matched, case_mismatches, case_gaps, extra_writes, lock_checks));
+   endtask
+ 
+   // Tests
 diff -ruN a/tb/ddc_tb_irq.svh b/tb/ddc_tb_irq.svh
 --- a/tb/ddc_tb_irq.svh	2026-12-26 00:38:46.098741392 +0000
 +++ b/tb/ddc_tb_irq.svh	2026-12-26 01:00:50.875618111 +0000
@@ -300,7 +354,7 @@ diff -ruN a/tb/ddc_tb_spi.sv b/tb/ddc_tb_spi.sv
      cs_n = 1'b0;
 diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
 --- a/tb/run_bench.sh	2026-12-26 00:38:46.098863761 +0000
-+++ b/tb/run_bench.sh	2026-12-26 00:39:16.120204138 +0000
++++ b/tb/run_bench.sh	2026-12-26 01:14:04.809466238 +0000
 @@ -4,8 +4,15 @@
  set -u
  cd "$(dirname "$0")/.."
@@ -340,7 +394,7 @@ diff -ruN a/tb/run_bench.sh b/tb/run_bench.sh
 +elif [ "$lanes" = 5 ]; then
 +  runs=("+test=workload" "+test=registers" "+test=reset_each" "+test=reset_all +seed=3"
 +        "+test=commit_phases" "+test=backpressure" "+test=spi_abort" "+test=test_mode"
-+        "+test=first_round" "+test=lanes5" "+test=range_timing" "+test=irq_polarity")
++        "+test=first_round" "+test=lanes5" "+test=range_limits" "+test=range_timing" "+test=irq_polarity")
  else
    runs=("+test=lanes${lanes}" "+test=registers" "+test=reset_each" "+test=range_timing" "+test=irq_polarity")
  fi
