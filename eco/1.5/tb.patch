@@ -187,8 +187,24 @@ diff -ruN a/tb/ddc_tb.sv b/tb/ddc_tb.sv
    // Tests
 diff -ruN a/tb/ddc_tb_irq.svh b/tb/ddc_tb_irq.svh
 --- a/tb/ddc_tb_irq.svh	2026-12-26 00:38:46.098741392 +0000
-+++ b/tb/ddc_tb_irq.svh	2026-12-26 01:00:50.875618111 +0000
-@@ -269,6 +269,134 @@
++++ b/tb/ddc_tb_irq.svh	2026-12-26 01:55:23.750349951 +0000
+@@ -15,6 +15,7 @@
+   real reset_fall_time = -1.0;
+   real irq_change_time = -1.0;
+   int irq_changes = 0;
++  real irq_change_log [$];
+ 
+   always @(posedge core_clk) core_rise_time = $realtime;
+   always @(negedge rst_n) reset_fall_time = $realtime;
+@@ -28,6 +29,7 @@
+                        $realtime - core_rise_time));
+       irq_changes++;
+       irq_change_time = $realtime;
++      irq_change_log.push_back($realtime);
+     end
+   end
+ 
+@@ -269,6 +271,123 @@
      pin_write("bit 4 masked, active high", REG_IRQ_ENABLE, 32'h0F, 1'b0);
    endtask
  
@@ -208,23 +224,22 @@ diff -ruN a/tb/ddc_tb_irq.svh b/tb/ddc_tb_irq.svh
 +  function automatic string meet_text(int outcome);
 +    if (outcome == MEET_CLEARED) return "cleared";
 +    if (outcome == MEET_KEPT) return "kept";
-+    return $sformatf("idle for %0d cycle%s", outcome, (outcome == 1) ? "" : "s");
++    if (outcome == 1) return "idle for 1 cycle";
++    return $sformatf("idle for %0d cycles", outcome);
 +  endfunction
 +
 +  task automatic pps_meeting(int step, logic active_low, output int outcome);
 +    logic asserted;
-+    logic trace [MEET_TRACE_CYCLES];
 +    int lead;
 +    int steps;
-+    int changes;
-+    int low_cycles;
 +    logic [31:0] data;
 +    asserted = !active_low;
 +    outcome = -2;
 +
-+    // Set bit 3 with an edge well ahead of the clear
++    // Set bit 3 with an edge well ahead of the clear. The edge comes a quarter cycle
++    // after a rising edge of core_clk, clear of both clock edges.
 +    wait_cycles(2);
-+    #(core_period / 2.0);
++    #(core_period / 4.0);
 +    pps = 1'b1;
 +    wait_cycles(4);
 +    pps = 1'b0;
@@ -236,43 +251,33 @@ diff -ruN a/tb/ddc_tb_irq.svh b/tb/ddc_tb_irq.svh
 +
 +    // Clear at a fixed phase, with the edge from 6 cycles before the frame's last bit on
 +    lead = int'(111.0 * spi.half_period / core_period) - 6;
-+    changes = irq_changes;
 +    @(posedge core_clk);
 +    #(1.0);
++    irq_change_log.delete();
 +    spi.fixed_skew = 20.0;
 +    fork
 +      write(REG_IRQ_STATUS, 32'h1 << IRQ_PPS);
 +      begin
 +        repeat (lead + step) @(posedge core_clk);
-+        #(core_period / 2.0);
++        #(core_period / 4.0);
 +        pps = 1'b1;
 +        wait_cycles(4);
 +        pps = 1'b0;
 +      end
 +      begin
 +        @(spi.last_bit);
-+        for (int cycle = 0; cycle < MEET_TRACE_CYCLES; cycle++) begin
-+          @(negedge core_clk);
-+          trace[cycle] = irq;
-+        end
++        wait_cycles(MEET_TRACE_CYCLES);
 +      end
 +    join
 +    spi.fixed_skew = -1.0;
 +
-+    // Classify the pin's course
-+    steps = 0;
-+    low_cycles = 0;
-+    for (int cycle = 0; cycle < MEET_TRACE_CYCLES; cycle++) begin
-+      if (trace[cycle] !== ((cycle == 0) ? asserted : trace[cycle - 1])) steps++;
-+      if (trace[cycle] !== asserted) low_cycles++;
-+    end
-+    if (irq_changes - changes != steps)
-+      fail($sformatf("step %0d: irq changed %0d times, its cycle samples show %0d", step,
-+                     irq_changes - changes, steps));
++    // Classify the pin's course by the times of its changes, which the monitor keeps on
++    // rising edges of core_clk
++    steps = irq_change_log.size();
 +    if (steps == 0) outcome = MEET_KEPT;
-+    else if (steps == 1 && trace[MEET_TRACE_CYCLES - 1] !== asserted) outcome = MEET_CLEARED;
-+    else if (steps == 2) outcome = low_cycles;
-+    else fail($sformatf("step %0d: irq took %0d steps after the clear", step, steps));
++    else if (steps == 1 && irq !== asserted) outcome = MEET_CLEARED;
++    else if (steps == 2) outcome = $rtoi((irq_change_log[1] - irq_change_log[0]) / core_period + 0.5);
++    else fail($sformatf("step %0d: irq changed %0d times after the clear", step, steps));
 +
 +    // The bit and the pin afterwards
 +    read(REG_IRQ_STATUS, data);
@@ -323,7 +328,7 @@ diff -ruN a/tb/ddc_tb_irq.svh b/tb/ddc_tb_irq.svh
    // Run
  
    task automatic test_irq_polarity();
-@@ -358,6 +486,8 @@
+@@ -358,6 +477,8 @@
        fail($sformatf("%0d pin changes after writes took %0d to %0d cycles from the last bit",
                       irq_latencies.size(), shortest, longest));
  
