@@ -416,3 +416,107 @@ What is not checked
   the sign-off command's bench, whose list is full. No netlist has run them,
   and the sign-off command's gate-level runs take only the section added to
   ``registers``.
+
+Release 1.5 sources
+===================
+
+Release 1.5 is the five-lane derivative ``ddc_chip_l5``: the function of
+release 1.4 with 30 channels, a die of its own and ``ID`` ``0x0DDC_0503``.
+``make l5-sources`` copies release 1.4's patched copy (``build/metal/src``) to
+``build/l5/src`` and applies the patches of ``eco/1.5`` in name order. The
+RTL is not changed beyond the default of ``LANES``:
+
+=================  ============================================================
+patch              content
+=================  ============================================================
+``design.patch``   the sign-off bench list at five lanes (``design.json``);
+                   it touches no file of the other patches, so its place in
+                   the order does not matter
+``lanes.patch``    ``LANES`` = 5 by default in ``rtl/ddc_chip.sv`` and
+                   ``tb/ddc_tb.sv``, because the sign-off command elaborates
+                   both with no parameter override
+``tb.patch``       cases by lane count, the drained-record bound and the
+                   ``CH_LOCK`` reads of the workload, a pps edge against a
+                   clear at the pins, the same meeting for bits 0, 3 and 4
+                   in ``regs_irq``, and ``tb/run_bench.sh`` at any default
+                   lane count
+=================  ============================================================
+
+A case run takes the case named after the run with ``_l5`` added when the
+bench is built with five lanes and that case exists, so ``+test=workload``
+runs ``workload_l5`` there (see "Testbench cases"). The workload run requires
+4 x 30 = 120 records drained in its measured window, from the channel count,
+and the sign-off goal ``bench_dumps_drained`` is the same 120. The bench sees
+no dump cycle at the pins, so the spacing of at least floor(280 / 5) = 56
+cycles between dumps at the loop unit is checked by the loop unit's own
+assertion, which is on in every Verilator build of the bench.
+
+The interface lets the event win when a write of 1 to an ``IRQ_STATUS`` bit
+takes effect in the cycle in which the bit's event sets it. ``regs_irq``
+makes that cycle for bits 0, 3 and 4 at both polarities, with the bit set or
+clear before, and with the event a cycle before and after, and its random
+traffic now places drops and ``pps`` edges in the cycle of a clear as well.
+Its random figures change with that (3,556 polarity changes pending, 1,835
+idle and 65 resets at four lanes).
+Bits 1 and 2 are set only by a bus request of their own, which cannot share
+its cycle with the clear. ``irq_polarity`` finds the same cycle from the
+pins: the clear of bit 3 starts at one phase of ``core_clk``, and a ``pps``
+edge moves one core cycle a step across it. Exactly one step must keep the
+bit and the pin asserted, every earlier step must clear it, and step n after
+it must let the pin go idle for n cycles. The edge comes a quarter cycle after a
+rising edge of ``core_clk``, and the pin's course is read from the times at
+which the pin monitor saw it change. The meeting falls on step 7 at 3, 4
+and 5 lanes (``FIGURE irq_clear_meets_pps_step``).
+
+``tb/run_bench.sh`` reads the default of ``LANES`` from ``rtl/ddc_chip.sv``
+and builds a copy of the top with another default for any other lane count,
+so ``LANES=4``, ``3`` and ``5`` all run in ``build/l5/src``. With five lanes
+it runs the eleven runs of the sign-off list (``reset_all`` at seed 3), then
+``first_round`` and ``lanes5``. You run every check of release 1.5 with::
+
+   make l5-test OPT_FAST=-O0 BENCH_JOBS=1
+
+which runs the copy's bench at 4, 3 and 5 lanes, each followed by both
+register file benches.
+
+The sign-off list holds eleven runs at five lanes, which took 36 s together:
+``workload``, ``registers``, ``reset_each``, ``irq_polarity``, ``reset_all``,
+``commit_phases``, ``backpressure``, ``spi_abort``, ``test_mode``,
+``range_limits`` and ``range_timing``. ``disabled_load`` has a four-lane case
+alone, and ``first_round`` and ``lanes5`` would take the list over 40 s.
+
+The workload run also reads ``CH_LOCK`` once in every block 2 mod 4 in which
+no case write is due, and compares it with the lock counts of the records
+received so far. Each channel is committed once in that case, so no restart
+leaves the chip's count apart from the records'.
+
+Bad inputs
+----------
+
+Each new check was seen to fail on a copy of the derivative's RTL with one
+change:
+
+==============================================  ==============================================
+bad input                                       result
+==============================================  ==============================================
+the clear wins over the set in ``ddc_regs.sv``  ``regs_irq`` at 4 lanes: "bit 0 cleared in the
+(``(irq_status | events) & ~data``)             cycle of its event", 1,226 errors;
+                                                ``irq_polarity`` at 5 lanes: eight steps
+                                                cleared, then idle for 1 to 8 cycles, and
+                                                "no single step in which the pps edge and the
+                                                clear meet"
+dump spacing bound one above floor(280 / 5)     ``workload`` at 5 lanes stops at the loop
+in ``ddc_loop.sv``                              unit's assertion (``ddc_loop.sv:246``)
+==============================================  ==============================================
+
+What is not checked
+-------------------
+
+- A clear against the set of ``IRQ_STATUS`` bits 1 and 2, which cannot meet,
+  and at the pins against bits 0 and 4, whose events the bench cannot place
+  on a given core cycle. ``regs_irq`` checks bits 0 and 4.
+- The dump spacing is checked by the RTL assertion alone, so no netlist run
+  checks it.
+- ``first_round`` and ``lanes5`` run in ``make l5-test`` alone, not in the
+  sign-off command's bench. ``disabled_load`` has no five-lane case and runs
+  at four lanes only.
