@@ -1032,3 +1032,13 @@ revision-trial-test:
 	  --nets $(TRIAL_DIR)/trial_nets.txt --allowed Metal1 Via1; then \
 	  echo "revision-trial-test: Metal2 wires passed a Metal1 and Via1 bound"; exit 1; fi
 	@echo "revision-trial-test: the bound without Metal2 fails, as it must"
+
+# Slow-corner timing of the dump, update and window bus stages of every
+# lane, on the sign-off run's extraction
+BUS_TIMING_CORNER ?= slow_1p08V_125C
+.PHONY: bus-timing
+bus-timing:
+	@mkdir -p $(REPORT_DIR)
+	env REPORT_CORNER=$(BUS_TIMING_CORNER) REPORT_FILE=$(abspath $(REPORT_DIR))/bus_timing.txt \
+	  REPORT_DEF=$(abspath $(FINAL_DEF)) REPORT_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/$(BUS_TIMING_CORNER).spef \
+	  REPORT_SDC="$(abspath $(SDC_FILES))" THREADS=4 openroad -no_splash -no_init -exit flow/bus_timing.tcl
