@@ -215,8 +215,22 @@ def case_commit_phases(lanes=4, name="commit_phases"):
     used = tuple(7 * lane for lane in range(lanes))
     signals = {c: random_signal(rng, prn=3 * c % 31 + 1, front_end=c % 4) for c in used}
     schedule = Schedule()
+
+    # Lane 4 with its channels in different banks: channel 26 swaps first
+    if lanes == 5:
+        bank_rng = random.Random(26)
+        signals[26] = random_signal(bank_rng, prn=27, front_end=2)
+        signals[24] = random_signal(bank_rng, prn=25, front_end=0)
+        swap_target, _ = schedule.start_channel(26, signals[26], bank_rng)
+
     for c in used:
         schedule.start_channel(c, signals[c], rng)
+
+    # Load channel 24 after channel 26's swap, so the two read different banks
+    if lanes == 5:
+        swap = (swap_target + 1) * ddc.BLOCK_SAMPLES + ddc.visit_offset(lanes, 4, 2) / ddc.CYCLES_PER_SAMPLE
+        schedule.free = max(schedule.free, math.ceil(swap) + 64 - ddc.FRAME_SAMPLES)
+        schedule.start_channel(24, signals[24], bank_rng)
 
     # New models committed in blocks of every phase
     phases = {0, 1, 2, 3}
@@ -252,8 +266,8 @@ def case_commit_phases(lanes=4, name="commit_phases"):
         require(result.refused == (3 << 16 | 1), f"REFUSED {result.refused:08x}")
         require(tracking(signals, result, limit=6.0), "every channel tracking its signal")
         require(not phases, "commits in every phase")
-        require(result.ch_enabled == sum(1 << c for c in used), "used channels enabled")
-        require(result.ch_bank == 0, "second models in bank 0")
+        require(result.ch_enabled == sum(1 << c for c in signals), "used channels enabled")
+        require(result.ch_bank == sum(1 << c for c in signals if c not in used), "second models in bank 0")
         for c in used:
             firsts = [r.dump.block for r in result.records if r.dump.channel == c and r.dump.first]
             require(firsts[-1] == second[c] + 3, f"channel {c} first record of its second model")
