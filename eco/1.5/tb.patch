@@ -337,6 +337,100 @@ diff -ruN a/tb/ddc_tb_irq.svh b/tb/ddc_tb_irq.svh
      note("samples and records start");
      samples.start(1);
      source_both_polarities(IRQ_PPS);
+diff -ruN a/tb/ddc_tb_range.svh b/tb/ddc_tb_range.svh
+--- a/tb/ddc_tb_range.svh	2026-12-26 02:33:25.516753297 +0000
++++ b/tb/ddc_tb_range.svh	2026-12-26 02:33:25.527307081 +0000
+@@ -7,6 +7,65 @@
+   localparam logic [31:0] RANGE_BIT = 32'h1 << RANGE_CHANNEL;
+   localparam logic [31:0] OUTSIDE_DELAY = 32'hC000_0000;
+ 
++  // Fast pair: one model in channel 0 of lanes 1 and 2, at a sample step of 1.97 (delay
++  // rate -0.97) from a delay of 500 samples. Both visits before the read start in range
++  // (500 and 251.7 samples) and read only samples that have arrived, so their sums must
++  // agree. The fourth visit would start out of range at -245 samples, so both lanes are
++  // reset before it.
++  localparam int FAST_LANES [2] = '{1, 2};
++  localparam logic [31:0] FAST_RATE = 32'hFFC1_EB85;
++  localparam logic [31:0] FAST_DELAY = 32'h7D00_0000;
++  localparam int FAST_READ_CYCLES = 600;
++
++  model_t fast_model;
++
++  function automatic bit fast_pair_used();
++    return LANES > 3;
++  endfunction
++
++  function automatic logic [31:0] fast_mask();
++    logic [31:0] mask;
++    mask = '0;
++    if (fast_pair_used())
++      foreach (FAST_LANES[i]) mask[FAST_LANES[i] * CHANNELS_PER_LANE] = 1'b1;
++    return mask;
++  endfunction
++
++  task automatic fast_pair_load();
++    if (!fast_pair_used()) return;
++    fast_model = random_model();
++    fast_model.word0[31:0] = FAST_RATE;
++    fast_model.word1[31:0] = FAST_DELAY;
++    foreach (FAST_LANES[i]) begin
++      channel_quiet_after[FAST_LANES[i] * CHANNELS_PER_LANE] = 1.0e12;
++      load_model(FAST_LANES[i] * CHANNELS_PER_LANE, fast_model);
++    end
++  endtask
++
++  task automatic fast_pair_commit(int target);
++    if (!fast_pair_used()) return;
++    foreach (FAST_LANES[i])
++      write(REG_COMMIT, commit_word(FAST_LANES[i] * CHANNELS_PER_LANE, target, 1'b1));
++  endtask
++
++  // Compare the early sums after the second visit, then reset both lanes before the
++  // fourth. Called at the first sample of block target + 2: the visits of block
++  // target + 1 write back about 400 cycles after it.
++  task automatic fast_pair_check();
++    logic [31:0] sums [2];
++    if (!fast_pair_used()) return;
++    wait_cycles(FAST_READ_CYCLES);
++    foreach (FAST_LANES[i]) read(state_address(FAST_LANES[i], 8, 0), sums[i]);
++    note($sformatf("fast pair: early sums %08h in lane %0d, %08h in lane %0d after two visits at step 1.97",
++                   sums[0], FAST_LANES[0], sums[1], FAST_LANES[1]));
++    if (sums[0] !== sums[1])
++      fail($sformatf("fast pair: lane %0d's early sums %08h differ from lane %0d's %08h", FAST_LANES[1],
++                     sums[1], FAST_LANES[0], sums[0]));
++    write(REG_CTRL, (32'd1 << (8 + FAST_LANES[0])) | (32'd1 << (8 + FAST_LANES[1])));
++    write(REG_CTRL, 32'h0);
++    foreach (FAST_LANES[i]) lane_reset_bookkeeping(FAST_LANES[i]);
++  endtask
++
+   // Case expectations
+ 
+   logic [31:0] case_range [0:255];
+@@ -99,12 +158,14 @@
+     far_model.word0[31:0] = 32'h0;
+     far_model.word1[31:0] = OUTSIDE_DELAY;
+     channel_quiet_after[RANGE_CHANNEL] = 1.0e12;
++    fast_pair_load();
+     foreach (neighbours[i]) load_model(neighbours[i], near_model);
+     load_model(RANGE_CHANNEL, far_model);
+-    target = next_target(neighbours.size() + 1);
++    target = next_target(neighbours.size() + 1 + $countones(fast_mask()));
+     foreach (neighbours[i]) commit_channel(neighbours[i], target, 1);
+     write(REG_COMMIT, commit_word(RANGE_CHANNEL, target, 1'b1));
+-    expect_read(REG_CH_PENDING, pending_mask() | RANGE_BIT);
++    fast_pair_commit(target);
++    expect_read(REG_CH_PENDING, pending_mask() | RANGE_BIT | fast_mask());
+ 
+     note("revision, and no range bit before the first visit");
+     expect_read(REG_ID, id_value());
+@@ -117,6 +178,7 @@
+     note($sformatf("block %0d: fresh start out of range raises irq", target));
+     irq_rise_time = -1.0;
+     wait_block(target + 2);
++    fast_pair_check();
+     if (irq_rise_time < block_edge(target + 1)) begin
+       fail($sformatf("no irq in the round of block %0d after the fresh start out of range", target));
+       range_offset = 0.5 * SAMPLES_PER_BLOCK * samples.PERIOD;
 diff -ruN a/tb/ddc_tb_spi.sv b/tb/ddc_tb_spi.sv
 --- a/tb/ddc_tb_spi.sv	2026-12-26 00:38:46.098480243 +0000
 +++ b/tb/ddc_tb_spi.sv	2026-12-26 00:39:41.162538711 +0000
