@@ -438,8 +438,8 @@ patch              content
 ``tb.patch``       cases by lane count, the drained-record bound and the
                    ``CH_LOCK`` reads of the workload, a pps edge against a
                    clear at the pins, the same meeting for bits 0, 3 and 4
-                   in ``regs_irq``, and ``tb/run_bench.sh`` at any default
-                   lane count
+                   in ``regs_irq``, the fast pair of ``range_timing``, and
+                   ``tb/run_bench.sh`` at any default lane count
 =================  ============================================================
 
 A case run takes the case named after the run with ``_l5`` added when the
@@ -479,11 +479,45 @@ it runs the eleven runs of the sign-off list (``reset_all`` at seed 3), then
 which runs the copy's bench at 4, 3 and 5 lanes, each followed by both
 register file benches.
 
-The sign-off list holds eleven runs at five lanes, which took 36 s together:
+The sign-off list holds eleven runs at five lanes, which took 34.4 s together
+(see the run record "Bench of the five-lane derivative"):
 ``workload``, ``registers``, ``reset_each``, ``irq_polarity``, ``reset_all``,
 ``commit_phases``, ``backpressure``, ``spi_abort``, ``test_mode``,
 ``range_limits`` and ``range_timing``. ``disabled_load`` has a four-lane case
 alone, and ``first_round`` and ``lanes5`` would take the list over 40 s.
+
+Two checks answer survivors of the sign-off command's control draw:
+
+- ``commit_phases_l5`` starts channel 26 before the other channels and loads
+  channel 24 only after channel 26's bank swap, so lane 4 looks up the bank
+  of a ``MODEL`` write while its channels 0 and 2 stand in different banks.
+  Both stay in bank 1 at the end (``CH_BANK`` 0x0500_0000).
+- ``range_timing`` starts one model in channel 0 of lanes 1 and 2 (channels 6
+  and 12) with a delay of 500 samples and a delay rate of 0xFFC1_EB85
+  (-0.97), so the window reader steps 1.97 samples a sample. Its first two
+  visits start at 500 and 251.7 samples and read only samples that have
+  arrived, so after the second one ``STATE`` word 8 (low half, the early
+  sums) must read the same in both lanes. The run reads it 600 core cycles
+  after the first sample of block T + 2, after the write-back of block
+  T + 1, and then resets both lanes, because the fourth visit would start
+  out of range at -245 samples. The pair needs lanes 1 and 2 free, so it
+  runs at four and five lanes only. Such a step is needed because a window
+  reader that reads on every other cycle still keeps its queue fed up to a
+  step of about 1.9 samples.
+
+The five-lane proof of the visit start (survivor 29 of the derivative's
+draw) runs the same miter on the derivative's sources after ``make
+l5-sources``::
+
+   sby -f -d build/formal/visit_start_l5_equal tests/formal/visit_start_l5.sby equal
+
+The miter's sequencer is built with ``LANES`` = 4, but lane 0's stagger is 0
+at any lane count and is the only use of ``LANES`` in the lane's units, so
+the proof covers lane 0 at five lanes. The bad input (the strobe moved to
+slot 263) shows 80 unequal words from cycle 300 in the directed trace
+``visit_start_trace.sv`` built on the same sources. Build it with
+``--no-assert``, because the trace's random window data does not keep the
+window reader's queue fed, which the reader's own assertion checks.
 
 The workload run also reads ``CH_LOCK`` once in every block 2 mod 4 in which
 no case write is due, and compares it with the lock counts of the records
@@ -507,6 +541,12 @@ the clear wins over the set in ``ddc_regs.sv``  ``regs_irq`` at 4 lanes: "bit 0 
                                                 clear meet"
 dump spacing bound one above floor(280 / 5)     ``workload`` at 5 lanes stops at the loop
 in ``ddc_loop.sv``                              unit's assertion (``ddc_loop.sv:246``)
+lane 4's match of its channel 2 tied high in    ``commit_phases`` at 5 lanes: 14 errors, from
+``ddc_lane_host.sv`` (mutant 100)               channel 24's records on, and ``CH_RANGE``
+                                                0x0100_0000 at the end
+lane 2's ``prefetching`` inverted in            ``range_timing`` at 5 lanes: "fast pair: lane
+``ddc_lane_window_reader.sv`` (mutant 96)       2's early sums 019fff1a differ from lane 1's
+                                                f9f3ff42", at seeds 1 to 9
 ==============================================  ==============================================
 
 What is not checked
@@ -520,3 +560,8 @@ What is not checked
 - ``first_round`` and ``lanes5`` run in ``make l5-test`` alone, not in the
   sign-off command's bench. ``disabled_load`` has no five-lane case and runs
   at four lanes only.
+- The fast pair of ``range_timing`` does not run at three lanes, where lane 2
+  holds the run's channel out of range.
+- The bad input of the five-lane visit start proof fails in the directed
+  trace, not in the proof script: bounded model checking does not reach its
+  difference in useful time, as at four lanes.

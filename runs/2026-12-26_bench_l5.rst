@@ -2,9 +2,11 @@ Bench of the five-lane derivative
 =================================
 
 Release 1.5 runs release 1.4's bench on ``ddc_chip_l5`` with the patches of
-``eco/1.5``. Every run below was made in the clone's build folder
-``/var/cache/tarija/h_bench15_build`` after ``make l5-sources``, with the
-RTL of release 1.4 at ``LANES`` = 5 and no other change.
+``eco/1.5``. Every run below was made after ``make l5-sources``, with the
+RTL of release 1.4 at ``LANES`` = 5 and no other change. The runs up to
+commit ``f1f1ff4`` were made in the build folder
+``/var/cache/tarija/h_bench15_build``, those of "Survivors 96, 100 and 29" at
+commit ``af94f22`` in ``/var/cache/tarija/h_mut15_build``.
 
 Sustained workload at five lanes
 --------------------------------
@@ -77,18 +79,32 @@ The first list of twelve runs (with ``first_round`` and ``lanes5``) took
 
    note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
 
-The list now holds eleven runs at five lanes (``so_bench``, ``f1f1ff4``):
+The list now holds eleven runs at five lanes. Wall times of the runs, in
+``so_bench`` of ``f1f1ff4`` and in ``so_bench`` of ``af94f22`` (with the
+checks of "Survivors 96, 100 and 29"):
 
-=============================  ======  =============================  ======
-run                            s       run                            s
-=============================  ======  =============================  ======
-``reset_all`` (seed 7)         7.3     ``range_timing``               1.9
-``irq_polarity``               6.1     ``commit_phases``              1.7
-``reset_each``                 5.1     ``range_limits``               1.4
-``workload``                   3.6     ``spi_abort``                  0.6
-``backpressure``               3.2     ``test_mode``                  0.0
-``registers``                  2.8     all                            33.7
-=============================  ======  =============================  ======
+=========================  =========  =========  ===================
+run                        f1f1ff4 s  af94f22 s  simulated, af94f22
+=========================  =========  =========  ===================
+``reset_all`` (seed 7)     7.3        8.1
+``irq_polarity``           6.1        5.0
+``reset_each``             5.1        5.7
+``workload``               3.6        3.9
+``backpressure``           3.2        3.3
+``registers``              2.8        2.9
+``commit_phases``          1.7        2.3        968 us (was 843)
+``range_timing``           1.9        1.1        525 us (was 463)
+``range_limits``           1.4        1.7
+``spi_abort``              0.6        0.4
+``test_mode``              0.0        0.0
+all                        33.7       34.4
+=========================  =========  =========  ===================
+
+The wall times move by up to a second from run to run with the machine's
+load, while the two extended runs simulate 15 % and 13 % longer. The
+sign-off command printed no time note for the new list::
+
+   PASS  bench        17 of 17 items passed, 124 s
 
 Coverage and mutants
 --------------------
@@ -129,23 +145,110 @@ The lines and branches left uncovered are those of release 1.4: the
 data's else arm in the SPI port (``ddc_spi.sv:68``). The draw at five lanes
 differs from release 1.4's, because the instances differ.
 
-Three survivors remain:
+Three survivors remained after ``so_mut3``: 29 (all), 96 and 100
+(control). The next section answers them.
 
-- Mutant 29 (all) is the mutant of the same text in lane 0 that "Mutant 29
-  of the 1.1 draw" proves equivalent with ``make proof-visit-start``. That
-  proof was made at four lanes and was not repeated here.
-- Mutant 96 (control) inverts lane 2's window-reader register
-  ``prefetching``. Every run of the list passed with it, the workload's 475
-  records of all lanes included, and the command's proof was still
-  undecided when it gave up. Whether it is equivalent was not settled.
-- Mutant 100 (control) takes one channel's match as always true in lane 4's
-  lookup of the bank for a host request, so a ``MODEL`` write to lane 4 can
-  go to the bank of another channel. Only a run in which lane 4's channels
-  stand in different banks when a model is written would show it. No such
-  run was written.
+Survivors 96, 100 and 29
+------------------------
+
+Mutant 96 inverts lane 2's window-reader register ``prefetching`` for every
+reader, its own hold path included. Outside ``prefetch_start`` and
+``samples_done`` the register then toggles each cycle, so the lane reads the
+window only on every other cycle. The word queue still keeps up at ordinary
+steps, because a word holds four samples: at a step of s samples the
+alignment register takes s / 4 words a cycle, against one read in two cycles
+less those lost to window writes (one in 33.6 cycles). A trace of the window
+reader alone against a copy with the register inverted, a window write every
+33 or 34 cycles at every phase, showed the first different tap at a step of
+1.89 samples, and differences at 50 of 67 write phases from 1.96 on. Every
+case and directed model of the bench steps within 0.0003 of 1 sample, so
+every run passed.
+
+A record needs every visit of its four to start between 2 and 500 samples,
+which a delay rate beyond -0.65 cannot keep, so no specified record shows
+the mutant. The sums in ``STATE`` words 8 and 9 after the first visits of a
+fresh start are specified, though. ``range_timing`` now starts one model in
+channel 0 of lanes 1 and 2 at a delay of 500 samples and a delay rate of
+-0.97 (0xFFC1_EB85, step 1.97). Both visits of blocks T and T + 1 start in
+range and read only samples that have arrived, and the run compares the low
+half of word 8 in both lanes 600 core cycles after the first sample of
+block T + 2. It then resets lanes 1 and 2 before the fourth visit, which
+would start out of range. With mutant 96 (``so_mut``)::
+
+   [300.486 us] fast pair: early sums f9f3ff42 in lane 1, 019fff1a in lane 2 after two visits at step 1.97
+   ERROR at 300.486 us: fast pair: lane 2's early sums 019fff1a differ from lane 1's f9f3ff42
+
+The same build failed with the mutant and passed without it at seeds 1 to
+9.
+
+Mutant 100 ties the match of channel 2 in lane 4's host port high. Synthesis
+shares that match among the valid, pending and bank lookups, and the last
+match of the loop wins, so a request to channel 24 or 25 takes channel 26's
+pending and bank bits. A ``MODEL`` write to channel 24 then goes to its
+active bank whenever channel 26 stands in the other bank.
+``commit_phases_l5`` now starts channel 26 first and loads channel 24 once
+channel 26's bank has swapped, with the first write taking effect 64
+samples after the swap (57 blocks, 88 writes and 75 records, from 49, 74
+and 47). With the mutant, channel 24 runs on its unwritten
+bank::
+
+   ERROR at 941.019 us: lock pin 0 at the end, expected 1
+   ERROR at 960.922 us: CH_RANGE at the end of a case in range: expected 0x00000000, seen 0x01000000
+   BENCH FAIL (14 errors)
+
+Mutant 29 is lane 0's visit start with ``has_next && next_enabled`` tied
+high, the mutant that "Mutant 29 of the 1.1 draw" proves equivalent at four
+lanes. ``tests/formal/visit_start_l5.sby`` runs the same miter and checks on
+the sources in ``build/l5/src/rtl``. Lane 0's stagger is 0 at any lane
+count, and it is the only use of ``LANES`` in the lane's units, so the
+miter's sequencer at ``LANES`` = 4 is lane 0 of the derivative::
+
+   engine_0 (smtbmc yices) returned pass for basecase
+   engine_0 (smtbmc yices) returned pass for induction
+   successful proof by k-induction.
+   DONE (PASS, rc=0)
+
+It took 4 s. The bad input (the strobe at slot 263) failed in the directed
+trace built on the same sources, as at four lanes: 23,554 cycles, 96 writes,
+4 dumps, 80 unequal words (the first in cycle 300) and 192 broken
+invariants, against 0 and 0 for the miter as proved. The trace was built
+with ``--no-assert``, because its random window data starves the window
+reader's queue and stops the run at the reader's assertion
+(``ddc_lane_window_reader.sv:207``).
+
+Run ``so_mut`` (``signoff run signoff/ddc_chip_l5.toml --only
+coverage,mutants -j 4``, commit ``af94f22``)::
+
+   PASS  coverage     3 of 3 items passed, 221 s
+   PASS  mutants      2 of 2 items passed, 478 s
+           note: survivor 29 (all): ../h_mut15_build/l5/src/rtl/ddc_lane_sequencer.sv:157: 'has_next && next_enabled' stuck at 1 in 'has_next && next_enabled && slot == 9'd271', in the logic of gen_lane[0].u_lane.u_carrier.visit_start
+
+==================  =========================  ==========================
+figure              ``so_mut3`` (``f1f1ff4``)  ``so_mut`` (``af94f22``)
+==================  =========================  ==========================
+lines               99.8 % (1,155/1,157)       99.8 % (1,155/1,157)
+branches            99.5 % (434/436)           99.5 % (434/436)
+mutants, all        29 of 30                   29 of 30, survivor 29
+                                               proved equivalent
+mutants, control    18 of 20                   20 of 20
+mutant 96           survived                   caught by ``range_timing``
+mutant 100          survived                   caught by ``commit_phases``
+==================  =========================  ==========================
 
 What failed and what is unchecked
 ---------------------------------
+
+``make l5-test OPT_FAST=-O0 BENCH_JOBS=1`` passed at ``ca14d9f`` (the bench
+of ``af94f22``), in 7 min 45 s::
+
+   15 passed, 0 failed     (4 lanes)
+   7 passed, 0 failed      (3 lanes)
+   15 passed, 0 failed     (5 lanes)
+   37 passed, 0 failed
+
+The fast pair read f9f3ff42 in both lanes at four and five lanes.
+
+The earlier runs of this record:
 
 ``make l5-test OPT_FAST=-O0 BENCH_JOBS=1`` failed once at ``7c9a569``
 (``irq_polarity`` at three lanes, see "Clear against set") and passed at
@@ -166,8 +269,14 @@ The bad input of the clear was run again on the final sweep at five lanes
 and failed as before ("no single step in which the pps edge and the clear
 meet").
 
-- Survivors 96 and 100 have no test yet, and survivor 29's proof was not
-  repeated at five lanes.
+- The fast pair does not run at three lanes, where lane 2 holds
+  ``range_timing``'s channel out of range. The mutants are drawn at five
+  lanes only.
+- The proof's bad input fails in the trace alone. Bounded model checking of
+  it was not tried at five lanes, since it ran 82 minutes without a verdict
+  at four.
+- The window reader trace that found the 1.89 threshold is a unit trace in
+  the build folder and is not part of the bench.
 - A clear against bits 1 and 2 cannot occur, and the pins show the meeting
   for bit 3 alone. ``regs_irq`` checks bits 0, 3 and 4.
 - The dump spacing is checked by the RTL assertion alone, so no netlist run
@@ -175,4 +284,5 @@ meet").
 - ``first_round`` and ``lanes5`` are left out of the sign-off list for time,
   and ``disabled_load`` has no five-lane case.
 - The sign-off runs took 33.7 to 36.2 s together in three runs of the
-  same list, so the margin to 40 s is small.
+  earlier list and 34.4 s in one run of the new list, so the margin to 40 s
+  is small.
