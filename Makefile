@@ -294,6 +294,13 @@ proof-visit-start:
 	@mkdir -p $(FORMAL_DIR)
 	sby -f -d $(FORMAL_DIR)/visit_start_$(VISIT_START_TASK) tests/formal/visit_start.sby $(VISIT_START_TASK)
 
+# The same proof on the five-lane derivative's sources, where the mutant
+# reappears in the derivative's draw
+.PHONY: proof-visit-start-l5
+proof-visit-start-l5: $(L5_BUILD)/design.json
+	@mkdir -p $(FORMAL_DIR)
+	sby -f -d $(FORMAL_DIR)/visit_start_l5_$(VISIT_START_TASK) tests/formal/visit_start_l5.sby $(VISIT_START_TASK)
+
 # DC electromigration of the supply grid and pad connections, from the
 # sign-off run's static IR results
 EM_IR_DIR ?= $(BUILD)/signoff/$(BLOCK)/ir
