@@ -586,8 +586,8 @@ take about 5,000 ``sg13g2_a22oi_1`` cells and their inverters. The lanes
 also keep the bit-exact widths of the reference model in the Farrow
 interpolator, the rotator and the six correlators, so the four lanes hold
 33,975 cells, 82% of the count. Three or five lanes would change the count,
-but the 24 channels need four.
-100 cells from run to run with unchanged sources.
+but the 24 channels need four. The five-lane derivative's count is given
+under "Size at five lanes".
 
 Budgets
 -------
@@ -708,23 +708,23 @@ Island contents
    strengths, as a guide to which types a fix of this chip takes. The
    flip-flop is the design's own scan flip-flop with reset.
 
-   =========================  ===================  =========  ==============
-   type                       cell                 area       1.2's change
-                                                   (um2)      list
-   =========================  ===================  =========  ==============
-   two-input NAND             ``sg13g2_nand2_1``   7.26       52
-   two-input NOR              ``sg13g2_nor2_1``    7.26       15
-   two-input AND              ``sg13g2_and2_1``    9.07       20
-   two-input OR               ``sg13g2_or2_1``     9.07       7
-   inverter                   ``sg13g2_inv_1``     5.44       37
-   buffer                     ``sg13g2_buf_2``     9.07       47
-   2:1 multiplexer            ``sg13g2_mux2_1``    18.14      0
-   AOI                        ``sg13g2_a22oi_1``   10.89      139
-   OAI                        ``sg13g2_o21ai_1``   9.07       44
-   XOR                        ``sg13g2_xor2_1``    14.52      0
-   scan flip-flop with reset  ``sg13g2_sdfrbpq_1`` 63.50      54
-   island                                          163.30
-   =========================  ===================  =========  ==============
+   =========================  =====================  =========  ==============
+   type                       cell                   area       1.2's change
+                                                     (um2)      list
+   =========================  =====================  =========  ==============
+   two-input NAND             ``sg13g2_nand2_1``     7.26       52
+   two-input NOR              ``sg13g2_nor2_1``      7.26       15
+   two-input AND              ``sg13g2_and2_1``      9.07       20
+   two-input OR               ``sg13g2_or2_1``       9.07       7
+   inverter                   ``sg13g2_inv_1``       5.44       37
+   buffer                     ``sg13g2_buf_2``       9.07       47
+   2:1 multiplexer            ``sg13g2_mux2_1``      18.14      0
+   AOI                        ``sg13g2_a22oi_1``     10.89      139
+   OAI                        ``sg13g2_o21ai_1``     9.07       44
+   XOR                        ``sg13g2_xor2_1``      14.52      0
+   scan flip-flop with reset  ``sg13g2_sdfrbpq_1``    63.50      54
+   island                                            163.30
+   =========================  =====================  =========  ==============
 
    The island's ties (``sg13g2_tielo`` and ``sg13g2_tiehi``, 7.26 um2 each)
    come on top.
@@ -1086,38 +1086,44 @@ lane is the evidence that the bound holds at five lanes.
 Names in the lane are below ``gen_lane[k].u_lane`` of the farthest lane k:
 
 ==========  ==================  ===============================  ===============================  =====================
-cycle       stage               from                             to                               slack at the slow
-                                                                                                  corner
+cycle       stage               from                             to                               setup slack at the
+                                                                                                  slow corner, ns
 ==========  ==================  ===============================  ===============================  =====================
-268         dump registered     the sequencer's dump strobe      ``dump_valid``, ``dump_first``   from the sign-off run
+268         dump registered     the sequencer's dump strobe      ``dump_valid``, ``dump_first``   +3.801 (lane 0), least +2.340 (lane 1)
             at the lane
-269         lane to spine       ``dump_valid``, ``dump_first``   ``dump_valid_spine``,            from the sign-off run
+269         lane to spine       ``dump_valid``, ``dump_first``   ``dump_valid_spine``,            +1.492 (lane 0), least +0.989 (lane 3)
                                 and the held fields              ``dump_fields_spine``, the
                                 (``u_correlator`` sums,          enable of ``u_dump_gate``
                                 ``u_window_reader.delay_next``,
                                 ``u_code.code_rate``,
                                 ``u_sequencer.block``)
-270         spine to loop unit  ``dump_valid_spine``,            ``u_loop.step``,                 from the sign-off run
+270         spine to loop unit  ``dump_valid_spine``,            ``u_loop.step``,                 +0.973
                                 ``dump_fields_spine``            ``u_loop.square_i``,
                                                                  ``u_loop.square_q``, and at
                                                                  cycle 278 ``u_loop.update_*``
-271 to 278  discriminator,      ``u_loop.step``, ``square_*``,   ``u_loop.update_valid``,         from the sign-off run
+271 to 278  discriminator,      ``u_loop.step``, ``square_*``,   ``u_loop.update_valid``,         +0.312
             division, loop      ``pair_*``, ``power_sum``,       ``update_channel``,
             filter              ``partial``, ``quotient``,       ``update_delay``,
                                 ``discriminator``                ``update_rate``
-279         loop unit to spine  ``u_loop.update_valid``,         ``update_valid_spine``,          from the sign-off run
+279         loop unit to spine  ``u_loop.update_valid``,         ``update_valid_spine``,          +5.582
                                 ``update_channel``,              ``update_fields_spine``, the
                                 ``update_delay``,                enable of ``u_update_gate``
                                 ``update_rate``
-280         spine to lane       ``update_valid_spine``,          ``u_state_port.update_entry_*``  from the sign-off run
+280         spine to lane       ``update_valid_spine``,          ``u_state_port.update_entry_*``  +3.162 (lane 0), least +3.162 (lane 0)
                                 ``update_fields_spine``          and the enable of
                                                                  ``u_state_port.u_update_gate``
-281         SRAM write          ``u_state_port.update_entry_*``  address, data, mask and write    from the sign-off run
+281         SRAM write          ``u_state_port.update_entry_*``  address, data, mask and write    +0.717 (lane 0), least +0.454 (lane 1)
                                                                  enable of ``u_state_sram``
 ==========  ==================  ===============================  ===============================  =====================
 
 Only the stages of cycles 269 and 280 cross the distance from a lane to the
-spine. The others lie in the spine, the loop unit or the lane.
+spine. The others lie in the spine, the loop unit or the lane. The slacks
+are setup slacks at the slow corner on the sign-off run's extraction of the
+derivative's layout (``make bus-timing``, run ``signoff_15``), for lane 0,
+the farthest from the loop unit, and the least over the five lanes. Every
+stage meets the period, so the update reaches the state SRAM of every lane
+in 14 cycles. The window bus from the capture's spine register to each
+lane's window SRAM meets it too, with +2.087 ns or more.
 
 Results rate and FIFO headroom
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
