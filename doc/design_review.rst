@@ -790,22 +790,28 @@ IR estimate and the chain lengths held.
      - The last lane ends by cycle 1,928, not 1,904.
      - minor
      - Figure corrected, 222 cycles left before the tick.
-     - The workload's ``busy_cycles`` and the dump spacing assertion at
-       five lanes.
-     - open
+     - The workload at five lanes (``busy_cycles`` 1,680,
+       ``update_cycles`` 14, 120 records) and the loop unit's dump spacing
+       assertion, seen to fail at 57 cycles (run record "Bench of the
+       five-lane derivative").
+     - closed
    * - D5
      - ``update_cycles`` cannot show distance.
      - minor
      - The sign-off timing of each dump and update bus stage at the
        farthest lane is the evidence.
-     - Sign-off timing of those stages in the derivative's run record.
-     - open
+     - ``make bus-timing`` on run ``signoff_15``: every stage met, lane 0's
+       dump stage +1.492 ns, the least +0.312 ns in the loop unit (plan,
+       "Update latency at five lanes").
+     - closed
    * - D6
      - Every bond position of the west, north and east sides moves.
      - minor
      - The derivative's pad list gives the new positions.
-     - ``make check-pads`` on the derivative's layout.
-     - open
+     - ``make check-pads`` on the derivative's layout against
+       ``doc/pad_list_l5.csv``: 64 pads, leads, sides and groups of
+       ``ddc_chip``.
+     - closed
    * - D7
      - The four-lane layout missed the per-type 150 um spare bound, and
        the router's layer bound for revision nets applied to the whole
@@ -813,15 +819,16 @@ IR estimate and the chain lengths held.
      - minor
      - Compact islands fixed before placement on a cover of the rows,
        and revision ties placed side by side at their load.
-     - The spare map and ``make revision-trial`` on the derivative.
-     - open
+     - The spare map (135 islands, every type within 140.0 um) and ``make
+       revision-trial`` (every bit on Metal1, Via1 and Metal2).
+     - closed
    * - D8
      - The outline goal belongs in the locked limits at RTL freeze.
      - minor
      - The outline is frozen in the specification, and the derivative's
        own configuration holds ``die_area_um2`` until the next review.
-     - The goals check.
-     - open
+     - The goals check of run ``signoff_15``: ``die_area_um2`` 6,750,000.
+     - closed
    * - F1
      - The islands are created before scan stitching, which took the
        spare flip-flops into the chains: their clock is tied low, so
@@ -829,9 +836,9 @@ IR estimate and the chain lengths held.
      - serious
      - The stitch step leaves out every ``spare_*`` flip-flop, which keeps
        its inputs tied.
-     - The scan flush and the floorplan check's count of spare
-       flip-flops apart.
-     - open
+     - The scan flush (four chains of 1,989 to 1,990) and the floorplan
+       check (135 spare flip-flops apart, none in use).
+     - closed
    * - F2
      - The 40 um gap between the FIFO and lane 0's window left no row
        between the halos, so the FIFO's read data pins (up to 741 um from a
@@ -840,8 +847,9 @@ IR estimate and the chain lengths held.
      - serious
      - The FIFO stands against the spine, over a 100 um channel that
        holds 15 rows.
-     - Sign-off's capacitance and slew check; the placed picture.
-     - open
+     - Sign-off's electrical check (19 of 19) and slack (39 of 39) in run
+       ``signoff_15``.
+     - closed
    * - F3
      - The cover used straight-line distance, while the spare map judges
        the bound in Manhattan distance: 78 islands left points 195 um from
@@ -849,11 +857,12 @@ IR estimate and the chain lengths held.
      - serious
      - The cover works in Manhattan distance (128 um, 17 um inside the
        island, 5 um of sampling), on the lattice of Manhattan circles.
-       The count then follows from the bound, about 140 islands, 2.7% of
-       the placed cells in gates and 3.6% with ties, against the 2% that
-       the architecture expected, and the plan says so.
-     - The spare map on the derivative.
-     - open
+       The count then follows from the bound, 135 islands, 2.3% of the
+       routed cells in gates and 3.1% with ties, against the 2% that the
+       architecture expected, and the plan says so.
+     - The spare map on the routed derivative: 140.0 um to the farthest
+       type, 135 islands, 1,485 gates (2.3%) and 540 ties.
+     - closed
    * - F4
      - The revision ties were put on opposite sides of the gate and fixed
        only after legalization, so the spare map's abutted pair check
@@ -862,8 +871,9 @@ IR estimate and the chain lengths held.
      - The two ties go side by side into the free gap nearest the gate's
        pin after detailed placement, fixed and kept from repair. The layer
        claim is measured by a trial change of every bit.
-     - The spare map; ``make revision-trial``.
-     - open
+     - The spare map's revision pairs (8 abutted) and ``make
+       revision-trial``.
+     - closed
    * - F5
      - The fit check missed an SRAM inside a band, which is D1's case.
      - minor
@@ -878,8 +888,10 @@ IR estimate and the chain lengths held.
      - minor
      - The plan counts them, and the spine widens before the outline is
        frozen if the first global route overflows at its cut.
-     - The first global route's overflow and congestion map.
-     - open
+     - Global route: 40 tracks over the adjusted capacity, worst 106%;
+       detailed routing without a violation (run record "First layout of
+       the five-lane derivative").
+     - closed
    * - F7
      - The island figures disagreed with the code (four ties, 15 cells,
        29.76 um, radius).
@@ -892,8 +904,9 @@ IR estimate and the chain lengths held.
        stage runs about 1,840 um, 3.5 ns by the plan's estimate.
      - minor
      - Table corrected to the band's far end.
-     - Sign-off timing of the dump stage from lane 0.
-     - open
+     - ``make bus-timing``: lane 0's dump stage +1.492 ns, the least over
+       the lanes +0.989 ns (lane 3).
+     - closed
    * - F9
      - The byte sender has not sent a record when the next arrives; the
        backlog still never grows.
@@ -906,5 +919,5 @@ IR estimate and the chain lengths held.
      - The 0.25 ns skew goal named no measure.
      - minor
      - The goal is the tree skew as the project's skew check measures it.
-     - ``make clock-skew`` on the derivative.
-     - open
+     - ``make clock-skew``: ``core_clk`` and ``scan_clk`` 0.224 ns.
+     - closed

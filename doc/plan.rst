@@ -1421,8 +1421,8 @@ before global placement, so that each island is one compact block:
 
 The 150 um bound in the Manhattan measure sets the count, not the share.
 On the four-lane floorplan the cover needs 116 islands. The derivative's
-placement takes 138, 1,518 gates and 552 ties, 2.6% of its 58,368 placed
-cells in gates and 3.5% with the ties. A cover at 2% reaches only about 180 um, as the four-lane layout's
+layout takes 135, 1,485 gates and 540 ties, 2.3% of the 65,896 cells of the
+routed layout in gates and 3.1% with the ties (run ``signoff_15``). A cover at 2% reaches only about 180 um, as the four-lane layout's
 spare map found for its spread islands.
 
 The revision byte of ``ID`` comes from the eight revision cells of release
