@@ -1,6 +1,101 @@
 Tarija-DDC releases
 ===================
 
+Release 1.5
+-----------
+
+The derivative is signed off on its layout as run ``signoff_15`` built it
+(commit ``d7da12e``, ``final.def`` beginning ``cc795f73b9bef1e6``): SIGNOFF
+PASS with 29 checks passed and the goals met, and every project check on
+the same layout passed. The release runs on a clean checkout follow at the
+end of this section.
+
+Release 1.5 is a second die, the five-lane derivative ``ddc_chip_l5``. It
+carries the function of release 1.4 at five lanes, 30 channels with six a
+lane, and eleven SRAMs, in the same package with the same pads in the same
+order on every side, at every target of the four-lane chip. The host sees
+30 channels, ``ID`` 0x0DDC_0503 and a supply current of about 28 mA at the
+workload (interface, "Five-lane derivative"). The RTL is the locked RTL with
+the patches of releases 1.2 to 1.4, and ``eco/1.5/lanes.patch`` sets the
+default ``LANES`` to 5 in the top and the bench, since the sign-off command
+elaborates both without a parameter override; it is the only RTL change.
+``eco/1.5/tb.patch`` and ``eco/1.5/design.patch`` hold the bench at five
+lanes: the five-lane cases, the workload's drained-record bound from its
+channel count (120), the clear of an ``IRQ_STATUS`` bit in the cycle of its
+event at four and five lanes, and the sign-off list of eleven runs. The
+interface now states that the event wins that cycle.
+
+The derivative is a block of the flow: ``make BLOCK=ddc_chip_l5`` runs the
+four-lane chip's stage scripts and rules with its settings, frozen outline
+and layout hook (``flow/ddc_chip_l5/``), and ``make signoff`` builds and
+signs it off. ``make signoff-14`` signs off release 1.4 as ``make signoff``
+did before, and its ``final.def`` stays byte-identical to release 1.4's.
+
+Floorplan and outline
+   The FIFO stands at the north end of the west column against the spine,
+   over a 100 um channel of rows, lanes 0 to 2 below it, and lanes 3 and 4
+   fill the east column below the notch; the capture stands at the spine's
+   north end and the loop unit spreads along its east part. The core is
+   1,968.96 x 1,765.26 um and the die 2,700 x 2,500 um (6,750,000 um2, the
+   derivative's outline goal). The outline step checks the fit, and fails on
+   the four-lane arrangement at five lanes (``make outline-fit-test``).
+
+Spares and revision bits
+   135 islands of 15 cells (eleven spare types and four ties), fixed before
+   placement on a lattice cover of the rows, put every standard cell within
+   140.0 um of every spare type (Manhattan, bound 150 um): 1,485 spare gates
+   and 540 ties, 2.3% of the 65,896 placed cells in gates and 3.1% with the
+   ties. Each revision bit's two ties stand side by side next to the pin of
+   the gate that reads it, and a trial change of every bit, routed again,
+   keeps every bit's net on Metal1, Via1 and Metal2 (``make
+   revision-trial``).
+
+Figures
+
+=========================================  ===================  ======================  ======================
+target                                     goal or limit        1.4 (four lanes)        1.5 (five lanes)
+=========================================  ===================  ======================  ======================
+sign-off command                           SIGNOFF PASS         OPEN (goal of the       PASS, 29 checks
+                                                                frozen check)
+channels, ``ID``                           as specified         24, 0x0DDC_0403         30, 0x0DDC_0503
+records drained in 40,000 cycles           96; 120              96                      120
+busy, switch idle, update cycles           1,680, 24, 16        1,680, 24, 14           1,680, 24, 14
+standard cells at synthesis                about 38,000 at 5    41,846                  50,284
+die                                        6,750,000 um2 (1.5)  2,700 x 2,190 um        2,700 x 2,500 um
+utilization, routed                        53% +- 2             53.1%                   54.3%
+setup, slow corner, functional / shift     0 or better          +0.392 / +0.942 ns      +0.312 / +0.847 ns
+hold, worst of both modes                  0 or better          +0.099 ns               +0.058 ns
+results outputs into 10 pF                 12 ns, 2 ns hold     +2.141 / +1.237 ns      +1.855 / +1.079 ns
+power, clock power at the workload         47.5, 11.25 mW       26.35, 7.11 mW          33.38, 9.90 mW
+static IR drop                             3%                   0.369%                  0.433%
+DC electromigration at 125 C (estimate)    within limits        46% Metal1              45% Metal1
+clock tree skew, slow corner               0.25 ns              0.248 ns                0.224 ns
+DRC, LVS, router violations                none                 0, 0, 0                 0, 0, 0
+scan chains                                within 5%            1,650 to 1,705          1,989 to 1,990
+distance to every spare type               150 um               231 um (flip-flop)      140.0 um
+revision bit change                        Metal1 and Metal2    Metal3 hop              Metal1, Via1, Metal2
+coverage, lines / branches                 90%                  99.8% / 99.5%           99.8% / 99.5%
+mutants, all / control                     85% / 70%            29/30, 20/20            29/30, 20/20
+=========================================  ===================  ======================  ======================
+
+The 1.4 figures come from run ``release_make_14`` (commit ``0ed8d28``), the
+1.5 figures from run ``signoff_15`` (commit ``d7da12e``) and the project's
+checks on its layout, but the mutants, which come from the bench with the
+tests of mutants 96 and 100 (commit ``43c2d65``, run record "Bench of the
+five-lane derivative"; ``signoff_15`` caught 19 of 20 control mutants with
+the earlier bench).
+
+Checks left out
+   The derivative's bench list holds eleven runs; ``first_round`` and
+   ``lanes5`` run only in ``make l5-test``, and ``disabled_load`` has no
+   five-lane case. Survivor 29 is proved with the four-lane miter's lane
+   count, which changes only the stagger of lanes other than lane 0.
+
+Open items
+   The spares' share is 2.3% in gates and 3.1% with ties, against about 2%;
+   the outline goal stands in the derivative's own configuration until it
+   joins the locked limits.
+
 Release 1.4
 -----------
 

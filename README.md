@@ -18,7 +18,9 @@ revision cells for the low byte of `ID` to the routed layout of release
 the first such revision: it adds an active-low option for `irq`
 (`IRQ_ENABLE` bit 7) and sets the silicon revision to 3 by rewiring five
 spare cells and one revision bit of release 1.3, with every base layer and
-both top metals unchanged.
+both top metals unchanged. Release 1.5 is a second die, the five-lane
+derivative `ddc_chip_l5` with 30 channels and eleven SRAMs in its own
+outline, pin-compatible with the four-lane chip.
 
 ![Floorplan of the routed chip: pad ring, SRAMs by lane, the spine, the empty northeast notch and the south band, with cells shown and wires hidden](doc/floorplan.png)
 
@@ -33,6 +35,76 @@ only by the patches in `eco/`, `eco/1.3/` and `eco/1.4/`, and the specification
 (`doc/plan.rst`) gives the outline frozen with it.
 
 ![Spare cell islands over the floorplan: each island at the centre of its gates, flip-flops that lie away from their gates linked to them, and the revision cells](doc/spares.png)
+
+## Release 1.5
+
+Release 1.5 is a second die, the five-lane derivative `ddc_chip_l5`. It
+carries the function of release 1.4 at five lanes: 30 direct and reflected
+channels, six per lane, with eleven SRAMs (five windows, five state SRAMs
+and the FIFO), in the same 64-lead package with the same pads in the same
+order on every side, so the board, the payload FPGA and the host software
+carry over. The host sees 30 channels, `ID` 0x0DDC_0503 and a higher supply
+current (interface, "Five-lane derivative"; integration notes, "Five-lane
+derivative"). The top is `ddc_chip` from the locked RTL with the patches of
+releases 1.2 to 1.4 at `LANES` = 5, which `eco/1.5/lanes.patch` sets as the
+default; `eco/1.5/` also holds the bench at five lanes. It is a new layout
+on the four-lane chip's stage scripts with its own settings, outline and
+hook in `flow/ddc_chip_l5/` (`make BLOCK=ddc_chip_l5 ...`), at every target
+of the four-lane chip, and `signoff/ddc_chip_l5.toml` signs it off against
+the locked limits of the derivative with goals of its own (plan, "Five-lane
+derivative"; run record "First layout of the five-lane derivative").
+
+![Floorplan of the five-lane derivative: the FIFO at the west column's north end, lanes 0 to 2 below it, lanes 3 and 4 in the east column below the empty notch, the spine and the south band, with cells shown and wires hidden](doc/ddc_chip_l5/floorplan.png)
+
+The west column holds the FIFO at its north end against the spine, over a
+100 um channel of rows, and lanes 0 to 2 below it; lanes 3 and 4 fill the
+east column below the notch; the capture stands at the spine's north end
+and the loop unit spreads along the spine's east part. The core is
+1,968.96 x 1,765.26 um and the die 2,700 x 2,500 um. 135 compact islands of
+spare cells, fixed before placement on a cover of the rows, put every spare
+type within 150 um of every standard cell, and each revision bit's two
+ties stand side by side at the gate that reads it, so that a change of the
+bit is a Metal1, Via1 and Metal2 edit (`make revision-trial`).
+`doc/ddc_chip_l5/` holds the derivative's layout, clock tree and spare
+pictures, and `doc/ddc_chip_l5.rst` its pad table and spare islands.
+
+The derivative signs off: run `signoff_15` (commit `d7da12e`, `final.def`
+SHA-256 beginning `cc795f73b9bef1e6`, which `runs/signoff.csv` records)
+ended with SIGNOFF PASS, 29 checks passed and the goals met, and every own
+check passed on the same layout (floorplan and scan, scan flush, four-state
+reset, EM, clock skew, the 14 view read-backs, the hand-off reports, the
+spare map, the pad list check and the revision trial). The release runs on
+a clean checkout are recorded in the release notes (`doc/release.rst`,
+"Release 1.5"). Every 1.5 figure below comes from `signoff_15` or the own
+checks on its layout, unless the row names another run.
+
+| target | specification or goal | 1.4, four lanes (`release_make_14`, `0ed8d28`) | 1.5, five lanes (`signoff_15`, `d7da12e`) | status |
+|---|---|---|---|---|
+| sign-off command, both modes, three corners | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, the goals open on cells added 1 (fault of the check) | SIGNOFF PASS, 29 checks passed, goals 7 of 7 | met |
+| channels, `ID` | 24, 0x0DDC_0403; 30, 0x0DDC_0503 | 24, 0x0DDC_0403 | 30, 0x0DDC_0503 | met |
+| real-time drain, records in 40,000 core cycles | 96 or more; 120 or more | 96 | 120 | met |
+| busy, switch idle and update cycles | 1,680, 24, 16 or fewer | 1,680, 24, 14 | 1,680, 24, 14 | met |
+| dump and update bus stages at the farthest lane (`make bus-timing`) | met at the slow corner | - | every stage met; lane 0's dump stage +1.492 ns, the least +0.312 ns (loop unit) | met |
+| standard cells at synthesis | about 31,000; about 38,000 (size check: 1.5 times 62,000; 76,000) | 41,846 | 50,284 | reported |
+| die (outline goal) | 5,913,000 um2; 6,750,000 um2 | 2,700 x 2,190 um | 2,700 x 2,500 um, 6,750,000 um2 | met |
+| utilization over the L less SRAMs, halos and notch (`make check-final`) | 53% +- 2 | 53.1% | 54.3%, spares apart | met |
+| core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.392 ns (shift +0.942 ns) | +0.312 ns (shift +0.847 ns) | met |
+| hold at slow and fast corners | 0 or better | +0.099 ns | +0.058 ns (shift, fast corner); functional +0.116 ns | met |
+| results outputs into 10 pF | valid within 12 ns, held 2 ns | setup +2.141 ns, hold +1.237 ns | setup +1.855 ns, hold +1.079 ns | met |
+| power at the workload, typical corner | 38.0 mW; 47.5 mW (scaled by lane) | 26.35 mW | 33.38 mW | met |
+| clock power at the workload | 9.0 mW; 11.25 mW | 7.11 mW | 9.90 mW | met |
+| static IR drop per rail | 3% | 0.369% VDD, 0.315% VSS | 0.433% | met |
+| DC electromigration at 125 C (estimate) | within limits | worst 46% Metal1 at cell pins | worst 45% Metal1 at cell pins, 15% grid vias | met |
+| clock tree skew, slow corner (`make clock-skew`) | 0.25 ns | `core_clk` 0.248, `scan_clk` 0.248 ns | `core_clk` 0.224, `scan_clk` 0.224, others 0.089 to 0.169 ns | met |
+| router violations, DRC, LVS | none | 0, 0, 0 | 0, 0, 0 | met |
+| scan: four chains within 5%, flushed | 5% | 1,651/1,705/1,650/1,650 | 1,990/1,989/1,990/1,989 (0.1%), all four flush; 135 spare flip-flops off the chains | met |
+| four-state reset, no control output unknown | none unknown | none | none | met |
+| spares: distance from every cell to every type (`make spare-map`) | 150 um or less, about 2% of the placed cells | gates 155.2 to 195.4, flip-flop 230.9 um (1,056 spares, 96 islands) | 140.0 um (135 islands, 1,485 gates and 540 ties, 2.3% in gates, 3.1% with ties) | met; 2% not met |
+| revision bit change (`make revision-trial`) | Metal1, Via1 and Metal2 alone | Via1, Metal2, Via2, Metal3 | every bit on Metal1, Via1 and Metal2 before and after | met |
+| equivalence | proved | 1.4 netlist to its RTL | placed and routed netlists to the five-lane RTL | met |
+| hand-off views read back | 14 checks | 14 passed | 14 passed | met |
+| coverage | 90% lines and branches | 99.8% / 99.5% | 99.8% / 99.5% | met |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | 29 of 30, 19 of 20 in `signoff_15`; 29 of 30, 20 of 20 with the better tests of mutants 96 and 100 (run record "Bench of the five-lane derivative"), survivor 29 proved equivalent at five lanes | met |
 
 ## Release 1.4
 
@@ -302,7 +374,10 @@ still rebuilds the release's routed layout byte-identical (run
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/plan.rst`, with the clock tree derivation,
+Closed: the five-lane derivative's specification, floorplan, outline, bench,
+layout and sign-off (`doc/plan.rst`, "Five-lane derivative";
+`doc/ddc_chip_l5.rst` with its pad table and spare islands), the
+specification (`doc/plan.rst`, with the clock tree derivation,
 the skew measures, the size table and the delay range flag), the interface
 with the active-low `irq` option (`doc/interface.rst`), the review tables
 (`doc/design_review.rst`, with the reviews of each release), the integration notes with the pad list, the
@@ -315,6 +390,27 @@ patched runs, constraints by mode, the flow from synthesis to the GDS of
 1.1, the ECO stage of 1.2 on its routed layout, the spare stage of 1.3 on
 that of 1.2 and the metal-only stage of 1.4 on that of 1.3. The release notes (`doc/release.rst`) give each release's contents,
 runs, checks left out and open items.
+
+Open from release 1.5 (design review, "Review of the five-lane derivative";
+run record "Bench of the five-lane derivative"):
+
+- The spares take 2.3% of the derivative's cells in gates and 3.1% with
+  their ties, against the architecture's expectation of about 2%. The
+  150 um bound to every type, in the spare map's Manhattan measure, sets
+  the count; a cover at 2% reaches only about 180 um.
+- The outline goal (`die_area_um2` at 6,750,000) stands in the derivative's
+  own configuration until it joins the locked limits.
+- The derivative's CI run is recorded with its time in the run table once
+  it has run on a clean clone (D3).
+- Survivor 29 of the derivative's draw is proved equivalent with the
+  four-lane miter's lane count, which sets only the stagger, 0 for lane 0;
+  the proof's bad input fails in a directed trace only.
+- The bench's clear of an `IRQ_STATUS` bit in the cycle of its event covers
+  bits 0, 3 and 4 in the register file bench and bit 3 at chip level; bits
+  1 and 2 cannot meet a clear. The fast pair that catches mutant 96 runs at
+  four and five lanes only, `disabled_load` has no five-lane case, and
+  `first_round` and `lanes5` run in `make l5-test` but not in the sign-off
+  list, whose eleven runs take 34 to 36 s of the 40 s allowed.
 
 Open from release 1.4 (design review, "Review of release 1.4"):
 
@@ -433,7 +529,14 @@ sign-off command `signoff`, which is the project's sign-off: only its
 | `make power-breakdown` | power by unit and register group from a sign-off run's per-instance power and activity |
 | `make proof-spine-block` | the proof that mutant 22 of 1.0's draw is equivalent (about 25 minutes on one thread) |
 | `make early` | early sign-off of the constraints on the placed design |
-| `make signoff` | release 1.1's layout, the ECO of 1.2, the spare stage of 1.3, the metal-only stage of 1.4 and the GDS of 1.3 and 1.4 from a clean checkout, the sign-off command on the 1.4 chip, then the checks above, the spare map and the comparisons with 1.3 |
+| `make signoff` | the five-lane derivative from RTL to filled GDS from a clean checkout, the sign-off command on it, then the checks above, the spare map, the pad list check, the revision trial and the pictures (`BLOCK=ddc_chip_l5` inside) |
+| `make signoff-14` | release 1.1's layout, the ECO of 1.2, the spare stage of 1.3, the metal-only stage of 1.4 and the GDS of 1.3 and 1.4 from a clean checkout, the sign-off command on the 1.4 chip, then the checks above, the spare map and the comparisons with 1.3 |
+| `make l5-sources`, `make l5-test` | the RTL and bench of the derivative in `build/l5/src` (release 1.4's with `eco/1.5/`), and its bench at 4, 3 and 5 lanes |
+| `make BLOCK=ddc_chip_l5 place` (`eco`, `gds`, any stage) | the derivative's stages, on the same scripts with its settings in `flow/ddc_chip_l5/` |
+| `make BLOCK=ddc_chip_l5 outline-fit-test` | the outline step on the four-lane arrangement at five lanes, whose fit check must fail |
+| `make BLOCK=ddc_chip_l5 revision-trial`, `revision-trial-test` | a change of every revision bit on a copy of the derivative's routed layout, each bit's net held to Metal1, Via1 and Metal2, and the same with Metal2 taken out, which must fail |
+| `make BLOCK=ddc_chip_l5 bus-timing` | slow-corner timing of every dump, update and window bus stage of each lane on a sign-off run's extraction |
+| `make proof-visit-start-l5` | the proof of mutant 29 on the five-lane sources |
 | `make signoff-11` | the same for release 1.1 alone |
 | `make clock-tree-picture` | every clock net by domain, `doc/clock_tree_full.png` |
 | `make proof-visit-start` | the proof that mutant 29 of 1.1's draw is equivalent |
@@ -452,9 +555,12 @@ sign-off command `signoff`, which is the project's sign-off: only its
 `make test` is the test command. Continuous integration runs `.ci/run` on
 every landing. It runs `make test`, the patched bench of release 1.4 at four
 lanes, and the sign-off command's lock, design, bench, coverage and mutants
-checks on the sources of the newest release's configuration
-(`signoff/ddc_chip_metal.toml`, named once at the top of `.ci/run`). It
-also runs the flow to release 1.1's routed design with the early sign-off,
+checks on the sources of release 1.4's configuration
+(`signoff/ddc_chip_metal.toml`, named once at the top of `.ci/run`) and on
+those of the derivative (`signoff/ddc_chip_l5.toml`). For the derivative it
+runs the outline's fit check on its bad input, the flow through placement,
+the early sign-off on the placed design, the equivalence of the placed
+netlist and the floorplan and scan check. It also runs the flow to release 1.1's routed design with the early sign-off,
 equivalence of the routed netlist, the floorplan checks, the pad list check,
 the scan flush and the four-state reset check, then the ECO of release 1.2,
 the spare stage of release 1.3 and the metal-only stage of release 1.4, each
