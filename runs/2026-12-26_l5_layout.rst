@@ -87,3 +87,63 @@ type (bound 150 um, Manhattan), revision 0x03.
 The placed netlist is equivalent to the derivative's RTL (14 s), and the
 pad list keeps every lead, side, position and group of the four-lane chip
 with the derivative's bond positions.
+
+Sign-off of the derivative (run ``signoff_15``, commit ``d7da12e``)
+--------------------------------------------------------------------
+
+A first full run on this layout (``l5_signoff_2``) stopped at the bench,
+which still held the four-lane cases: every case run ended with "case
+workload is for 4 lanes, the chip has 5", and coverage, IR (its activity
+comes from the workload) and mutants failed with it. DRC, LVS, timing,
+crossings and the grid passed. An earlier run had failed LVS on 970,469
+shapes, because its GDS came from the layout before the revision nets were
+routed again: a fill run still going wrote ``final.gds`` after the new
+``final.def``, and the GDS rule, which goes by file dates, took the stale
+file as current. The GDS was made again before the runs below.
+
+With the five-lane bench merged, the record run passed in 63 minutes at
+four jobs:
+
+::
+
+   PASS  slack        39 of 39 items passed, 1658 s
+   PASS  drc          3 of 3 items passed, 2086 s
+   PASS  lvs          26 of 26 items passed, 1615 s
+   PASS  gatesim      22 of 22 items passed, 3638 s
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS ddc_chip_l5: 29 passed; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+Setup slack is +0.312 ns at the slow corner (shift +0.847 ns), hold
++0.058 ns in the shift mode at the fast corner (functional +0.116 ns), the
+results outputs keep +1.855 ns of setup and +1.079 ns of hold into 10 pF,
+power at the workload is 33.38 mW with 9.90 mW of clock power, and the
+static IR drop is 0.433%. The project's checks on the same layout passed:
+the floorplan and scan check, the scan flush of four chains, the four-state
+reset, EM (worst 45% on Metal1 at cell pins), the clock skew (``core_clk``
+and ``scan_clk`` 0.224 ns), the 14 view read-backs, the hand-off reports,
+the spare map, the pad list check and the revision trial.
+
+The bus stages of the 16-cycle update bound, on the run's extraction at the
+slow corner (``make bus-timing``, setup and hold in ns):
+
+::
+
+   lane   stage                         setup_ns   hold_ns
+   0      269 lane to spine               +1.492    +0.936
+   0      280 spine to lane               +3.162    +1.008
+   0      281 SRAM write                  +0.717    +0.512
+   3      269 lane to spine               +0.989    +1.162
+   -      270 spine to loop unit          +0.973    +0.479
+   -      271-278 loop unit               +0.312    +0.538
+   -      279 loop unit to spine          +5.582    +0.377
+
+Lane 0 is the farthest from the loop unit. Its dump stage, which runs from
+anywhere in its band through the top level's OR, keeps +1.492 ns; the least
+of the lanes is lane 3's, +0.989 ns, which is nearer but whose dump fields
+reach the spine register across the east column's band. Every stage meets
+the period, so the update stays at 14 cycles at every lane.
+
+Not checked here: the gate-level runs of the bench with the tests of mutants
+96 and 100 (commit ``43c2d65``), which ``signoff_15`` ran before them, ran
+in a separate ``--only bench,gatesim`` run (``l5_gatesim``).

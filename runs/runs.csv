@@ -82,3 +82,4 @@ l5_place_loop_region,2026-12-26,8211a69,global route,+0.126,0,+0.165,1258,,,5836
 l5_place_free_loop,2026-12-26,8211a69,global route,+0.229,0,+0.087,56,,,,"same without the loop unit's region: 51 congested gcells, 47 tracks of overflow in the spine; region dropped from the plan"
 l5_route_1,2026-12-26,d073b72,final,+0.243,0,+0.060,40,0,1038497,63856,"derivative routed: 0 DRC, 0 antenna, setup and hold by the flow's extraction, shift hold +0.060 ns; 54.3% routed utilization with 2,025 spare cells apart; revision trial on Metal1/Via1/Metal2; spare map 135 islands, 140.0 um worst by type"
 signoff_15,2026-12-26,d7da12e,sign-off,+0.312,0,+0.058,,0,1064543,65896,"derivative's record run (--record, -j 4, 62 minutes): SIGNOFF PASS, 29 checks passed, goals 7 of 7 (die 6,750,000 um2, power 33.38 mW, clock power 9.90 mW), 21 figures written to runs/signoff.csv; final.def cc795f73b9bef1e6; own checks on it: check-final, scan flush (4 chains), reset-x, EM (45% Metal1), clock skew 0.224 ns, 14 view read-backs, spare map (140.0 um), check-pads, revision trial, bus timing (least +0.312 ns)"
+ci_15a,2026-12-26,d4f4c7c,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, beside the derivative's bench and gate simulation runs and views: 629 s, exit 0; the derivative's function checks (bench 336 s, coverage 344 s, mutants 627 s) ended last; its placement, early sign-off, floorplan check and placed equivalence passed by 126 s of the early run and 99 s of the flow"
