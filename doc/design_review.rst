@@ -784,8 +784,9 @@ IR estimate and the chain lengths held.
      - serious
      - CI runs the derivative's placement, early sign-off, equivalence
        and floorplan check beside the four-lane stages.
-     - A clean-clone CI run with its time in the run table.
-     - open
+     - A clean-clone CI run with its time in the run table (``ci_15a``,
+       629 s).
+     - closed
    * - D4
      - The last lane ends by cycle 1,928, not 1,904.
      - minor

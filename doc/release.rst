@@ -4,11 +4,28 @@ Tarija-DDC releases
 Release 1.5
 -----------
 
-The derivative is signed off on its layout as run ``signoff_15`` built it
-(commit ``d7da12e``, ``final.def`` beginning ``cc795f73b9bef1e6``): SIGNOFF
-PASS with 29 checks passed and the goals met, and every project check on
-the same layout passed. The release runs on a clean checkout follow at the
-end of this section.
+Release 1.5 is commit ``90763e0``, and the derivative is signed off. Two
+runs on clean clones of it, each beside a copy of the locked files (run
+record "Release 1.5 sign-off runs"), gave these verdicts.
+
+* ``release_make_15``: ``make signoff`` built the derivative from the RTL to
+  the filled GDS, byte-identical to the layout of the record run
+  ``signoff_15`` (``final.def`` beginning ``cc795f73b9bef1e6``). The
+  sign-off command ended with SIGNOFF PASS (30 checks passed, the lock,
+  goals and record checks among them), and the project's own checks passed:
+  the floorplan and scan check, the scan flush, the four-state reset, EM,
+  the clock skew, the 14 read-backs of the hand-off views, the hand-off
+  reports, the spare map, the pad list check, the revision trial and the
+  pictures. It took 83 minutes at eight flow threads and four sign-off
+  jobs, beside the other two runs.
+* ``release_bar_15``: ``signoff run signoff/ddc_chip_l5.toml --release``
+  after the same flow ended with SIGNOFF PASS with nothing open, 30 checks
+  passed (73 minutes in all).
+
+A third clean clone ran ``make signoff-14`` (run ``release_make_14b``): it
+rebuilt release 1.4's ``final.def`` byte-identical to ``release_make_14``'s
+(``ee84c3d2fa80f995``) and ended as that run did, SIGNOFF OPEN with 30
+checks passed and the frozen check's goal open.
 
 Release 1.5 is a second die, the five-lane derivative ``ddc_chip_l5``. It
 carries the function of release 1.4 at five lanes, 30 channels with six a
@@ -62,7 +79,7 @@ records drained in 40,000 cycles           96; 120              96              
 busy, switch idle, update cycles           1,680, 24, 16        1,680, 24, 14           1,680, 24, 14
 standard cells at synthesis                about 38,000 at 5    41,846                  50,284
 die                                        6,750,000 um2 (1.5)  2,700 x 2,190 um        2,700 x 2,500 um
-utilization, routed                        53% +- 2             53.1%                   54.3%
+utilization, routed, spares apart          53% +- 2             54.6%                   54.3%
 setup, slow corner, functional / shift     0 or better          +0.392 / +0.942 ns      +0.312 / +0.847 ns
 hold, worst of both modes                  0 or better          +0.099 ns               +0.058 ns
 results outputs into 10 pF                 12 ns, 2 ns hold     +2.141 / +1.237 ns      +1.855 / +1.079 ns

@@ -144,6 +144,7 @@ of the lanes is lane 3's, +0.989 ns, which is nearer but whose dump fields
 reach the spine register across the east column's band. Every stage meets
 the period, so the update stays at 14 cycles at every lane.
 
-Not checked here: the gate-level runs of the bench with the tests of mutants
-96 and 100 (commit ``43c2d65``), which ``signoff_15`` ran before them, ran
-in a separate ``--only bench,gatesim`` run (``l5_gatesim``).
+``signoff_15`` ran the bench before the tests of mutants 96 and 100 (commit
+``43c2d65``). A separate ``--only bench,gatesim`` run with them
+(``l5_gatesim``) passed the bench (17 of 17) and the gate-level runs on the
+synthesized and final netlists (22 of 22).

@@ -83,3 +83,7 @@ l5_place_free_loop,2026-12-26,8211a69,global route,+0.229,0,+0.087,56,,,,"same w
 l5_route_1,2026-12-26,d073b72,final,+0.243,0,+0.060,40,0,1038497,63856,"derivative routed: 0 DRC, 0 antenna, setup and hold by the flow's extraction, shift hold +0.060 ns; 54.3% routed utilization with 2,025 spare cells apart; revision trial on Metal1/Via1/Metal2; spare map 135 islands, 140.0 um worst by type"
 signoff_15,2026-12-26,d7da12e,sign-off,+0.312,0,+0.058,,0,1064543,65896,"derivative's record run (--record, -j 4, 62 minutes): SIGNOFF PASS, 29 checks passed, goals 7 of 7 (die 6,750,000 um2, power 33.38 mW, clock power 9.90 mW), 21 figures written to runs/signoff.csv; final.def cc795f73b9bef1e6; own checks on it: check-final, scan flush (4 chains), reset-x, EM (45% Metal1), clock skew 0.224 ns, 14 view read-backs, spare map (140.0 um), check-pads, revision trial, bus timing (least +0.312 ns)"
 ci_15a,2026-12-26,d4f4c7c,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, beside the derivative's bench and gate simulation runs and views: 629 s, exit 0; the derivative's function checks (bench 336 s, coverage 344 s, mutants 627 s) ended last; its placement, early sign-off, floorplan check and placed equivalence passed by 126 s of the early run and 99 s of the flow"
+l5_gatesim,2026-12-26,43c2d65,sign-off,,,,,,,,"signoff run signoff/ddc_chip_l5.toml --only bench,gatesim on the bench with the tests of mutants 96 and 100: bench 17 of 17, gatesim 22 of 22 on the synthesized and final netlists of signoff_15's layout (35 minutes)"
+release_make_15,2026-12-26,90763e0,sign-off,+0.312,0,+0.058,,0,1064543,65896,"release 1.5: make signoff on a clean clone beside a copy of the lock folder, 4,965 s at 8 flow threads and 4 sign-off jobs beside two other runs; final.def cc795f73b9bef1e6 as signoff_15; SIGNOFF PASS (30 passed, lock compared, goals 7 of 7, record 23 of 23); every own check passed: floorplan and scan, scan flush, reset, EM, clock skew 0.224 ns, 14 view read-backs, reports, spare map, pad check, revision trial, pictures"
+release_bar_15,2026-12-26,90763e0,sign-off,+0.312,0,+0.058,,0,,65896,"release 1.5: signoff run signoff/ddc_chip_l5.toml --release on a second clean clone after its flow (707 s at 6 threads): SIGNOFF PASS, 30 passed, nothing open; 4,349 s in all"
+release_make_14b,2026-12-26,90763e0,sign-off,+0.392,0,+0.099,,0,882210,54488,"make signoff-14 on a third clean clone: release 1.4's final.def ee84c3d2fa80f995 byte-identical to release_make_14's; SIGNOFF OPEN, 30 passed, goals open on cells_added 1 as in release_make_14; every own check passed; 5,027 s at 4 flow threads"

@@ -68,26 +68,35 @@ bit is a Metal1, Via1 and Metal2 edit (`make revision-trial`).
 `doc/ddc_chip_l5/` holds the derivative's layout, clock tree and spare
 pictures, and `doc/ddc_chip_l5.rst` its pad table and spare islands.
 
-The derivative signs off: run `signoff_15` (commit `d7da12e`, `final.def`
-SHA-256 beginning `cc795f73b9bef1e6`, which `runs/signoff.csv` records)
-ended with SIGNOFF PASS, 29 checks passed and the goals met, and every own
-check passed on the same layout (floorplan and scan, scan flush, four-state
-reset, EM, clock skew, the 14 view read-backs, the hand-off reports, the
-spare map, the pad list check and the revision trial). The release runs on
-a clean checkout are recorded in the release notes (`doc/release.rst`,
-"Release 1.5"). Every 1.5 figure below comes from `signoff_15` or the own
-checks on its layout, unless the row names another run.
+Release 1.5 is commit `90763e0`, and the derivative is signed off. Two
+runs on clean clones of it, each beside a copy of the locked files so that
+the lock check compares, rebuilt the derivative from RTL to filled GDS
+byte-identical to the layout of the record run `signoff_15` (`final.def`
+SHA-256 beginning `cc795f73b9bef1e6`): `make signoff` ended with SIGNOFF
+PASS (30 checks passed, the lock, goals and record among them), and every
+own check passed (run `release_make_15`, 83 minutes at eight flow threads
+and four sign-off jobs, beside the other runs); `signoff run
+signoff/ddc_chip_l5.toml --release` ended with SIGNOFF PASS with nothing
+open (run `release_bar_15`, 73 minutes). A third clean clone ran `make
+signoff-14`: it rebuilt release 1.4's `final.def` byte-identical to
+`release_make_14`'s (`ee84c3d2fa80f995`) and ended as that run did, SIGNOFF
+OPEN with 30 checks passed and the one goal of the frozen check open (run
+`release_make_14b`). Every 1.5 figure below comes from `signoff_15`
+(commit `d7da12e`, the same layout, whose figures `runs/signoff.csv`
+records and the release runs' record check matched) or the own checks on
+that layout, unless the row names another run (run record "Release 1.5
+sign-off runs").
 
 | target | specification or goal | 1.4, four lanes (`release_make_14`, `0ed8d28`) | 1.5, five lanes (`signoff_15`, `d7da12e`) | status |
 |---|---|---|---|---|
-| sign-off command, both modes, three corners | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, the goals open on cells added 1 (fault of the check) | SIGNOFF PASS, 29 checks passed, goals 7 of 7 | met |
+| sign-off command, both modes, three corners | SIGNOFF PASS | SIGNOFF OPEN, 30 checks passed, the goals open on cells added 1 (fault of the check) | SIGNOFF PASS, 29 checks passed, goals 7 of 7; `release_make_15` 30 passed with the lock, `release_bar_15` (`--release`) SIGNOFF PASS | met |
 | channels, `ID` | 24, 0x0DDC_0403; 30, 0x0DDC_0503 | 24, 0x0DDC_0403 | 30, 0x0DDC_0503 | met |
 | real-time drain, records in 40,000 core cycles | 96 or more; 120 or more | 96 | 120 | met |
 | busy, switch idle and update cycles | 1,680, 24, 16 or fewer | 1,680, 24, 14 | 1,680, 24, 14 | met |
 | dump and update bus stages at the farthest lane (`make bus-timing`) | met at the slow corner | - | every stage met; lane 0's dump stage +1.492 ns, the least +0.312 ns (loop unit) | met |
 | standard cells at synthesis | about 31,000; about 38,000 (size check: 1.5 times 62,000; 76,000) | 41,846 | 50,284 | reported |
 | die (outline goal) | 5,913,000 um2; 6,750,000 um2 | 2,700 x 2,190 um | 2,700 x 2,500 um, 6,750,000 um2 | met |
-| utilization over the L less SRAMs, halos and notch (`make check-final`) | 53% +- 2 | 53.1% | 54.3%, spares apart | met |
+| utilization over the L less SRAMs, halos and notch (`make check-final`) | 53% +- 2 | 54.6%, spares apart | 54.3%, spares apart | met |
 | core clock, setup at the slow corner with OCV | 7.2727 ns, 220 ps uncertainty | +0.392 ns (shift +0.942 ns) | +0.312 ns (shift +0.847 ns) | met |
 | hold at slow and fast corners | 0 or better | +0.099 ns | +0.058 ns (shift, fast corner); functional +0.116 ns | met |
 | results outputs into 10 pF | valid within 12 ns, held 2 ns | setup +2.141 ns, hold +1.237 ns | setup +1.855 ns, hold +1.079 ns | met |
@@ -400,8 +409,6 @@ run record "Bench of the five-lane derivative"):
   the count; a cover at 2% reaches only about 180 um.
 - The outline goal (`die_area_um2` at 6,750,000) stands in the derivative's
   own configuration until it joins the locked limits.
-- The derivative's CI run is recorded with its time in the run table once
-  it has run on a clean clone (D3).
 - Survivor 29 of the derivative's draw is proved equivalent with the
   four-lane miter's lane count, which sets only the stagger, 0 for lane 0;
   the proof's bad input fails in a directed trace only.
