@@ -87,3 +87,4 @@ l5_gatesim,2026-12-26,43c2d65,sign-off,,,,,,,,"signoff run signoff/ddc_chip_l5.t
 release_make_15,2026-12-26,90763e0,sign-off,+0.312,0,+0.058,,0,1064543,65896,"release 1.5: make signoff on a clean clone beside a copy of the lock folder, 4,965 s at 8 flow threads and 4 sign-off jobs beside two other runs; final.def cc795f73b9bef1e6 as signoff_15; SIGNOFF PASS (30 passed, lock compared, goals 7 of 7, record 23 of 23); every own check passed: floorplan and scan, scan flush, reset, EM, clock skew 0.224 ns, 14 view read-backs, reports, spare map, pad check, revision trial, pictures"
 release_bar_15,2026-12-26,90763e0,sign-off,+0.312,0,+0.058,,0,,65896,"release 1.5: signoff run signoff/ddc_chip_l5.toml --release on a second clean clone after its flow (707 s at 6 threads): SIGNOFF PASS, 30 passed, nothing open; 4,349 s in all"
 release_make_14b,2026-12-26,90763e0,sign-off,+0.392,0,+0.099,,0,882210,54488,"make signoff-14 on a third clean clone: release 1.4's final.def ee84c3d2fa80f995 byte-identical to release_make_14's; SIGNOFF OPEN, 30 passed, goals open on cells_added 1 as in release_make_14; every own check passed; 5,027 s at 4 flow threads"
+ci_15b,2026-12-26,4702297,CI,,,,,,,,".ci/run on a clean clone of the head after the release record, HOME unset, 8 threads, machine otherwise idle: 672 s, exit 0; the derivative's function checks ended last"
