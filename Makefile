@@ -970,10 +970,10 @@ metal-spare-map:
 	$(MAKE) --no-print-directory spare-map SPARE_DEF=$(METAL_STAGE_DIR)/final.def SPARE_NETLIST=$(METAL_STAGE_DIR)/final.v \
 	  SPARE_DIR=$(METAL_BUILD)/spare_map SPARE_REVISION=0x03 SPARE_IN_USE="$(METAL_IN_USE)" SPARE_DOC=$(SPARE_DOC)
 
-# Release 1.5 sources
+# Release 1.6 sources
 # The five-lane derivative: release 1.4's patched copy with the lane count
-# and the bench of eco/1.5 applied on top
-L5_PATCHES := $(sort $(wildcard eco/1.5/*.patch))
+# and the bench of eco/1.5, then the mends of eco/1.6, applied on top
+L5_PATCHES := $(sort $(wildcard eco/1.5/*.patch)) $(sort $(wildcard eco/1.6/*.patch))
 L5_PATCH_INPUTS := $(METAL_PATCH_INPUTS) $(L5_PATCHES)
 
 .PHONY: l5-sources l5-test
