@@ -163,7 +163,7 @@ record and low with the other 19. While ``res_valid`` is high, ``res_data``
 and ``res_start`` hold until the byte is transferred, and ``res_valid`` never
 waits for ``res_ready``. The chip starts a record only when the whole record
 is in the FIFO, so once a record has begun ``res_valid`` stays high until its
-last byte is taken.
+last byte is taken, unless ``rst_n`` or a results reset cuts it.
 
 .. list-table:: Record
    :header-rows: 1
@@ -185,7 +185,8 @@ last byte is taken.
      - 0
    * -
      - 23:16
-     - sequence number, the count of dumps modulo 256, dropped ones included
+     - sequence number, the count of earlier dumps since ``rst_n`` modulo 256
+       (the first record carries 0), dropped ones included
    * -
      - 15:0
      - block number of the dump visit
@@ -205,7 +206,8 @@ last byte is taken.
 
 The FIFO holds 256 words, that is 51 records. When a dump finds fewer than
 five free words, the whole record is dropped, ``DROPS`` counts it and
-``IRQ_STATUS`` bit 0 is set. No record is ever sent in part.
+``IRQ_STATUS`` bit 0 is set. No record is ever sent in part, unless ``rst_n``
+or a results reset cuts it.
 
 SPI register port
 -----------------
@@ -214,7 +216,10 @@ The port is an SPI target in mode 0, most significant bit first. A frame
 starts at the falling edge of ``spi_cs_n``. The first byte is the command:
 ``0x02`` writes and ``0x03`` reads. A 16-bit register address follows. A write
 frame then carries 32 bits of data, 56 bits in all, and the write takes
-effect after the last bit. A read frame carries one dummy byte, during which
+effect after the last bit. A register write takes effect 3 to 5 ``core_clk``
+cycles after the last rising edge of ``spi_sclk``, and a commit or ``MODEL``
+write is accepted or refused, and a refusal counted and flagged, at most 4
+cycles after that. A read frame carries one dummy byte, during which
 the chip fetches the register, and then the chip shifts out 32 bits of data
 on ``spi_miso``, 64 bits in all. ``spi_miso`` is 0 at all other times. A frame
 with another command, or one that ends early, changes nothing. Extra bits
@@ -269,7 +274,9 @@ cleared by writing 1, WO write only (reads 0).
      - ``STATUS``
      - RO
      - 0
-     - bit 0 the ``lock`` pin, bit 1 lanes running, bit 2 the level of the
+     - bit 0 the ``lock`` pin, bit 1 lanes running (set at the lanes' first
+       round, block 4, and cleared by a capture reset until the lanes
+       resume), bit 2 the level of the
        ``irq`` pin, so with ``IRQ_ENABLE`` bit 7 set it reads 0 while an
        interrupt is asserted
    * - 0x0005
@@ -281,7 +288,9 @@ cleared by writing 1, WO write only (reads 0).
      - ``PPS_TIME``
      - RO
      - 0
-     - sample time at the last rising edge of ``pps``, to a multiple of 4
+     - four times the number of sample words that have reached the core
+       domain when it registers the rising edge of ``pps``, at the third or
+       fourth rising edge of ``core_clk`` after it
    * - 0x0007
      - ``CH_ENABLED``
      - RO
@@ -380,14 +389,20 @@ cleared by writing 1, WO write only (reads 0).
      - half h of word a (0 to 63) of lane k's state SRAM
 
 A channel number c is lane x 6 + the channel within the lane. ``REFUSED``
-counters saturate at 65,535; ``DUMPS`` and ``DROPS`` wrap.
+counters saturate at 65,535, and ``DUMPS`` and ``DROPS`` wrap. ``DUMPS``,
+``DROPS`` and the sequence number are reset only by ``rst_n``. Bits that a
+register does not define, including the lane reset bits of lanes above the
+last, read 0 and ignore writes.
 
 ``BUSY_MAX`` counts from the first sample of a round's first visit to the end
-of the switch after its last visit. ``SWITCH_IDLE_MAX`` counts the cycles from
-the last sample of a visit to the first sample of the next visit in the same
-round. ``UPDATE_MAX`` counts the cycles from the one in which a lane registers
-a dump to the one in which the loop unit's update is written to that lane's
-state SRAM, both included.
+of the switch after its last visit. ``SWITCH_IDLE_MAX`` counts the cycles
+between the last sample of a visit and the first sample of the next visit in
+the same round, neither included (24 at every switch). Every round of a
+running lane counts, whether or not its channels are enabled. ``UPDATE_MAX``
+counts the cycles from the one in which a lane registers a dump to the one in
+which the loop unit's update is written to that lane's state SRAM, both
+included. A results reset leaves the largest-level field of
+``FIFO_LEVEL`` as it is until it is read.
 
 Interrupt pin
 -------------
@@ -422,7 +437,9 @@ Channel models
 A channel has two banks, each holding a model of three 64-bit words. The
 active bank drives the channel; the host writes the other one, the shadow
 bank, through ``MODEL``, and then commits it. After reset bank 0 is active
-for every channel, so the first model is written into bank 1.
+for every channel, so the first model is written into bank 1. A bank holds no
+model until all six halves have been written, so write every half of a bank
+before its first commit after power-up.
 
 .. list-table:: Model words
    :header-rows: 1
@@ -436,7 +453,9 @@ for every channel, so the first model is written into bank 1.
        (two's complement, 2^-32 cycles per sample)
    * -
      - 31:0
-     - delay rate (two's complement, Q10.22 samples per sample)
+     - delay rate (two's complement, Q10.22 samples per sample), from -1 to
+       +1 sample per sample (0xFFC0_0000 to 0x0040_0000). Other rates are
+       forbidden.
    * - 1
      - 63:32
      - code rate (2^-32 chips per sample, nominally 2^28)
@@ -471,10 +490,16 @@ bit 2 when any of these holds: T is not a multiple of 4, T - ``BLOCK`` modulo
 or the channel's lane is in reset. Otherwise the channel's ``CH_PENDING`` bit
 is set. At the channel's visit in block T the banks swap, ``CH_ENABLED``
 takes the committed value and ``CH_PENDING`` clears, whether or not the
-channel was enabled before. From block T the channel starts from the model's
-delay, phases and code state, with its correlation sums and lock indicator at
-zero, so its first record, dumped in block T + 3, covers four complete visits
-of the new model.
+channel was enabled before. The swap takes place at cycle 256 of the slot
+before the visit (of the lead-in for channel 0), 24 cycles before its first
+sample, so a second commit or a ``MODEL`` write to the channel that the lane
+serves from the next cycle on, 23 cycles before the first sample, is accepted.
+From block T the channel starts from the model's delay, phases and code state,
+with its correlation sums and lock indicator at zero, so its first record,
+dumped in block T + 3, covers four complete visits of the new model. A commit
+clears the channel's lock indicator at its swap, whether it enables or
+disables the channel. A lane reset leaves its channels' ``CH_LOCK`` bits as
+they are until their next commit.
 
 Enabling and disabling happen only through commits, and always at a
 multiple of four blocks.
@@ -537,7 +562,8 @@ State SRAM
 ----------
 
 Each lane's state SRAM holds ten words per channel, at address 10 x channel
-+ word, for channels 0 to 5. Words 60 to 63 are unused.
++ word, for channels 0 to 5. Words 60 to 63 are unused. They are never
+written and read what the SRAM holds.
 
 .. list-table:: State words
    :header-rows: 1
@@ -638,6 +664,11 @@ Where requests meet
      - the set wins and the bit stays set; a write that takes effect in an
        earlier cycle clears the bit and the set then takes it again, and a
        write in cycle 2 or later clears it until the next visit out of range
+   * - ``LOOP`` write against a dump's update
+     - the update uses the gains in force at cycle 278 of the dump visit, the
+       cycle in which the loop unit reads them
+   * - lane reset that takes effect in the cycle of a dump of that lane
+     - the dump, its record and its update are made whole or not at all
    * - two dumps at the loop unit
      - cannot occur: dumps are at least floor(280 / L) cycles apart, which an
        assertion checks
@@ -664,11 +695,14 @@ Resets
      - 1 us
      - packing and transfer of sample words, the sample counter, the block
        number, ``PPS_TIME`` and the window fill count; a round in progress
-       finishes on the window as it stands
+       finishes on the window as it stands. If the capture leaves reset
+       before that round ends, the sums of its visits, and W2 to W4 of a
+       record that it dumps, are not specified.
      - samples are ignored
    * - ``CTRL`` bit 1 (results)
      - 1 us
-     - the formatter, the FIFO pointers on both sides and the byte sender
+     - the formatter, the FIFO pointers on both sides and the byte sender;
+       records still in the FIFO are lost and not counted in ``DROPS``
      - ``res_valid``, ``res_start`` and ``res_data`` are 0; dumps are dropped
        and counted
    * - ``CTRL`` bits 12:8 (lane k)
