@@ -94,8 +94,8 @@ set frozen_notch [list [expr {$frozen_x + $nx0}] [expr {$frozen_y + $ny0}] [expr
 result notch_box [expr {$built_notch ne {} && [same_box $built_notch $frozen_notch]}] \
   "notch [expr {$built_notch eq {} ? {not found} : [box_text $built_notch]}] um, frozen [box_text $frozen_notch] um"
 
-# Utilization over the area left by SRAMs, halos and the notch. Spare cells
-# are reserve for a later metal-only fix and are counted apart.
+# Utilization of every placed standard cell over the area left by SRAMs,
+# halos and the notch, with the spare cells also shown apart
 set cell_area 0.0
 set cells 0
 set spare_area 0.0
@@ -104,12 +104,11 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE" && ![$master isFiller]} {
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
     if {[string match spare_* [$inst getName]]} {
       set spare_area [expr {$spare_area + $area}]
       incr spare_cells
-    } else {
-      set cell_area [expr {$cell_area + $area}]
-      incr cells
     }
   }
 }
@@ -124,12 +123,12 @@ foreach net [$block getNets] {
 set growth [expr {$routed ? 1.0 : $routing_growth}]
 lassign [free_area $plan] core_area blocked free
 set utilization [expr {$cell_area * $growth / $free}]
-set spare_text [expr {$spare_cells ? [format ", spares apart: %d cells, %.0f um2, %.1f %% with them" \
-  $spare_cells $spare_area [expr {100 * ($cell_area + $spare_area) * $growth / $free}]] : ""}]
+set spare_text [expr {$spare_cells ? [format ", of which spares %d cells, %.0f um2, %.2f %% without them" \
+  $spare_cells $spare_area [expr {100 * ($cell_area - $spare_area) * $growth / $free}]] : ""}]
 result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f %% of %.0f um2 free (%d cells, %.0f um2%s), target %.0f +- %.0f %%%s" \
+  [format "%.2f %% of %.0f um2 free (%d cells, %.0f um2%s%s), target %.0f +- %.0f %%" \
     [expr {100 * $utilization}] $free $cells $cell_area [expr {$routed ? "" : [format ", routed %.0f um2" [expr {$cell_area * $growth}]]}] \
-    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}] $spare_text]
+    $spare_text [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
 
 # notch free of cells, rows, wires and straps, and blocked on every layer
 set notch [plan_box [dict get $plan notch]]

@@ -56,6 +56,11 @@ source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 
+# shared ties of the SRAM pins
+if {$sram_ties_shared} {
+  source $flow_dir/sram_ties.tcl
+}
+
 # setup repair on placed wires, logic and pins kept as synthesized
 step "setup repair"
 repair_timing -setup -skip_pin_swap

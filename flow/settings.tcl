@@ -123,6 +123,9 @@ set grid_sram_strap_pitch 20.0
 set signal_layers Metal2-Metal5
 set spare_islands 0
 set revision_ties 0
+set sram_ties_shared 0
+set sram_tie_span 40.0
+set sram_tie_loads 16
 set place_density 0.62
 set scan_chains 4
 set scan_balance 0.05

@@ -17,3 +17,7 @@ set spare_cover_radius 128.0
 set spare_min_reach 40
 set spare_sample_step 10.0
 set revision_ties 1
+
+# One tie for the constant SRAM pins of one level within 40 um of an SRAM's
+# pin edge, in place of a tie for each pin
+set sram_ties_shared 1
