@@ -1,15 +1,6 @@
 diff -ruN a/rtl/ddc_loop.sv b/rtl/ddc_loop.sv
 --- a/rtl/ddc_loop.sv
 +++ b/rtl/ddc_loop.sv
-@@ -43,7 +43,7 @@
-   logic               single_bit;
-   logic [33:0]        double_partial;
-   logic               double_bit;
--  logic [6:0]         magnitude;
-+  logic [7:0]         magnitude;
-   logic signed [7:0]  signed_magnitude;
-   logic signed [7:0]  discriminator;
-   logic signed [31:0] delay_step;
 @@ -132,8 +132,8 @@
    end
  
@@ -21,19 +12,20 @@ diff -ruN a/rtl/ddc_loop.sv b/rtl/ddc_loop.sv
    assign early_minus_late = {1'b0, pair_power} - {1'b0, pair_sum};
    assign late_minus_early = pair_sum - pair_power;
  
-@@ -172,8 +172,10 @@
-   end
+@@ -175,9 +175,13 @@
+   assign magnitude = saturated ? 7'd127 : {quotient, single_bit};
+   assign signed_magnitude = {1'b0, magnitude};
  
-   // Limit and sign the discriminator
--  assign magnitude = saturated ? 7'd127 : {quotient, single_bit};
--  assign signed_magnitude = {1'b0, magnitude};
-+  // With one power zero the quotient is 128. It is limited to 127 when early power wins and
-+  // kept when late power wins, where its negation is -128.
-+  assign magnitude = saturated ? (late_wins ? 8'd128 : 8'd127) : {1'b0, quotient, single_bit};
-+  assign signed_magnitude = magnitude;
- 
++  // With one power zero the quotient is 128, limited to 127 when early power wins and kept
++  // as -128 when late power wins
    always_ff @(posedge pipeline_clk) begin
      if (power_zero) begin
+       discriminator <= '0;
++    end else if (late_wins && saturated) begin
++      discriminator <= -8'sd128;
+     end else if (late_wins) begin
+       discriminator <= -signed_magnitude;
+     end else begin
 diff -ruN a/rtl/ddc_regs.sv b/rtl/ddc_regs.sv
 --- a/rtl/ddc_regs.sv
 +++ b/rtl/ddc_regs.sv
