@@ -395,6 +395,53 @@ def case_range_limits(seed=RANGE_SEED, lanes=4, name="range_limits"):
     return case, check
 
 
+def floor_model(delay, code_phase, prn):
+    # Return channel 0's model at the first C/A state from chip 0 whose first dump, on samples
+    # of +1, has early sums of zero and late sums that are not
+    tap_a, tap_b = ddc.prn_taps(prn)
+    window = [ddc.encode_sample([(1, 1)] * 4)] * ddc.WINDOW_SAMPLES
+    for chip in range(ddc.CODE_LENGTH):
+        g1, g2 = ddc.ca_state(chip)
+        model = ddc.ChannelModel(carrier_freq=0, delay_rate=0, code_rate=NOMINAL_CODE_RATE, delay=delay,
+                                 front_end=0, tap_a=tap_a, tap_b=tap_b, g2=g2, g1=g1,
+                                 code_phase=code_phase, carrier_phase=0)
+        state = ddc.fresh_state(model)
+        for block in range(ddc.FIRST_BLOCK, ddc.FIRST_BLOCK + 4):
+            state = ddc.visit(window, block, state, model)
+        early_i, early_q, _, _, late_i, late_q = ddc.correlations(state)
+        if early_i == early_q == 0 and (late_i or late_q):
+            return model
+    raise AssertionError(f"no C/A state of PRN {prn} gives a first dump with early power alone zero")
+
+
+def case_loop_floor(lanes=4, name="loop_floor"):
+    # Every front end held at +1, so channel 0's sums follow its code alone, and its first dump
+    # has E = 0 and L > 0, so D = -128
+    loop_word = 0x62
+    model = floor_model(delay=0x27DE_C992, code_phase=0x1000, prn=1)
+    schedule = Schedule()
+    schedule.write(ddc.REG_LOOP, loop_word)
+    schedule.load(0, model)
+    start = schedule.slot()
+    target = schedule.earliest_target(start)
+    schedule.commit(0, target, at=start)
+    blocks = target + 13
+    samples = [ddc.encode_sample([(1, 1)] * 4)] * (blocks * ddc.BLOCK_SAMPLES)
+    case = Case(name, lanes, samples, schedule.writes)
+
+    def check(result):
+        require([r.dump.block for r in result.records] == [target + 3, target + 7, target + 11],
+                "three records of channel 0")
+        floor, after = result.records[:2]
+        early, _, late = ddc.powers(floor.dump.correlations)
+        require(early == 0 and late > 0, f"E {early} and L {late} at the first dump")
+        require(floor.update[2] == -128, f"D {floor.update[2]} at the first dump")
+        require(floor.update[0] == (floor.dump.delay - 0x0080_0000) & ddc.MASK32, "delay corrected by -0x0080_0000")
+        require(floor.update[1] == NOMINAL_CODE_RATE - 2048, "code rate corrected by -2,048")
+        require(after.dump.delay == floor.update[0], "the next record carries the corrected delay")
+    return case, check
+
+
 CASES = {
     "workload": case_workload,
     "commit_phases": case_commit_phases,
@@ -405,6 +452,9 @@ CASES = {
     "workload_l5": lambda: case_workload(5, "workload_l5"),
     "commit_phases_l5": lambda: case_commit_phases(5, "commit_phases_l5"),
     "range_limits_l5": lambda: case_range_limits(lanes=5, name="range_limits_l5"),
+    "loop_floor": case_loop_floor,
+    "loop_floor_l3": lambda: case_loop_floor(3, "loop_floor_l3"),
+    "loop_floor_l5": lambda: case_loop_floor(5, "loop_floor_l5"),
 }
 
 

@@ -210,6 +210,14 @@ def test_loop_corrections():
     assert ddc.loop_corrections(-3, ddc.LOOP_RESET) == ((-3 << 16) & ddc.MASK32, (-48) & ddc.MASK32)
 
 
+def test_loop_floor_corrections():
+    # E = 0 with L > 0 gives D = -128, and its corrections at LOOP 0x62 (kp 2, ki 6)
+    assert ddc.loop_corrections(-128, 0x62) == ((-0x0080_0000) & ddc.MASK32, (-2048) & ddc.MASK32)
+    dump = ddc.Dump(channel=0, bank=1, first=True, block=7, delay=0x27DEC992, code_rate=1 << 28,
+                    correlations=(0, 0, 0, 0, 38, 38))
+    assert ddc.loop_update(dump, 0x62) == (0x275EC992, (1 << 28) - 2048, -128)
+
+
 def test_loop_update_wraps():
     dump = ddc.Dump(channel=3, bank=1, first=False, block=7, delay=0xFFFFFFF0, code_rate=0x10000000,
                     correlations=(100, 0, 0, 0, 0, 0))
