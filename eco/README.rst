@@ -565,3 +565,145 @@ What is not checked
 - The bad input of the five-lane visit start proof fails in the directed
   trace, not in the proof script: bounded model checking does not reach its
   difference in useful time, as at four lanes.
+
+Release 1.6 sources
+===================
+
+Release 1.6 mends two faults of the five-lane derivative. The loop unit keeps
+D = -128 when early power is zero and late power is not, where it gave -127,
+and ``FIFO_LEVEL`` bits 24:16 return the larger of the largest-level register
+and the level now, so they never read below bits 8:0. ``make l5-sources``
+applies the patches of ``eco/1.6`` after those of ``eco/1.5``:
+
+=================  ============================================================
+patch              content
+=================  ============================================================
+``design.patch``   ``loop_floor`` added to the sign-off bench list
+                   (``design.json``)
+``rtl.patch``      the discriminator's limit (``ddc_loop.sv``) and the largest
+                   level as read (``ddc_regs.sv``)
+``tb.patch``       the new files ``tb/ddc_tb_floor.svh`` and
+                   ``tb/ddc_tb_fifo.svh`` with the runs ``loop_floor`` and
+                   ``fifo_level``, their hooks in ``tb/ddc_tb.sv``, a
+                   ``FIFO_LEVEL`` section at the end of
+                   ``tb/ddc_regs_range_tb.sv``, and both runs at every lane
+                   count in ``tb/run_bench.sh``
+=================  ============================================================
+
+You run every check of release 1.6 with ``make l5-test OPT_FAST=-O0
+BENCH_JOBS=1``, as for release 1.5.
+
+New runs
+--------
+
+================  =====  ===============================================================
+run               LANES  checks
+================  =====  ===============================================================
+``loop_floor``    4 3 5  the ``loop_floor`` case against the model, and lane 0's
+                         ``STATE`` word 6 (code rate and delay of channel 0) read in the
+                         block before the floor dump's round and two blocks later: the
+                         delay must move by -0x0080_0000 and the code rate by -2,048,
+                         which D = -128 gives at ``LOOP`` = ``0x62``
+``fifo_level``    4 3 5  every channel running, ``res_ready`` low over each round's
+                         dumps and ``FIFO_LEVEL`` read back to back, each read against
+                         the previous one and the levels that the bench infers
+``regs_range``    4 3 5  extended: ``FIFO_LEVEL`` fetched in each cycle of a record's
+                         five words and next to them, and the restart from the level
+                         at a fetch
+================  =====  ===============================================================
+
+The ``loop_floor`` case and its forms at three and five lanes are described
+in "Testbench cases". Its record of block 11 must carry the delay
+``0x275E_C992``.
+
+In ``fifo_level`` the bench holds ``res_ready`` low from the first sample of
+each block 3 mod 4 to the first sample of the block 1 mod 4 after it, so a
+round's records collect in the FIFO while they are dumped and drain in blocks
+1 and 2. Bits 24:16 of every read must be at least bits 8:0 and at least the
+previous read's bits 8:0, and never more than one round. Where the bench
+knows the level's course, the field must be exact:
+
+- after a read with ``res_ready`` low at a level above 5: the level now,
+  because the level only rises once the first record's two words have left
+  for the port
+- after a read while the FIFO drains: that read's level, because the level
+  only falls
+- across a release: 5 x CHANNELS - 2 (148 at five lanes), the round's
+  records less the two words held in the port
+
+A fetch sees the level rise in its own cycle only while a record's words are
+written, in five cycles of every dump spacing (280 / LANES cycles). Two reads
+a round are therefore aimed into the dumps, half a spacing apart, and their
+fetches move 3 cycles a round. The level of a read that meets a record's words
+lies off 5n - 2 and tells which word it met, so from the next read on both
+reads aim at the third word, and the run ends two rounds later. The run fails
+when no read meets a record's words. At seed 1 it prints:
+
+=========================================  ===========  ==========================================
+figure                                     3, 4, 5      meaning
+=========================================  ===========  ==========================================
+``fifo_level_reads``                       98, 35, 71   reads of ``FIFO_LEVEL``
+``fifo_level_reads_in_record_words``       5, 6, 6      reads fetched while a record's words were
+                                                        written
+``fifo_level_largest``                     88, 118,     largest bits 24:16 read, which must be
+                                           148          5 x CHANNELS - 2
+``fifo_rise_fetches`` (``regs_range``)     16, 16, 16   fetches in a cycle in which the level rose
+=========================================  ===========  ==========================================
+
+``regs_range`` drives ``fifo_level`` and the frame's end request itself, the
+end three cycles after the fetch. Each fetch must return the level now, and
+the largest level since the previous fetch, with that fetch's level and the
+level now. The level rises through a record's five words with a fetch a cycle
+before, in each and a cycle after them. It also falls in the fetch cycle,
+rises in the end cycle alone, between a fetch and its end, and in the cycle
+after an end, and it reaches 256. A level seen in a fetch cycle alone must
+show in the next read, because the register takes it a cycle later.
+
+Sign-off bench list
+-------------------
+
+``loop_floor`` is the twelfth run of the sign-off list, which is the most
+that the sign-off command takes, so ``fifo_level`` runs in ``make l5-test``
+alone. The twelve runs took 31.9 s together (``loop_floor`` 0.7 s) in
+``signoff run signoff/ddc_chip_l5.toml --only design,bench -j 4``, which
+passed with 18 of 18 items and no time note. Beside ``make l5-test`` the same
+list took 43.3 s, and the command noted it as over 40 s.
+
+Bad inputs
+----------
+
+Each new check was seen to fail on a copy of the derivative's sources:
+
+==============================================  ==============================================
+bad input                                       result
+==============================================  ==============================================
+the sources without ``eco/1.6/rtl.patch``       ``loop_floor`` at 3, 4 and 5 lanes: 4 errors
+                                                ("the floor dump moved the delay by ff810000",
+                                                the record of block 11 with W1 ``275fc992``);
+                                                ``fifo_level``: 8, 9 and 9 errors, from the 5,
+                                                6 and 6 reads in record words (``FIFO_LEVEL``
+                                                ``0x0012_0013`` at five lanes); ``regs_range``:
+                                                16 errors at each count
+the restart of the maximum from 0 instead of    ``regs_range`` at 4 lanes: "level 9 in the
+the fetched level (``ddc_regs.sv``)             fetch cycle alone", ``0x0003_0003`` for
+                                                ``0x0009_0003``; ``fifo_level`` at 4 lanes
+                                                passes
+bits 24:16 reading the level now                ``fifo_level`` at 4 lanes: 21 errors, from
+(``ddc_regs.sv``)                               "largest level 94, the round's 24 records give
+                                                118" across a release
+the model's D limited to -127                   the ``loop_floor`` case check ("D -127 at the
+(``ddc_model.py``)                              first dump") and the model's self-tests
+                                                ``test_discriminator_edges`` and
+                                                ``test_loop_floor_corrections``
+==============================================  ==============================================
+
+What is not checked
+-------------------
+
+- At the pins the restart from the fetched level shows only when the level
+  changes in the cycle after a fetch, which the drain rarely places there, so
+  ``regs_range`` alone checks it cycle by cycle.
+- ``fifo_level`` meets a record's words in 5 or 6 reads a run, and it runs
+  neither in the sign-off command's bench nor on a netlist.
+- No case has a dump with late power zero, so the limit of D to 127 is
+  checked by the model's self-tests alone.
