@@ -163,10 +163,10 @@ $(FINAL_GDS): $(FINAL_DEF) $(GDS_SCRIPTS)
 	$(call run_stage,gds_fill,klayout -zz -r flow/gds_fill.py -rd gds_in=$(abspath $(GDS_WORK))/sealed.gds \
 	  -rd def_file=$(abspath $<) -rd gds_out=$(abspath $@))
 
-# make signoff rebuilds release 1.1's layout, the ECO of release 1.2 on it
-# and the ECO'd GDS, runs the sign-off command on the ECO'd chip and then the
-# project's own checks of it; each check runs and reports even when one
-# before it failed. make signoff-11 does the same for release 1.1 alone.
+# A sign-off target runs the sign-off command and then the project's own
+# checks of the same layout; each check runs and reports even when one
+# before it failed. The four-lane targets signoff-11 to signoff-14 run as
+# recorded at commit cd24f5e, and stay outside make signoff and CI.
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(BLOCK)
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
@@ -1001,7 +1001,7 @@ $(L5_BUILD)/sources.mk: $(L5_BUILD)/design.json
 l5-test: $(L5_BUILD)/design.json
 	$(MAKE) -C $(L5_SRC) -f $(abspath Makefile) test BUILD=build
 
-# Release 1.5 sign-off
+# Release 1.6 sign-off
 # make signoff builds the five-lane derivative from RTL to filled GDS and
 # signs it off with the project's own checks on its layout
 L5_CHECK_VARS = CHECKS_SIM_DIR=$(L5_BUILD)/checks_sim VIEWS_DIR=$(L5_BUILD)/views REPORT_DIR=$(L5_BUILD)/reports \
