@@ -92,7 +92,7 @@ $(STAGE_DIR)/pdn.stamp: $(STAGE_DIR)/floorplan.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/place.stamp: $(STAGE_DIR)/pdn.odb FORCE
-	$(call content_stamp,$(STAGE_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/spare_islands.tcl flow/spare_settings.tcl flow/revision_ties.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$(STAGE_DIR)/pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/spare_islands.tcl flow/spare_settings.tcl flow/revision_ties.tcl flow/sram_ties.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/cts.stamp: $(STAGE_DIR)/place.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/place.odb $(SDC_FILES) flow/cts.tcl flow/clock_balance.tcl $(FLOW_COMMON),)
@@ -104,10 +104,10 @@ $(STAGE_DIR)/route.stamp: $(STAGE_DIR)/grt.odb FORCE
 	$(call content_stamp,$(STAGE_DIR)/grt.odb $(SDC_FILES) flow/route.tcl tools/hooks/net_routing.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/eco.stamp: $(STAGE_DIR)/route.odb FORCE
-	$(call content_stamp,$(STAGE_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/clock_balance.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$(STAGE_DIR)/route.odb $(SDC_FILES) flow/eco.tcl flow/clock_balance.tcl tools/hooks/net_routing.tcl $(FLOW_COMMON),)
 
 $(STAGE_DIR)/eco_shift.stamp: $(STAGE_DIR)/eco.odb FORCE
-	$(call content_stamp,$(STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl $(FLOW_COMMON),)
+	$(call content_stamp,$(STAGE_DIR)/eco.odb $(SHIFT_SDC_FILES) flow/eco_shift.tcl tools/hooks/net_routing.tcl $(FLOW_COMMON),)
 
 # layout picture of the routed design, cut to a few colours to keep it small
 PICTURE_DIR ?= doc

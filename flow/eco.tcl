@@ -9,6 +9,10 @@ read_constraints $::env(SDC_FILES)
 set_propagated_clock [all_clocks]
 source $rc_script
 set_routing_layers -signal $signal_layers
+
+# layer bounds of single nets, which the database does not keep, for the
+# nets that this stage routes again
+run_hook net_routing
 set_dont_use $place_dont_use
 dict for {layer adjustment} $grt_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

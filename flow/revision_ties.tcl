@@ -41,6 +41,10 @@ proc free_gaps {x0 x1 y0 y1} {
   return $gaps
 }
 
+# Spans from each placed pair to its gate's pin. A pair whose span meets
+# another's would make the two nets cross, which Metal1 and Metal2 alone
+# cannot route between the cells.
+set spans {}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -86,16 +90,29 @@ foreach inst [$block getInsts] {
     if {$x + $width > $x1} {
       continue
     }
+    set span [list [expr {min($x, $pin_x)}] [expr {min($y, $pin_y)}] [expr {max($x + $width, $pin_x)}] [expr {max($y + $height, $pin_y)}]]
+    set crossing 0
+    foreach other $spans {
+      if {[overlap $span $other] > 0} {
+        set crossing 1
+        break
+      }
+    }
+    if {$crossing} {
+      continue
+    }
     set cost [expr {abs($x + $width / 2 - $pin_x) + abs($y + $height / 2 - $pin_y)}]
     if {$best eq {} || $cost < $best_cost} {
       set best [list $x $y $orient]
       set best_cost $cost
+      set best_span $span
     }
   }
   if {$best eq {}} {
     fail "no free gap for the ties of revision bit $bit within 60 um"
   }
   lassign $best x y orient
+  lappend spans $best_span
 
   # the tie in use nearer the pin
   if {$x + $width / 2 < $pin_x} {
