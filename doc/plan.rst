@@ -1253,6 +1253,13 @@ from about 240 um to 1,160 um (centre at 1,054 um by 879 um), and the
 overflow falls to 56 tracks. The regions are released before the second placement,
 so that the buses can pull cells across their edges.
 
+Each SRAM has about 180 inputs held constant, its BIST inputs and its delay
+pin. Placement repair gives each of them a tie of its own, about 2,000 ties
+in the rows along the pin edges, so the flow merges them after that repair.
+One tie then drives the pins of one level within 40 um along an SRAM's pin
+edge, up to 16 pins, and its net is held from later repairs: 290 ties for
+the 1,984 pins.
+
 The spine is the only vertical path across the core. On ``ddc_chip`` it
 carried about 350 wires, and the fifth lane adds about 320: its dump bus,
 host request and response and status. With the FIFO at the north end, the
@@ -1306,8 +1313,11 @@ The lane bands are 264.50 um (lane 0), 268.28 um (lane 1), 249.38 um
 (lane 2) and 321.20 um (lanes 3 and 4), and the lane regions are filled to
 59.6%, 59.1%, 63.3%, 66.4% and 66.4%. The first placement confirmed the growth factors: its cells
 came to 971,179 um2 (1% over the 961,500 um2 that the step expects after
-placement repair), and the routed layout fills 54.3% of the free area, inside
-the floorplan check's band of 53% +- 2 points. The outline is frozen with
+placement repair). The step's expected area leaves out the spare islands
+(25,964 um2) and any tie that repair adds. With every placed cell counted,
+the routed layout of release 1.6 fills 54.84% of the free area (53.48%
+without the spares), inside the floorplan check's band of 53% +- 2 points,
+once the SRAM pins share their ties. The outline is frozen with
 these figures (``flow/ddc_chip_l5/outline_frozen.tcl``, commit ``d073b72``,
 with the 100 um FIFO channel), and its die area, 6,750,000 um2, is the
 derivative's outline goal in its sign-off configuration. The run record
@@ -1429,7 +1439,9 @@ The revision byte of ``ID`` comes from the eight revision cells of release
 1.3. After detailed placement, each bit's two ties are placed side by side in
 the free gap nearest the pin of the one gate that reads the bit, the tie in
 use nearer it, and both are fixed and kept from repair, so that the bit's
-net is a few micrometres long. A
+net is a few micrometres long. No bit's pair is placed where the span from
+its ties to its gate's pin meets another bit's span, since two revision nets
+that cross cannot both stay on Metal1 and Metal2. A
 change of the bit moves that short net from one tie to the other on
 Metal1, Via1 and Metal2 alone. A trial change of every bit on a copy of
 the routed layout, routed again, shows which layers each bit's net uses

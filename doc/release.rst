@@ -79,7 +79,7 @@ records drained in 40,000 cycles           96; 120              96              
 busy, switch idle, update cycles           1,680, 24, 16        1,680, 24, 14           1,680, 24, 14
 standard cells at synthesis                about 38,000 at 5    41,846                  50,284
 die                                        6,750,000 um2 (1.5)  2,700 x 2,190 um        2,700 x 2,500 um
-utilization, routed, spares apart          53% +- 2             54.6%                   54.3%
+utilization, routed, every placed cell     53% +- 2             55.8% (missed)          55.7% (missed)
 setup, slow corner, functional / shift     0 or better          +0.392 / +0.942 ns      +0.312 / +0.847 ns
 hold, worst of both modes                  0 or better          +0.099 ns               +0.058 ns
 results outputs into 10 pF                 12 ns, 2 ns hold     +2.141 / +1.237 ns      +1.855 / +1.079 ns
@@ -109,6 +109,9 @@ Checks left out
    count, which changes only the stagger of lanes other than lane 0.
 
 Open items
+   Utilization counted with every placed cell is 55.7%, over the band of
+   53% +- 2; the release's floorplan check counted the 2,025 spare cells
+   apart (54.3%). Release 1.6 meets the band on a new layout.
    The spares' share is 2.3% in gates and 3.1% with ties, against about 2%;
    the outline goal stands in the derivative's own configuration until it
    joins the locked limits.
@@ -197,8 +200,165 @@ equal to release 1.3's GDS.
 Targets
 ~~~~~~~
 
-The README's table "Release 1.4" gives every target against release 1.3
-and release 1.4, each figure with its run and commit.
+Each figure names its run and commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification or goal
+     - 1.3 (``release_make_13``, ``1aaee7a``)
+     - 1.4 (``release_make_14``, ``0ed8d28``)
+     - status
+   * - sign-off command, both modes, three corners
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF OPEN, 30 checks passed, the goals open on cells added 1
+       (fault of the check, ``tb/pending``); SIGNOFF FAIL with
+       ``--release`` (``release_bar_14``)
+     - open
+   * - active-low ``irq``, silicon revision 3
+     - as specified
+     - not present; ``ID`` 0x0DDC_0402
+     - ``irq_polarity`` and ``regs_irq`` pass at 4, 3 and 5 lanes; ``ID``
+       0x0DDC_0403
+     - met
+   * - cells added / removed / moved / resized against 1.3
+     - 0 / 0 / 0 / 0 (goals)
+     - -
+     - frozen check 1 / 0 / 0 / 0; DEF comparison 0 / 0 / 0 / 0
+     - open (tool)
+   * - nets rerouted, every other net's wires kept
+     - 20 or fewer (goal), ``make metal-wires``
+     - -
+     - 20, every other net and component equal
+     - met
+   * - masks changed
+     - Metal1 to Metal5 and Via1 to Via4 only
+     - -
+     - Via1 to Via4 and Metal2 to Metal5; the other 30 GDS layers equal
+       (``make metal-gds-compare``)
+     - met
+   * - spares
+     - -
+     - 1,056 tied
+     - 5 in use (island ``spare_i001``), 1,051 tied (``make metal-spare-
+       map``)
+     - reported
+   * - utilization over the area left by SRAMs, halos and notch, every
+       placed cell (floorplan check from release 1.6 on)
+     - 53% +- 2
+     - 55.8%
+     - 55.8%
+     - missed
+   * - distance from a standard cell to an island's centre
+     - 150 um or less
+     - 149.5 um
+     - 149.5 um
+     - met
+   * - distance to the nearest free spare of each type (``make metal-
+       spare-map``, run record "Metal-only revision 3 on release 1.3")
+     - 150 um or less
+     - gates 155.2 to 163.9 um, flip-flop 230.9 um
+     - AND 195.4, OR 191.8, multiplexer 191.8, XOR 184.5, other gates
+       155.2 to 163.9, flip-flop 230.9 um
+     - open
+   * - layers of a revision bit's change
+     - Metal1 and Metal2
+     - 7 of 8 nets take a Metal3 hop
+     - bit 0: Via1, Metal2, Via2, Metal3
+     - open
+   * - polarity register: leaf, reset, chain
+     - free ``core_clk`` leaf, core reset, chain within 5%
+     - -
+     - ``clknet_leaf_56__0505_`` (4 sinks), core reset, chain 1 after
+       ``u_spi.bus_request``
+     - met
+   * - power at the workload, typical corner
+     - 38.0 mW or less
+     - 26.35 mW
+     - 26.35 mW
+     - met
+   * - clock power at the workload
+     - 9.0 mW or less
+     - 7.10 mW
+     - 7.11 mW
+     - met
+   * - clock tree skew, slow corner (``make clock-skew``)
+     - 0.25 ns and 1.3's 0.248 ns or less
+     - ``core_clk`` 0.248, ``scan_clk`` 0.248 ns
+     - ``core_clk`` 0.248, ``scan_clk`` 0.248 ns; the new flip-flop's
+       leaf 14.6 ps later, other sinks within 2 ps (run
+       ``metal_partial``)
+     - met
+   * - core clock, setup at the slow corner with OCV
+     - 7.2727 ns, 220 ps uncertainty
+     - +0.392 ns (shift +0.943 ns)
+     - +0.392 ns (shift +0.942 ns); new paths +1.79 ns (stage, run
+       ``metal_stage2``)
+     - met
+   * - hold at slow and fast corners
+     - 0 or better
+     - +0.099 ns
+     - +0.099 ns
+     - met
+   * - results outputs into 10 pF
+     - valid within 12 ns, held 2 ns
+     - setup +2.142 ns, hold +1.237 ns
+     - setup +2.141 ns, hold +1.237 ns
+     - met
+   * - real-time drain, records in 40,000 core cycles
+     - 96 or more
+     - 96
+     - 96
+     - met
+   * - static IR drop per rail
+     - 3%
+     - 0.369% VDD, 0.315% VSS
+     - 0.369% VDD, 0.315% VSS
+     - met
+   * - DC electromigration at 125 C (estimate)
+     - within limits
+     - worst 46% Metal1 at cell pins
+     - worst 46% Metal1 at cell pins
+     - met
+   * - router violations, DRC, LVS
+     - none
+     - 0, 0, 0
+     - 0, 0, 0
+     - met
+   * - scan: four chains within 5%, flushed
+     - 5%
+     - 1,651/1,704/1,650/1,650
+     - 1,651/1,705/1,650/1,650 (3.3%), all four flush; 95 spare flip-
+       flops off the chains
+     - met
+   * - four-state reset, no control output unknown
+     - none unknown
+     - none
+     - none; seen to fail with the polarity register unreset
+     - met
+   * - equivalence
+     - proved
+     - 1.3 netlist to its synthesis and RTL
+     - 1.4 netlist to the resynthesized 1.4 RTL (6 of 6 items) and the
+       RTL
+     - met
+   * - hand-off views read back
+     - 14 checks
+     - 14 passed
+     - 14 passed
+     - met
+   * - coverage
+     - 90% lines and branches
+     - 99.8% / 99.5%
+     - 99.8% / 99.5%
+     - met
+   * - mutants
+     - 85% of 30, 70% of 20 control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20 (survivor mutant 29, proved equivalent)
+     - met
 
 Open items
 ~~~~~~~~~~
@@ -309,8 +469,161 @@ of the SPI read register.
 Targets
 ~~~~~~~
 
-The README's table "Release 1.3" gives every target against release 1.2
-and release 1.3, each figure with its run and commit.
+Each figure names its run and commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification or goal
+     - 1.2 (``release_make_12``, ``d3cefe2``)
+     - 1.3 (``release_make_13``, ``1aaee7a``)
+     - status
+   * - sign-off command, both modes, three corners
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks (frozen with the netlist kept)
+     - met
+   * - spare cells
+     - about 2% of the standard cells, 800 to 1,000
+     - none
+     - 1,056 in 96 islands (96 of each type), 384 ties, 2.0% of 52,792
+     - 2% met, range exceeded
+   * - distance from a standard cell to an island's centre (``make spare-
+       map``)
+     - 150 um or less
+     - -
+     - 149.5 um
+     - met
+   * - distance to each spare type of the nearest island
+     - 150 um or less
+     - -
+     - gates 168.3 um (495 cells beyond), flip-flop 230.9 um (1,704
+       beyond)
+     - open
+   * - islands among each unit's cells (register file, SPI port, loop
+       unit, results formatter, each lane's control)
+     - two or more
+     - -
+     - 5, 2, 6, 4 and 3, 2, 2, 4
+     - met
+   * - revision cells: ``ID`` low byte from tie pairs, changed on Metal1
+       or Metal2 alone
+     - 0x02, Metal1 and Metal2
+     - constant
+     - 0x02; 7 of 8 nets take a Metal3 hop at their pair
+     - open
+   * - cells added / removed / moved / resized (frozen, against 1.2)
+     - 2,200 / 227 / 0 / - (goals)
+     - 998 / 323 / 0 / 0 (against 1.1)
+     - 1,915 / 227 / 0 / 0
+     - met
+   * - nets rerouted
+     - 4,000 or fewer (goal)
+     - 2,845 (against 1.1)
+     - 2,565
+     - met
+   * - metal-only dry run: spare buffer into a net, base layers and top
+       metals kept (``make spares-dry-run``)
+     - frozen passes, GDS layers kept
+     - -
+     - frozen and equiv pass; 30 kept GDS layers equal
+     - met
+   * - power at the workload, typical corner
+     - 38.0 mW or less
+     - 26.32 mW
+     - 26.35 mW
+     - met
+   * - clock power at the workload
+     - 9.0 mW or less
+     - 7.08 mW
+     - 7.10 mW
+     - met
+   * - clock tree skew, every sink at its active edge, from the pad's
+       core pin, slow corner (``make clock-skew``)
+     - 0.25 ns or less; 1.3 keeps 0.241 ns or better
+     - ``core_clk`` 0.241, ``scan_clk`` 0.241 ns
+     - ``core_clk`` 0.248, ``scan_clk`` 0.248 ns
+     - 0.25 met, 0.241 missed
+   * - core clock, setup at the slow corner with OCV
+     - 7.2727 ns, 220 ps uncertainty
+     - +0.358 ns (shift +0.957 ns)
+     - +0.392 ns (shift +0.943 ns)
+     - met
+   * - hold at slow and fast corners
+     - 0 or better
+     - +0.099 ns
+     - +0.099 ns
+     - met
+   * - results outputs into 10 pF
+     - valid within 12 ns, held 2 ns
+     - setup +2.145 ns, hold +1.236 ns
+     - setup +2.142 ns, hold +1.237 ns
+     - met
+   * - real-time drain, records in 40,000 core cycles
+     - 96 or more
+     - 96
+     - 96
+     - met
+   * - utilization over the area left by SRAMs, halos and notch
+     - 53% +- 2%
+     - 54.5%
+     - 55.8% with every placed cell, 54.6% without the 1,440 spare cells
+       and ties (floorplan check of the release, which counted the
+       spares apart)
+     - missed
+   * - static IR drop per rail
+     - 3%
+     - 0.369% VDD, 0.275% VSS
+     - 0.369% VDD, 0.315% VSS
+     - met
+   * - DC electromigration at 125 C (estimate)
+     - within limits
+     - worst 46% Metal1 at cell pins
+     - worst 46% Metal1 at cell pins, 10% grid vias
+     - met
+   * - router violations, DRC, LVS
+     - none
+     - 0, 0, 0
+     - 0, 0, 0
+     - met
+   * - the kit's extra DRC rules
+     - none
+     - 0 on the release GDS (run ``drc_extra_12r``)
+     - 0 (run ``drc_extra_13``, on the GDS of ``signoff_13``, whose 57
+       layers equal the release's)
+     - met
+   * - scan: four chains within 5%, flushed
+     - 5%
+     - 1,651/1,704/1,650/1,650
+     - unchanged, all four flush; 96 spare flip-flops off the chains
+     - met
+   * - four-state reset, no control output unknown
+     - none unknown
+     - none
+     - none
+     - met
+   * - equivalence
+     - proved
+     - ECO'd netlist to the patched synthesis and RTL
+     - 1.3 netlist to its synthesis and RTL (sign-off), views' netlist to
+       the 1.3 netlist
+     - met
+   * - hand-off views read back
+     - 14 checks
+     - 14 passed
+     - 14 passed
+     - met
+   * - coverage
+     - 90% lines and branches
+     - 99.8% / 99.5%
+     - 99.8% / 99.5%
+     - met
+   * - mutants
+     - 85% of 30, 70% of 20 control
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20 (survivor mutant 29, proved equivalent)
+     - met
 
 Figures recorded
 ~~~~~~~~~~~~~~~~
