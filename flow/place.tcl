@@ -56,6 +56,15 @@ source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 
+# test_mode is a constant in both modes, so repair leaves its net from the
+# south pad to the test multiplexers by the east pads without a buffer, and
+# the pad alone drives it close to the slew limit
+set test_mode_net [[[$block findInst u_pads.u_pad_test_mode] findITerm p2c] getNet]
+set test_mode_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$test_mode_net getName] \
+  -buffer_name test_mode_buffer -net_name test_mode_buffered]
+set_dont_touch $test_mode_buffer
+step "test_mode buffered by [get_full_name $test_mode_buffer]"
+
 # shared ties of the SRAM pins
 if {$sram_ties_shared} {
   source $flow_dir/sram_ties.tcl
