@@ -1315,7 +1315,7 @@ The lane bands are 264.50 um (lane 0), 268.28 um (lane 1), 249.38 um
 came to 971,179 um2 (1% over the 961,500 um2 that the step expects after
 placement repair). The step's expected area leaves out the spare islands
 (25,964 um2) and any tie that repair adds. With every placed cell counted,
-the routed layout of release 1.6 fills 54.84% of the free area (53.48%
+the routed layout of release 1.6 fills 54.88% of the free area (53.52%
 without the spares), inside the floorplan check's band of 53% +- 2 points,
 once the SRAM pins share their ties. The outline is frozen with
 these figures (``flow/ddc_chip_l5/outline_frozen.tcl``, commit ``d073b72``,

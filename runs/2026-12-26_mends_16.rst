@@ -48,6 +48,8 @@ run                  change                                      utilization    
 ``l6_rebuild_grt``   logic rebuilt from global route on          55.21%          +0.328 ns  +0.109 ns
 ``l6_area_period``   period priced at 10 times area in the ECO   54.95%          -0.048 ns  +0.113 ns
 ``l6_route``         second form of the loop unit's mend         54.84%          +0.220 ns  +0.114 ns
+``l6_spans``         revision ties placed without crossing       54.88%          +0.175 ns  +0.116 ns
+                     spans (the released layout)
 ===================  ==========================================  ==============  =========  ========
 
 Release 1.5's placement repair gave every constant input of an SRAM a tie

@@ -88,3 +88,13 @@ release_make_15,2026-12-26,90763e0,sign-off,+0.312,0,+0.058,,0,1064543,65896,"re
 release_bar_15,2026-12-26,90763e0,sign-off,+0.312,0,+0.058,,0,,65896,"release 1.5: signoff run signoff/ddc_chip_l5.toml --release on a second clean clone after its flow (707 s at 6 threads): SIGNOFF PASS, 30 passed, nothing open; 4,349 s in all"
 release_make_14b,2026-12-26,90763e0,sign-off,+0.392,0,+0.099,,0,882210,54488,"make signoff-14 on a third clean clone: release 1.4's final.def ee84c3d2fa80f995 byte-identical to release_make_14's; SIGNOFF OPEN, 30 passed, goals open on cells_added 1 as in release_make_14; every own check passed; 5,027 s at 4 flow threads"
 ci_15b,2026-12-26,4702297,CI,,,,,,,,".ci/run on a clean clone of the head after the release record, HOME unset, 8 threads, machine otherwise idle: 672 s, exit 0; the derivative's function checks ended last"
+l6_base15,2026-12-26,cd24f5e,final,+0.243,0,+0.058,,0,1064461,65881,"release 1.5 rebuilt on a new machine, final.def cc795f73b9bef1e6 byte-identical; the floorplan check that counts every placed cell reads 55.7% and fails"
+l6_first,2026-12-26,678162f,final,,,,,0,1061070,65783,"first form of the 1.6 mends, a tie for each constant SRAM pin: 55.52% with every placed cell (54.2% without the spares); slacks not kept"
+l6_ties,2026-12-26,678162f,final,-0.044,-0.1,+0.113,,0,1050365,64315,"SRAM pin ties shared (1,984 pins on 290 ties): 54.96%; setup missed on the loop unit's divide steps, synthesized 0.30 ns slower than in 1.5"
+l6_rebuild_cts,2026-12-26,678162f,final,+0.343,0,+0.112,,0,1056255,64762,"logic cones rebuilt by setup repair from the clock tree on: timing met, 55.26%, over the band"
+l6_rebuild_grt,2026-12-26,678162f,final,+0.328,0,+0.109,,0,1055233,64868,"logic cones rebuilt from global route on: timing met, 55.21%, over the band"
+l6_area_period,2026-12-26,678162f,final,-0.048,-0.2,+0.113,,0,1050275,64297,"period priced at 10 times area in the timing ECO: no gain, 54.95%"
+l6_route,2026-12-26,b89843a,final,+0.220,0,+0.114,27,0,1048152,63895,"second form of the loop unit's mend: divide steps back to 1.5's depth, 54.84%"
+signoff_16a,2026-12-26,f50391d,sign-off,+0.287,0,+0.063,,0,1048220,,"make signoff --record on l6_route's layout: SIGNOFF PASS, 29 checks, goals 7 of 7; every own check passed but the revision trial (bit 4's net in use on Metal3 and Via2); power 32.94 mW"
+l6_spans,2026-12-26,9462b05,final,+0.175,0,+0.116,,0,1048843,64148,"revision ties placed without crossing spans: revision trial passes, 54.88%, shift hold +0.077 ns by the flow"
+retry_frozen_14,2026-12-26,cd24f5e,sign-off,,,,,,,,"release 1.4 rebuilt at cd24f5e and signoff run signoff/ddc_chip_metal.toml --only frozen with signoff 1.6d: frozen 13 of 13 passed, cells_added still 1; the tool row stands"
