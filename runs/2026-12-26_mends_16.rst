@@ -49,7 +49,9 @@ run                  change                                      utilization    
 ``l6_area_period``   period priced at 10 times area in the ECO   54.95%          -0.048 ns  +0.113 ns
 ``l6_route``         second form of the loop unit's mend         54.84%          +0.220 ns  +0.114 ns
 ``l6_spans``         revision ties placed without crossing       54.88%          +0.175 ns  +0.116 ns
-                     spans (the released layout)
+                     spans
+``l6_test_mode``     ``test_mode`` buffered after its pad (the   54.88%          +0.263 ns  +0.098 ns
+                     released layout)
 ===================  ==========================================  ==============  =========  ========
 
 Release 1.5's placement repair gave every constant input of an SRAM a tie
@@ -97,10 +99,28 @@ cross. The revision ties are now placed so that no bit's span, from its
 ties to its gate's pin, meets the span of a bit placed before it. The two
 trial reroutes were taken out of the flow again.
 
+``test_mode``
+-------------
+
+The first release run on a clean clone (``release_make_16a``, of
+``l6_spans``' layout) failed the sign-off command's electrical check::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_pads.u_pad_test_mode/p2c 1.219 ns (at most 1.2)
+
+``test_mode`` is a constant in both modes, so placement repair leaves its
+net without a buffer: the pad drove the inverter of the clock and reset
+block and the four test multiplexers by the east pads over about 1,000 um
+of wire. In ``l6_route``'s layout the same net read under 1.2 ns. Repair
+with the constant lifted buffered the net but added 4,800 um2 elsewhere
+(55.13%). Placement now puts one ``sg13g2_buf_4`` after the pad, held from
+repair; the electrical check then passed 19 of 19 on ``l6_test_mode``'s
+layout (``signoff run --only electrical``). The run was stopped during its
+gate-level simulation.
+
 Sign-off
 --------
 
-The sign-off run of ``l6_route``'s layout follows in the run record
+The sign-off runs of the released layout follow in the run record
 "Release 1.6 sign-off runs".
 
 What was not checked

@@ -98,3 +98,7 @@ l6_route,2026-12-26,b89843a,final,+0.220,0,+0.114,27,0,1048152,63895,"second for
 signoff_16a,2026-12-26,f50391d,sign-off,+0.287,0,+0.063,,0,1048220,,"make signoff --record on l6_route's layout: SIGNOFF PASS, 29 checks, goals 7 of 7; every own check passed but the revision trial (bit 4's net in use on Metal3 and Via2); power 32.94 mW"
 l6_spans,2026-12-26,9462b05,final,+0.175,0,+0.116,,0,1048843,64148,"revision ties placed without crossing spans: revision trial passes, 54.88%, shift hold +0.077 ns by the flow"
 retry_frozen_14,2026-12-26,cd24f5e,sign-off,,,,,,,,"release 1.4 rebuilt at cd24f5e and signoff run signoff/ddc_chip_metal.toml --only frozen with signoff 1.6d: frozen 13 of 13 passed, cells_added still 1; the tool row stands"
+release_make_16a,2026-12-26,4c0f1a5,sign-off,,,,,0,,,"make signoff --record on a clean clone of l6_spans' layout: electrical 17 of 19 (slew of u_pads.u_pad_test_mode/p2c 1.219 ns against 1.2 at the slow corner, both modes); stopped during gate-level simulation"
+l6_test_mode,2026-12-26,312e4c7,final,+0.263,0,+0.098,,0,1048912,64013,"test_mode buffered after its pad: 54.88%, revision trial passes, signoff --only electrical 19 of 19; final.def a57631a9b22b4b3b"
+ci_16,2026-12-26,180a13c,CI,,,,,,,,".ci/run on a clean clone with HOME unset: stopped at 346 s on the stale islands table of doc/ddc_chip_l5.rst (the unit column of five islands moved with the new placement); the table is now written from the released layout"
+ci_16a,2026-12-26,4c0f1a5,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, beside release_make_16a: 637 s, exit 0; flow and checks of the derivative to the revision trial by 345 s, function checks (mutants 634 s) and make l5-test (43 passed) last"
