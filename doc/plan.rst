@@ -1316,7 +1316,7 @@ came to 971,179 um2 (1% over the 961,500 um2 that the step expects after
 placement repair). The step's expected area leaves out the spare islands
 (25,964 um2) and any tie that repair adds. With every placed cell counted,
 the routed layout of release 1.6 fills 54.88% of the free area (53.52%
-without the spares), inside the floorplan check's band of 53% +- 2 points,
+without the spares, run ``release_make_16b``), inside the floorplan check's band of 53% +- 2 points,
 once the SRAM pins share their ties. The outline is frozen with
 these figures (``flow/ddc_chip_l5/outline_frozen.tcl``, commit ``d073b72``,
 with the 100 um FIFO channel), and its die area, 6,750,000 um2, is the
@@ -1431,8 +1431,9 @@ before global placement, so that each island is one compact block:
 
 The 150 um bound in the Manhattan measure sets the count, not the share.
 On the four-lane floorplan the cover needs 116 islands. The derivative's
-layout takes 135, 1,485 gates and 540 ties, 2.3% of the 65,896 cells of the
-routed layout in gates and 3.1% with the ties (run ``signoff_15``). A cover at 2% reaches only about 180 um, as the four-lane layout's
+layout takes 135, 1,485 gates and 540 ties, 2.3% of the 64,024 cells of the
+routed layout in gates and 3.2% with the ties (release 1.6, run
+``release_make_16b``). A cover at 2% reaches only about 180 um, as the four-lane layout's
 spare map found for its spread islands.
 
 The revision byte of ``ID`` comes from the eight revision cells of release

@@ -1,6 +1,90 @@
 Tarija-DDC releases
 ===================
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``f1777da``, and the derivative is signed off by two
+runs on one clean clone of it, beside a copy of the locked files (run record
+"Release 1.6 sign-off runs").
+
+* ``release_make_16b``: ``make signoff`` built the derivative from the RTL to
+  the filled GDS (``final.def`` beginning ``a57631a9b22b4b3b``), and every
+  project check passed: the floorplan and scan check, the scan flush, the
+  four-state reset, EM, the clock skew, the 14 read-backs of the hand-off
+  views, the reports, the spare map, the pad check, the revision trial and
+  the pictures. The sign-off command passed 28 checks and stopped in LVS,
+  because the run was started with ``HOME`` unset, and Magic crashes
+  without it before reading the layout.
+* ``release_signoff_16c``: the sign-off command on the same clone and
+  layout with ``HOME`` set, with ``--record``, ended with SIGNOFF PASS, 29
+  checks passed, LVS among them, goals 7 of 7, with the same figures.
+
+Release 1.6 mends two faults of release 1.5 and lays the five-lane
+derivative out again, from the RTL, on the same stage scripts. The RTL of
+release 1.1 and the patches of releases 1.2 to 1.5 stay as they are, and
+``eco/1.6/`` holds the mends, their tests and the sign-off bench list:
+
+* The loop unit gives D = -128 for a dump whose early power is zero and
+  whose late power is not, as the plan's "Loop unit" asks; release 1.5
+  limited it to -127. The ``loop_floor`` run (cases ``loop_floor``,
+  ``loop_floor_l3`` and ``loop_floor_l5``) checks the record after such a
+  dump and the track word's corrections, -0x0080_0000 and -2,048 at
+  ``LOOP`` = 0x62, at 3, 4 and 5 lanes, and joins the sign-off list.
+* ``FIFO_LEVEL`` bits 24:16 return the larger of the largest-level register
+  and the level now, so they never read below bits 8:0. The ``fifo_level``
+  run and a section of the register file bench check it at 3, 4 and 5
+  lanes.
+* The floorplan check counts every placed standard cell in utilization,
+  the spare cells among them, and shows the spares apart as well.
+
+Release 1.5's layout fills 55.7% of its free area by that count, over the
+band of 53% +- 2. The derivative's placement now gives one tie to up to 16
+constant SRAM pins of one level within 40 um along a pin edge (290 ties for
+1,984 pins, which repair had tied one by one), and places each revision
+bit's ties so that no two bits' nets cross; the ECO stages keep the revision
+nets' layer bound, and ``test_mode``'s net gets a buffer, which repair
+leaves out because the pin is constant in both modes. ``ID`` still reads
+0x0DDC_0503, and the interface is unchanged. The run record "Mends of
+release 1.6 on the five-lane derivative" gives the layout runs.
+
+Figures
+
+=========================================  ===================  ======================  ======================
+target                                     goal or limit        1.5                     1.6
+=========================================  ===================  ======================  ======================
+loop discriminator, E = 0 and L > 0        -128                 -127                    -128
+``FIFO_LEVEL`` bits 24:16 to bits 8:0      never below          one below at times      never below
+utilization, routed, every placed cell     53% +- 2             55.7% (missed)          54.88%
+setup, slow corner, functional / shift     0 or better          +0.312 / +0.847 ns      +0.315 / +1.366 ns
+hold, worst of both modes                  0 or better          +0.058 ns               +0.065 ns
+results outputs into 10 pF                 12 ns, 2 ns hold     +1.855 / +1.079 ns      +1.768 / +1.238 ns
+power, clock power at the workload         47.5, 11.25 mW       33.38, 9.90 mW          32.94, 9.44 mW
+static IR drop                             3%                   0.433%                  0.458%
+DC electromigration at 125 C (estimate)    within limits        45% Metal1              43% Metal1
+clock tree skew, slow corner               0.25 ns              0.224 ns                0.217 ns
+DRC, router violations                     none                 0, 0                    0, 0
+distance to every spare type               150 um               140.0 um                140.0 um
+revision bit change                        Metal1 and Metal2    Metal1, Via1, Metal2    Metal1, Via1, Metal2
+coverage, lines / branches                 90%                  99.8% / 99.5%           100% / 99.8%
+mutants, all / control                     85% / 70%            29/30, 20/20            29/30, 20/20
+=========================================  ===================  ======================  ======================
+
+The 1.5 figures come from run ``signoff_15`` (commit ``d7da12e``) and the
+floorplan check of the rebuilt layout (run ``l6_base15``), the 1.6 figures
+from run ``release_make_16b`` (commit ``f1777da``) and the project's checks
+on its layout. The README's table "Release 1.6" gives every target.
+
+Checks left out
+   ``fifo_level`` runs in ``make l5-test`` only, since the sign-off command
+   takes twelve bench runs. No case has a dump with late power zero, so D at
+   127 is checked by the model's self-tests alone.
+
+Open items
+   Utilization lies 0.12 points under the band's top, and the spares
+   with their ties take 1.36 points of it. ``ID`` reads 0x0DDC_0503 on
+   releases 1.5 and 1.6 alike. The open items of release 1.5 stay.
+
 Release 1.5
 -----------
 

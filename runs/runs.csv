@@ -102,3 +102,6 @@ release_make_16a,2026-12-26,4c0f1a5,sign-off,,,,,0,,,"make signoff --record on a
 l6_test_mode,2026-12-26,312e4c7,final,+0.263,0,+0.098,,0,1048912,64013,"test_mode buffered after its pad: 54.88%, revision trial passes, signoff --only electrical 19 of 19; final.def a57631a9b22b4b3b"
 ci_16,2026-12-26,180a13c,CI,,,,,,,,".ci/run on a clean clone with HOME unset: stopped at 346 s on the stale islands table of doc/ddc_chip_l5.rst (the unit column of five islands moved with the new placement); the table is now written from the released layout"
 ci_16a,2026-12-26,4c0f1a5,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, beside release_make_16a: 637 s, exit 0; flow and checks of the derivative to the revision trial by 345 s, function checks (mutants 634 s) and make l5-test (43 passed) last"
+ci_16b,2026-12-26,ab796fc,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, beside release_make_16b: 646 s, exit 0"
+release_make_16b,2026-12-26,f1777da,sign-off,+0.315,0,+0.065,,0,1048972,64024,"release 1.6: make signoff --record on a clean clone beside a copy of the lock folder, HOME unset; final.def a57631a9b22b4b3b; sign-off command 28 passed, LVS stopped by Magic's crash without HOME (SIGNOFF FAIL); every own check passed (check-final 54.88%, scan flush, reset-x, EM 43%, skew 0.217 ns, 14 view read-backs, reports, spare map 140.0 um, pad check, revision trial, pictures)"
+release_signoff_16c,2026-12-26,f1777da,sign-off,+0.315,0,+0.065,,0,1048972,64024,"release 1.6: signoff run --record -j 8 on the same clone and layout with HOME set: SIGNOFF PASS, 29 passed (LVS 26 of 26), goals 7 of 7, 1,990 s; figures equal to release_make_16b's; runs/signoff.csv written"

@@ -43,19 +43,19 @@ ddc_chip_l5,bench_irq_write_to_pin_max_cycles,6
 ddc_chip_l5,bench_irq_write_to_pin_min_cycles,5
 ddc_chip_l5,bench_switch_idle_cycles,24
 ddc_chip_l5,bench_update_cycles,14
-ddc_chip_l5,cell_area_um2,1.06454e+06
+ddc_chip_l5,cell_area_um2,1.04897e+06
 ddc_chip_l5,core_area_um2,3.47573e+06
 ddc_chip_l5,die_area_um2,6.75e+06
 ddc_chip_l5,excepted_endpoints,31230
 ddc_chip_l5,exceptions,41
-ddc_chip_l5,hold_slack_ns,0.058292
+ddc_chip_l5,hold_slack_ns,0.065132
 ddc_chip_l5,max_delays_ns,251.545
 ddc_chip_l5,period_ns,7.2727
-ddc_chip_l5,power_mw,33.3823
-ddc_chip_l5,setup_slack_ns,0.311587
-ddc_chip_l5,synth_cells,50284
+ddc_chip_l5,power_mw,32.9375
+ddc_chip_l5,setup_slack_ns,0.31503
+ddc_chip_l5,synth_cells,50298
 ddc_chip_l5,timed_endpoints,57323
-ddc_chip_l5,wire_length_um,4.60401e+06
+ddc_chip_l5,wire_length_um,4.61126e+06
 ddc_chip_metal,bench_busy_cycles,1680
 ddc_chip_metal,bench_cycles,210475
 ddc_chip_metal,bench_dumps_drained,96
