@@ -45,13 +45,15 @@ Release 1.6 mends two faults of release 1.5 in a patch on its sources
 - The floorplan check counts every placed standard cell in utilization,
   the spare cells among them. Release 1.5's layout reads 55.7% with it,
   over the band. The derivative's placement now gives one tie to up to 16
-  constant SRAM pins within 40 um, in place of a tie a pin (290 ties for
+  constant SRAM pins within 40 um, in place of a tie for each pin (290 ties for
   1,984), places each revision bit's ties so that no two revision nets
   cross, and buffers `test_mode`, which repair leaves out because the pin
   is constant in both modes. Its layout reads 54.88%.
 
-The RTL of release 1.1, the patches of releases 1.2 to 1.5 and the
-interface are unchanged; `ID` still reads 0x0DDC_0503. The run record
+The RTL of release 1.1 and the patches of releases 1.2 to 1.5 are
+unchanged, and `ID` still reads 0x0DDC_0503. The interface now also gives
+the delay rate's range, when a write over SPI takes effect, and the outcome
+of the other places where requests meet that it left open. The run record
 "Mends of release 1.6 on the five-lane derivative" gives the layout runs.
 
 Release 1.6 is commit `f1777da`. A clean clone of it, beside a copy of
