@@ -105,3 +105,4 @@ ci_16a,2026-12-26,4c0f1a5,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8
 ci_16b,2026-12-26,ab796fc,CI,,,,,,,,".ci/run on a clean clone with HOME unset, 8 threads, beside release_make_16b: 646 s, exit 0"
 release_make_16b,2026-12-26,f1777da,sign-off,+0.315,0,+0.065,,0,1048972,64024,"release 1.6: make signoff --record on a clean clone beside a copy of the lock folder, HOME unset; final.def a57631a9b22b4b3b; sign-off command 28 passed, LVS stopped by Magic's crash without HOME (SIGNOFF FAIL); every own check passed (check-final 54.88%, scan flush, reset-x, EM 43%, skew 0.217 ns, 14 view read-backs, reports, spare map 140.0 um, pad check, revision trial, pictures)"
 release_signoff_16c,2026-12-26,f1777da,sign-off,+0.315,0,+0.065,,0,1048972,64024,"release 1.6: signoff run --record -j 8 on the same clone and layout with HOME set: SIGNOFF PASS, 29 passed (LVS 26 of 26), goals 7 of 7, 1,990 s; figures equal to release_make_16b's; runs/signoff.csv written"
+ci_16c,2026-12-26,f2f3a0d,CI,,,,,,,,".ci/run on a clean clone of the release record commit, HOME unset, 8 threads, machine otherwise idle: 579 s, exit 0"
